@@ -1,0 +1,335 @@
+Interface
+=========
+
+Balsamroot-TRN sits between the DDR5 PHY of one RDIMM channel (south edge) and the channel's memory controller (north edge).
+It returns read data from twenty lanes as aligned 640-bit beats, passes write data to the PHY, and runs read and write training on command.
+All times are given in ck_core cycles (T = 952 ps) unless stated.
+D is the elastic buffer depth, the parameter ``ELASTIC_DEPTH`` (even, 4 to 10).
+
+Ports
+-----
+
+================================================== ===== ======= ========== ==========================================================
+port                                               dir   width   clock      function
+================================================== ===== ======= ========== ==========================================================
+ck_core                                            in    1                  core clock
+rst_core_n                                         in    1       async      core reset, active low, also resets every lane
+ctl_ready                                          out   1       ck_core    high when every unit is out of reset and flushed
+ctl_rd_valid                                       out   1       ck_core    read beat valid
+ctl_rd_sub                                         out   2       ck_core    subchannels present in the beat (bit 0 A, bit 1 B)
+ctl_rd_data                                        out   640     ck_core    lane *i* in bits 32 *i* + 31 to 32 *i*
+ctl_rd_ready                                       in    1       ck_core    read beat accepted
+ctl_wr_valid                                       in    2       ck_core    write beat valid, bit 0 subchannel A, bit 1 B
+ctl_wr_data                                        in    640     ck_core    write data, same layout as ctl_rd_data
+ctl_cmd_valid                                      out   1       ck_core    training command valid
+ctl_cmd_data                                       out   64      ck_core    training command
+ctl_cmd_ready                                      in    1       ck_core    training command accepted
+ctl_pkt_in_valid, ctl_pkt_in_last, ctl_pkt_in_data in    1, 1, 64 ck_core   request packet word
+ctl_pkt_in_ready                                   out   1       ck_core    request word accepted
+ctl_pkt_out_valid, ctl_pkt_out_last,               out   1, 1, 64 ck_core   response packet word
+ctl_pkt_out_data
+ctl_pkt_out_ready                                  in    1       ck_core    response word accepted
+rck0 to rck19                                      in    1 each             divided read strobe of lane *i*
+lane0_dq to lane19_dq                              in    32 each rck *i*    lane data, DQ *d* of the nibble, UI *u*, in bit 8 *d* + *u*
+lane0_vld to lane19_vld                            in    1 each  rck *i*    lane word valid
+rst_phy_n                                          in    1       async      lane reset, active low
+phy_wr_valid                                       out   2       ck_core    write beat valid per subchannel
+phy_wr_data                                        out   640     ck_core    write data to the PHY, same layout as ctl_rd_data
+phy_dly_valid                                      out   1       ck_core    write-delay update, one cycle
+phy_dly_all                                        out   1       ck_core    update applies to every DQ
+phy_dly_bit                                        out   7       ck_core    DQ number 0 to 79 when phy_dly_all is low
+phy_dly_value                                      out   8       ck_core    write-delay step
+ck_scan                                            in    1                  scan shift clock
+scan_mode                                          in    1       static     selects ck_scan for every register
+scan_en                                            in    1       ck_scan    shift enable
+scan_in, scan_out                                  in,   16      ck_scan    one bit per chain
+                                                   out
+================================================== ===== ======= ========== ==========================================================
+
+Every transfer on a valid/ready pair takes place at a rising ck_core edge where both are high.
+A sender holds its valid and data stable until the transfer.
+DQ numbers run from 0 to 79: DQ *n* is DQ *n* mod 4 of lane *n* div 4.
+Lanes 0 to 9 and DQ 0 to 39 form subchannel A, lanes 10 to 19 and DQ 40 to 79 subchannel B.
+
+In normal operation ``scan_mode`` and ``scan_en`` are low.
+With ``scan_mode`` high every register is clocked by ck_scan and every reset synchronizer is held released.
+
+Read return
+-----------
+
+Lane capture and elastic buffer
+  A lane word is captured at the rck edge that follows its launch and written into the lane's elastic buffer one rck edge later, if ``lane*_vld`` was high.
+  The PHY cannot stall, so the writer never tests for a full buffer.
+
+Pointer code
+  Both pointers of an elastic buffer count modulo 2D.
+  Pointer value *p* is carried across the clock boundary as ``g(p) = b xor (b >> 1)`` with ``b = p + (2^W - 2D) / 2``, where W is the smallest width with 2^W at least 2D.
+  The sequence is cyclic with exactly one bit changing per step at every even depth.
+  Buffer entry *p* mod D holds the word of pointer value *p*.
+
+  ===== ===== ======= ===============================================================
+  D     W     offset  codes for p = 0 to 2D - 1
+  ===== ===== ======= ===============================================================
+  4     3     0       000 001 011 010 110 111 101 100
+  6     4     2       0011 0010 0110 0111 0101 0100 1100 1101 1111 1110 1010 1011
+  8     4     0       reflected Gray code 0000 to 1000
+  10    5     6       gray(6) to gray(25)
+  ===== ===== ======= ===============================================================
+
+Pop and alignment
+  The core side pops a word as soon as its synchronized write pointer shows it and the lane's four-entry alignment FIFO has room.
+  Lane *i*'s word becomes eligible ``LANE_OFFSET[i]`` cycles after it enters the alignment FIFO.
+  A subchannel releases one word from each of its ten lanes in the first cycle in which the head of every one of its lanes is eligible and the output path can take the beat.
+  Order is kept in every case, so a wrong offset costs latency and never data.
+  The two subchannels are released independently.
+  A beat carries the subchannels released together in one cycle, with their bits in ``ctl_rd_sub`` and the other subchannel's data bits undefined.
+
+Arrival and slip
+  At each release, each lane's wait is the number of cycles between its head becoming eligible and the release.
+  ``LANE_ARRIVAL[i]`` records lane *i*'s wait minus the least wait of its subchannel, saturated at 3.
+  Writing these values to ``LANE_OFFSET`` (added to the offsets in force) makes every lane of the subchannel eligible in the same cycle.
+  A release in which lane *i* became eligible more than one cycle after the earliest lane of its subchannel sets ``LANE_SLIP[i]``.
+
+Latency
+  With ``ctl_rd_ready`` high, a beat appears on ``ctl_rd_data`` at a ck_core edge later than 6T and no later than 7T + 650 ps after the rck edge that launched the word of its last eligible lane at the pins, plus that lane's offset in cycles.
+  The one-cycle window comes from the free-running phase between rck *i* and ck_core.
+  Every other lane of the beat launched its word no later than that.
+
+Stall tolerance
+  ``ctl_rd_ready`` gates the output register directly.
+  Within one unbroken full-rate stream on the lanes, with up to two cycles of lane-to-lane spread and any offsets, the controller may hold ``ctl_rd_ready`` low for at most D - 4 cycles in total.
+  Each cycle in which no lane of a subchannel receives a word gives one cycle of that allowance back to the subchannel.
+
+  ===== ========================================
+  D     ready-low cycles tolerated per stream
+  ===== ========================================
+  4     0
+  6     2
+  8     4
+  10    6
+  ===== ========================================
+
+Overrun
+  An overrun is declared for lane *i* when its synchronized write pointer leads its read pointer by more than D, or when, three cycles after a pop of pointer *p*, the synchronized write pointer leads *p* by more than D (the popped entry may have been rewritten before it was read).
+  Either sets ``LANE_OVERFLOW[i]`` and starts a flush of the lane's subchannel.
+  Inside the stall tolerance no overrun is declared.
+  An overrun that corrupts a word is always declared.
+
+Flush and drain
+  During a drain of a subchannel every word that becomes visible on its lanes is popped and discarded, its alignment FIFOs, release register and arrival state are cleared, and ``ctl_ready`` is low.
+  The drain ends once no lane of the subchannel has shown a word for ``DRAIN`` consecutive cycles.
+  All ten lanes then restart together from empty buffers.
+  A drain starts at an overrun (setting ``FLUSH[s]`` for the subchannel), at the end of ``rst_core_n`` and during and after ``rst_phy_n``.
+  ``DRAIN`` must exceed the longest read latency of the channel, so that every read issued before ``ctl_ready`` fell has returned and been discarded when the drain ends.
+  Beats already in the output register or the skid buffer are delivered.
+
+Lap alarm
+  The lane side compares its write pointer with the synchronized read pointer and sets the sticky ``LANE_LAP[i]`` when the writer leads by more than D.
+  It is a diagnostic only, cleared by either reset.
+
+Write path
+----------
+
+``phy_wr_valid`` and ``phy_wr_data`` follow ``ctl_wr_valid`` and ``ctl_wr_data`` by exactly two cycles.
+While a sweep is running (sequencer state RUN), each DQ of a subchannel whose ``ctl_wr_valid`` bit is high carries its training pattern instead of the controller's data.
+The controller sends write data only while ``ctl_ready`` is high.
+
+Training patterns
+-----------------
+
+Each DQ *n* has its own 8-bit LFSR with the polynomial x^8 + x^6 + x^5 + x^4 + 1.
+Its state *s* gives one bit per unit interval: the output is ``s[7]``, and the next state is ``{s[6:0], s[7] ^ s[5] ^ s[4] ^ s[3]}``.
+UI 0 of a beat is the first output.
+At the start of each delay step, DQ *n* loads ``PATTERN.seed[DQ_SELECT[n]] xor (n mod 40)``, so the DQs of a subchannel start in different states.
+A start state of zero gives zeros on that DQ.
+The LFSRs of a subchannel advance eight steps for each pattern beat of that subchannel.
+``DQ_INVERT[n]`` inverts every bit of DQ *n*.
+The comparator holds a second set of 80 LFSRs with the same rule, which advance on each compared read beat of their subchannel.
+
+Error counting
+--------------
+
+During the read phase of a delay step, each read beat transferred on the ``ctl_rd`` link is compared per DQ with the expected pattern.
+DQ *n*'s counter adds the number of its eight bits that differ, and saturates at 65535.
+At the end of the step every counter is written to its error map at the address of the step's delay, then cleared.
+
+============ ===== ================ ===================== =================================================
+memory       count macro            address               word
+============ ===== ================ ===================== =================================================
+error map    10    fakeram_256x128  delay step 0 to 255   map *m*: DQ 8 *m* + *j* count in bits 16 *j* + 15 to 16 *j*
+edge table   5     fakeram7_64x256  Vref step 0 to 63     table *t*: DQ 16 *t* + *j* left edge in bits 16 *j* + 7 to 16 *j*, right edge in bits 16 *j* + 15 to 16 *j* + 8
+============ ===== ================ ===================== =================================================
+
+Edge finding
+------------
+
+After the last delay step of a Vref step, the edge finder reads addresses ``delay_first`` to ``delay_last`` of every error map.
+A delay step passes for DQ *n* when its count is at most ``THRESHOLD``.
+The pass window of DQ *n* is its longest run of consecutive passing steps, the lowest one where runs tie.
+Its left edge is the window's first step and its right edge the last.
+A DQ with no passing step gets left edge 255 and right edge 0.
+The edges are written to the edge tables at the Vref step's address.
+
+Sweep
+-----
+
+A sweep is started by ``CONTROL.start`` with the sequencer in IDLE or DONE.
+It first writes ``MR.dfe_value`` to mode register ``MR.dfe_addr`` of the target rank.
+Then, for each Vref step *v* from ``vref_first`` to ``vref_last``, it writes *v* to mode register ``MR.vref_addr``, and for each delay step *x* from ``delay_first`` to ``delay_last``:
+
+1. sends one write-delay update with ``phy_dly_all`` high and ``phy_dly_value`` = *x*, then waits ``settle`` cycles;
+2. reloads the LFSRs and issues ``beats`` write commands to consecutive columns from ``TRAIN_ADDR``;
+3. issues ``beats`` read commands to the same columns in the same order;
+4. waits until ``beats`` read beats of each subchannel have been compared, at most ``TIMEOUT`` cycles after the last read command was accepted;
+5. writes the counters to the error maps at address *x*.
+
+After the last delay step of a Vref step the edge finder writes the edge tables at address *v*.
+After the last Vref step the sequencer enters DONE with error code 0.
+DONE hands the maps and tables to packets.
+``CONTROL.next`` in DONE adds ``MR.dfe_step`` to the DFE value and starts the next sweep, so every sweep's tables can be read first.
+``CONTROL.stop`` returns the sequencer to IDLE and ends its refresh duty.
+
+A sweep ends in DONE with an error code, discarding the step's counts, when:
+
+===== ========= ================================================================
+code  name      cause
+===== ========= ================================================================
+0     none      the sweep completed
+1     aborted   ``CONTROL.abort``
+2     lane      ``rst_phy_n`` asserted during the sweep
+3     flush     an overrun flush of either subchannel during the sweep
+4     timeout   a step's reads did not return within ``TIMEOUT`` cycles
+===== ========= ================================================================
+
+Commands to the controller
+--------------------------
+
+=========== ==================================================================
+bits        field
+=========== ==================================================================
+63 to 60    opcode: 1 write, 2 read, 3 refresh all banks, 4 mode-register write
+57 to 56    rank
+50 to 48    bank group
+47 to 46    bank
+45 to 28    row
+26 to 16    column
+15 to 8     mode register address
+7 to 0      mode register data
+=========== ==================================================================
+
+Fields that an opcode does not use are zero.
+Each write or read command moves one beat of each subchannel, and the column of successive commands of a step counts up from ``TRAIN_ADDR.column``, wrapping within the row.
+The sequencer issues commands in program order, each held on ``ctl_cmd_data`` until accepted.
+From a sweep's start until it returns to IDLE, the sequencer owns refresh of every rank in ``REFRESH.rank_mask``:
+
+- one refresh is owed to each rank every ``trefi`` cycles, counted from the sweep's start with nothing owed;
+- a rank may owe at most four refreshes, and a rank that owes four has its refresh issued before any other command to any rank;
+- owed refreshes are otherwise issued between delay steps and in DONE;
+- no command goes to a rank within ``trfc`` cycles after a refresh to it was accepted, or within ``tmrd`` cycles after a mode-register write to it was accepted.
+
+Registers
+---------
+
+Registers are 64 bits wide at byte addresses that are multiples of 8.
+Fields not listed read as zero and ignore writes.
+RW1C bits are cleared by writing 1.
+
+======== ============== ====== ===================================================================== ============
+address  name           access fields                                                                reset
+======== ============== ====== ===================================================================== ============
+0x000    ID             RO     [31:0] 0x42524e54, [39:32] ELASTIC_DEPTH                                constant
+0x008    CONTROL        WO     [0] start, [1] next, [2] stop, [3] abort                              0
+0x010    STATUS         RO     [1:0] state (0 IDLE, 1 RUN, 2 DONE), [7:4] error code,                0
+                               [13:8] Vref step, [23:16] delay step, [32] ctl_ready
+0x018    SWEEP          RW     [5:0] vref_first, [13:8] vref_last, [23:16] delay_first,              0x0001_1F00_FF00_3F00
+                               [31:24] delay_last, [33:32] rank, [47:40] settle,
+                               [63:48] beats (1 to 65535, 0 meaning 1)
+0x020    MR             RW     [7:0] vref_addr, [15:8] dfe_addr, [23:16] dfe_value, [31:24] dfe_step 0x0100_700A
+0x028    PATTERN        RW     [7:0] seed 0, [15:8] seed 1                                           0x5AA5
+0x030    DQ_SELECT0     RW     DQ 0 to 63                                                            0
+0x038    DQ_SELECT1     RW     [15:0] DQ 64 to 79                                                    0
+0x040    DQ_INVERT0     RW     DQ 0 to 63                                                            0
+0x048    DQ_INVERT1     RW     [15:0] DQ 64 to 79                                                    0
+0x050    THRESHOLD      RW     [15:0]                                                                0
+0x058    REFRESH        RW     [15:0] trefi, [27:16] trfc, [39:32] tmrd, [43:40] rank_mask            0x0310_0136_1000
+0x060    TRAIN_ADDR     RW     [2:0] bank group, [4:3] bank, [22:5] row, [33:23] column              0
+0x068    LANE_OFFSET    RW     lane *i* in [2 *i* + 1 : 2 *i*]                                       0
+0x070    LANE_ARRIVAL   RO     lane *i* in [2 *i* + 1 : 2 *i*]                                       0
+0x078    LANE_SLIP      RW1C   [19:0]                                                                0
+0x080    LANE_OVERFLOW  RW1C   [19:0]                                                                0
+0x088    LANE_LAP       RO     [19:0]                                                                0
+0x090    FLUSH          RW1C   [1:0] subchannel A, B                                                 0
+0x098    DRAIN          RW     [15:0] cycles                                                         64
+0x0A0    TIMEOUT        RW     [15:0] cycles                                                         1024
+======== ============== ====== ===================================================================== ============
+
+At reset, SWEEP covers Vref steps 0 to 63 and delay steps 0 to 255 on rank 0 with one beat a step and 31 settle cycles.
+MR addresses mode register 10 for Vref and 0x70 for the DFE tap, with value 0 and step 1.
+REFRESH holds trefi 4096, trfc 310, tmrd 16 and both ranks.
+Every register returns to its reset value on ``rst_core_n``.
+``rst_phy_n`` changes no register.
+LANE_LAP follows the lane-side alarm, which either reset clears.
+Register writes to SWEEP, MR, PATTERN, DQ_SELECT*, DQ_INVERT*, THRESHOLD, REFRESH and TRAIN_ADDR while the sequencer is in RUN are refused with status busy, so a sweep runs with one set of settings.
+
+Packets
+-------
+
+Requests and responses are packets of 64-bit words on the ``ctl_pkt_in`` and ``ctl_pkt_out`` links, with ``last`` high on the final word.
+The port handles one request at a time and answers every request with exactly one response, in order.
+``ctl_pkt_in_ready`` is low while a response is pending and during either reset's effect on the core.
+
+Request header (first word):
+
+=========== =============================================================
+bits        field
+=========== =============================================================
+63 to 56    opcode
+55 to 48    tag, returned in the response
+47 to 32    count (entries for a memory read)
+31 to 0     address
+=========== =============================================================
+
+Response header: opcode and tag as received, [47:40] status, [15:0] number of data words that follow.
+
+======= ============== ========================= =================================== ===========================
+opcode  name           request after header      address                             response data
+======= ============== ========================= =================================== ===========================
+0x01    register write one data word             register address                    none
+0x02    register read  none                      register address                    one word
+0x10    map read       none                      [11:8] map 0 to 9, [7:0] first step two words per entry, low half first
+0x11    table read     none                      [10:8] table 0 to 4, [5:0] first step four words per entry, low quarter first
+0x20    delay write    none                      [15] all, [14:8] DQ, [7:0] value    none
+======= ============== ========================= =================================== ===========================
+
+A memory read returns ``count`` entries (1 to 256, 0 meaning 1) from the first step, wrapping at the memory's end.
+A delay write sends one update on the ``phy_dly`` port.
+
+====== ============ ===============================================================================
+status name         meaning
+====== ============ ===============================================================================
+0      ok
+1      busy         a map, table or delay request while the sequencer is in RUN, or a refused register write
+2      opcode       unknown opcode, no data follows
+3      address      address outside the register map or memory range
+4      length       a register write without its data word, or extra words before ``last``
+====== ============ ===============================================================================
+
+Resets
+------
+
+Both resets are asynchronous at the pins and act through one reset synchronizer per clock domain.
+Registers have synchronous resets taken from their domain's synchronizer.
+
+===================== ============================================================= ===================
+reset                 effect                                                        minimum low time
+===================== ============================================================= ===================
+``rst_core_n``        every register of the core and of every lane, pointers zeroed 8 cycles
+``rst_phy_n``         each lane's capture and status registers, write pointer held;  8 cycles
+                      the core drains both subchannels and aborts a running sweep
+===================== ============================================================= ===================
+
+The minimum covers two edges of every clock after the synchronizers assert, with margin for the lane clocks' phase.
+``ctl_ready``, ``ctl_pkt_in_ready``, ``ctl_cmd_valid`` and ``ctl_rd_valid`` fall within two cycles of either reset's assertion at the pin, except that a beat already in the output register or skid buffer is still delivered under ``rst_phy_n``.
+After the reset ends, ``ctl_ready`` rises once every synchronizer has released and each subchannel's drain has ended.
+The controller must not issue a read or send write data while ``ctl_ready`` is low, and must allow for reads that it issued before it saw ``ctl_ready`` fall: these are discarded by the drain, which is why ``DRAIN`` must exceed the channel's read latency.
+A packet or access in the first cycle after ``ctl_ready`` or ``ctl_pkt_in_ready`` rises is accepted normally.
