@@ -9,42 +9,40 @@ D is the elastic buffer depth, the parameter ``ELASTIC_DEPTH`` (even, 4 to 10).
 Ports
 -----
 
-================================================== ===== ======= ========== ==========================================================
-port                                               dir   width   clock      function
-================================================== ===== ======= ========== ==========================================================
-ck_core                                            in    1                  core clock
-rst_core_n                                         in    1       async      core reset, active low, also resets every lane
-ctl_ready                                          out   1       ck_core    high when every unit is out of reset and flushed
-ctl_rd_valid                                       out   1       ck_core    read beat valid
-ctl_rd_sub                                         out   2       ck_core    subchannels present in the beat (bit 0 A, bit 1 B)
-ctl_rd_data                                        out   640     ck_core    lane *i* in bits 32 *i* + 31 to 32 *i*
-ctl_rd_ready                                       in    1       ck_core    read beat accepted
-ctl_wr_valid                                       in    2       ck_core    write beat valid, bit 0 subchannel A, bit 1 B
-ctl_wr_data                                        in    640     ck_core    write data, same layout as ctl_rd_data
-ctl_cmd_valid                                      out   1       ck_core    training command valid
-ctl_cmd_data                                       out   64      ck_core    training command
-ctl_cmd_ready                                      in    1       ck_core    training command accepted
-ctl_pkt_in_valid, ctl_pkt_in_last, ctl_pkt_in_data in    1, 1, 64 ck_core   request packet word
-ctl_pkt_in_ready                                   out   1       ck_core    request word accepted
-ctl_pkt_out_valid, ctl_pkt_out_last,               out   1, 1, 64 ck_core   response packet word
-ctl_pkt_out_data
-ctl_pkt_out_ready                                  in    1       ck_core    response word accepted
-rck0 to rck19                                      in    1 each             divided read strobe of lane *i*
-lane0_dq to lane19_dq                              in    32 each rck *i*    lane data, DQ *d* of the nibble, UI *u*, in bit 8 *d* + *u*
-lane0_vld to lane19_vld                            in    1 each  rck *i*    lane word valid
-rst_phy_n                                          in    1       async      lane reset, active low
-phy_wr_valid                                       out   2       ck_core    write beat valid per subchannel
-phy_wr_data                                        out   640     ck_core    write data to the PHY, same layout as ctl_rd_data
-phy_dly_valid                                      out   1       ck_core    write-delay update, one cycle
-phy_dly_all                                        out   1       ck_core    update applies to every DQ
-phy_dly_bit                                        out   7       ck_core    DQ number 0 to 79 when phy_dly_all is low
-phy_dly_value                                      out   8       ck_core    write-delay step
-ck_scan                                            in    1                  scan shift clock
-scan_mode                                          in    1       static     selects ck_scan for every register
-scan_en                                            in    1       ck_scan    shift enable
-scan_in, scan_out                                  in,   16      ck_scan    one bit per chain
-                                                   out
-================================================== ===== ======= ========== ==========================================================
+===================================================== ======= ======== ======= ===========================================================
+port                                                  dir     width    clock   function
+===================================================== ======= ======== ======= ===========================================================
+ck_core                                               in      1                core clock
+rst_core_n                                            in      1        async   core reset, active low, also resets every lane
+ctl_ready                                             out     1        ck_core high when every unit is out of reset and flushed
+ctl_rd_valid                                          out     1        ck_core read beat valid
+ctl_rd_sub                                            out     2        ck_core subchannels present in the beat (bit 0 A, bit 1 B)
+ctl_rd_data                                           out     640      ck_core lane *i* in bits 32 *i* + 31 to 32 *i*
+ctl_rd_ready                                          in      1        ck_core read beat accepted
+ctl_wr_valid                                          in      2        ck_core write beat valid, bit 0 subchannel A, bit 1 B
+ctl_wr_data                                           in      640      ck_core write data, same layout as ctl_rd_data
+ctl_cmd_valid                                         out     1        ck_core training command valid
+ctl_cmd_data                                          out     64       ck_core training command
+ctl_cmd_ready                                         in      1        ck_core training command accepted
+ctl_pkt_in_valid, ctl_pkt_in_last, ctl_pkt_in_data    in      1, 1, 64 ck_core request packet word
+ctl_pkt_in_ready                                      out     1        ck_core request word accepted
+ctl_pkt_out_valid, ctl_pkt_out_last, ctl_pkt_out_data out     1, 1, 64 ck_core response packet word
+ctl_pkt_out_ready                                     in      1        ck_core response word accepted
+rck0 to rck19                                         in      1 each           divided read strobe of lane *i*
+lane0_dq to lane19_dq                                 in      32 each  rck *i* lane data, DQ *d* of the nibble, UI *u*, in bit 8 *d* + *u*
+lane0_vld to lane19_vld                               in      1 each   rck *i* lane word valid
+rst_phy_n                                             in      1        async   lane reset, active low
+phy_wr_valid                                          out     2        ck_core write beat valid per subchannel
+phy_wr_data                                           out     640      ck_core write data to the PHY, same layout as ctl_rd_data
+phy_dly_valid                                         out     1        ck_core write-delay update, one cycle
+phy_dly_all                                           out     1        ck_core update applies to every DQ
+phy_dly_bit                                           out     7        ck_core DQ number 0 to 79 when phy_dly_all is low
+phy_dly_value                                         out     8        ck_core write-delay step
+ck_scan                                               in      1                scan shift clock
+scan_mode                                             in      1        static  selects ck_scan for every register
+scan_en                                               in      1        ck_scan shift enable
+scan_in, scan_out                                     in, out 16       ck_scan one bit per chain
+===================================================== ======= ======== ======= ===========================================================
 
 Every transfer on a valid/ready pair takes place at a rising ck_core edge where both are high.
 A sender holds its valid and data stable until the transfer.
@@ -91,13 +89,15 @@ Arrival and slip
   A release in which lane *i* became eligible more than one cycle after the earliest lane of its subchannel sets ``LANE_SLIP[i]``.
 
 Latency
-  With ``ctl_rd_ready`` high, a beat appears on ``ctl_rd_data`` at a ck_core edge later than 6T and no later than 7T + 650 ps after the rck edge that launched the word of its last eligible lane at the pins, plus that lane's offset in cycles.
+  With ``ctl_rd_ready`` high and the lane phases steady, a beat appears on ``ctl_rd_data`` at a ck_core edge later than 6T and no later than 7T + 650 ps after the rck edge that launched, at the pins, the word of the lane that became eligible last, plus that lane's offset in cycles.
+  Every lane's word appears no earlier than 6T plus its own offset after its launch.
   The one-cycle window comes from the free-running phase between rck *i* and ck_core.
-  Every other lane of the beat launched its word no later than that.
+  When a lane's phase drifts across a ck_core edge during an unbroken stream, two of its words can become visible at one edge while one is popped per cycle, so later words of that stream may take one cycle more, until the stream's next gap.
+  The bounds hold at the pins with ideal clocks; the placed design adds the difference between the ck_core and rck *i* insertion delays.
 
 Stall tolerance
   ``ctl_rd_ready`` gates the output register directly.
-  Within one unbroken full-rate stream on the lanes, with up to two cycles of lane-to-lane spread and any offsets, the controller may hold ``ctl_rd_ready`` low for at most D - 4 cycles in total.
+  Within one unbroken full-rate stream on the lanes, with up to two cycles of lane-to-lane spread and each offset either zero or no larger than its lane's arrival value, the controller may hold ``ctl_rd_ready`` low for at most D - 4 cycles in total.
   Each cycle in which no lane of a subchannel receives a word gives one cycle of that allowance back to the subchannel.
 
   ===== ========================================
@@ -122,6 +122,9 @@ Flush and drain
   A drain starts at an overrun (setting ``FLUSH[s]`` for the subchannel), at the end of ``rst_core_n`` and during and after ``rst_phy_n``.
   ``DRAIN`` must exceed the longest read latency of the channel, so that every read issued before ``ctl_ready`` fell has returned and been discarded when the drain ends.
   Beats already in the output register or the skid buffer are delivered.
+
+The overrun comparison three cycles after a pop uses the write pointer as the second synchronizer stage holds it after the third ck_core edge that follows the pop.
+A word whose entry was rewritten before it was read never reaches ``ctl_rd_data``.
 
 Lap alarm
   The lane side compares its write pointer with the synchronized read pointer and sets the sticky ``LANE_LAP[i]`` when the writer leads by more than D.
@@ -188,6 +191,10 @@ After the last Vref step the sequencer enters DONE with error code 0.
 DONE hands the maps and tables to packets.
 ``CONTROL.next`` in DONE adds ``MR.dfe_step`` to the DFE value and starts the next sweep, so every sweep's tables can be read first.
 ``CONTROL.stop`` returns the sequencer to IDLE and ends its refresh duty.
+Where one write to CONTROL sets several bits, abort takes precedence over stop, stop over start and start over next.
+start in RUN and next outside DONE are ignored.
+next adds ``MR.dfe_step`` to the DFE value that the sequencer last wrote, and leaves ``MR.dfe_value`` unchanged.
+A sweep whose first Vref or delay step lies above its last covers the first step alone.
 
 A sweep ends in DONE with an error code, discarding the step's counts, when:
 
@@ -291,18 +298,25 @@ bits        field
 
 Response header: opcode and tag as received, [47:40] status, [15:0] number of data words that follow.
 
-======= ============== ========================= =================================== ===========================
-opcode  name           request after header      address                             response data
-======= ============== ========================= =================================== ===========================
-0x01    register write one data word             register address                    none
-0x02    register read  none                      register address                    one word
-0x10    map read       none                      [11:8] map 0 to 9, [7:0] first step two words per entry, low half first
-0x11    table read     none                      [10:8] table 0 to 4, [5:0] first step four words per entry, low quarter first
-0x20    delay write    none                      [15] all, [14:8] DQ, [7:0] value    none
-======= ============== ========================= =================================== ===========================
+====== ============== ==================== ===================================== =======================================
+opcode name           request after header address                               response data
+====== ============== ==================== ===================================== =======================================
+0x01   register write one data word        register address                      none
+0x02   register read  none                 register address                      one word
+0x10   map read       none                 [11:8] map 0 to 9, [7:0] first step   two words per entry, low half first
+0x11   table read     none                 [10:8] table 0 to 4, [5:0] first step four words per entry, low quarter first
+0x20   delay write    none                 [15] all, [14:8] DQ, [7:0] value      none
+====== ============== ==================== ===================================== =======================================
 
 A memory read returns ``count`` entries (1 to 256, 0 meaning 1) from the first step, wrapping at the memory's end.
 A delay write sends one update on the ``phy_dly`` port.
+
+Statuses are checked in the order opcode, length, address, busy, and any status other than ok is returned with the header alone.
+A write to a read-only register is ignored and returns ok, and CONTROL reads as zero.
+Register addresses are multiples of 8 up to 0x0A0 with bits 31 to 8 zero.
+A memory read with ``count`` above 256 returns status length.
+The count field of other requests is ignored.
+``ctl_pkt_in_ready`` rises one cycle after the last word of a response is transferred.
 
 ====== ============ ===============================================================================
 status name         meaning
