@@ -1,0 +1,281 @@
+Sequencer
+=========
+
+The sequencer runs a training sweep.
+It steps the DFE tap, the Vref and the write delay, tells the pattern generator, comparator and edge finder when to act, and queues the mode-register writes, writes, reads and refreshes that the sweep needs to the controller on the ``ctl_cmd`` link.
+From the start of a sweep until it returns to IDLE it also owns refresh of the ranks in ``REFRESH.rank_mask`` and keeps each rank's trfc and tmrd spacing.
+It is one module (``sequencer``) in the ck_core domain, reset by the synchronized ``rst_core_n``.
+Its ports are those of its instance in the top level, and every output is registered.
+The register fields and the command format are those of the Interface chapter (sections Sweep, Commands to the controller and Registers).
+
+Sweep order
+-----------
+
+``CONTROL.start`` in IDLE or DONE begins a sweep with the DFE value ``MR.dfe_value``.
+``CONTROL.next`` in DONE begins the next one with the previous sweep's DFE value plus ``MR.dfe_step``, modulo 256.
+A sweep issues, in this order:
+
+1. a mode-register write of the DFE value to ``MR.dfe_addr``;
+2. for each Vref step *v* from ``vref_first``, a mode-register write of *v* (zero-extended to 8 bits) to ``MR.vref_addr``;
+3. for each delay step *x* from ``delay_first``, one delay update with ``phy_dly_all`` high and value *x*, the settle wait, ``pattern_reload``, ``beats`` writes, ``beats`` reads, the wait for the read beats, and ``counts_store``;
+4. after the last delay step of a Vref step, ``edge_start`` and the wait for ``edge_done``.
+
+The delay loop ends after the step whose delay is at or above ``delay_last``, and the Vref loop after the step at or above ``vref_last``, so a first value above the last value gives a single step.
+A ``beats`` value of 0 is taken as 1.
+Writes and reads of a step go to the rank ``SWEEP.rank``, at the bank group, bank and row of ``TRAIN_ADDR``, and at columns ``TRAIN_ADDR.column`` + *k* (modulo 2048) for beat *k*.
+After the last Vref step the sequencer enters DONE with error code 0.
+
+States
+------
+
+``STATUS.state`` shows IDLE, RUN or DONE.
+RUN is divided into the phases below, which are internal.
+
+====== ========= =========================================================== ==============================================
+state  phase     action                                                      leaves when
+====== ========= =========================================================== ==============================================
+IDLE             no refresh duty, owed counts and interval held at zero      start
+RUN    DFE       presents the DFE mode-register write                        the write is loaded
+RUN    VREF      presents the Vref mode-register write                       the write is loaded
+RUN    DELAY     sends the delay update (one cycle)                          always
+RUN    SETTLE    waits ``settle`` + 1 cycles                                 the count ends, with ``pattern_reload``
+RUN    RELOAD    clears the step's read and beat counts                      always
+RUN    WRITE     presents the step's writes in column order                  the last write is loaded
+RUN    READ      presents the step's reads, ``compare_enable`` high          the last read is loaded
+RUN    WAIT      counts ``beats_compared`` of both subchannels               both reach ``beats``, with ``counts_store``
+RUN    STORE     one cycle while the counts are stored                       always, to EDGE or GAP
+RUN    GAP       issues every owed refresh                                   no rank owes and no command is in flight
+RUN    EDGE      ``edge_start`` on entry, owed refreshes allowed             ``edge_done``, to GAP or DONE
+RUN    END       early end, see below                                        its wait is over, to DONE or IDLE
+DONE             refresh duty continues, maps and tables belong to packets   start, next or stop
+====== ========= =========================================================== ==============================================
+
+``pattern_enable`` is high in RUN, including END.
+``compare_enable`` rises when the last write of a step is loaded and falls with ``counts_store`` or at the end of END.
+
+Step timing
+-----------
+
+These cycle relations hold with the controller accepting at once.
+
+=========================================================== ==================================================
+event                                                       timing
+=========================================================== ==================================================
+``phy_dly_valid`` of a step to ``pattern_reload``           ``settle`` + 1 cycles
+``pattern_reload`` to the first write on ``ctl_cmd_valid``  2 cycles
+last ``beats_compared`` pulse to ``counts_store``           2 cycles
+``counts_store`` to ``edge_start`` (last delay step)        1 cycle
+``delay_step``                                              the step's value from its delay update through the ``counts_store`` cycle
+``vref_step``                                               the step's value from its Vref write through ``edge_done``
+=========================================================== ==================================================
+
+``beats_compared`` bit *s* is taken as one pulse for each compared beat of subchannel *s*.
+The sequencer counts pulses whatever its phase and clears the counts at each reload.
+
+Commands
+--------
+
+A command is presented on ``ctl_cmd_data`` in the format of the Interface chapter (section Commands to the controller), with ``ctl_cmd_valid`` high, and held until accepted.
+Fields that an opcode does not use are zero.
+
+========== ====== ========================================================================
+command    opcode fields
+========== ====== ========================================================================
+write      1      rank, bank group, bank, row and column from SWEEP and TRAIN_ADDR
+read       2      as the write of the same beat
+refresh    3      rank
+MR write   4      rank ``SWEEP.rank``, MR address, MR data (DFE value or Vref step)
+========== ====== ========================================================================
+
+The program commands (MR writes, writes and reads) leave in program order.
+Refreshes are placed between them by the rules below.
+
+Issue pipeline
+--------------
+
+``ctl_cmd_ready`` arrives late in the cycle from the north pins.
+It drives only the ``ctl_cmd_valid`` flop and a one-bit acceptance register (``accepted``), so an acceptance updates the owed counts, the rank timers and the step's read count one cycle after the edge at which it happened.
+The next command is chosen from registered state and loaded into the output register only when every condition below holds.
+
+==================================== =========================================================
+stall                                reason
+==================================== =========================================================
+``ctl_cmd_valid`` high               the output register holds a command
+``accepted`` high                    the timers and owed counts do not yet show the last acceptance
+the interval tick is due this cycle  the owed counts change at this edge
+``rst_phy_n`` low (synchronized)     no command is presented during the PHY reset
+state IDLE                           no duty
+==================================== =========================================================
+
+Consecutive acceptances are therefore at least three cycles apart.
+When a command may be loaded, the first matching row chooses it:
+
+==== ========================================== =================================================================
+row  condition                                  command
+==== ========================================== =================================================================
+1    a rank owes four                           refresh to the lowest such rank whose timer has expired, else none
+2    DONE, or phase GAP, EDGE or END            refresh to the lowest owing rank whose timer has expired
+3    phase DFE, VREF, WRITE or READ             the next program command, if the training rank's timer has expired
+==== ========================================== =================================================================
+
+Each rank has a timer and an owed count, updated at every edge as follows.
+
+============================================== ===================================================
+event at the edge                              update
+============================================== ===================================================
+``accepted`` and a refresh to the rank         timer = max(trfc − 3, 0), owed count − 1 if above 0
+``accepted`` and an MR write to the rank       timer = max(tmrd − 3, 0)
+otherwise                                      timer − 1 if above 0
+interval tick, rank in ``rank_mask``           owed count + 1, held at 4
+state IDLE                                     owed count = 0 (the timer keeps counting)
+============================================== ===================================================
+
+A tick and an accepted refresh at the same edge leave the count unchanged.
+The timer's load value is three less than the rule's figure because the timer starts one cycle after the acceptance and a loaded command is accepted one cycle after its load at the earliest.
+With trfc or tmrd below 3, the three-cycle spacing of the pipeline is the binding limit.
+
+Per-rank timing
+---------------
+
+A command to a rank is accepted no earlier than trfc cycles after a refresh to that rank was accepted, and no earlier than tmrd cycles after an MR write to it was accepted.
+Commands to other ranks are not held back by it.
+The timers are never cleared by a stop or a start, so the spacing also holds across them.
+
+Refresh
+-------
+
+The refresh duty begins when a sweep starts from IDLE, with nothing owed, and ends when the sequencer enters IDLE.
+A sweep started from DONE, by start or next, keeps the interval and the owed counts.
+The interval counter counts ``trefi`` cycles (a value of 0 counts 65536).
+The first owed refresh is added ``trefi`` + 1 cycles after the start, and one more every ``trefi`` cycles, to each rank in ``rank_mask``.
+Owed refreshes are issued for every rank that owes one, whatever the mask.
+
+Owed refreshes are postponed during the program phases.
+They are issued in GAP, in EDGE, during an early end and in DONE, and GAP lasts until no rank owes a refresh.
+A rank that owes four gets its refresh before any other command, in any phase.
+An accepted refresh pays one owed refresh of its rank if one is owed.
+A refresh still held when a stop ends the duty is delivered, and if a start follows before it is accepted it pays one of the new duty's refreshes.
+
+The deadline holds, and no rank ever owes five, when the controller accepts every command within *S* cycles of its presentation and
+
+    trefi ≥ R (S + 3) + max(trfc, tmrd) + S + 4,
+
+where R is the number of ranks in the mask.
+At the reset values (trefi 4096, trfc 310) this allows *S* up to 1258 cycles with two ranks and 754 with four.
+A controller that stalls longer, or a PHY reset that withdraws refreshes, can let a count reach four at a tick.
+The count then stays at four, and the refresh of that interval is lost.
+
+Early end
+---------
+
+A running sweep ends early for the causes below.
+The first cause seen records its code in ``STATUS.error``, and later causes of the same sweep are ignored.
+When several arrive in one cycle the order of the table decides.
+
+===== =========== ================================================================
+code  cause       detection
+===== =========== ================================================================
+2     lane        synchronized ``rst_phy_n`` low in RUN, including at the start
+3     flush       ``flush_set`` of either subchannel
+1     aborted     ``CONTROL.abort``, or ``CONTROL.stop`` (which then goes to IDLE)
+4     timeout     in WAIT, the beats are short after ``TIMEOUT`` counted cycles
+===== =========== ================================================================
+
+The timeout counts the cycles of WAIT in which no command is held, so it starts once the last read has been accepted and pauses while an urgent refresh waits for the controller.
+
+In END the sequencer issues no program command, but keeps its refresh duty.
+A command already presented stays on ``ctl_cmd_data`` until accepted, except that ``rst_phy_n`` withdraws it within two cycles of its assertion at the pin and nothing is presented while it is low.
+END finishes, with ``counts_discard`` and ``compare_enable`` low, when all of these hold:
+
+- no command is held or awaiting its update;
+- an ``edge_start`` of the sweep has been answered by ``edge_done``;
+- the step has had no write or read accepted, or every read accepted in the step has been compared on both subchannels, or ``TIMEOUT`` counted cycles have passed in END (a timeout end does not wait again).
+
+The sequencer then enters DONE, or IDLE after a stop.
+The wait keeps a write or read of the ended sweep from being executed, and a read beat from returning, after a later sweep has reloaded its patterns or enabled its compare.
+It relies on the controller executing every accepted command and returning every read within ``TIMEOUT`` cycles, including a drain (``TIMEOUT`` must exceed ``DRAIN`` plus the channel's read latency).
+``CONTROL.stop`` in DONE enters IDLE at once.
+``CONTROL.start`` and ``CONTROL.next`` in RUN are ignored, as are abort and next in IDLE.
+Stop outranks start and next in the same write, and start outranks next.
+
+Packet delay writes
+-------------------
+
+A packet delay write (``pkt_dly_*``) outside RUN appears on the ``phy_dly`` port one cycle later.
+In RUN the packet port refuses it with status busy, and any update that still arrives is dropped, so the sweep's own updates never meet one.
+
+Model check
+-----------
+
+The command protocol and the issue pipeline were checked with two Murphi models in ``model/murphi``, run by ``make model`` (Rumur, C compiled with -O2 -mcx16, two threads).
+Both use two ranks and two beats a step, which is the smallest size at which refreshes, program commands, beats of two subchannels and aborts meet.
+
+``sequencer_protocol.m`` is a message model.
+The sequencer, a two-entry controller queue with back-pressure, the training rank and a second rank, two read-return channels (one per subchannel), the comparator, the edge finder, the refresh timer, the packet port and deskew act in any interleaving.
+It covers two Vref steps of two delay steps, two sweeps (start, next or a start after a stop) and two disturbances chosen from abort, stop, flush of either subchannel, PHY reset and a lost beat.
+The rank records, for each column, the step, pattern position, delay, Vref and DFE value it was written with.
+It checks that training commands reach the rank in program order, that stored counts come only from the step's own beats compared against the pattern they were written with (which catches a read before its write, a stale write or beat, and a pattern consumed by another write), that the owed counts equal the refreshes due, that no refresh is issued with nothing owed, that the edge finder is never started or its maps written while it runs, that nothing is presented during a PHY reset, and that no state is stuck.
+Time is abstract, so refresh ticks are only allowed while no rank owes four, and the step and end timeouts fire only when nothing of the step is still in flight.
+
+``sequencer_issue.m`` is cycle-accurate, with one rule firing per ck_core cycle.
+It holds the output register, ``accepted``, both timers and owed counts, the interval counter and tick, and the phases, with the stalls and tables above and no others.
+The controller's ready, the training rank at each start, and one event per cycle (abort, stop, start, next, PHY reset assertion or release, end of settle, end of the wait, edge done, last step) are inputs.
+The settle, wait and edge phases may last any number of cycles, which covers every sweep length.
+It checks the trfc and tmrd spacing from acceptance, that no rank owes a fifth refresh, that nothing but an urgent refresh is loaded while a rank owes four, that no refresh is paid with nothing owed, and that the sequencer never waits more than 100 cycles on itself (program phases, GAP and a held command in END).
+
+The timers are scaled down to trfc 5, tmrd 4 and trefi 16, the controller stalls at most one cycle, and a PHY reset lasts at most two cycles.
+With no aborts the deadline holds from trefi 12, and with two aborts or PHY resets from trefi 16, both below the bound above (18).
+
+The models leave out ``rst_core_n``, which resets the whole block, the packet port's own decisions (busy responses, register writes refused in RUN), the contents of the delay, Vref and DFE values beyond their identity, more than two ranks, more than two beats, timeouts that expire while a read is still on its way, and the comparator's and edge finder's internal pipelines.
+
+Results
+~~~~~~~
+
+================== ============ ============= ======== ==========
+model              states       rules fired   time     result
+================== ============ ============= ======== ==========
+sequencer_protocol 15,145,284   65,162,189    116 s    no error
+sequencer_issue    753,724      2,710,615     7 s      no error
+================== ============ ============= ======== ==========
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each counterexample below was found by a model run on an earlier form of the design and led to the rule now stated.
+Each is a directed test, starting from the state after ``rst_core_n`` with REFRESH.rank_mask 3.
+
+1. Refresh held across stop and start (protocol model).
+   Start a sweep and abort it, so that it ends in DONE.
+   Let one interval pass so that both ranks owe one refresh, and hold ``ctl_cmd_ready`` low once the refresh of rank 0 is presented.
+   Write ``CONTROL.stop``, then ``CONTROL.start``, let one more interval pass, then raise ``ctl_cmd_ready``.
+   The earlier design decremented rank 0's count below zero.
+   Expected: the refresh is accepted and pays rank 0's new owed refresh, rank 1's refresh follows in the next gap, and no refresh is issued with nothing owed.
+
+2. Late read after an early end (protocol model).
+   Start a sweep with ``beats`` 2.
+   Accept both reads of the first step, but let the controller hold the second read (``ctl_ready`` low during the drain).
+   Assert ``rst_phy_n`` for 8 cycles, then start a new sweep as soon as the sequencer shows DONE.
+   The earlier design entered DONE once its output register was empty, and the held read's beat was counted in the new sweep's first step.
+   Expected: DONE with code 2 only after that beat has been compared or ``TIMEOUT`` cycles have passed, and the new sweep's counts hold only its own beats.
+
+3. Command in the cycle after an acceptance (issue model).
+   With tmrd 4 or more and ``ctl_cmd_ready`` held high, start a sweep.
+   The earlier design loaded the Vref MR write in the cycle after the DFE MR write was accepted, before its timer was loaded, and it was accepted two cycles after the DFE write.
+   Expected: the Vref write is accepted no earlier than tmrd cycles after the DFE write, and every acceptance is at least three cycles after the previous one.
+
+4. Tick at the edge of a load (issue model).
+   Set rank_mask 1, trefi 20 and ``settle`` between 60 and 90 (sweep all values, ``beats`` 4).
+   The settle wait brings rank 0 to three owed refreshes, and for some settle value the tick that brings it to four falls at the edge at which a write or read is loaded.
+   The earlier design presented that write or read while the rank owed four.
+   Expected: after such a tick the next command presented is the refresh of rank 0.
+
+5. Start during a PHY reset (issue model, progress check).
+   Hold ``rst_phy_n`` low and write ``CONTROL.start``.
+   The earlier design, which ended a sweep only at the reset's assertion, stayed in RUN with nothing to present.
+   Expected: DONE with code 2 within a few cycles, and ``ctl_cmd_valid`` low throughout.
+
+6. Deadline beyond the stall bound (issue model, trefi 15).
+   Two PHY resets of two cycles withdraw the refresh of a rank that owes four, and the next tick would make it owe five.
+   This is outside the bound of section Refresh and is kept as a test of the saturation.
+   With trefi 50, hold ``ctl_cmd_ready`` low for 400 cycles in DONE and then release it.
+   Expected: each rank receives four refreshes (five if a tick falls in the window) in the next 45 cycles, not eight.

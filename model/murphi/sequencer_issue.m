@@ -1,0 +1,428 @@
+-- sequencer issue pipeline, one rule firing per ck_core cycle
+
+const
+  RANKS: 2;
+  BEATS: 2;
+  -- scaled from 4096, 310 and 16
+  TREFI: 16;
+  TRFC: 5;
+  TMRD: 4;
+  STALL: 1;
+  OWED_MAX: 4;
+  EVENTS: 2;
+  WAIT_LIMIT: 100;
+  PHY_RESET_MAX: 2;
+  -- timer load: the timer starts one cycle after acceptance and the next
+  -- command is accepted at least one cycle after its load
+  RFC_LOAD: (TRFC > 3) ? TRFC - 3 : 0;
+  MRD_LOAD: (TMRD > 3) ? TMRD - 3 : 0;
+
+type
+  rank_t: 0..RANKS-1;
+  beat_t: 0..BEATS-1;
+  owed_t: 0..OWED_MAX;
+  timer_t: 0..RFC_LOAD + MRD_LOAD;
+  kind_t: enum { MRW, WR, RD, REF };
+
+  state_t: enum { IDLE, RUN, DONE };
+  phase_t: enum { P_DFE, P_VREF, P_DELAY, P_SETTLE, P_RELOAD, P_WRITE, P_READ,
+                  P_WAIT, P_STORE, P_GAP, P_EDGE, P_END };
+  after_gap_t: enum { G_DELAY, G_VREF };
+  event_t: enum { E_NONE, E_DONE, E_OTHER, E_ABORT, E_STOP, E_START, E_NEXT,
+                  E_PHY };
+
+var
+  state: state_t;
+  phase: phase_t;
+  after_gap: after_gap_t;
+  end_to_idle: boolean;
+  index: beat_t;
+  target: rank_t;
+
+  cmd_valid: boolean;
+  cmd_kind: kind_t;
+  cmd_rank: rank_t;
+  accepted: boolean;
+  timer: array [rank_t] of timer_t;
+  owed: array [rank_t] of owed_t;
+  interval: 0..TREFI-1;
+  tick: boolean;
+  phy_reset: boolean;
+  phy_reset_cycles: 0..PHY_RESET_MAX;
+
+  -- environment and checks
+  stall: 0..STALL;
+  events_left: 0..EVENTS;
+  since_refresh: array [rank_t] of 0..TRFC;
+  since_mode: array [rank_t] of 0..TMRD;
+  cmd_current_duty: boolean;
+  waited: 0..WAIT_LIMIT;
+
+function duty(): boolean;
+begin
+  return state != IDLE;
+end;
+
+function program_phase(p: phase_t): boolean;
+begin
+  return p = P_DFE | p = P_VREF | p = P_WRITE | p = P_READ;
+end;
+
+function refresh_phase(): boolean;
+begin
+  if state = DONE then return true; endif;
+  if state = RUN then
+    return phase = P_GAP | phase = P_EDGE | phase = P_END;
+  endif;
+  return false;
+end;
+
+startstate
+begin
+  state := IDLE;
+  undefine phase;
+  undefine after_gap;
+  end_to_idle := false;
+  index := 0;
+  target := 0;
+  cmd_valid := false;
+  undefine cmd_kind;
+  undefine cmd_rank;
+  accepted := false;
+  for r: rank_t do
+    timer[r] := 0;
+    owed[r] := 0;
+    since_refresh[r] := TRFC;
+    since_mode[r] := TMRD;
+  endfor;
+  interval := 0;
+  tick := false;
+  phy_reset := false;
+  phy_reset_cycles := 0;
+  stall := 0;
+  events_left := EVENTS;
+  cmd_current_duty := false;
+  waited := 0;
+end;
+
+ruleset ready: boolean; event: event_t; train: rank_t do
+rule "cycle"
+  -- the controller accepts within STALL cycles
+  !(cmd_valid & !ready & stall = STALL)
+  & (ready | cmd_valid)
+  & (train = 0 | event = E_START | event = E_NEXT)
+  & (event != E_ABORT | (state = RUN & phase != P_END & events_left > 0))
+  & (event != E_STOP | (state != IDLE & events_left > 0))
+  & (event != E_START | state != RUN)
+  & (event != E_NEXT | state = DONE)
+  & (event != E_PHY | phy_reset | events_left > 0)
+  & (event = E_PHY | phy_reset_cycles < PHY_RESET_MAX)
+  & (event != E_DONE | (state = RUN & (phase = P_SETTLE | phase = P_WAIT
+                                       | phase = P_STORE | phase = P_EDGE
+                                       | phase = P_END)))
+  & (event != E_OTHER | (state = RUN & (phase = P_STORE | phase = P_EDGE)))
+==>
+var
+  accept: boolean;
+  load: boolean;
+  load_kind: kind_t;
+  load_rank: rank_t;
+  urgent: boolean;
+  pick: boolean;
+  progress: boolean;
+  next_owed: array [rank_t] of 0..OWED_MAX+1;
+begin
+  accept := cmd_valid & ready;
+  progress := false;
+
+  -- spec checks at acceptance
+  if accept then
+    assert since_refresh[cmd_rank] >= TRFC - 1 "command within trfc of a refresh";
+    assert since_mode[cmd_rank] >= TMRD - 1 "command within tmrd of a mode-register write";
+    if cmd_kind != REF then
+      progress := true;
+    endif;
+  endif;
+  if accepted & cmd_kind = REF & duty() & cmd_current_duty then
+    assert owed[cmd_rank] > 0 "refresh issued with nothing owed";
+  endif;
+
+  -- owed refreshes: the tick adds one, an accepted refresh pays one
+  for r: rank_t do
+    next_owed[r] := owed[r];
+    if tick & duty() then
+      next_owed[r] := next_owed[r] + 1;
+    endif;
+    if accepted & cmd_kind = REF & cmd_rank = r & duty() & owed[r] > 0 then
+      next_owed[r] := next_owed[r] - 1;
+    endif;
+    assert next_owed[r] <= OWED_MAX "a rank owes a fifth refresh";
+  endfor;
+
+  -- issue decision from the registered state
+  load := false;
+  undefine load_kind;
+  undefine load_rank;
+  urgent := false;
+  for r: rank_t do
+    if owed[r] = OWED_MAX then urgent := true; endif;
+  endfor;
+  if !cmd_valid & !accepted & !tick & !phy_reset & state != IDLE then
+    if urgent then
+      for r: rank_t do
+        if !load & owed[r] = OWED_MAX & timer[r] = 0 then
+          load := true;
+          load_kind := REF;
+          load_rank := r;
+        endif;
+      endfor;
+    elsif refresh_phase() then
+      for r: rank_t do
+        if !load & owed[r] > 0 & timer[r] = 0 then
+          load := true;
+          load_kind := REF;
+          load_rank := r;
+        endif;
+      endfor;
+    elsif state = RUN & program_phase(phase) & timer[target] = 0 then
+      load := true;
+      load_rank := target;
+      if phase = P_WRITE then
+        load_kind := WR;
+      elsif phase = P_READ then
+        load_kind := RD;
+      else
+        load_kind := MRW;
+      endif;
+    endif;
+  endif;
+
+  -- a rank that owes four gets its refresh before any other command
+  if load then
+    for r: rank_t do
+      if next_owed[r] = OWED_MAX then
+        assert load_kind = REF & next_owed[load_rank] = OWED_MAX
+          "command issued while a rank owes four refreshes";
+      endif;
+    endfor;
+  endif;
+
+  -- per-rank timers, loaded one cycle after acceptance from the command
+  -- still in the output register
+  for r: rank_t do
+    if accepted & cmd_rank = r & cmd_kind = REF then
+      timer[r] := RFC_LOAD;
+    elsif accepted & cmd_rank = r & cmd_kind = MRW then
+      timer[r] := MRD_LOAD;
+    elsif timer[r] > 0 then
+      timer[r] := timer[r] - 1;
+    endif;
+  endfor;
+
+  -- ghost spacing counters, from the acceptance edge
+  for r: rank_t do
+    if accept & cmd_rank = r & cmd_kind = REF then
+      since_refresh[r] := 0;
+    elsif since_refresh[r] < TRFC then
+      since_refresh[r] := since_refresh[r] + 1;
+    endif;
+    if accept & cmd_rank = r & cmd_kind = MRW then
+      since_mode[r] := 0;
+    elsif since_mode[r] < TMRD then
+      since_mode[r] := since_mode[r] + 1;
+    endif;
+  endfor;
+
+  -- output register, held until accepted, withdrawn only by the PHY reset
+  accepted := accept;
+  if accept | phy_reset | !cmd_valid then
+    stall := 0;
+  else
+    stall := stall + 1;
+  endif;
+  if load then
+    cmd_valid := true;
+    cmd_kind := load_kind;
+    cmd_rank := load_rank;
+    cmd_current_duty := true;
+  elsif accept | phy_reset then
+    cmd_valid := false;
+  endif;
+  if !cmd_valid & !accepted then
+    undefine cmd_kind;
+    undefine cmd_rank;
+    cmd_current_duty := false;
+  endif;
+
+  for r: rank_t do
+    owed[r] := next_owed[r];
+  endfor;
+
+  -- refresh interval, the tick is registered one cycle ahead of the count
+  if duty() then
+    tick := interval = TREFI - 1;
+    if interval = TREFI - 1 then
+      interval := 0;
+    else
+      interval := interval + 1;
+    endif;
+  endif;
+
+  -- program phases
+  if state = RUN then
+    if load & program_phase(phase) & load_kind != REF then
+      switch phase
+      case P_DFE:
+        phase := P_VREF;
+      case P_VREF:
+        phase := P_DELAY;
+      case P_WRITE:
+        if index = BEATS - 1 then
+          index := 0;
+          phase := P_READ;
+        else
+          index := index + 1;
+        endif;
+      case P_READ:
+        if index = BEATS - 1 then
+          index := 0;
+          phase := P_WAIT;
+        else
+          index := index + 1;
+        endif;
+      else
+      endswitch;
+    else
+      switch phase
+      case P_DELAY:
+        phase := P_SETTLE;
+        progress := true;
+      case P_SETTLE:
+        if event = E_DONE then
+          phase := P_RELOAD;
+          progress := true;
+        endif;
+      case P_RELOAD:
+        phase := P_WRITE;
+        progress := true;
+      case P_WAIT:
+        if event = E_DONE & !cmd_valid then
+          phase := P_STORE;
+          progress := true;
+        endif;
+      case P_STORE:
+        if event = E_DONE then
+          phase := P_EDGE;
+        else
+          after_gap := G_DELAY;
+          phase := P_GAP;
+        endif;
+        progress := true;
+      case P_EDGE:
+        if event = E_DONE then
+          state := DONE;
+          undefine phase;
+          progress := true;
+        elsif event = E_OTHER then
+          after_gap := G_VREF;
+          phase := P_GAP;
+          progress := true;
+        endif;
+      case P_GAP:
+        if !cmd_valid & !accepted & !load
+           & forall r: rank_t do owed[r] = 0 end then
+          if after_gap = G_DELAY then
+            phase := P_DELAY;
+          else
+            phase := P_VREF;
+          endif;
+          undefine after_gap;
+          progress := true;
+        endif;
+      case P_END:
+        if event = E_DONE & !cmd_valid & !accepted then
+          progress := true;
+          undefine phase;
+          if end_to_idle then
+            state := IDLE;
+          else
+            state := DONE;
+          endif;
+          end_to_idle := false;
+        endif;
+      else
+      endswitch;
+    endif;
+  endif;
+
+  -- packet commands and aborts
+  switch event
+  case E_ABORT:
+    events_left := events_left - 1;
+    phase := P_END;
+    undefine after_gap;
+    index := 0;
+  case E_STOP:
+    events_left := events_left - 1;
+    if state = RUN then
+      phase := P_END;
+      undefine after_gap;
+      index := 0;
+      end_to_idle := true;
+    else
+      state := IDLE;
+    endif;
+  case E_START, E_NEXT:
+    if state = IDLE then
+      interval := 0;
+      tick := false;
+    endif;
+    state := RUN;
+    phase := P_DFE;
+    undefine after_gap;
+    index := 0;
+    target := train;
+    end_to_idle := false;
+  case E_PHY:
+    if phy_reset then
+      phy_reset := false;
+    else
+      events_left := events_left - 1;
+      phy_reset := true;
+    endif;
+  else
+  endswitch;
+
+  -- the PHY reset ends a sweep whenever it is seen low in RUN
+  if phy_reset & state = RUN & phase != P_END then
+    phase := P_END;
+    undefine after_gap;
+    index := 0;
+  endif;
+  if phy_reset then
+    phy_reset_cycles := phy_reset_cycles + 1;
+  else
+    phy_reset_cycles := 0;
+  endif;
+
+  -- leaving refresh duty
+  if state = IDLE then
+    for r: rank_t do
+      owed[r] := 0;
+    endfor;
+    interval := 0;
+    tick := false;
+    cmd_current_duty := false;
+  endif;
+
+  -- bounded wait for the sequencer's own progress
+  if state = RUN & !progress & !phy_reset
+     & (program_phase(phase) | phase = P_GAP | (phase = P_END & cmd_valid)) then
+    assert waited < WAIT_LIMIT "sequencer makes no progress";
+    waited := waited + 1;
+  else
+    waited := 0;
+  endif;
+end;
+endruleset;
+
