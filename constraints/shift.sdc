@@ -1,0 +1,47 @@
+# scan clock, through every test clock mux
+create_clock -name ck_scan -period 10000 [get_ports ck_scan]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# test clock muxes select ck_scan for every register
+set_case_analysis 1 [get_ports scan_mode]
+# the chains shift, so every scan flop takes its scan input
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the SRAM views are typical only, so their delays get twice the cells' derate
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
+
+# tester ports, against the mean arrival of the scan tree
+source /opt/signoff/sdc.tcl
+set scan_outside [at_mean_arrival ck_scan]
+
+set_input_delay {*}$scan_outside -max 3000 [get_ports scan_in*]
+set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$scan_outside -max 3000 [get_ports scan_out*]
+set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
+
+# functional ports toggle with the shift and are held or ignored by the tester; the functional
+# clock ports are deselected by every test clock mux
+set functional_inputs [get_ports {ck_core rck* lane*_dq* lane*_vld ctl_rd_ready ctl_wr_* ctl_cmd_ready ctl_pkt_in_valid ctl_pkt_in_last ctl_pkt_in_data* ctl_pkt_out_ready}]
+set_input_delay {*}$scan_outside -max 3000 $functional_inputs
+set_input_delay {*}$scan_outside -min 0 $functional_inputs
+set functional_outputs [get_ports -filter "direction == output" {ctl_* phy_*}]
+set_output_delay {*}$scan_outside -max 3000 $functional_outputs
+set_output_delay {*}$scan_outside -min 0 $functional_outputs
+
+# asynchronous resets
+set resets [get_ports {rst_core_n rst_phy_n}]
+set_input_delay {*}$scan_outside 0 $resets
+# an asynchronous input has no hold relation to the scan clock
+set_false_path -hold -from $resets
+# the reset synchronizers still assert asynchronously in this mode, under the same bound as in function
+set_max_delay 600 -ignore_clock_latency -from $resets

@@ -1,0 +1,45 @@
+export PLATFORM = asap7
+export DESIGN_NAME = balsamroot
+export DESIGN_NICKNAME = balsamroot
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
+include $(PROJECT_ROOT)/tools/tools.mk
+
+export OPENROAD_EXE = $(PNR_EXE)
+export NUM_CORES = 8
+
+# synthesis, done before the flow
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/$(DESIGN_NAME).v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export FLOORPLAN_PLAN = $(FLOW_BUILD)/floorplan/plan.tcl
+include $(FLOW_BUILD)/floorplan/outline.mk
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/clock_muxes.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.62
+export SKIP_REPORT_METRICS = 1
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
