@@ -21,7 +21,7 @@ A sweep issues, in this order:
 4. after the last delay step of a Vref step, ``edge_start`` and the wait for ``edge_done``.
 
 The delay loop ends after the step whose delay is at or above ``delay_last``, and the Vref loop after the step at or above ``vref_last``, so a first value above the last value gives a single step.
-A ``beats`` value of 0 is taken as 1.
+A ``beats`` value (``SWEEP.beats``, 16 bits) of 0 is taken as 1.
 Writes and reads of a step go to the rank ``SWEEP.rank``, at the bank group, bank and row of ``TRAIN_ADDR``, and at columns ``TRAIN_ADDR.column`` + *k* (modulo 2048) for beat *k*.
 After the last Vref step the sequencer enters DONE with error code 0.
 
@@ -35,13 +35,13 @@ RUN is divided into the phases below, which are internal.
 state  phase     action                                                      leaves when
 ====== ========= =========================================================== ==============================================
 IDLE             no refresh duty, owed counts and interval held at zero      start
-RUN    DFE       presents the DFE mode-register write                        the write is loaded
-RUN    VREF      presents the Vref mode-register write                       the write is loaded
-RUN    DELAY     sends the delay update (one cycle)                          always
+RUN    DFE       presents the DFE mode-register write                        the write is chosen
+RUN    VREF      presents the Vref mode-register write                       the write is chosen
+RUN    DELAY     sends the delay update once the output buffer is empty      the update is sent
 RUN    SETTLE    waits ``settle`` + 1 cycles                                 the count ends, with ``pattern_reload``
 RUN    RELOAD    clears the step's read and beat counts                      always
-RUN    WRITE     presents the step's writes in column order                  the last write is loaded
-RUN    READ      presents the step's reads, ``compare_enable`` high          the last read is loaded
+RUN    WRITE     presents the step's writes in column order                  the last write is chosen
+RUN    READ      presents the step's reads, ``compare_enable`` high          the last read is chosen
 RUN    WAIT      counts ``beats_compared`` of both subchannels               both reach ``beats``, with ``counts_store``
 RUN    STORE     one cycle while the counts are stored                       always, to EDGE or GAP
 RUN    GAP       issues every owed refresh                                   no rank owes and no command is in flight
@@ -50,8 +50,9 @@ RUN    END       early end, see below                                        its
 DONE             refresh duty continues, maps and tables belong to packets   start, next or stop
 ====== ========= =========================================================== ==============================================
 
+The delay update waits for the MR write before it to be accepted, so the PHY never changes its delay ahead of a Vref or DFE write still held by the controller.
 ``pattern_enable`` is high in RUN, including END.
-``compare_enable`` rises when the last write of a step is loaded and falls with ``counts_store`` or at the end of END.
+``compare_enable`` rises when the last write of a step is chosen and falls with ``counts_store`` or at the end of END.
 
 Step timing
 -----------
@@ -93,46 +94,84 @@ Refreshes are placed between them by the rules below.
 Issue pipeline
 --------------
 
-``ctl_cmd_ready`` arrives late in the cycle from the north pins.
-It drives only the ``ctl_cmd_valid`` flop and a one-bit acceptance register (``accepted``), so an acceptance updates the owed counts, the rank timers and the step's read count one cycle after the edge at which it happened.
-The next command is chosen from registered state and loaded into the output register only when every condition below holds.
+Commands leave through a two-entry output buffer.
+The head is the ``ctl_cmd_valid`` and ``ctl_cmd_data`` register, and the spare entry holds a program command that was chosen while the head was held.
+``ctl_cmd_ready`` arrives late in the cycle from the north pins, so it drives only the head's select between two values prepared from registers, the spare's valid flop and a one-bit acceptance register (``accepted``).
+The accepted command's opcode and rank are registered with it, and the owed counts, the rank timers and the step's read count are updated from them one cycle after the edge at which the command was accepted.
 
-==================================== =========================================================
-stall                                reason
-==================================== =========================================================
-``ctl_cmd_valid`` high               the output register holds a command
-``accepted`` high                    the timers and owed counts do not yet show the last acceptance
-the interval tick is due this cycle  the owed counts change at this edge
-``rst_phy_n`` low (synchronized)     no command is presented during the PHY reset
-state IDLE                           no duty
-==================================== =========================================================
+At each edge the buffer is updated as follows, where the head is free when it is empty or its command is accepted at that edge.
 
-Consecutive acceptances are therefore at least three cycles apart.
-When a command may be loaded, the first matching row chooses it:
+================================================= ======================= ====================
+case                                              head                    spare
+================================================= ======================= ====================
+head free, spare released                         takes the spare         empties
+head free, spare not released, command chosen     takes the command       unchanged
+head held, program command chosen                 holds                   takes the command
+synchronized ``rst_phy_n`` low                    empties                 empties
+================================================= ======================= ====================
+
+The spare is released when no rank is urgent, the timer of its rank has expired and no refresh or MR write is in the head or was accepted in the previous cycle.
+A refresh is only ever placed in the head.
+Choosing one changes no other state, so a refresh that finds the head held is chosen again in the next cycle, and an urgent refresh can pass a command waiting in the spare.
+Program commands never pass one another.
+
+The issue stage chooses at most one command per cycle from registered state.
+It chooses none while any of the conditions below holds.
+
+============================================================ =========================================================
+stall                                                        reason
+============================================================ =========================================================
+a refresh or MR write in the head, or accepted last cycle    its rank's timer does not yet show it
+``rst_phy_n`` low (synchronized)                             no command is presented during the PHY reset
+state IDLE                                                   no duty
+============================================================ =========================================================
+
+Otherwise the first matching row chooses the command:
 
 ==== ========================================== =================================================================
 row  condition                                  command
 ==== ========================================== =================================================================
-1    a rank owes four                           refresh to the lowest such rank whose timer has expired, else none
+1    a rank is urgent                           refresh to the lowest urgent rank whose timer has expired, else none
 2    DONE, or phase GAP, EDGE or END            refresh to the lowest owing rank whose timer has expired
-3    phase DFE, VREF, WRITE or READ             the next program command, if the training rank's timer has expired
+3    phase DFE, VREF, WRITE or READ             the next program command, if the spare is empty and the training
+                                                rank's timer has expired
 ==== ========================================== =================================================================
+
+A rank is urgent when it owes four, or owes three and the interval tick adds one at this edge.
+The tick is registered one cycle ahead of the count, so no command other than the urgent refresh enters the head at or after the edge at which a rank comes to owe four.
+A command already in the head stays there until accepted, and one in the spare waits.
 
 Each rank has a timer and an owed count, updated at every edge as follows.
 
-============================================== ===================================================
-event at the edge                              update
-============================================== ===================================================
-``accepted`` and a refresh to the rank         timer = max(trfc − 3, 0), owed count − 1 if above 0
-``accepted`` and an MR write to the rank       timer = max(tmrd − 3, 0)
-otherwise                                      timer − 1 if above 0
-interval tick, rank in ``rank_mask``           owed count + 1, held at 4
-state IDLE                                     owed count = 0 (the timer keeps counting)
-============================================== ===================================================
+================================================ ===================================================
+event at the edge                                update
+================================================ ===================================================
+``accepted``, a refresh to the rank              timer = max(trfc − 3, 0), owed count − 1 if above 0
+``accepted``, an MR write to the rank            timer = max(tmrd − 3, 0)
+otherwise                                        timer − 1 if above 0
+interval tick, rank in ``rank_mask``             owed count + 1
+owed count five                                  owed count = 4, whatever else happens
+state IDLE                                       owed count = 0 (the timer keeps counting)
+================================================ ===================================================
 
-A tick and an accepted refresh at the same edge leave the count unchanged.
-The timer's load value is three less than the rule's figure because the timer starts one cycle after the acceptance and a loaded command is accepted one cycle after its load at the earliest.
-With trfc or tmrd below 3, the three-cycle spacing of the pipeline is the binding limit.
+A tick and a refresh accepted at the same edge leave the count unchanged.
+Because the payment comes one edge after the acceptance, a rank that owes four shows five for that one cycle and then four.
+Without a refresh accepted at the tick's edge the count also falls back to four, and the refresh of that interval is lost.
+The timer's load value is three less than the rule's figure.
+This is because the timer starts one cycle after the acceptance, a command enters the head one cycle after its rank's timer reaches zero, and it is accepted one cycle later at the earliest.
+
+With ``ctl_cmd_ready`` held high the acceptances are spaced as below.
+Each write or read moves one 640-bit beat, so the read phase returns 640 bits per cycle.
+A directed test holds ``ctl_cmd_ready`` high with ``beats`` 1, 16 and 300 and checks every spacing of the table exactly, including urgent refreshes that fall inside the stream (trefi 20).
+
+=================================================================== ==========================
+sequence                                                            cycles between acceptances
+=================================================================== ==========================
+writes and reads of a step, from the first write to the last read   1
+MR write, then the next command to the training rank                max(tmrd, 3)
+refresh, then the next command to the same rank                     max(trfc, 3)
+refresh or MR write, then a command to another rank                 3
+=================================================================== ==========================
 
 Per-rank timing
 ---------------
@@ -156,13 +195,16 @@ A rank that owes four gets its refresh before any other command, in any phase.
 An accepted refresh pays one owed refresh of its rank if one is owed.
 A refresh still held when a stop ends the duty is delivered, and if a start follows before it is accepted it pays one of the new duty's refreshes.
 
-The deadline holds, and no rank ever owes five, when the controller accepts every command within *S* cycles of its presentation and
+The deadline holds, and no rank ever owes five, when the controller holds ``ctl_cmd_ready`` low for at most *S* cycles while a command is presented and
 
-    trefi ≥ R (S + 3) + max(trfc, tmrd) + S + 4,
+    trefi ≥ R (S + 3) + max(trfc, tmrd) + S − 3,
 
 where R is the number of ranks in the mask.
-At the reset values (trefi 4096, trfc 310) this allows *S* up to 1258 cycles with two ranks and 754 with four.
-A controller that stalls longer, or a PHY reset that withdraws refreshes, can let a count reach four at a tick.
+The bound follows from the worst case, in which the head holds an MR write to the training rank when the ranks become urgent.
+That write is accepted at most S cycles after the tick, and the last urgent refresh is accepted at most S + max(trfc, tmrd) + (R − 1)(S + 3) + S cycles after the tick, which must be no later than the next tick.
+The spare does not add to this, because it is not released while a rank is urgent.
+At the reset values (trefi 4096, trfc 310) this allows *S* up to 1261 cycles with two ranks and 755 with four.
+A controller that stalls longer, or a PHY reset that withdraws refreshes, can let a tick find a rank owing four with no refresh accepted at that edge.
 The count then stays at four, and the refresh of that interval is lost.
 
 Early end
@@ -181,13 +223,14 @@ code  cause       detection
 4     timeout     in WAIT, the beats are short after ``TIMEOUT`` counted cycles
 ===== =========== ================================================================
 
-The timeout counts the cycles of WAIT in which no command is held, so it starts once the last read has been accepted and pauses while an urgent refresh waits for the controller.
+The timeout counts the cycles of WAIT in which the output buffer is empty, so it starts once the last read has been accepted and pauses while an urgent refresh waits for the controller.
 
-In END the sequencer issues no program command, but keeps its refresh duty.
-A command already presented stays on ``ctl_cmd_data`` until accepted, except that ``rst_phy_n`` withdraws it within two cycles of its assertion at the pin and nothing is presented while it is low.
+In END the sequencer chooses no program command, but keeps its refresh duty.
+Commands already in the output buffer, at most two, are still delivered in order.
+The exception is ``rst_phy_n``, which withdraws both within two cycles of its assertion at the pin, and nothing is presented while it is low.
 END finishes, with ``counts_discard`` and ``compare_enable`` low, when all of these hold:
 
-- no command is held or awaiting its update;
+- the output buffer is empty and no acceptance is awaiting its update;
 - an ``edge_start`` of the sweep has been answered by ``edge_done``;
 - the step has had no write or read accepted, or every read accepted in the step has been compared on both subchannels, or ``TIMEOUT`` counted cycles have passed in END (a timeout end does not wait again).
 
@@ -196,13 +239,17 @@ The wait keeps a write or read of the ended sweep from being executed, and a rea
 It relies on the controller executing every accepted command and returning every read within ``TIMEOUT`` cycles, including a drain (``TIMEOUT`` must exceed ``DRAIN`` plus the channel's read latency).
 ``CONTROL.stop`` in DONE enters IDLE at once.
 ``CONTROL.start`` and ``CONTROL.next`` in RUN are ignored, as are abort and next in IDLE.
-Stop outranks start and next in the same write, and start outranks next.
+In one write abort outranks stop, stop outranks start, and start outranks next, and an outranked bit is ignored.
+So abort with start in IDLE leaves the sequencer in IDLE, and abort with stop in RUN ends the sweep in DONE.
 
 Packet delay writes
 -------------------
 
 A packet delay write (``pkt_dly_*``) outside RUN appears on the ``phy_dly`` port one cycle later.
 In RUN the packet port refuses it with status busy, and any update that still arrives is dropped, so the sweep's own updates never meet one.
+``phy_dly_all``, ``phy_dly_bit`` and ``phy_dly_value`` are zero after ``rst_core_n`` and hold the last update between updates.
+The packet port's delay fields have no reset, so they are taken only in a cycle with ``pkt_dly_valid`` high.
+``ctl_cmd_data`` is also zero after ``rst_core_n`` and keeps the last command after it is accepted, so no output of the sequencer is unknown after reset.
 
 Model check
 -----------
@@ -212,21 +259,26 @@ Both use two ranks and two beats a step, which is the smallest size at which ref
 
 ``sequencer_protocol.m`` is a message model.
 The sequencer, a two-entry controller queue with back-pressure, the training rank and a second rank, two read-return channels (one per subchannel), the comparator, the edge finder, the refresh timer, the packet port and deskew act in any interleaving.
+The sequencer's output is the head and the spare entry, program commands go to the spare while the head is held, and an urgent refresh may pass the spare.
 It covers two Vref steps of two delay steps, two sweeps (start, next or a start after a stop) and two disturbances chosen from abort, stop, flush of either subchannel, PHY reset and a lost beat.
 The rank records, for each column, the step, pattern position, delay, Vref and DFE value it was written with.
-It checks that training commands reach the rank in program order, that stored counts come only from the step's own beats compared against the pattern they were written with (which catches a read before its write, a stale write or beat, and a pattern consumed by another write), that the owed counts equal the refreshes due, that no refresh is issued with nothing owed, that the edge finder is never started or its maps written while it runs, that nothing is presented during a PHY reset, and that no state is stuck.
+It checks that training commands reach the rank in program order, that stored counts come only from the step's own beats compared against the pattern they were written with (which catches a read before its write, a stale write or beat, and a pattern consumed by another write), that the owed counts equal the refreshes due, that no refresh is issued with nothing owed, that the edge finder is never started or its maps written while it runs, that nothing is presented or held during a PHY reset, that the spare holds only a command of the running sweep, and that no state is stuck.
 Time is abstract, so refresh ticks are only allowed while no rank owes four, and the step and end timeouts fire only when nothing of the step is still in flight.
 
 ``sequencer_issue.m`` is cycle-accurate, with one rule firing per ck_core cycle.
-It holds the output register, ``accepted``, both timers and owed counts, the interval counter and tick, and the phases, with the stalls and tables above and no others.
+It holds the head and spare entries, ``accepted`` with the accepted command's opcode and rank, both timers and owed counts, the interval counter and tick, and the phases, with the buffer rules, stalls and tables above and no others.
 The controller's ready, the training rank at each start, and one event per cycle (abort, stop, start, next, PHY reset assertion or release, end of settle, end of the wait, edge done, last step) are inputs.
 The settle, wait and edge phases may last any number of cycles, which covers every sweep length.
-It checks the trfc and tmrd spacing from acceptance, that no rank owes a fifth refresh, that nothing but an urgent refresh is loaded while a rank owes four, that no refresh is paid with nothing owed, and that the sequencer never waits more than 100 cycles on itself (program phases, GAP and a held command in END).
+It checks the trfc and tmrd spacing from acceptance, that the owed counts equal the refreshes due when each is paid at its acceptance, that no rank owes a fifth refresh, that no command but the urgent refresh enters the head while a rank owes four, that no refresh is paid with nothing owed, that the accepted program commands of a sweep are a prefix of its program, that the buffer is empty from the second cycle of a PHY reset, that the spare is empty outside the program phases, WAIT and END, and that the sequencer never waits more than 100 cycles on itself (program phases, GAP and a held command in END).
 
 The timers are scaled down to trfc 5, tmrd 4 and trefi 16, the controller stalls at most one cycle, and a PHY reset lasts at most two cycles.
-With no aborts the deadline holds from trefi 12, and with two aborts or PHY resets from trefi 16, both below the bound above (18).
+With no aborts the deadline holds at every trefi tried down to 9, and with two aborts or PHY resets from trefi 15.
+With a two-cycle stall and no aborts it holds from trefi 12.
+The bound of section Refresh gives 11 and 14 for the cases without aborts.
+Below trefi 11 the owed refreshes arrive about as fast as they can be issued, so GAP can last longer than 100 cycles and the progress check fails.
+These figures were found with that check removed.
 
-The models leave out ``rst_core_n``, which resets the whole block, the packet port's own decisions (busy responses, register writes refused in RUN), the contents of the delay, Vref and DFE values beyond their identity, more than two ranks, more than two beats, timeouts that expire while a read is still on its way, and the comparator's and edge finder's internal pipelines.
+The models leave out ``rst_core_n``, which resets the whole block, several CONTROL bits in one write, the packet port's own decisions (busy responses, register writes refused in RUN), the contents of the delay, Vref and DFE values beyond their identity, more than two ranks, more than two beats, timeouts that expire while a read is still on its way, and the comparator's and edge finder's internal pipelines.
 
 Results
 ~~~~~~~
@@ -234,14 +286,40 @@ Results
 ================== ============ ============= ======== ==========
 model              states       rules fired   time     result
 ================== ============ ============= ======== ==========
-sequencer_protocol 15,145,284   65,162,189    116 s    no error
-sequencer_issue    753,724      2,710,615     7 s      no error
+sequencer_protocol 15,817,869   68,184,508    130 s    no error
+sequencer_issue    922,678      3,211,332     11 s     no error
 ================== ============ ============= ======== ==========
+
+Each stall and bypass of the issue pipeline was removed from the issue model in turn, and each run below failed on the check shown.
+
+============================================================ ================================================== =======
+removed                                                      first failing check                                states
+============================================================ ================================================== =======
+urgency one edge ahead of the tick                           command shown while a rank owes four               363,427
+stall on a refresh or MR write in the head                   spare empty outside the program phases             16
+stall in the cycle after a refresh or MR write is accepted   command within tmrd of an MR write                 337
+spare held while a rank is urgent                            command shown while a rank owes four               365,832
+spare held until its rank's timer expires                    command within trfc of a refresh                   445,144
+urgent refresh placed in the head past the spare             a rank owes a fifth refresh                        569,989
+program command only into an empty spare                     program command loaded over the spare              1,374
+timer load of trfc − 4                                       command within trfc of a refresh                   10,369
+timer load of tmrd − 4                                       command within tmrd of an MR write                 589
+buffer withdrawn by the PHY reset                            buffer empty from the second cycle of a PHY reset  140
+count of five for one cycle (trefi 15)                       owed count differs from the refreshes due          821,042
+============================================================ ================================================== =======
+
+One condition is implied by the others, and removing it leaves the model without error.
+The spare is never released behind a refresh or MR write to its own rank, because that rank's timer then holds the spare anyway.
+It is kept, so that the rule holds without that argument.
+An earlier form also stalled a refresh while the spare was being released.
+The model showed that a refresh that loses the head to the spare is simply chosen again, so that stall was removed.
+Without it, a program command chosen in the cycle of a release would be lost, so the empty spare became a condition of its own.
+In the message model, ending a sweep without waiting for the spare fails on the spare check within 343,772 states.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
 
-Each counterexample below was found by a model run on an earlier form of the design and led to the rule now stated.
+Each counterexample below was found on an earlier form of the design, or on the present one with one rule removed, and led to the rule now stated.
 Each is a directed test, starting from the state after ``rst_core_n`` with REFRESH.rank_mask 3.
 
 1. Refresh held across stop and start (protocol model).
@@ -261,12 +339,13 @@ Each is a directed test, starting from the state after ``rst_core_n`` with REFRE
 3. Command in the cycle after an acceptance (issue model).
    With tmrd 4 or more and ``ctl_cmd_ready`` held high, start a sweep.
    The earlier design loaded the Vref MR write in the cycle after the DFE MR write was accepted, before its timer was loaded, and it was accepted two cycles after the DFE write.
-   Expected: the Vref write is accepted no earlier than tmrd cycles after the DFE write, and every acceptance is at least three cycles after the previous one.
+   Expected: the Vref write is accepted exactly tmrd cycles after the DFE write.
 
 4. Tick at the edge of a load (issue model).
    Set rank_mask 1, trefi 20 and ``settle`` between 60 and 90 (sweep all values, ``beats`` 4).
    The settle wait brings rank 0 to three owed refreshes, and for some settle value the tick that brings it to four falls at the edge at which a write or read is loaded.
    The earlier design presented that write or read while the rank owed four.
+   Its fix stalled every choice in the cycle of a tick, which cost the write and read stream a cycle once per interval, so urgency is now taken one edge ahead of the tick instead.
    Expected: after such a tick the next command presented is the refresh of rank 0.
 
 5. Start during a PHY reset (issue model, progress check).
@@ -274,8 +353,37 @@ Each is a directed test, starting from the state after ``rst_core_n`` with REFRE
    The earlier design, which ended a sweep only at the reset's assertion, stayed in RUN with nothing to present.
    Expected: DONE with code 2 within a few cycles, and ``ctl_cmd_valid`` low throughout.
 
-6. Deadline beyond the stall bound (issue model, trefi 15).
+6. Deadline beyond the stall bound (issue model, trefi 14).
    Two PHY resets of two cycles withdraw the refresh of a rank that owes four, and the next tick would make it owe five.
    This is outside the bound of section Refresh and is kept as a test of the saturation.
    With trefi 50, hold ``ctl_cmd_ready`` low for 400 cycles in DONE and then release it.
    Expected: each rank receives four refreshes (five if a tick falls in the window) in the next 45 cycles, not eight.
+
+7. Staged command at the tick (issue model).
+   Set rank_mask 1, training rank 0, trefi 20, trfc 6, tmrd 4, ``beats`` 8 and ``settle`` from 56 to 64, with ``ctl_cmd_ready`` high.
+   In each run, hold ``ctl_cmd_ready`` low for one cycle, at cycle 60 to 129 after the start in turn, and repeat with rank_mask 3.
+   In some runs the next write or read goes to the spare while the head is held, and the tick that brings rank 0 to four comes before the head is accepted.
+   A form that released the spare whenever the head was free presented that command while rank 0 owed four.
+   Expected: the first command presented after such a tick is the refresh, and the staged command follows it.
+
+8. Staged command behind an urgent refresh to its rank (issue model).
+   In the runs of test 7, the urgent refresh to rank 0 passes a write or read staged for rank 0.
+   A form that released the spare as soon as the refresh had been accepted presented the staged command three cycles after the refresh.
+   Expected: the staged command is accepted no earlier than trfc cycles after the refresh, and exactly trfc cycles after it with ``ctl_cmd_ready`` high.
+
+9. Refresh accepted at the edge of the tick (simulation with random stalls, then the issue model).
+   Set rank_mask 1, training rank 0, trefi 20, trfc 4, ``settle`` 200 and ``beats`` 4.
+   When the first urgent refresh is presented during the settle wait, hold ``ctl_cmd_ready`` low for 12 to 19 cycles (one run each), so that in one run the refresh is accepted at the edge of the next tick.
+   The earlier design held the count at four at that tick and paid the refresh an edge later, which left three and lost one refresh.
+   The issue model finds the same at trefi 15 once it compares the owed counts with the refreshes due.
+   Expected: the rank still owes four after that edge, and the next command presented is its refresh.
+
+10. Delay update ahead of a held Vref write (top-level testbench, commands under refresh pressure).
+    With ``ctl_cmd_ready`` high, start a sweep, and when the Vref MR write is presented hold ``ctl_cmd_ready`` low for 1 to 6 cycles (one run each).
+    The earlier design sent the delay update in the cycle after the write was chosen, while the controller still held it.
+    Expected: ``phy_dly_valid`` rises only after the Vref write has been accepted.
+
+11. Several CONTROL bits in one write (top-level testbench).
+    In IDLE write abort with start, then start a sweep and write abort with stop, then in DONE write stop with next.
+    The earlier design started a sweep on abort with start and went to IDLE on abort with stop.
+    Expected: IDLE after the first write, DONE with code 1 after the second, and IDLE with the DFE value unchanged after the third.

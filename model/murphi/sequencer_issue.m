@@ -13,16 +13,17 @@ const
   WAIT_LIMIT: 100;
   PHY_RESET_MAX: 2;
   -- timer load: the timer starts one cycle after acceptance and the next
-  -- command is accepted at least one cycle after its load
+  -- command is accepted at least one cycle after it enters the head
   RFC_LOAD: (TRFC > 3) ? TRFC - 3 : 0;
   MRD_LOAD: (TMRD > 3) ? TMRD - 3 : 0;
 
 type
   rank_t: 0..RANKS-1;
   beat_t: 0..BEATS-1;
-  owed_t: 0..OWED_MAX;
+  owed_t: 0..OWED_MAX+1;
   timer_t: 0..RFC_LOAD + MRD_LOAD;
   kind_t: enum { MRW, WR, RD, REF };
+  program_t: enum { NO_PROGRAM, LAST_MRW, LAST_WR, LAST_RD };
 
   state_t: enum { IDLE, RUN, DONE };
   phase_t: enum { P_DFE, P_VREF, P_DELAY, P_SETTLE, P_RELOAD, P_WRITE, P_READ,
@@ -39,10 +40,21 @@ var
   index: beat_t;
   target: rank_t;
 
+  -- head (the ctl_cmd register) and spare entry
   cmd_valid: boolean;
   cmd_kind: kind_t;
   cmd_rank: rank_t;
+  cmd_index: beat_t;
+  spare_valid: boolean;
+  spare_kind: kind_t;
+  spare_rank: rank_t;
+  spare_index: beat_t;
+
+  -- registered acceptance
   accepted: boolean;
+  accepted_kind: kind_t;
+  accepted_rank: rank_t;
+
   timer: array [rank_t] of timer_t;
   owed: array [rank_t] of owed_t;
   interval: 0..TREFI-1;
@@ -53,9 +65,14 @@ var
   -- environment and checks
   stall: 0..STALL;
   events_left: 0..EVENTS;
+  due: array [rank_t] of owed_t;
   since_refresh: array [rank_t] of 0..TRFC;
   since_mode: array [rank_t] of 0..TMRD;
   cmd_current_duty: boolean;
+  spare_current_duty: boolean;
+  accepted_current_duty: boolean;
+  last_program: program_t;
+  last_index: beat_t;
   waited: 0..WAIT_LIMIT;
 
 function duty(): boolean;
@@ -77,6 +94,11 @@ begin
   return false;
 end;
 
+function special(k: kind_t): boolean;
+begin
+  return k = REF | k = MRW;
+end;
+
 startstate
 begin
   state := IDLE;
@@ -88,10 +110,18 @@ begin
   cmd_valid := false;
   undefine cmd_kind;
   undefine cmd_rank;
+  undefine cmd_index;
+  spare_valid := false;
+  undefine spare_kind;
+  undefine spare_rank;
+  undefine spare_index;
   accepted := false;
+  undefine accepted_kind;
+  undefine accepted_rank;
   for r: rank_t do
     timer[r] := 0;
     owed[r] := 0;
+    due[r] := 0;
     since_refresh[r] := TRFC;
     since_mode[r] := TMRD;
   endfor;
@@ -102,6 +132,10 @@ begin
   stall := 0;
   events_left := EVENTS;
   cmd_current_duty := false;
+  spare_current_duty := false;
+  accepted_current_duty := false;
+  last_program := NO_PROGRAM;
+  undefine last_index;
   waited := 0;
 end;
 
@@ -124,15 +158,23 @@ rule "cycle"
 ==>
 var
   accept: boolean;
-  load: boolean;
+  head_free: boolean;
+  special_busy: boolean;
+  spare_release: boolean;
+  can_load: boolean;
+  load_refresh: boolean;
+  load_program: boolean;
   load_kind: kind_t;
   load_rank: rank_t;
-  urgent: boolean;
-  pick: boolean;
+  urgent: array [rank_t] of boolean;
+  any_urgent: boolean;
   progress: boolean;
   next_owed: array [rank_t] of 0..OWED_MAX+1;
+  next_due: 0..OWED_MAX+1;
+  paying: 0..1;
 begin
   accept := cmd_valid & ready;
+  head_free := !cmd_valid | ready;
   progress := false;
 
   -- spec checks at acceptance
@@ -141,51 +183,106 @@ begin
     assert since_mode[cmd_rank] >= TMRD - 1 "command within tmrd of a mode-register write";
     if cmd_kind != REF then
       progress := true;
+      -- accepted program commands of a sweep are a prefix of its program
+      switch cmd_kind
+      case MRW:
+        assert last_program = NO_PROGRAM | last_program = LAST_MRW
+               | (last_program = LAST_RD & last_index = BEATS - 1)
+          "mode-register write out of program order";
+        last_program := LAST_MRW;
+        undefine last_index;
+      case WR:
+        if cmd_index = 0 then
+          assert last_program = LAST_MRW
+                 | (last_program = LAST_RD & last_index = BEATS - 1)
+            "first write out of program order";
+        else
+          assert last_program = LAST_WR & last_index = cmd_index - 1
+            "write out of program order";
+        endif;
+        last_program := LAST_WR;
+        last_index := cmd_index;
+      case RD:
+        if cmd_index = 0 then
+          assert last_program = LAST_WR & last_index = BEATS - 1
+            "first read out of program order";
+        else
+          assert last_program = LAST_RD & last_index = cmd_index - 1
+            "read out of program order";
+        endif;
+        last_program := LAST_RD;
+        last_index := cmd_index;
+      else
+      endswitch;
     endif;
   endif;
-  if accepted & cmd_kind = REF & duty() & cmd_current_duty then
-    assert owed[cmd_rank] > 0 "refresh issued with nothing owed";
+  if accepted & accepted_kind = REF & duty() & accepted_current_duty then
+    assert owed[accepted_rank] > 0 "refresh issued with nothing owed";
   endif;
 
-  -- owed refreshes: the tick adds one, an accepted refresh pays one
+  -- owed refreshes: the tick adds one and an accepted refresh pays one an
+  -- edge later, so five stands for one cycle and then falls to four
   for r: rank_t do
-    next_owed[r] := owed[r];
+    if owed[r] = OWED_MAX + 1 then
+      next_owed[r] := OWED_MAX;
+    else
+      next_owed[r] := owed[r];
+      if tick & duty() then
+        next_owed[r] := next_owed[r] + 1;
+      endif;
+      if accepted & accepted_kind = REF & accepted_rank = r & duty() & owed[r] > 0 then
+        next_owed[r] := next_owed[r] - 1;
+      endif;
+    endif;
+    -- the count as the specification keeps it, paid at the acceptance edge
+    next_due := due[r];
     if tick & duty() then
-      next_owed[r] := next_owed[r] + 1;
+      next_due := next_due + 1;
     endif;
-    if accepted & cmd_kind = REF & cmd_rank = r & duty() & owed[r] > 0 then
-      next_owed[r] := next_owed[r] - 1;
+    paying := 0;
+    if accept & cmd_kind = REF & cmd_rank = r & duty() & next_due > 0 then
+      paying := 1;
+      next_due := next_due - 1;
     endif;
-    assert next_owed[r] <= OWED_MAX "a rank owes a fifth refresh";
+    assert next_due <= OWED_MAX "a rank owes a fifth refresh";
+    assert next_owed[r] = next_due + paying "owed count differs from the refreshes due";
+    due[r] := next_due;
+  endfor;
+
+  -- urgency seen one edge ahead of the tick
+  any_urgent := false;
+  for r: rank_t do
+    urgent[r] := owed[r] >= OWED_MAX | (owed[r] = OWED_MAX - 1 & tick & duty());
+    if urgent[r] then any_urgent := true; endif;
   endfor;
 
   -- issue decision from the registered state
-  load := false;
+  special_busy := (cmd_valid & special(cmd_kind)) | (accepted & special(accepted_kind));
+  spare_release := spare_valid & !any_urgent & !special_busy & timer[spare_rank] = 0;
+  can_load := !special_busy & !phy_reset & state != IDLE;
+  load_refresh := false;
+  load_program := false;
   undefine load_kind;
   undefine load_rank;
-  urgent := false;
-  for r: rank_t do
-    if owed[r] = OWED_MAX then urgent := true; endif;
-  endfor;
-  if !cmd_valid & !accepted & !tick & !phy_reset & state != IDLE then
-    if urgent then
+  if can_load then
+    if any_urgent then
       for r: rank_t do
-        if !load & owed[r] = OWED_MAX & timer[r] = 0 then
-          load := true;
+        if !load_refresh & urgent[r] & timer[r] = 0 then
+          load_refresh := true;
           load_kind := REF;
           load_rank := r;
         endif;
       endfor;
     elsif refresh_phase() then
       for r: rank_t do
-        if !load & owed[r] > 0 & timer[r] = 0 then
-          load := true;
+        if !load_refresh & owed[r] > 0 & timer[r] = 0 then
+          load_refresh := true;
           load_kind := REF;
           load_rank := r;
         endif;
       endfor;
-    elsif state = RUN & program_phase(phase) & timer[target] = 0 then
-      load := true;
+    elsif state = RUN & program_phase(phase) & !spare_valid & timer[target] = 0 then
+      load_program := true;
       load_rank := target;
       if phase = P_WRITE then
         load_kind := WR;
@@ -196,23 +293,23 @@ begin
       endif;
     endif;
   endif;
+  assert !(load_program & spare_valid) "program command loaded over the spare";
 
-  -- a rank that owes four gets its refresh before any other command
-  if load then
+  -- a rank that owes four gets its refresh before any other command is shown
+  if head_free & !phy_reset & (spare_release | load_refresh | load_program) then
     for r: rank_t do
-      if next_owed[r] = OWED_MAX then
-        assert load_kind = REF & next_owed[load_rank] = OWED_MAX
-          "command issued while a rank owes four refreshes";
+      if next_owed[r] >= OWED_MAX then
+        assert !spare_release & load_refresh & next_owed[load_rank] >= OWED_MAX
+          "command shown while a rank owes four refreshes";
       endif;
     endfor;
   endif;
 
-  -- per-rank timers, loaded one cycle after acceptance from the command
-  -- still in the output register
+  -- per-rank timers, loaded one cycle after acceptance
   for r: rank_t do
-    if accepted & cmd_rank = r & cmd_kind = REF then
+    if accepted & accepted_rank = r & accepted_kind = REF then
       timer[r] := RFC_LOAD;
-    elsif accepted & cmd_rank = r & cmd_kind = MRW then
+    elsif accepted & accepted_rank = r & accepted_kind = MRW then
       timer[r] := MRD_LOAD;
     elsif timer[r] > 0 then
       timer[r] := timer[r] - 1;
@@ -233,25 +330,73 @@ begin
     endif;
   endfor;
 
-  -- output register, held until accepted, withdrawn only by the PHY reset
+  -- registered acceptance
   accepted := accept;
+  if accept then
+    accepted_kind := cmd_kind;
+    accepted_rank := cmd_rank;
+    accepted_current_duty := cmd_current_duty;
+  else
+    undefine accepted_kind;
+    undefine accepted_rank;
+    accepted_current_duty := false;
+  endif;
   if accept | phy_reset | !cmd_valid then
     stall := 0;
   else
     stall := stall + 1;
   endif;
-  if load then
-    cmd_valid := true;
-    cmd_kind := load_kind;
-    cmd_rank := load_rank;
-    cmd_current_duty := true;
-  elsif accept | phy_reset then
+
+  -- output buffer: ready selects what the head and the spare take, and the
+  -- PHY reset withdraws both
+  if phy_reset then
     cmd_valid := false;
+    spare_valid := false;
+  else
+    if head_free then
+      if spare_release then
+        cmd_valid := true;
+        cmd_kind := spare_kind;
+        cmd_rank := spare_rank;
+        if spare_kind != MRW then
+          cmd_index := spare_index;
+        endif;
+        cmd_current_duty := spare_current_duty;
+        spare_valid := false;
+      elsif load_refresh | load_program then
+        cmd_valid := true;
+        cmd_kind := load_kind;
+        cmd_rank := load_rank;
+        cmd_index := index;
+        cmd_current_duty := true;
+      else
+        cmd_valid := false;
+      endif;
+    elsif load_program then
+      spare_valid := true;
+      spare_kind := load_kind;
+      spare_rank := load_rank;
+      spare_index := index;
+      spare_current_duty := true;
+    endif;
   endif;
-  if !cmd_valid & !accepted then
+  if !cmd_valid then
     undefine cmd_kind;
     undefine cmd_rank;
+    undefine cmd_index;
     cmd_current_duty := false;
+  endif;
+  if !spare_valid then
+    undefine spare_kind;
+    undefine spare_rank;
+    undefine spare_index;
+    spare_current_duty := false;
+  endif;
+  if cmd_valid & cmd_kind = MRW then
+    undefine cmd_index;
+  endif;
+  if spare_valid & spare_kind = MRW then
+    undefine spare_index;
   endif;
 
   for r: rank_t do
@@ -270,7 +415,7 @@ begin
 
   -- program phases
   if state = RUN then
-    if load & program_phase(phase) & load_kind != REF then
+    if load_program then
       switch phase
       case P_DFE:
         phase := P_VREF;
@@ -295,8 +440,11 @@ begin
     else
       switch phase
       case P_DELAY:
-        phase := P_SETTLE;
-        progress := true;
+        -- the delay update follows the acceptance of the MR write
+        if !cmd_valid & !spare_valid then
+          phase := P_SETTLE;
+          progress := true;
+        endif;
       case P_SETTLE:
         if event = E_DONE then
           phase := P_RELOAD;
@@ -306,7 +454,8 @@ begin
         phase := P_WRITE;
         progress := true;
       case P_WAIT:
-        if event = E_DONE & !cmd_valid then
+        -- the reads return some cycles after their acceptance
+        if event = E_DONE & !cmd_valid & !spare_valid & !accepted then
           phase := P_STORE;
           progress := true;
         endif;
@@ -329,7 +478,7 @@ begin
           progress := true;
         endif;
       case P_GAP:
-        if !cmd_valid & !accepted & !load
+        if !cmd_valid & !accepted
            & forall r: rank_t do owed[r] = 0 end then
           if after_gap = G_DELAY then
             phase := P_DELAY;
@@ -340,7 +489,7 @@ begin
           progress := true;
         endif;
       case P_END:
-        if event = E_DONE & !cmd_valid & !accepted then
+        if event = E_DONE & !cmd_valid & !spare_valid & !accepted then
           progress := true;
           undefine phase;
           if end_to_idle then
@@ -383,6 +532,8 @@ begin
     index := 0;
     target := train;
     end_to_idle := false;
+    last_program := NO_PROGRAM;
+    undefine last_index;
   case E_PHY:
     if phy_reset then
       phy_reset := false;
@@ -409,15 +560,24 @@ begin
   if state = IDLE then
     for r: rank_t do
       owed[r] := 0;
+      due[r] := 0;
     endfor;
     interval := 0;
     tick := false;
     cmd_current_duty := false;
+    accepted_current_duty := false;
+    last_program := NO_PROGRAM;
+    undefine last_index;
+  endif;
+  if state = DONE then
+    last_program := NO_PROGRAM;
+    undefine last_index;
   endif;
 
   -- bounded wait for the sequencer's own progress
   if state = RUN & !progress & !phy_reset
-     & (program_phase(phase) | phase = P_GAP | (phase = P_END & cmd_valid)) then
+     & (program_phase(phase) | phase = P_GAP
+        | (phase = P_END & (cmd_valid | spare_valid))) then
     assert waited < WAIT_LIMIT "sequencer makes no progress";
     waited := waited + 1;
   else
@@ -426,3 +586,11 @@ begin
 end;
 endruleset;
 
+invariant "spare entry holds a program command to the training rank"
+  !spare_valid | (spare_kind != REF & spare_rank = target & state = RUN);
+
+invariant "spare entry empty outside the program phases and the early end"
+  !spare_valid | program_phase(phase) | phase = P_WAIT | phase = P_END;
+
+invariant "buffer withdrawn in the PHY reset"
+  !(phy_reset & phy_reset_cycles >= 2 & (cmd_valid | spare_valid));

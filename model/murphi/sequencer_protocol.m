@@ -72,6 +72,8 @@ var
   sweeps_left: 0..SWEEPS;
   out_valid: boolean;
   out: command_t;
+  spare_valid: boolean;
+  spare: command_t;
   owed: array [rank_t] of owed_t;
   reads_accepted: count_t;
   step_accepted: boolean;
@@ -145,6 +147,7 @@ end;
 function step_in_flight(): boolean;
 begin
   if out_valid & out.kind != REF & out.sweep = sweep then return true; endif;
+  if spare_valid & spare.sweep = sweep then return true; endif;
   for i: 0..QUEUE_DEPTH-1 do
     if i < queued then
       if queue[i].kind != REF & queue[i].sweep = sweep then return true; endif;
@@ -199,6 +202,24 @@ begin
   out.column := column;
   out.duty := duty;
   out.paid := false;
+end;
+
+-- a program command goes to the spare entry while the head is held
+procedure load_program(kind: kind_t; column: beat_t);
+begin
+  if out_valid then
+    spare_valid := true;
+    spare.kind := kind;
+    spare.rank := 0;
+    spare.sweep := sweep;
+    spare.vref := vref;
+    spare.delay := delay;
+    spare.column := column;
+    spare.duty := duty;
+    spare.paid := false;
+  else
+    load(kind, 0, column);
+  endif;
 end;
 
 procedure begin_end(code: code_t; to_idle: boolean);
@@ -276,6 +297,8 @@ begin
   sweeps_left := SWEEPS;
   out_valid := false;
   undefine out;
+  spare_valid := false;
+  undefine spare;
   for r: rank_t do owed[r] := 0; endfor;
   reads_accepted := 0;
   step_accepted := false;
@@ -365,6 +388,8 @@ begin
   phy_reset := true;
   out_valid := false;
   undefine out;
+  spare_valid := false;
+  undefine spare;
   drain_subchannel(0);
   drain_subchannel(1);
   begin_end(2, false);
@@ -555,7 +580,7 @@ begin
   edge_done := true;
 end;
 
--- sequencer: command issue, one command in the output register
+-- sequencer: command issue into the head and the spare entry
 
 rule "issue urgent refresh"
   !out_valid & !phy_reset & state != IDLE & urgent_rank()
@@ -577,19 +602,21 @@ ruleset r: rank_t do
   end;
 endruleset;
 
+-- nothing is loaded behind a refresh or MR write
 rule "issue program command"
-  !out_valid & !phy_reset & program_phase() & !urgent_rank()
+  !spare_valid & !(out_valid & (out.kind = REF | out.kind = MRW_DFE | out.kind = MRW_VREF))
+  & !phy_reset & program_phase() & !urgent_rank()
 ==>
 begin
   switch phase
   case P_DFE:
-    load(MRW_DFE, 0, 0);
+    load_program(MRW_DFE, 0);
     phase := P_VREF;
   case P_VREF:
-    load(MRW_VREF, 0, 0);
+    load_program(MRW_VREF, 0);
     phase := P_DELAY;
   case P_WRITE:
-    load(WR, 0, index);
+    load_program(WR, index);
     if index = BEATS - 1 then
       index := 0;
       phase := P_READ;
@@ -598,7 +625,7 @@ begin
       index := index + 1;
     endif;
   case P_READ:
-    load(RD, 0, index);
+    load_program(RD, index);
     if index = BEATS - 1 then
       index := 0;
       phase := P_WAIT;
@@ -609,10 +636,20 @@ begin
   endswitch;
 end;
 
+rule "release spare"
+  spare_valid & !out_valid & !phy_reset & !urgent_rank()
+==>
+begin
+  out_valid := true;
+  out := spare;
+  spare_valid := false;
+  undefine spare;
+end;
+
 -- sequencer: phases without commands
 
 rule "delay update"
-  state = RUN & !ending & phase = P_DELAY
+  state = RUN & !ending & phase = P_DELAY & !out_valid & !spare_valid
 ==>
 begin
   phy_delay := delay;
@@ -641,7 +678,7 @@ begin
 end;
 
 rule "step timeout"
-  state = RUN & !ending & phase = P_WAIT & !out_valid & !step_in_flight()
+  state = RUN & !ending & phase = P_WAIT & !out_valid & !spare_valid & !step_in_flight()
   & (compared[0] < BEATS | compared[1] < BEATS)
 ==>
 begin
@@ -686,7 +723,7 @@ begin
 end;
 
 rule "gap done"
-  state = RUN & !ending & phase = P_GAP & !any_owed() & !out_valid
+  state = RUN & !ending & phase = P_GAP & !any_owed() & !out_valid & !spare_valid
 ==>
 begin
   if after_gap = G_DELAY then
@@ -700,14 +737,14 @@ end;
 -- sequencer: early end
 
 rule "ending timeout"
-  state = RUN & ending & !timed_out & !out_valid & !step_in_flight()
+  state = RUN & ending & !timed_out & !out_valid & !spare_valid & !step_in_flight()
 ==>
 begin
   timed_out := true;
 end;
 
 rule "ending done"
-  state = RUN & ending & !out_valid & !edge_pending
+  state = RUN & ending & !out_valid & !spare_valid & !edge_pending
   & (timed_out | !step_accepted
      | (reads_accepted > 0 & compared[0] = reads_accepted
         & compared[1] = reads_accepted))
@@ -728,7 +765,7 @@ begin
 end;
 
 rule "quiet"
-  state != RUN & !out_valid & queued = 0 & returned[0] = 0 & returned[1] = 0
+  state != RUN & !out_valid & !spare_valid & queued = 0 & returned[0] = 0 & returned[1] = 0
   & !phy_reset & !drain[0] & !drain[1]
 ==>
 begin
@@ -741,8 +778,11 @@ invariant "owed counts match the refreshes still due"
     state = IDLE | ghost_owed[r] = owed[r] + refresh_in_flight(r)
   end;
 
-invariant "no command presented during a PHY reset"
-  !(phy_reset & out_valid);
+invariant "no command presented or held during a PHY reset"
+  !(phy_reset & (out_valid | spare_valid));
+
+invariant "spare entry holds a program command of the running sweep"
+  !spare_valid | (spare.kind != REF & state = RUN & spare.sweep = sweep);
 
 invariant "edge done only while the sequencer waits for it"
   !edge_done | (state = RUN & edge_pending);
