@@ -296,7 +296,7 @@ class WindowPhy:
         self.vref_first = vref_first
         self.delay = 0
         self.vref = vref_first
-        self.stored = deque()
+        self.stored = {}
         self.mode_writes = []
 
     def delay_update(self, all_bits, dq, value):
@@ -318,10 +318,10 @@ class WindowPhy:
         return 0x00
 
     def write(self, column, data):
-        self.stored.append(data)
+        self.stored[column] = data
 
     def read(self, column):
-        low, high = unpack_bytes(self.stored.popleft())
+        low, high = unpack_bytes(self.stored[column])
         low = [byte ^ self.error_mask(j) for j, byte in enumerate(low)]
         high = [byte ^ self.error_mask(DQS_PER_SUB + j) for j, byte in enumerate(high)]
         return pack_bytes(low, high)
