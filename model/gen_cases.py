@@ -123,7 +123,7 @@ def case_sweep_workload():
     rng = random.Random(0x40AD)
     select = mask80(rng)
     invert = mask80(rng)
-    beats = 2000
+    beats = 3000
     regs = [
         ("SWEEP", sweep_value(30, 30, 100, 103, 0, 4, beats)),
         ("PATTERN", 0x33A1),
