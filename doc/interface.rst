@@ -84,7 +84,9 @@ Pop and alignment
 
 Arrival and slip
   At each release, each lane's wait is the number of cycles between its head becoming eligible and the release.
-  ``LANE_ARRIVAL[i]`` records lane *i*'s wait minus the least wait of its subchannel, saturated at 3.
+  ``LANE_ARRIVAL[i]`` records lane *i*'s wait minus the least wait of its subchannel, saturated at 3, at every release.
+  It is kept through drains and cleared only by ``rst_core_n``.
+  A word's offset is taken when it enters the alignment FIFO.
   Writing these values to ``LANE_OFFSET`` (added to the offsets in force) makes every lane of the subchannel eligible in the same cycle.
   A release in which lane *i* became eligible more than one cycle after the earliest lane of its subchannel sets ``LANE_SLIP[i]``.
 
@@ -121,7 +123,11 @@ Flush and drain
   All ten lanes then restart together from empty buffers.
   A drain starts at an overrun (setting ``FLUSH[s]`` for the subchannel), at the end of ``rst_core_n`` and during and after ``rst_phy_n``.
   ``DRAIN`` must exceed the longest read latency of the channel, so that every read issued before ``ctl_ready`` fell has returned and been discarded when the drain ends.
-  Beats already in the output register or the skid buffer are delivered.
+  Beats already in the output register or the skid buffer are delivered, and the beat in the release register is discarded.
+  Under ``rst_phy_n`` at most three beats are delivered after the assertion.
+  A drain restarts in every cycle in which an overrun is declared.
+  With no traffic, ``ctl_ready`` rises ``DRAIN`` + 3 edges after the first ck_core edge with ``rst_core_n`` high, and ``DRAIN`` + 4 edges after ``rst_phy_n`` rises.
+  A lane may still write one word that it captured before ``rst_phy_n`` reached it, and its write pointer is held after that.
 
 The overrun comparison three cycles after a pop uses the write pointer as the second synchronizer stage holds it after the third ck_core edge that follows the pop.
 A word whose entry was rewritten before it was read never reaches ``ctl_rd_data``.
