@@ -26,7 +26,12 @@ set_design_rules -same_polarity
 # units stay apart only so that their cells can be counted
 set_keep_hierarchy -all -across
 
-read_rtl -top $top {*}$rtl_files
+# the depth trial overrides the buffer depth, every other run takes the RTL's own
+set overrides {}
+if {[info exists ::env(ELASTIC_DEPTH)]} {
+  lappend overrides -parameter ELASTIC_DEPTH=$::env(ELASTIC_DEPTH)
+}
+read_rtl -top $top {*}$overrides {*}$rtl_files
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 synthesize -effort medium
