@@ -10,7 +10,7 @@ include model/model.mk
 include model/murphi/model.mk
 include tools/sim.mk
 
-.PHONY: all ci ci-function ci-early ci-floorplan signoff lock
+.PHONY: all ci ci-function ci-early ci-floorplan signoff lock depth_trial
 
 all: place
 
@@ -32,3 +32,14 @@ ci-early: place
 # the whole sign-off run, after the layout
 signoff:
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full
+
+# cell counts of the whole block at each accepted elastic buffer depth, from which the depth was chosen
+DEPTHS := 4 6 8 10
+depth_trial: $(addprefix build/depth/d,$(addsuffix /units.rpt,$(DEPTHS)))
+	@for depth in $(DEPTHS); do printf 'ELASTIC_DEPTH %-3s ' $$depth; tail -n 1 build/depth/d$$depth/units.rpt; done
+
+build/depth/d%/units.rpt: $(RTL_FILES) $(SYNTH_SCRIPT)
+	mkdir -p $(@D)
+	ELASTIC_DEPTH=$* DESIGN_NAME=balsamroot SDC_FILE=$(FLOW_SDC) FLOW_HOME=$(FLOW_HOME) NUM_CORES=4 \
+	  $(SYNTH_CMD) $(@D) $(RTL_FILES) > $(@D)/synth.log 2>&1
+	python3 flow/unit_cells.py $(@D)/balsamroot.v > $@
