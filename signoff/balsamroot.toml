@@ -54,3 +54,36 @@ output_ns = [0.0, 0.1]
 workload = "test=workload"
 from_ns = "workload_window_start_ns"
 to_ns = "workload_window_end_ns"
+
+# clock-domain crossings, each with the structure that the specification gives it
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane_receiver.write_gray", "g_lane[*].u_lane_receiver.read_gray"]
+reason = "Gray-coded elastic buffer pointers, one bit changing per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane_receiver.lap_alarm"]
+reason = "sticky lap alarm of each lane, read as a level by the register file"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_lane_receiver.g_entry[*].entry_word"]
+reason = "buffer entries, read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_phy_n"]
+modes = ["func"]
+reason = "outside reset pins, each into one reset synchronizer per clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_phy_n"]
+modes = ["shift"]
+reason = "scan_mode holds every reset synchronizer released, so the resets reach no register in shift"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next"
