@@ -9,6 +9,9 @@ include flow/flow.mk
 include model/model.mk
 include model/murphi/model.mk
 include tools/sim.mk
+include tests/readpath/readpath.mk
+include flow/own_checks.mk
+include tools/xcheck.mk
 
 .PHONY: all ci ci-function ci-early ci-floorplan signoff lock depth_trial
 

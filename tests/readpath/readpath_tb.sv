@@ -1,0 +1,522 @@
+`timescale 1ps/10fs
+module readpath_tb;
+  parameter int DEPTH = 6;
+  localparam real T = 952.0;
+
+  // options
+  int seed = 1;
+  int test = 0;            // 0 clean, 1 stalls within tolerance, 2 overrun, 3 resets, 4 tolerance probe, 5 train
+  int spread_ps = 1900;    // lane launch spread
+  int wander_ps = 0;       // rck phase wander amplitude
+  int same_phase = 0;
+  int probe_stall = 0;     // ready-low cycles in the tolerance probe
+  int offset_mode = 0;     // 0 zero, 1 random, 2 all three
+  int latency_cycles = 20;
+  int run_cycles = 20000;
+  int drain_value = 64;
+  int extra_budget = 0;
+  int flat = 0;
+
+  logic ck = 0;
+  logic [19:0] rck = '0;
+  logic rst_core_n = 0;
+  logic rst_phy_n = 1;
+  logic core_rst_n;
+  logic phy_rst_core_n;
+
+  logic [31:0] lane_dq [20];
+  logic [19:0] lane_vld = '0;
+  logic [19:0] word_valid;
+  logic [639:0] word_data;
+  logic [19:0] word_pop;
+  logic [19:0] lane_overrun;
+  logic [19:0] lane_lap;
+  logic [39:0] lane_offset = '0;
+  logic [15:0] drain_cycles;
+  logic ctl_rd_valid;
+  logic [1:0] ctl_rd_sub;
+  logic [639:0] ctl_rd_data;
+  logic ctl_rd_ready = 1;
+  logic ctl_ready;
+  logic [1:0] drain_active;
+  logic [19:0] slip_set;
+  logic [19:0] overflow_set;
+  logic [1:0] flush_set;
+  logic [39:0] arrival;
+
+  int errors = 0;
+  int cycle = 0;
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%d", test));
+    void'($value$plusargs("spread=%d", spread_ps));
+    void'($value$plusargs("wander=%d", wander_ps));
+    void'($value$plusargs("same_phase=%d", same_phase));
+    void'($value$plusargs("stall=%d", probe_stall));
+    void'($value$plusargs("offsets=%d", offset_mode));
+    void'($value$plusargs("cycles=%d", run_cycles));
+    void'($value$plusargs("drain=%d", drain_value));
+    void'($value$plusargs("extra=%d", extra_budget));
+    void'($value$plusargs("flat=%d", flat));
+    void'($urandom(seed));
+  end
+
+  assign drain_cycles = 16'(drain_value);
+
+  always #476 ck = ~ck;
+  always @(posedge ck) cycle++;
+
+  reset_sync u_core_reset_sync (.clk(ck), .rst_in_n(rst_core_n), .bypass(1'b0), .rst_out_n(core_rst_n));
+  reset_sync u_phy_reset_sync (.clk(ck), .rst_in_n(rst_phy_n), .bypass(1'b0), .rst_out_n(phy_rst_core_n));
+
+  // lane clocks, each with its own phase and a slow wander
+
+  real lane_phase [20];
+  int lane_edges [20];
+  real lane_time [20];
+
+  function automatic real phase_of(int lane);
+    int h;
+    h = (seed * 7919 + lane * 104729 + 13) % 9973;
+    if (same_phase != 0) h = (seed * 7919 + 13) % 9973;
+    return 1.5 + real'(h % 950);
+  endfunction
+
+  for (genvar lane = 0; lane < 20; lane++) begin : g_clock
+    initial begin
+      real rise;
+      real period_cycles;
+      int n;
+      #1;
+      lane_phase[lane] = phase_of(lane);
+      period_cycles = 3000.0 + 211.0 * lane;
+      n = 0;
+      forever begin
+        rise = n * T + lane_phase[lane] + $floor(wander_ps * $sin(6.2831853 * n / period_cycles));
+        if (rise > $realtime) #(rise - $realtime);
+        rck[lane] = 1;
+        #476;
+        rck[lane] = 0;
+        n++;
+      end
+    end
+  end
+
+  // phy: each lane launches scheduled words at its own edges
+
+  localparam int RING = 4096;
+  int sched_edge [20][RING];
+  int sched_tag [20][RING];
+  int sched_head [20];
+  int sched_tail [20];
+  real launch_time [20][int];
+  int phy_continue = 1;
+
+  for (genvar lane = 0; lane < 20; lane++) begin : g_phy
+    always @(posedge rck[lane]) begin
+      lane_edges[lane]++;
+      lane_time[lane] = $realtime;
+      #200;
+      if (sched_head[lane] != sched_tail[lane] && sched_edge[lane][sched_head[lane]] <= lane_edges[lane]) begin
+        lane_vld[lane] = 1;
+        lane_dq[lane] = {5'(lane), 27'(sched_tag[lane][sched_head[lane]])};
+        launch_time[lane][sched_tag[lane][sched_head[lane]]] = lane_time[lane];
+        sched_head[lane] = (sched_head[lane] + 1) % RING;
+      end else begin
+        lane_vld[lane] = 0;
+        lane_dq[lane] = $urandom;
+      end
+    end
+  end
+
+  always @(negedge rst_phy_n) begin
+    if (!phy_continue) begin
+      for (int lane = 0; lane < 20; lane++) sched_head[lane] = sched_tail[lane];
+    end
+  end
+
+  // design under test
+
+  for (genvar lane = 0; lane < 20; lane++) begin : g_lane
+    lane_receiver #(.DEPTH(DEPTH)) u_lane_receiver (
+      .rck        (rck[lane]),
+      .rst_core_n (rst_core_n),
+      .rst_phy_n  (rst_phy_n),
+      .scan_mode  (1'b0),
+      .scan_en    (1'b0),
+      .dq         (lane_dq[lane]),
+      .vld        (lane_vld[lane]),
+      .ck_core    (ck),
+      .core_rst_n (core_rst_n),
+      .word_valid (word_valid[lane]),
+      .word_data  (word_data[32*lane +: 32]),
+      .pop        (word_pop[lane]),
+      .overrun    (lane_overrun[lane]),
+      .lap        (lane_lap[lane])
+    );
+  end
+
+  deskew u_deskew (
+    .ck_core      (ck),
+    .rst_n        (core_rst_n),
+    .phy_rst_n    (phy_rst_core_n),
+    .scan_en      (1'b0),
+    .word_valid   (word_valid),
+    .word_data    (word_data),
+    .pop          (word_pop),
+    .overrun      (lane_overrun),
+    .lane_offset  (lane_offset),
+    .drain_cycles (drain_cycles),
+    .ctl_rd_valid (ctl_rd_valid),
+    .ctl_rd_sub   (ctl_rd_sub),
+    .ctl_rd_data  (ctl_rd_data),
+    .ctl_rd_ready (ctl_rd_ready),
+    .ctl_ready    (ctl_ready),
+    .drain_active (drain_active),
+    .slip_set     (slip_set),
+    .overflow_set (overflow_set),
+    .flush_set    (flush_set),
+    .arrival      (arrival)
+  );
+
+  // controller: read bursts while ctl_ready is high
+
+  real lane_spread [20];
+  int seq_next [2] = '{0, 0};
+  int next_issue [2] = '{0, 0};
+  int busy_until [2] = '{0, 0};
+  int budget [2];
+  int stall_total = 0;
+  int last_stall_cycle = -1000;
+  int probe_cycle = -1;
+  int issue_enable = 1;
+  int full_rate = 0;
+
+  function automatic int offset_of(int lane);
+    return int'(lane_offset[2*lane +: 2]);
+  endfunction
+
+  task automatic issue_burst(int sub, int beats);
+    for (int index = 0; index < 10; index++) begin
+      int lane;
+      real target;
+      int edge_number;
+      lane = 10 * sub + index;
+      target = $realtime + latency_cycles * T + lane_spread[lane];
+      edge_number = lane_edges[lane] + int'($ceil((target - lane_time[lane]) / T));
+      for (int beat = 0; beat < beats; beat++) begin
+        sched_edge[lane][sched_tail[lane]] = edge_number + beat;
+        sched_tag[lane][sched_tail[lane]] = seq_next[sub] + beat;
+        sched_tail[lane] = (sched_tail[lane] + 1) % RING;
+      end
+    end
+    seq_next[sub] += beats;
+    busy_until[sub] = cycle + latency_cycles + beats + 3;
+  endtask
+
+  initial begin
+    #2;
+    for (int lane = 0; lane < 20; lane++) begin
+      if (test == 4) lane_spread[lane] = (lane % 10 == 0 || flat != 0) ? 0.0 : 2.0 * T;
+      else lane_spread[lane] = real'($urandom_range(0, spread_ps));
+    end
+    for (int lane = 0; lane < 20; lane++) begin
+      case (offset_mode)
+        1: lane_offset[2*lane +: 2] = 2'($urandom_range(0, 3));
+        2: lane_offset[2*lane +: 2] = 2'd3;
+        default: lane_offset[2*lane +: 2] = 2'd0;
+      endcase
+    end
+    budget[0] = DEPTH - 4 + extra_budget;
+    budget[1] = DEPTH - 4 + extra_budget;
+    full_rate = (test == 4) || (test == 2);
+  end
+
+  // ready-low pattern
+  always @(posedge ck) begin
+    #100;
+    ctl_rd_ready = 1;
+    for (int sub = 0; sub < 2; sub++) begin
+      if (cycle >= busy_until[sub] && budget[sub] < DEPTH - 4 + extra_budget) budget[sub]++;
+    end
+    case (test)
+      1: begin
+        if (budget[0] > 0 && budget[1] > 0 && $urandom_range(0, 9) == 0) begin
+          ctl_rd_ready = 0;
+          budget[0]--;
+          budget[1]--;
+        end
+      end
+      2: begin
+        if (cycle > 2000 && $urandom_range(0, 499) == 0 && probe_cycle < 0) probe_cycle = cycle;
+        if (probe_cycle >= 0 && cycle < probe_cycle + DEPTH + 2 + probe_stall) ctl_rd_ready = 0;
+        else if (probe_cycle >= 0 && cycle >= probe_cycle + DEPTH + 2 + probe_stall) probe_cycle = -1;
+      end
+      4: begin
+        if (cycle >= 1500 && cycle < 1500 + probe_stall) ctl_rd_ready = 0;
+      end
+      default: ;
+    endcase
+    if (!ctl_rd_ready) begin
+      stall_total++;
+      last_stall_cycle = cycle;
+    end
+  end
+
+  // read issue, sampled after the edge
+  always @(posedge ck) begin
+    #150;
+    if (ctl_ready && !ctl_ready_last) begin
+      floor_tag[0] = seq_next[0];
+      floor_tag[1] = seq_next[1];
+      disrupted = 0;
+    end
+    if (!ctl_ready && ctl_ready_last) disrupted = 1;
+    ctl_ready_last = ctl_ready;
+    for (int sub = 0; sub < 2; sub++) begin
+      if (ctl_ready && issue_enable && cycle >= next_issue[sub]) begin
+        int beats;
+        beats = full_rate ? 64 : $urandom_range(1, 24);
+        issue_burst(sub, beats);
+        next_issue[sub] = cycle + beats + (full_rate ? 0 : $urandom_range(0, 12));
+      end
+    end
+  end
+
+  // scoreboard
+
+  int expected [2] = '{0, 0};
+  int floor_tag [2] = '{0, 0};
+  int disrupted = 1;
+  int beats_seen [2] = '{0, 0};
+  int dropped [2] = '{0, 0};
+  int declared_bad = 0;
+  int last_overflow_cycle = -1000;
+  int overflow_count = 0;
+  int flush_count = 0;
+  int slip_count = 0;
+  real latency_least = 1.0e9;
+  real latency_most = 0.0;
+  int latency_checked = 0;
+  int latency_hist [16];
+  logic ctl_ready_last = 0;
+  int reset_edge_cycle = -1000;
+  int phy_reset_cycle = -1000;
+  int core_reset_cycle = -1000;
+  int beats_after_phy_reset = 0;
+  int lap_seen = 0;
+
+  always @(posedge ck) begin
+    if (|overflow_set) begin
+      last_overflow_cycle = cycle;
+      overflow_count++;
+    end
+    if (|flush_set) flush_count++;
+    if (|slip_set) slip_count++;
+    if (|lane_lap) lap_seen = 1;
+  end
+
+  always @(posedge ck) begin
+    if (ctl_rd_valid && ctl_rd_ready) begin
+      for (int sub = 0; sub < 2; sub++) begin
+        if (ctl_rd_sub[sub]) begin
+          int tag;
+          logic bad;
+          real last_launch;
+          bad = 0;
+          tag = int'(ctl_rd_data[320*sub +: 27]);
+          last_launch = 0.0;
+          for (int index = 0; index < 10; index++) begin
+            int lane;
+            lane = 10 * sub + index;
+            if (ctl_rd_data[32*lane + 27 +: 5] != 5'(lane) || int'(ctl_rd_data[32*lane +: 27]) != tag) bad = 1;
+            else if (launch_time[lane].exists(tag) && launch_time[lane][tag] + offset_of(lane) * T > last_launch)
+              last_launch = launch_time[lane][tag] + offset_of(lane) * T;
+          end
+          if (!bad && tag < expected[sub]) bad = 1;
+          if (bad) begin
+            begin
+              $display("ERROR %0d: sub %0d misaligned or old beat tag %0d expected %0d", cycle, sub, tag, expected[sub]);
+              errors++;
+            end
+          end else begin
+            if (tag > expected[sub]) begin
+              if (tag > floor_tag[sub] && !disrupted) begin
+                $display("ERROR %0d: sub %0d lost beats %0d to %0d", cycle, sub, expected[sub], tag - 1);
+                errors++;
+              end
+              dropped[sub] += tag - expected[sub];
+            end
+            if (tag < floor_tag[sub] && !disrupted && cycle > phy_reset_cycle + 4) begin
+              $display("ERROR %0d: sub %0d stale beat %0d after drain, floor %0d", cycle, sub, tag, floor_tag[sub]);
+              errors++;
+            end
+            expected[sub] = tag + 1;
+            beats_seen[sub]++;
+            if ((test == 0 || test == 5) && offset_mode == 0 && !disrupted && cycle - last_stall_cycle > 40 && last_launch > 0.0) begin
+              real latency;
+              latency = ($realtime - T - last_launch) / T;
+              if (latency < latency_least) latency_least = latency;
+              if (latency > latency_most) latency_most = latency;
+              latency_hist[int'($floor(latency))]++;
+              latency_checked++;
+              if (latency <= 6.0 - 10.0 / T || latency > 7.0 + 650.0 / T) begin
+                $display("ERROR %0d: latency %f cycles out of window", cycle, latency);
+                errors++;
+              end
+            end
+          end
+        end
+      end
+      if (cycle > phy_reset_cycle + 1 && !rst_phy_n) begin
+        beats_after_phy_reset++;
+        if (beats_after_phy_reset > 3) begin
+          $display("ERROR %0d: beat %0d delivered during rst_phy_n", cycle, beats_after_phy_reset);
+          errors++;
+        end
+      end
+    end
+  end
+
+  // reset rules at the ports
+  always @(posedge ck) begin
+    if (!rst_core_n && core_reset_cycle >= 0 && cycle >= core_reset_cycle + 2) begin
+      if (ctl_ready !== 1'b0 || ctl_rd_valid !== 1'b0) begin
+        $display("ERROR %0d: ctl_ready %b ctl_rd_valid %b two cycles into rst_core_n", cycle, ctl_ready, ctl_rd_valid);
+        errors++;
+      end
+    end
+    if (!rst_phy_n && cycle >= phy_reset_cycle + 2 && ctl_ready !== 1'b0) begin
+      $display("ERROR %0d: ctl_ready high two cycles into rst_phy_n", cycle);
+      errors++;
+    end
+    if (core_rst_n && $isunknown({ctl_ready, ctl_rd_valid, ctl_rd_sub, word_pop, slip_set, overflow_set, flush_set, arrival})) begin
+      $display("ERROR %0d: unknown control output", cycle);
+      errors++;
+    end
+  end
+
+  task automatic phy_reset(int length);
+    @(posedge ck);
+    #($urandom_range(1, 950));
+    phy_continue = $urandom_range(0, 1);
+    rst_phy_n = 0;
+    phy_reset_cycle = cycle;
+    beats_after_phy_reset = 0;
+    repeat (length) @(posedge ck);
+    #($urandom_range(1, 950));
+    rst_phy_n = 1;
+  endtask
+
+  task automatic core_reset(int length);
+    @(posedge ck);
+    #($urandom_range(1, 950));
+    rst_core_n = 0;
+    core_reset_cycle = cycle;
+    repeat (length) @(posedge ck);
+    #($urandom_range(1, 950));
+    rst_core_n = 1;
+  endtask
+
+  task automatic wait_ready(int limit);
+    int waited;
+    waited = 0;
+    while (!ctl_ready && waited < limit) begin
+      @(posedge ck);
+      waited++;
+    end
+    if (!ctl_ready) begin
+      $display("ERROR %0d: ctl_ready did not rise within %0d cycles", cycle, limit);
+      errors++;
+    end
+  endtask
+
+  // training: take the measured arrivals into the offsets
+  task automatic train;
+    logic [39:0] measured;
+    measured = arrival;
+    for (int lane = 0; lane < 20; lane++) begin
+      int value;
+      value = int'(lane_offset[2*lane +: 2]) + int'(measured[2*lane +: 2]);
+      lane_offset[2*lane +: 2] = 2'(value > 3 ? 3 : value);
+    end
+    $display("trained offsets %h from arrival %h", lane_offset, measured);
+  endtask
+
+  initial begin
+    #3;
+    repeat (10) @(posedge ck);
+    #300;
+    rst_core_n = 1;
+    wait_ready(drain_value + 100);
+    case (test)
+      3: begin
+        repeat (400) @(posedge ck);
+        for (int round = 0; round < 12; round++) begin
+          int kind;
+          kind = $urandom_range(0, 2);
+          if (kind == 0) phy_reset($urandom_range(8, 20));
+          else if (kind == 1) core_reset($urandom_range(8, 20));
+          else begin
+            fork
+              phy_reset($urandom_range(8, 20));
+              core_reset($urandom_range(8, 20));
+            join
+          end
+          wait_ready(drain_value + 200);
+          repeat ($urandom_range(50, 600)) @(posedge ck);
+        end
+      end
+      5: begin
+        repeat (2000) @(posedge ck);
+        issue_enable = 0;
+        repeat (100) @(posedge ck);
+        train;
+        slip_count = 0;
+        issue_enable = 1;
+        repeat (2000) @(posedge ck);
+        if (wander_ps == 0 && (arrival != '0 || slip_count != 0)) begin
+          $display("ERROR arrival %h slips %0d after training", arrival, slip_count);
+          errors++;
+        end
+      end
+      default: repeat (run_cycles) @(posedge ck);
+    endcase
+    issue_enable = 0;
+    repeat (200) @(posedge ck);
+    for (int sub = 0; sub < 2; sub++) begin
+      if (expected[sub] != seq_next[sub] && test != 3 && test != 2 && overflow_count == 0) begin
+        $display("ERROR sub %0d delivered up to %0d of %0d", sub, expected[sub], seq_next[sub]);
+        errors++;
+      end
+    end
+    if ((test == 0 || test == 1 || test == 5) && overflow_count != 0) begin
+      $display("ERROR overrun inside the tolerance: %0d", overflow_count);
+      errors++;
+    end
+    if (test == 2 && overflow_count == 0) begin
+      $display("ERROR no overrun beyond the tolerance");
+      errors++;
+    end
+    $display("SUMMARY depth %0d test %0d seed %0d stall %0d: beats %0d/%0d dropped %0d/%0d overflow %0d flush %0d declared_bad %0d slips %0d lap %0d arrival %h",
+             DEPTH, test, seed, probe_stall, beats_seen[0], beats_seen[1], dropped[0], dropped[1], overflow_count, flush_count,
+             declared_bad, slip_count, lap_seen, arrival);
+    if (latency_checked > 0) begin
+      $display("LATENCY %0d beats, %f to %f cycles", latency_checked, latency_least, latency_most);
+    end
+    if (test == 4) $display("TOLERANCE depth %0d stall %0d overrun %0d seed %0d", DEPTH, probe_stall, overflow_count != 0, seed);
+    if (errors == 0) $display("READPATH PASS");
+    else $display("READPATH FAIL %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #(2000000000);
+    $display("READPATH FAIL watchdog");
+    $finish;
+  end
+`ifdef TRACE
+`include "trace_body.svh"
+`endif
+endmodule
