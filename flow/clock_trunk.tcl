@@ -1,157 +1,195 @@
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty $lib
-}
-read_db $::env(RESULTS_DIR)/3_place.odb
-read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-# clock wires are priced on M5, not at the platform's mean of all layers
-set_wire_rc -clock -layer M5
-
 set db [ord::get_db]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set left [$core xMin]
 set width [expr {[$core xMax] - [$core xMin]}]
 set column [expr {$width / 20.0}]
-set trunk_y [expr {[$core yMin] + [ord::microns_to_dbu 70.0]}]
+set trunk_y [expr {[$core yMin] + [ord::microns_to_dbu $::env(CLOCK_TRUNK_Y)]}]
 
-proc plain_name {name} { string map {\\ {}} $name }
+# clock wires are priced on M5, not at the platform's mean of all layers
+set_wire_rc -clock -layer M5
 
-# the root of a clock: from its port through the test clock mux to the first net with many readers
+proc input_iterms {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend found $iterm }
+  }
+  return $found
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+proc is_sink {inst} {
+  expr {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"}
+}
+
+# the net behind the test clock mux: from the port through single readers to the first net with many
 proc clock_root {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   while 1 {
-    set readers {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { dict set readers [$iterm getInst] 1 }
-    }
-    if {[dict size $readers] != 1} { return $net }
-    set inst [lindex [dict keys $readers] 0]
-    if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} { return $net }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
-    }
+    set readers [lsort -unique [lmap iterm [input_iterms $net] { $iterm getInst }]]
+    if {[llength $readers] != 1} { return $net }
+    set inst [lindex $readers 0]
+    if {[is_sink $inst]} { return $net }
+    set net [output_net $inst]
   }
 }
 
-proc make_buffer {name master x y input} {
+proc make_buffer {name master x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $input
-  set output [odb::dbNet_create $block ${name}_out]
+  set output [odb::dbNet_create $block ${name}_clock]
   $output setSigType CLOCK
   [$buffer findITerm Y] connect $output
-  return $output
+  return $buffer
 }
 
-proc centre_x {iterm} {
+proc drive {buffer net} {
+  [$buffer findITerm A] connect $net
+  return [output_net $buffer]
+}
+
+proc centre {iterm} {
   set box [[$iterm getInst] getBBox]
-  expr {([$box xMin] + [$box xMax]) / 2}
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# trunk: root at the north pin, a buffer at each quarter of the strip, a tap per lane pair
-set root [clock_root ck_core]
-set core_sinks {}
-foreach iterm [$root getITerms] {
-  if {[$iterm isInputSignal]} { lappend core_sinks $iterm }
+# gated nets below a clock net, through every clock gate that it feeds
+proc gated_nets {net} {
+  set found {}
+  foreach iterm [input_iterms $net] {
+    set inst [$iterm getInst]
+    if {[$inst findITerm GCLK] eq "NULL"} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} { lappend found $gated {*}[gated_nets $gated] }
+  }
+  return $found
 }
-set root_x [expr {$left + $width / 2}]
-set spine [make_buffer trunk_root BUFx16f_ASAP7_75t_L $root_x [expr {[$core yMax] - [ord::microns_to_dbu 4.0]}] $root]
-set halves {}
-foreach half {0 1} {
-  set x [expr {$left + ($half * 2 + 1) * $width / 4}]
-  lappend halves [make_buffer trunk_half_$half BUFx16f_ASAP7_75t_L $x $trunk_y $spine]
+
+# a buffer at each functional clock pin, ahead of its test clock mux
+set trunk_cells {}
+set port_nets {}
+set ports {ck_core}
+for {set lane 0} {$lane < 20} {incr lane} {
+  lappend ports rck$lane
 }
+foreach port $ports {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set readers [input_iterms $net]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  if {[$pin yMin] >= [$core yMax]} {
+    set y [expr {[$core yMax] - [ord::microns_to_dbu 1.5]}]
+  } else {
+    set y [$core yMin]
+  }
+  set buffer [make_buffer ${port}_port BUFx4_ASAP7_75t_SL $x $y]
+  foreach iterm $readers { $iterm disconnect }
+  [$buffer findITerm A] connect $net
+  foreach iterm $readers { $iterm connect [output_net $buffer] }
+  lappend trunk_cells $buffer
+  lappend port_nets [output_net $buffer]
+}
+
+# each clock gate drives its 32 registers, which ICGx1 does only through a buffer of the tree
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^ICGx1_ASAP7_75t_(\w+)$} $master -> flavor]} {
+    $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_$flavor]
+  }
+}
+
+set buffer_master BUFx16f_ASAP7_75t_SL
+set tap_master BUFx12f_ASAP7_75t_SL
+
+# core trunk: a root below the north pin, a buffer at the centre of each half, a tap at each lane pair
+set core_root [clock_root ck_core]
+set core_sinks [input_iterms $core_root]
+set middle [expr {$left + $width / 2}]
+set root [make_buffer trunk_root $buffer_master $middle [expr {[$core yMax] - [ord::microns_to_dbu 3.0]}]]
+set root_net [drive $root $core_root]
+lappend trunk_cells $root
+set trunk_nets [list $root_net]
 set taps {}
-for {set pair 0} {$pair < 10} {incr pair} {
-  set x [expr {$left + (2 * $pair + 1) * $column}]
-  lappend taps [make_buffer trunk_tap_$pair BUFx12f_ASAP7_75t_L $x $trunk_y [lindex $halves [expr {$pair / 5}]]]
+foreach half {0 1} {
+  set buffer [make_buffer trunk_half_$half $buffer_master [expr {$left + (2 * $half + 1) * $width / 4}] $trunk_y]
+  set half_net [drive $buffer $root_net]
+  lappend trunk_cells $buffer
+  lappend trunk_nets $half_net
+  for {set pair [expr {5 * $half}]} {$pair < 5 * $half + 5} {incr pair} {
+    set tap [make_buffer trunk_tap_$pair $tap_master [expr {$left + (2 * $pair + 1) * $column}] $trunk_y]
+    lappend taps [drive $tap $half_net]
+    lappend trunk_cells $tap
+  }
 }
 
-# every sink, SRAM clock pins among them, hangs on the tap of its lane pair's columns
+# every core sink hangs on the tap of its lane pair; the SRAM clock pins wait for the register trees
+set ::sram_clock_pins {}
 foreach iterm $core_sinks {
-  set pair [expr {max(0, min(9, int(([centre_x $iterm] - $left) / (2 * $column))))}]
   $iterm disconnect
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend ::sram_clock_pins $iterm
+    continue
+  }
+  set pair [expr {max(0, min(9, int(([lindex [centre $iterm] 0] - $left) / (2 * $column))))}]
   $iterm connect [lindex $taps $pair]
 }
 
-# lane trees from their own roots, and the nets behind clock gates
-set tree_nets $taps
+# lane trees, each from a root buffer at its own pin
+set lane_nets {}
 for {set lane 0} {$lane < 20} {incr lane} {
-  lappend tree_nets [clock_root rck$lane]
+  set lane_root [clock_root rck$lane]
+  set pin [[lindex [[$block findBTerm rck$lane] getBPins] 0] getBBox]
+  set buffer [make_buffer lane_root_$lane $tap_master [$pin xMin] [expr {[$core yMin] + [ord::microns_to_dbu 1.0]}]]
+  set sinks [input_iterms $lane_root]
+  foreach iterm $sinks { $iterm disconnect }
+  set lane_net [drive $buffer $lane_root]
+  foreach iterm $sinks { $iterm connect $lane_net }
+  lappend lane_nets $lane_net
+  lappend trunk_cells $buffer
 }
+
+# scan clock tree to the 21 test clock muxes
+source $::env(FLOW_DIR)/scan_clock.tcl
+
+# the trunk is placed and kept; the tree builder works below the taps and lane roots
+detailed_placement
+foreach cell $trunk_cells {
+  $cell setPlacementStatus FIRM
+}
+set_dont_touch [lmap net $port_nets { $net getName }]
+# double spacing only: the router tapers wide wires on M5 to M7 to the least width, since the
+# cuts under them would have to be as wide
+create_ndr -name clock_trunk -spacing {M5:M7 *2}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+# the router's own layer settings for the trunk, where it has them
+if {[info exists ::env(CLOCK_TRUNK_ROUTING_TCL)]} {
+  set ::clock_trunk_nets $trunk_nets
+  source $::env(CLOCK_TRUNK_ROUTING_TCL)
+}
+
+# The trees behind the clock gates are built here, deepest first, and the flow's own call then
+# builds the tap and lane trees over them. Built in one call, the gated trees were not balanced
+# against the rest; built before, they count as time behind each gate.
 set gated {}
-foreach net $tree_nets {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} continue
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend gated [$output getNet] }
-    }
-  }
+foreach net [concat $taps $lane_nets] {
+  lappend gated {*}[gated_nets $net]
 }
-set tree_nets [concat $tree_nets $gated]
-puts "trunk: [llength $core_sinks] core sinks on 10 taps, [llength $tree_nets] nets for the tree builder"
-
-detailed_placement
-foreach name {trunk_root trunk_half_0 trunk_half_1} {
-  [$block findInst $name] setPlacementStatus FIRM
+set tree_args [list -buf_list $::env(CTS_BUF_LIST) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none]
+if {[llength $gated]} {
+  clock_tree_synthesis -clk_nets [lmap net [lreverse $gated] { $net getName }] {*}$tree_args
 }
-for {set pair 0} {$pair < 10} {incr pair} {
-  [$block findInst trunk_tap_$pair] setPlacementStatus FIRM
-}
-clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] -max_skew 40 \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-detailed_placement
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# insertion and skew over every register and SRAM clock pin of each clock, at SS
-set report [open $::env(REPORTS_DIR)/clock_trunk.rpt w]
-puts $report [format "%-8s %6s %6s %9s %9s %9s %8s" clock pins srams early_ps late_ps skew_ps sram_ps]
-set latest_pins {}
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  set early {}
-  set late {}
-  set sram_late {}
-  foreach pin [all_registers -clock $name -clock_pins] {
-    set max [get_property $pin arrival_max_rise]
-    set min [get_property $pin arrival_min_rise]
-    if {$max eq "" || $min eq ""} continue
-    lappend early $min
-    lappend late $max
-    if {[string match *fakeram* [get_property [$pin instance] ref_name]]} { lappend sram_late $max }
-  }
-  set latest [lsort -real -index 1 -decreasing [lmap pin [all_registers -clock $name -clock_pins] {
-    list [get_full_name $pin] [get_property $pin arrival_max_rise]
-  }]]
-  lappend latest_pins $name [lrange $latest 0 2]
-  set sram_text [expr {[llength $sram_late] ? [format %.1f [tcl::mathfunc::max {*}$sram_late]] : "-"}]
-  puts $report [format "%-8s %6d %6d %9.1f %9.1f %9.1f %8s" $name [llength $late] [llength $sram_late] \
-    [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] \
-    [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}] $sram_text]
-}
-
-# latest clock pins of each clock
-puts $report ""
-dict for {name pins} $latest_pins {
-  foreach entry $pins { puts $report [format "%-8s %8.1f %s" $name [lindex $entry 1] [lindex $entry 0]] }
-}
-
-# arrival at each stage of the trunk
-puts $report "\n[format "%-14s %7s %7s %8s %8s" stage x_um y_um in_ps out_ps]"
-set stages {trunk_root trunk_half_0 trunk_half_1}
-for {set pair 0} {$pair < 10} {incr pair} {
-  lappend stages trunk_tap_$pair
-}
-foreach name $stages {
-  lassign [[$block findInst $name] getLocation] x y
-  puts $report [format "%-14s %7.1f %7.1f %8.1f %8.1f" $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
-    [get_property [get_pins $name/A] arrival_max_rise] [get_property [get_pins $name/Y] arrival_max_rise]]
-}
-close $report
-report_worst_slack -max
-report_worst_slack -min
+set tree_nets [concat $taps $lane_nets]
+set ::env(CTS_ARGS) [concat [list -clk_nets [lmap net $tree_nets { $net getName }]] $tree_args]
+puts "clock trunk: [llength $core_sinks] core sinks on [llength $taps] taps, [llength $::sram_clock_pins] SRAM clock pins held back,\
+  [llength $gated] gated trees built first"

@@ -41,5 +41,36 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.62
 export SKIP_REPORT_METRICS = 1
 
+# clock trees
+export FLOW_DIR
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TRUNK_Y = 66
+export CLOCK_TRUNK_ROUTING_TCL = $(PROJECT_ROOT)/tools/trunk_routing.tcl
+export CTS_MAX_SKEW = 40
+# In shift the core registers got ck_scan 110 ps (FF) after the lane registers with one stage;
+# five stages of about 25 ps bring them level.
+export SCAN_LANE_DELAY = 5
+export CLOCK_TAP_STEP = 20
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+
+# timing repair
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
+# repair_design leaves room for the wires that extraction finds longer than the estimate
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+
+# detailed route
+# the kit has no antenna rules
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -1,4 +1,4 @@
-# synthesis, floorplan and placement of balsamroot; included by the top Makefile
+# synthesis and layout of balsamroot; included by the top Makefile
 FLOW_SOURCE := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT := $(abspath $(FLOW_SOURCE)/..)
 include $(PROJECT)/tools/tools.mk
@@ -13,7 +13,21 @@ FLOW_SDC := $(PROJECT)/constraints/func.sdc
 
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 PLAN := $(FLOW_BUILD)/floorplan/plan.tcl
-FLOW_HOOKS := $(addprefix $(FLOW_SOURCE)/,config.mk pins.tcl macros.tcl scan_swap.tcl clock_muxes.tcl pdn.tcl scan_stitch.tcl)
+FLOW_HOOKS := $(addprefix $(FLOW_SOURCE)/,pins.tcl macros.tcl scan_swap.tcl clock_muxes.tcl pdn.tcl scan_stitch.tcl)
+
+# each stage restarts when its own group of settings in config.mk changes
+SETTINGS := $(FLOW_BUILD)/settings
+STAGE_SETTINGS = python3 $(FLOW_SOURCE)/stage_settings.py $(FLOW_SOURCE)/config.mk $@
+.PHONY: FORCE
+$(SETTINGS)/place.mk: FORCE
+	$(STAGE_SETTINGS) "" "synthesis, done before the flow" macros corners floorplan placement
+$(SETTINGS)/cts.mk: FORCE
+	$(STAGE_SETTINGS) "clock trees" "timing repair"
+$(SETTINGS)/route.mk: FORCE
+	$(STAGE_SETTINGS) "global route" "detailed route"
+$(SETTINGS)/final.mk: FORCE
+	$(STAGE_SETTINGS) "final report"
+
 ORFS_WORK := $(FLOW_BUILD)
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(FLOW_TOP)/base
 
@@ -24,7 +38,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place place_timing check_floorplan clock_trunk
+.PHONY: synth floorplan place place_timing check_floorplan
 
 synth: $(SYNTH_NETLIST)
 
@@ -40,7 +54,7 @@ $(PLAN): $(SYNTH_NETLIST) $(FLOW_SOURCE)/floorplan.py
 
 # the flow starts from the synthesized netlist and the constraints, and a new netlist, plan or
 # hook starts it afresh
-$(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(PLAN) $(FLOW_SDC) $(FLOW_HOOKS)
+$(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(PLAN) $(FLOW_SDC) $(FLOW_HOOKS) $(SETTINGS)/place.mk
 	mkdir -p $(@D)
 	rm -f $(@D)/1_* $(@D)/2_* $(@D)/3_*
 	cp $< $@
@@ -62,7 +76,57 @@ place_timing: place
 check_floorplan: place
 	python3 $(FLOW_SOURCE)/check_floorplan.py $(FLOW_BUILD)/$(FLOW_TOP)_placed.def $(FLOW_SOURCE)/config.mk $(FLOW_BUILD)/floorplan/outline.mk
 
-# trial of the core clock trunk on the placed design, with insertion and skew at SS
-clock_trunk: place
-	$(ORFS) run RUN_SCRIPT=$(FLOW_SOURCE)/clock_trunk.tcl
-	cat $(ORFS_WORK)/reports/asap7/$(FLOW_TOP)/base/clock_trunk.rpt
+# clock trees and their repair; a changed hook starts the stage afresh
+CTS_HOOKS := $(addprefix $(FLOW_SOURCE)/,clock_trunk.tcl scan_clock.tcl cts_repair.tcl clock_report.tcl) \
+  $(PROJECT)/tools/trunk_routing.tcl $(SETTINGS)/cts.mk
+CTS_DONE := $(FLOW_BUILD)/cts.done
+
+.PHONY: cts route final clock_report
+
+$(CTS_DONE): $(ORFS_RESULTS)/3_place.odb $(CTS_HOOKS)
+	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	$(ORFS) cts
+	touch $@
+
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/$(FLOW_TOP)/base
+ORFS_LOGS := $(ORFS_WORK)/logs/asap7/$(FLOW_TOP)/base
+
+cts: place $(CTS_DONE)
+	python3 $(FLOW_SOURCE)/clock_report.py $(ORFS_REPORTS)/cts_clock_arrivals.csv
+
+# global route with its repair, then detailed route only on a route without overflow
+ROUTE_HOOKS := $(FLOW_SOURCE)/grt_layers.tcl $(FLOW_SOURCE)/grt_repair.tcl $(SETTINGS)/route.mk
+GRT_DONE := $(FLOW_BUILD)/grt.done
+ROUTE_DONE := $(FLOW_BUILD)/route.done
+
+$(GRT_DONE): $(CTS_DONE) $(ROUTE_HOOKS)
+	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_* $(ORFS_REPORTS)/congestion*.rpt
+	$(ORFS) do-5_1_grt
+	touch $@
+
+$(ROUTE_DONE): $(GRT_DONE)
+	python3 $(FLOW_SOURCE)/route_overflow.py $(ORFS_REPORTS)/congestion_post_grt_repair.rpt $(ORFS_LOGS)/5_1_grt.log
+	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/6_*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+route: place $(ROUTE_DONE)
+
+# final database, parasitics, DEF and GDS
+FINAL_DEF := $(ORFS_RESULTS)/6_final.def
+FINAL_GDS := $(ORFS_RESULTS)/6_final.gds
+FINAL_DONE := $(FLOW_BUILD)/final.done
+
+$(FINAL_DONE): $(ROUTE_DONE) $(SETTINGS)/final.mk
+	rm -f $(ORFS_RESULTS)/6_*
+	$(ORFS) do-finish do-gds
+	touch $@
+
+final: route $(FINAL_DONE)
+
+# tree targets on the final layout with its extracted wires
+clock_report: final
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SOURCE)/final_clocks.tcl CLOCK_ARRIVALS=$(ORFS_REPORTS)/final_clock_arrivals.csv
+	python3 $(FLOW_SOURCE)/clock_report.py $(ORFS_REPORTS)/final_clock_arrivals.csv
+
+include $(FLOW_SOURCE)/views.mk

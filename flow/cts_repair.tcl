@@ -1,0 +1,134 @@
+set block [ord::get_db_block]
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+# the trunk tap above a clock net, through the tree's buffers
+proc tap_above {net} {
+  for {set level 0} {$level < 12} {incr level} {
+    if {[string match trunk_tap_*_clock [$net getName]]} { return [$net getName] }
+    set inst [driver_inst $net]
+    if {$inst eq "NULL" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return "" }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# leaf nets of the core register trees: driven by a tree buffer below a tap, read by flops alone
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [driver_inst $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set flops 1
+  set readers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr readers
+    if {[[$iterm getMTerm] getName] ne "CLK" || [[$iterm getInst] findITerm GCLK] ne "NULL"} { set flops 0 }
+  }
+  if {!$flops || $readers == 0 || [tap_above $net] eq ""} continue
+  set box [$driver getBBox]
+  lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# each SRAM clock pin joins the register tree in its column, beside its nearest leaf
+foreach iterm $::sram_clock_pins {
+  lassign [pin_centre $iterm] x y
+  set best {}
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+  }
+  if {$best eq ""} { error "clock trees: no register leaf for [[$iterm getInst] getName]" }
+
+  # one level above the leaf: the SRAM inputs need about 50 ps of hold, and an earlier clock
+  # there spares most of the buffers that would crowd its pin edge
+  set net [lindex $best 0]
+  set parent [[[driver_inst $net] findITerm A] getNet]
+  if {[tap_above $parent] ne "" && ![string match trunk_tap_* [$parent getName]]} {
+    set net $parent
+  }
+  lset best 0 $net
+  $iterm connect $net
+  puts [format "clock trees: [[$iterm getInst] getName] on [[lindex $best 0] getName], %.1f um from its driver" \
+    [ord::dbu_to_microns [lindex $best 1]]]
+}
+
+# The tap trees are built one at a time and come out between 60 and 190 ps deep, the gated ones
+# deepest. Each shallower tap gets delay buffers ahead of it, in steps of about 20 ps, to match
+# the deepest.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set latest {}
+foreach pin [all_registers -clock ck_core -clock_pins] {
+  dict set latest [get_full_name $pin] [get_property $pin arrival_max_rise]
+}
+
+proc tree_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master] || [$inst findITerm GCLK] ne "NULL"} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend found {*}[tree_sinks [$output getNet]] }
+      }
+    } else {
+      lappend found "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $found
+}
+
+set depth {}
+for {set pair 0} {$pair < 10} {incr pair} {
+  set arrivals [lmap pin [tree_sinks [$block findNet trunk_tap_${pair}_clock]] {
+    expr {[dict exists $latest $pin] ? [dict get $latest $pin] : -1}
+  }]
+  dict set depth $pair [tcl::mathfunc::max {*}$arrivals]
+}
+set deepest [tcl::mathfunc::max {*}[dict values $depth]]
+set step $::env(CLOCK_TAP_STEP)
+dict for {pair late} $depth {
+  set count [expr {int(($deepest - $late) / $step + 0.5)}]
+  set tap [$block findInst trunk_tap_$pair]
+  lassign [$tap getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set input [[$tap findITerm A] getNet]
+    set delay [make_buffer trunk_delay_${pair}_$index BUFx4_ASAP7_75t_SL $x $y]
+    [$tap findITerm A] disconnect
+    [$delay findITerm A] connect $input
+    [$tap findITerm A] connect [output_net $delay]
+  }
+  puts [format "clock trees: tap %d ends at %.1f ps, %d delay buffers" $pair $late $count]
+}
+detailed_placement
+
+# port budgets count from the tree's mean arrival, so the constraints are read again
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set ::env(CLOCK_ARRIVALS) $::env(REPORTS_DIR)/cts_clock_arrivals.csv
+source $::env(FLOW_DIR)/clock_report.tcl
+
+repair_timing_helper
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
