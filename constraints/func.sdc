@@ -63,7 +63,6 @@ set_false_path -hold -from [get_clocks ck_core] -to [get_clocks rck*]
 
 # asynchronous resets
 set resets [get_ports {rst_core_n rst_phy_n}]
-set_input_delay {*}$core_outside 0 $resets
 # both resets assert asynchronously into the reset synchronizers, and the bound keeps their
 # distribution along the strip within one core cycle
 set_max_delay 600 -ignore_clock_latency -from $resets
@@ -77,3 +76,6 @@ set_input_delay {*}$core_outside -max 100 $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs
 set_output_delay {*}$core_outside -max 100 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# scan_en is held low in this mode, so scan_in reaches no register's capture; the setup bound
+# between clocks would otherwise time the pins into the lane domains' scan inputs, and hold stays checked
+set_false_path -setup -from [get_ports scan_in*]

@@ -40,7 +40,6 @@ set_output_delay {*}$scan_outside -min 0 $functional_outputs
 
 # asynchronous resets
 set resets [get_ports {rst_core_n rst_phy_n}]
-set_input_delay {*}$scan_outside 0 $resets
 # an asynchronous input has no hold relation to the scan clock
 set_false_path -hold -from $resets
 # the reset synchronizers still assert asynchronously in this mode, under the same bound as in function
