@@ -12,6 +12,7 @@ include tools/sim.mk
 include tests/readpath/readpath.mk
 include flow/own_checks.mk
 include tools/xcheck.mk
+include tools/equiv.mk
 
 .PHONY: all ci ci-function ci-early ci-floorplan signoff lock depth_trial
 
@@ -21,7 +22,7 @@ lock:
 	$(SIGNOFF) lock
 
 # the checks that CI runs at every landing
-ci: ci-function place ci-floorplan ci-early
+ci: ci-function place ci-floorplan equiv ci-early
 
 ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/ci/function
