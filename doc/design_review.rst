@@ -20,7 +20,7 @@ Every fix is part of Specification and Interface.
      - At depth 4, with offsets at their reset value 0 and lane 0 two cycles ahead of lane 9, lane 0's word k waits in the elastic buffer until 4T + φ after it was written, but word k + 4 rewrites its entry at 4T. Five words need four entries.
      - high
      - Each word is popped as soon as it is visible into a four-entry alignment FIFO in the deskew unit. The elastic buffer then holds a word at most 2T + φ, and depth 4 suffices at full rate.
-     - bench run spread (two cycles of spread, untrained offsets) at the chosen depth and at depths 4 and 10
+     - bench run spread (two cycles of spread, untrained offsets) at depth 6, and the read-path regression at depths 4 to 10, where depth 4 fails once a lane's phase drifts across the sampling point
    * - R2
      - A full test on the writer's side counts 5 or 6 words outstanding at full rate, because of the pop and the read pointer's return trip, while only 3 are held. At depth 4 it drops one word in five, and a higher threshold lets the writer overwrite unread words.
      - high
@@ -35,17 +35,17 @@ Every fix is part of Specification and Interface.
      - ``rst_phy_n`` in mid-traffic zeroes a live Gray write pointer (1101 to 0011 at depth 6), so the core's synchronizer can take a code outside the sequence and pop stale entries as valid. A lane with offset 2 also leaves reset with words still in deskew and comes back misaligned.
      - high
      - ``rst_phy_n`` freezes the write pointer. The core drains and discards the buffer and clears the subchannel's alignment FIFOs and release state, and the lane resumes from its frozen pointer. ``rst_core_n`` resets both sides while neither samples the other. The minimum reset lengths are derived from this.
-     - bench run resets (``rst_phy_n`` alone in mid-traffic at minimum length and in each cycle of a transfer, ``rst_core_n`` alone, both from a random start state), with a one-bit-change assertion on every Gray bus
+     - bench runs resets, phases and powerup (``rst_phy_n`` alone in mid-traffic at minimum length and in each phase step of a transfer, ``rst_core_n`` alone, both from a random start state), and the read-path regression, which checks that every Gray code changes one bit a step
    * - R5
      - A fixed latency of seven cycles cannot hold across a free-running crossing. With rck 500 ps after ck_core the word leaves six core edges after capture, and after drifting to 850 ps it leaves after seven. A lane that drifts through the sampling point delays the release and sets slip in normal operation.
      - medium
      - Latency is 6T + φ plus the offset from the launching rck edge, a one-cycle window set by phase, and the valid/ready link needs no fixed latency. Slip is set only for a lane more than one cycle late.
-     - window check of every word in every bench run, with rck phases drifting through the sampling point in bench run spread
+     - window check of every word in every bench run, with rck phases drifting through the sampling point in bench runs spread and phases
    * - R6
      - ``ctl_wr_valid`` and the lane valids have no ready, so a write sent during ``rst_core_n`` or its release is lost unnoticed, although no port may accept a transfer while the logic behind it is in reset.
      - medium
      - A new output ``ctl_ready`` is low from either reset's assertion until every unit has left reset and drained. The controller sends write data and issues reads only while it is high.
-     - bench run resets (``ctl_ready`` checked, no transfer taken while it is low, an access in the first cycle after it rises)
+     - bench runs resets and powerup (``ctl_ready`` checked, no transfer taken while it is low, an access in the first cycle after it rises)
    * - R7
      - Stepping DFE between back-to-back sweeps overwrites the edge tables before they can be read, because the tables are indexed by Vref only.
      - medium
@@ -65,29 +65,29 @@ Every fix is part of Specification and Interface.
      - Choosing the depth only to reach 50,000 instances could add logic for size alone.
      - low
      - Every depth from 4 to 10 is functional, and a deeper buffer buys stall tolerance, which Interface states per depth. The depth is chosen in that range at the first synthesis.
-     - first synthesis run (cell report with the chosen depth and its stall tolerance)
+     - depth trial (71,206 to 80,132 cells at depths 4 to 10, all far above the estimate) and the read-path regression; depth 6 is kept because depth 4 has no tolerance left for phase drift
    * - R11
      - The ck_core insertion over the 600 um strip is estimated at about 360 ps against the 350 ps cap.
      - risk
      - A designed trunk (spine on M6 and M7 with double-width rules, one tap per lane pair) is tried on the first placed design.
-     - clock tree flow run on the first placed design, with the project's skew and insertion script
+     - clock-tree runs 002 to 018 with the project's skew and insertion script; the designed trunk reaches 414 ps, still over the cap
    * - S1
      - At D = 6 a 5-cycle stall lets word n + 6 overwrite word n's entry before it is read, while the visible lead of the synchronized write pointer stays at 6. A test of lead > D alone misses an overrun of one or two cycles.
      - high
      - Three cycles after each pop of pointer p, the core also compares p with the synchronized write pointer and declares an overrun when it leads p by more than D.
-     - bench run stalls (a 5-cycle stall at depth 6, overrun declared)
+     - bench run stalls (ready-low lengths from D - 3 to D + 6 at depth 6; every overrun declared and no rewritten word delivered)
    * - S2
      - A reset that ends while reads issued before it are still returning leaves the lanes one word apart, because some lanes take the last words before they leave reset and others after.
      - high
      - After each reset the core drains every subchannel until no lane has shown a word for ``DRAIN`` cycles, with ``ctl_ready`` low.
-     - bench run resets (reads in flight at the end of each reset)
+     - bench runs resets and phases (back-to-back reads in flight at the end of each reset)
    * - S3
      - A lane reset or an overrun flush during a sweep leaves the step waiting for reads that never return, or records a pass from counts that missed words.
      - medium
      - The sweep aborts to DONE with error code 2 (lane reset) or 3 (flush) and discards the step's counts.
-     - bench run sweep (``rst_phy_n`` and a forced overrun during a sweep)
+     - bench run faults (``rst_phy_n`` and a forced overrun during a sweep end in DONE with codes 2 and 3)
    * - S4
      - A flush at the next gap discards different words on different lanes when the spread between the lanes is larger than the gap, so the lanes restart out of step.
      - high
      - The flush drains until all ten lanes of the subchannel have been quiet for ``DRAIN`` cycles and then restarts them together.
-     - bench run stalls (an overrun followed by a gap shorter than the spread)
+     - bench run stalls (lane 9 two cycles behind lane 0, a one-cycle gap placed 0 to 5 cycles after the overrun)

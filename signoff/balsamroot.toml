@@ -31,7 +31,7 @@ reason = "the scan chains are stitched after the first global placement"
 
 # The specification budgets the functional ports in func alone. The test ports and the shift
 # mode get budgets of their own: a tester drives and samples every port 3 ns from the scan
-# clock's 10 ns edge, and in func the test ports are static or unread.
+# clock's 10 ns edge. In func the test ports are static or unread, and scan_in is asynchronous.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
@@ -44,9 +44,8 @@ modes = ["func"]
 input_ns = [0.0, 0.1]
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_out*"
 modes = ["func"]
-input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 
 # the power window is the workload's steady full-rate stream
@@ -87,3 +86,8 @@ reason = "scan_mode holds every reset synchronizer released, so the resets reach
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the next"
+
+# the outline frozen with the RTL: 614.52 x 110.97 um from the synthesized area at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 68200
