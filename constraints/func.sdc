@@ -69,13 +69,15 @@ set_max_delay 600 -ignore_clock_latency -from $resets
 # an asynchronous input has no hold relation to any clock
 set_false_path -hold -from $resets
 
-# test ports, used only in shift mode; they are timed here against the core clock with a nominal
-# 100 ps so that no port is left untimed
-set test_inputs [get_ports {ck_scan scan_in*}]
-set_input_delay {*}$core_outside -max 100 $test_inputs
-set_input_delay {*}$core_outside -min 0 $test_inputs
+# test ports, used only in shift mode; ck_scan and scan_out are timed here against the core clock
+# with a nominal 100 ps so that no port is left untimed
+set_input_delay {*}$core_outside -max 100 [get_ports ck_scan]
+set_input_delay {*}$core_outside -min 0 [get_ports ck_scan]
 set_output_delay {*}$core_outside -max 100 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
-# scan_en is held low in this mode, so scan_in reaches no register's capture; the setup bound
-# between clocks would otherwise time the pins into the lane domains' scan inputs, and hold stays checked
-set_false_path -setup -from [get_ports scan_in*]
+# scan_en is held low in this mode, so scan_in feeds no capture and is taken as asynchronous; its
+# wires into every domain's scan inputs keep the crossings' 600 ps bound from the pin
+set scan_inputs [get_ports scan_in*]
+set_max_delay 600 -ignore_clock_latency -from $scan_inputs
+# an asynchronous input has no hold relation to any clock
+set_false_path -hold -from $scan_inputs

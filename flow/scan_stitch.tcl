@@ -141,9 +141,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set band [expr {$y / $row_band}]
       lappend band_flops [list $band [expr {$band % 2 ? -$x : $x}] $flop]
     }
+    set segment {}
     foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $band_flops]] {
-      lappend chain_flops [lindex $entry 2]
+      lappend segment [lindex $entry 2]
     }
+    # a synchronizer's first stage never drives a lockup latch, so it never ends its domain's run
+    for {set index [expr {[llength $segment] - 1}]} {$index >= 0} {incr index -1} {
+      if {![dict exists $first_stage [plain_name [[lindex $segment $index 0] getName]]]} break
+    }
+    if {$index >= 0} {
+      set segment [concat [lreplace $segment $index $index] [list [lindex $segment $index]]]
+    }
+    set chain_flops [concat $chain_flops $segment]
   }
   # a chain never ends on the first stage of a synchronizer
   for {set index [expr {[llength $chain_flops] - 1}]} {$index >= 0} {incr index -1} {
