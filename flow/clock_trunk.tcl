@@ -100,9 +100,13 @@ foreach port $ports {
 }
 
 # each clock gate drives its 32 registers, which ICGx1 does only through a buffer of the tree
+# the core gates (deskew entries) lie on the deepest taps, so they take the fast flavour
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^ICGx1_ASAP7_75t_(\w+)$} $master -> flavor]} {
+  if {![regexp {^ICGx1_ASAP7_75t_(\w+)$} $master -> flavor]} continue
+  if {[string match u_deskew.* [$inst getName]]} {
+    $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
+  } else {
     $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_$flavor]
   }
 }
@@ -113,6 +117,14 @@ set tap_master BUFx12f_ASAP7_75t_SL
 # core trunk: a root below the north pin, a buffer at the centre of each half, a tap at each lane pair
 set core_root [clock_root ck_core]
 set core_sinks [input_iterms $core_root]
+
+# the core test clock mux is on the path to every core register, and the fast flavour takes about 12 ps off it
+foreach iterm [$core_root getITerms] {
+  if {![$iterm isOutputSignal]} continue
+  set mux [$iterm getInst]
+  regsub {_[A-Z]+$} [[$mux getMaster] getName] _SL fast_master
+  $mux swapMaster [$db findMaster $fast_master]
+}
 set middle [expr {$left + $width / 2}]
 set root [make_buffer trunk_root $buffer_master $middle [expr {[$core yMax] - [ord::microns_to_dbu 3.0]}]]
 set root_net [drive $root $core_root]

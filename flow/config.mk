@@ -44,6 +44,8 @@ export SKIP_REPORT_METRICS = 1
 # clock trees
 export FLOW_DIR
 export CONSTRAINTS_SDC = $(SDC_FILE)
+export SHIFT_SDC = $(PROJECT_ROOT)/constraints/shift.sdc
+export SHIFT_LANE_ENDS_TCL = $(PROJECT_ROOT)/tools/shift_lane_ends.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -53,7 +55,9 @@ export CTS_MAX_SKEW = 40
 # In shift the core registers got ck_scan 110 ps (FF) after the lane registers with one stage;
 # five stages of about 25 ps bring them level.
 export SCAN_LANE_DELAY = 5
-export CLOCK_TAP_STEP = 20
+# one BUFx4 delay buffer is 22 to 24 ps at the slow corner after extraction
+export CLOCK_TAP_STEP = 23
+export CLOCK_TAP_MARGIN = 20
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 
 # timing repair

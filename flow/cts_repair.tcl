@@ -65,9 +65,10 @@ foreach iterm $::sram_clock_pins {
     [ord::dbu_to_microns [lindex $best 1]]]
 }
 
-# The tap trees are built one at a time and come out between 60 and 190 ps deep, the gated ones
-# deepest. Each shallower tap gets delay buffers ahead of it, in steps of about 20 ps, to match
-# the deepest.
+# The tap trees are built one at a time, and the taps with clock gates come out deepest. Each
+# shallower tap gets delay buffers ahead of it, in steps of CLOCK_TAP_STEP, up to CLOCK_TAP_MARGIN
+# short of the deepest. The estimate here puts the gated taps later than extraction does, so
+# padding them level overshot on the routed layout.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set latest {}
@@ -102,7 +103,7 @@ for {set pair 0} {$pair < 10} {incr pair} {
 set deepest [tcl::mathfunc::max {*}[dict values $depth]]
 set step $::env(CLOCK_TAP_STEP)
 dict for {pair late} $depth {
-  set count [expr {int(($deepest - $late) / $step + 0.5)}]
+  set count [expr {max(0, int(($deepest - $::env(CLOCK_TAP_MARGIN) - $late) / $step + 0.5))}]
   set tap [$block findInst trunk_tap_$pair]
   lassign [$tap getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
@@ -127,6 +128,62 @@ source $::env(FLOW_DIR)/clock_report.tcl
 
 repair_timing_helper
 detailed_placement
+
+# Shift hold is repaired from the sign-off constraints, since the flow's own hold scan_en and
+# scan_mode at 0 and leave every scan path and scan input untimed. The first mode named in a
+# session takes over the flow's one and its corners, so shift replaces func here, and func is
+# read again into a mode of its own for the stage's constraints file. Func setup is not
+# rechecked in the pass, so it pads only the pins below, and the later repairs time func again.
+read_sdc -mode shift $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+# Here shift hold is judged at the scan inputs, at the synchronizers' first stages and at the
+# lane capture registers alone. Every data pin under the scan clock took 3,878 buffers on paths
+# that func has already repaired under its own clocks (run 022). The first stages are crossings,
+# which func never times for hold, and the lane inputs have 550 ps of setup in hand; both missed
+# shift hold on the routed layout by up to 90 ps at SS (run 024).
+source $::env(SHIFT_LANE_ENDS_TCL)
+set lane_ends {}
+foreach pin $::shift_lane_ends {
+  dict set lane_ends [get_full_name $pin] 1
+}
+set scan_inputs {}
+set other_ends {}
+foreach pin [all_registers -data_pins] {
+  set name [get_property $pin lib_pin_name]
+  set full_name [get_full_name $pin]
+  if {$name eq "SI" || [dict exists $lane_ends $full_name] || ($name eq "D" && [string match *sync.stage1* $full_name])} {
+    lappend scan_inputs $pin
+  } else {
+    lappend other_ends $pin
+  }
+}
+if {[llength $scan_inputs] == 0} {
+  error "shift mode: no scan inputs among the register data pins"
+}
+set_false_path -hold -to [concat $other_ends [get_ports scan_out*]]
+puts "shift mode: hold judged at [llength $scan_inputs] scan and synchronizer inputs, [llength $other_ends] other data pins left out"
+estimate_parasitics -placement
+set shift_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+puts [format "shift mode: hold %.1f ps before its repair" $shift_hold]
+report_tns -min
+if {$shift_hold < -300} {
+  error "shift mode: hold $shift_hold ps is far beyond the scan paths' own misses"
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+estimate_parasitics -placement
+puts [format "shift mode: hold %.1f ps after its repair" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+# the port budgets measure the tree, so the new mode gets its corners before its constraints
+set_mode func
+define_scene func_slow -mode func -liberty $::env(SLOW_LIB_FILES)
+define_scene func_fast -mode func -liberty $::env(FAST_LIB_FILES)
+estimate_parasitics -placement
+source $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
 check_placement
 estimate_parasitics -placement
 report_worst_slack -max

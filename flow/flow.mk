@@ -78,7 +78,7 @@ check_floorplan: place
 
 # clock trees and their repair; a changed hook starts the stage afresh
 CTS_HOOKS := $(addprefix $(FLOW_SOURCE)/,clock_trunk.tcl scan_clock.tcl cts_repair.tcl clock_report.tcl) \
-  $(PROJECT)/tools/trunk_routing.tcl $(SETTINGS)/cts.mk
+  $(PROJECT)/tools/trunk_routing.tcl $(PROJECT)/tools/shift_lane_ends.tcl $(PROJECT)/constraints/shift.sdc $(SETTINGS)/cts.mk
 CTS_DONE := $(FLOW_BUILD)/cts.done
 
 .PHONY: cts route final clock_report

@@ -16,3 +16,11 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 015,2026-12-23,c13c2e4,cts,-207.5,,,,,,the router's own tree repair on the tap trees (max skew 40 ps): no cell changed; dropped
 016,2026-12-23,c13c2e4,final,-222.2,-1304,10.1,1,0,38124,ICGx4 in place of ICGx1 and delay buffers ahead of shallow taps; final extracted ck_core skew 71 ps insertion 421 ps; lanes skew 6 to 19 ps insertion 168 to 290 ps; routed past one gcell over
 018,2026-12-23,365849e,final,-146.0,-674,-134.3,0,0,38140,slew and load repaired again after timing repair on the global routes; five scan clock stages to the lanes; sign-off slack and electrical; ck_core skew 64 ps insertion 414 ps; lanes skew 5 to 18 ps insertion 168 to 240 ps
+020,2026-12-23,2a58dd6+,cts,25.6,0,9.9,,,,"core clock gates ICGx5 SL with no tree of their own: deepest tap 537 ps at the estimate, ck_core 534 ps; stopped and dropped"
+021,2026-12-23,2a58dd6+,cts,,,,,,,"shift hold in a second mode beside func: shift read -600 ps over 2249 ends and repair added 9402 buffers without converging; stopped"
+022,2026-12-23,2a58dd6+,cts,-205.5,-118303,-251.4,,,,"shift mode replacing func for one hold pass on every data pin (3878 buffers); func re-read before its corners existed, so port budgets lost the tree; stopped"
+023,2026-12-23,2a58dd6+,cts,-216.9,-124400,-275.3,,,,"shift hold at scan inputs only (-123.7 to +10.0 ps, 22 buffers); same func re-read fault; stopped"
+024,2026-12-23,2a58dd6+,final,87.0,0,9.5,0,0,37999,"fast core mux and deskew gates, tap padding 23 ps steps to 20 ps short of the deepest, shift hold pass, func read again with its corners: ck_core skew 58.8 ps insertion 372.6 ps; lanes skew 4.6 to 16.3 ps insertion 158 to 230 ps; shift hold SS -89.8 ps (569 ends) FF -44.2 ps (664 ends)"
+025,2026-12-23,2a58dd6+,grt,72.1,0,10.0,1,,,"BUFx24 root and halves, BUFx16f taps, core gated trees clustered by 32: ck_core 419 ps at the estimate against 407 for run 024, one gcell over; dropped"
+026,2026-12-23,2a58dd6+,final,53.8,0,9.0,0,0,38235,"shift hold pass also at lane capture registers and synchronizer first stages (3298 buffers): shift hold SS -15.5 ps FF -9.7 ps (1 end each); ck_core skew 61.7 ps insertion 376.1 ps; lanes skew 4.5 to 15.5 ps insertion 158 to 229 ps"
+027,2026-12-23,76d4e5e+,signoff-timing,,,-18.3,0,0,38235,"sign-off slack and electrical on run 026 (clocks stopped unfinished at 08:49) from a scratch configuration: func setup and hold pass at SS TT FF; shift hold 1 end at SS (-18.3 ps, scan_in[5]) and 2 at FF; slew 8 pins over at SS in u_edge_finder"
