@@ -126,7 +126,7 @@
   },
   {
    "port": "ck_scan",
-   "period_ns": null,
+   "period_ns": 10.0,
    "target_ns": 10.0
   }
  ],
@@ -174,7 +174,8 @@
    "+test=sweep",
    "+test=saturate",
    "+test=faults",
-   "+test=commands"
+   "+test=commands",
+   "+test=scan"
   ]
  },
  "spec": "doc/specification.rst",

@@ -138,11 +138,74 @@ def case_sweep_workload():
     return {"regs": regs, "windows": windows, "sweeps": 1}
 
 
+def sweep_wide_windows(rng, first, last):
+    """Windows of 129 to 135 steps for most DQs, so that runs pass 128, and shorter ones for the rest."""
+    row = []
+    for dq in range(DQS):
+        if rng.random() < 0.7:
+            width = rng.randint(129, 135)
+            left = rng.randint(first + 1, last - width + 1)
+            row.append((left, left + width - 1))
+        else:
+            row.append(random_window(rng, first - 3, last + 3, 60))
+    row[0] = (first - 5, last + 5)
+    row[1] = (first, first + 127)
+    row[2] = (last - 127, last)
+    row[3] = (first + 4, first + 130)
+    row[4] = NO_PASS
+    row[41] = (first - 1, first + 128)
+    row[42] = (last - 128, last + 1)
+    row[79] = (first + 2, first + 129)
+    return [row]
+
+
+def case_sweep_wide():
+    rng = random.Random(0x71DE)
+    delay_first, delay_last = 100, 239
+    beats = 4
+    select = mask80(rng)
+    invert = mask80(rng)
+    regs = [
+        ("SWEEP", sweep_value(21, 21, delay_first, delay_last, 1, 40, beats)),
+        ("PATTERN", 0x6C3B),
+        ("DQ_SELECT0", split80(select)[0]),
+        ("DQ_SELECT1", split80(select)[1]),
+        ("DQ_INVERT0", split80(invert)[0]),
+        ("DQ_INVERT1", split80(invert)[1]),
+        ("THRESHOLD", beats // 2),
+        ("TRAIN_ADDR", train_addr_value(2, 1, 0x0BEEF, 300)),
+    ]
+    return {"regs": regs, "windows": sweep_wide_windows(rng, delay_first, delay_last), "sweeps": 1}
+
+
+def case_sweep_midcount():
+    """One delay step outside every window, so that each count ends at 8 * beats, above 8192."""
+    rng = random.Random(0x2260)
+    delay = 20
+    beats = 1100
+    select = mask80(rng)
+    invert = mask80(rng)
+    regs = [
+        ("SWEEP", sweep_value(33, 33, delay, delay, 1, 8, beats)),
+        ("PATTERN", 0xA35C),
+        ("DQ_SELECT0", split80(select)[0]),
+        ("DQ_SELECT1", split80(select)[1]),
+        ("DQ_INVERT0", split80(invert)[0]),
+        ("DQ_INVERT1", split80(invert)[1]),
+        ("THRESHOLD", 0x2000),
+        ("TRAIN_ADDR", train_addr_value(4, 2, 0x15A5A, 1500)),
+    ]
+    windows = [[random_window(rng, delay + 2, 250, 40) for _ in range(DQS)]]
+    return {"regs": regs, "windows": windows, "sweeps": 1}
+
+
 CASES = {
     "sweep_small": case_sweep_small,
     "sweep_saturate": case_sweep_saturate,
     "sweep_dfe": case_sweep_dfe,
     "sweep_workload": case_sweep_workload,
+    "sweep_wide": case_sweep_wide,
+    "sweep_midcount": case_sweep_midcount,
 }
 
 
