@@ -85,6 +85,7 @@ Pop and alignment
 Arrival and slip
   At each release, each lane's wait is the number of cycles between its head becoming eligible and the release.
   ``LANE_ARRIVAL[i]`` records lane *i*'s wait minus the least wait of its subchannel, saturated at 3, at every release.
+  Waits are counted up to 15 cycles, so after a longer stall the values read lower than the spread.
   It is kept through drains and cleared only by ``rst_core_n``.
   A word's offset is taken when it enters the alignment FIFO.
   Writing these values to ``LANE_OFFSET`` (added to the offsets in force) makes every lane of the subchannel eligible in the same cycle.
