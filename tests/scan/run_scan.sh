@@ -54,7 +54,7 @@ timeout 300 yosys -q -p "$reads write_verilog -noattr $work/cells.v" > "$work/ce
   || fail "no cell models, see $work/cells.log"
 
 # chains from the netlist, against the stitching record where there is one
-macros="$project/tb/models/fakeram_256x128.sv $project/tb/models/fakeram7_64x256.sv"
+macros="$project/tb/models/fakeram_256x128.sv $project/tb/models/fakeram7_64x256.sv $(ls $project/tb/models/ICG*.sv)"
 python3 "$here/scan_chains.py" "$netlist" ${stitching:+--stitching "$stitching"} \
   --models "$work/cells.v" $macros --include "$work/chains.svh" --empty-cells "$work/empty_cells.v" \
   | tee "$work/chains.rpt" || fail "chains do not trace"
