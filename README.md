@@ -3,7 +3,7 @@
 Balsamroot-TRN is the read-alignment and training engine of one DDR5-8400 RDIMM channel of a server SoC.
 It captures twenty 32-bit PHY lanes on their own divided read strobes, aligns them per 40-bit subchannel and returns 640 bits per 952 ps core cycle to the memory controller.
 For training it drives per-DQ LFSR patterns into the write path, counts errors per DQ bit at each write-delay step in ten 256x128 error maps, reduces each delay sweep to pass-window edges in five 64x256 edge tables, and steps delay, Vref and DFE while issuing the reads, writes and refreshes that training needs.
-It is one flat block on ASAP7 at 1.05 GHz, with about 85,000 placed instances and 15 SRAM macros.
+It is one flat block on ASAP7 at 1.05 GHz, with about 103,000 placed instances and 15 SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
@@ -11,47 +11,49 @@ It is one flat block on ASAP7 at 1.05 GHz, with about 85,000 placed instances an
 
 ## Targets and results
 
-Figures from run 019 (layout and whole sign-off run at commit 6785db0, SS 0.63 V 100 C and FF, extracted parasitics), unless the row says otherwise.
+Figures from run 028 (layout at commit 98564f3, sign-off run at SS 0.63 V 100 C, TT and FF with extracted parasitics) where the row names it, else from run 019 (commit 6785db0, the last whole sign-off run to finish).
 Records of each run are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ck_core period at SS, func | 952 ps | setup slack +84 ps (TT +203, FF +254) | 019 sign-off |
-| hold, func | 0 ps at SS and FF | +30 ps at SS, +8 ps at FF | 019 sign-off |
-| hold, shift | 0 ps | **-99 ps at SS, -64 ps at FF** | 019 sign-off |
-| ck_core tree at SS | skew 80 ps, insertion 350 ps | skew 66 ps, **insertion 422 ps** | 019, `make clock_report` |
-| rck0 to rck19 trees at SS | skew 80 ps, insertion 350 ps | skew 6 to 19 ps, insertion 178 to 225 ps | 019, `make clock_report` |
-| Gray buses at SS and FF | spread 150 ps, end to end 600 ps | worst 79 ps and 167 ps at SS | 019, `make gray_bus` |
+| ck_core period at SS, func | 952 ps | setup slack +205 ps (TT +316, FF +382) | 028 sign-off |
+| hold, func | 0 ps at SS and FF | +27 ps at SS, +7 ps at FF | 028 sign-off |
+| hold, shift | 0 ps | **-13 ps at SS, -5 ps at FF, on 2 endpoints** | 028 sign-off |
+| ck_core tree at SS | skew 80 ps, insertion 350 ps | skew 62 ps, **insertion 366 ps** | 028, `make clock_report` |
+| rck0 to rck19 trees at SS | skew 80 ps, insertion 350 ps | skew 5 to 16 ps, insertion 158 to 229 ps | 026, `make clock_report` |
+| Gray buses at SS and FF | spread 150 ps, end to end 600 ps | worst 103 ps and 366 ps at SS, 38 ps and 170 ps at FF | 028, `make gray_bus` |
 | read throughput | 640 bits per core cycle | 640 | bench run workload |
 | read return | seven stages beyond the offset | every beat in its window | every bench run |
 | static IR drop per rail | 3% | 1.05% (VDD and VSS fed on M9) | 019 sign-off |
-| SLVT share | 35% of cells | 6.1% | 019, `make layout_figures` |
-| starting utilization | 52% | 51.9% of the synthesized area; 58.4% placed and routed | floorplan, 019 |
+| SLVT share | 35% of cells | 5.3% | 028, `make layout_figures` |
+| starting utilization | 52% | 51.9% of the synthesized area; 58.8% placed and routed | floorplan, 028 |
 | outline | about 6:1 | 614.52 x 110.97 um (5.5:1) | 019 |
-| instances | about 50,000 (estimate) | 74,938 synthesized, 101,250 placed | 019 sign-off |
+| instances | about 50,000 (estimate) | 74,938 synthesized, 103,254 placed | 019 sign-off, 028 |
 | signal layers | M1 to M7, power on M8 and M9 | met (routing check) | 019 sign-off |
-| DRC, LVS | kit deck, no error | 0 router violations, DRC and LVS pass | 019 sign-off |
+| DRC, LVS | kit deck, no error | 0 router violations; DRC and LVS pass | 019 sign-off; LVS 028 |
+| scan shift, 16 chains | every chain shifts | 22,380 flops and 35 lockup latches, 0 mismatches | 028, `make scan_shift` |
 | power on the workload | | 159 mW, 99 mW of it the SRAM figures that the limits give | 019 sign-off |
 
 Power and IR drop rest on the SRAMs' stated powers and typical-only timing views, so they are estimates.
+The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, both SDCs) are built by `make views` into `build/flow/views`; the Liberty views cover func mode and leave out exceptions with `-through` or `-to`.
 
 ## Closed and open
 
-Run 019 ends in SIGNOFF FAIL with 25 checks passed, so the block is **not signed off**.
+The last whole sign-off run to finish, run 019, ended in SIGNOFF FAIL with 25 checks passed, so the block is **not signed off**.
+Run 028 fixes two of its four misses (crossings and the scan_in bound); at the time of this commit its whole run had passed every check it had reached except shift hold.
 Open items, each in `signoff/pending` with its figure:
 
-- shift-mode hold (-99 ps at SS), because the flow repairs hold in func only;
-- the ck_core insertion of 422 ps against 350 ps, from the project's clock report (skew is met);
-- six synchronizer first stages that drive a scan lockup latch, and the crossing bound on scan_in in func: both are fixed in the stitcher and the constraints, but not yet on a signed-off layout;
-- runs/signoff.csv, which a whole run with `--record` writes once the layout is final.
+- shift-mode hold, -13 ps at SS on two scan_in paths of run 028, for an ECO on the routed database;
+- the ck_core insertion of 366 ps against 350 ps, from the project's clock report (skew is met);
+- runs/signoff.csv, which the whole run with `--record` writes on the final layout.
 
-Closed: the RTL and its eleven-run testbench at full size, with coverage and mutants passing in sign-off; the Murphi model checks of the sequencer; func timing at both corners; routing, DRC, LVS, grid, IR drop, power, equivalence and gate simulation in sign-off; the Gray-bus report at SS and FF; the lane clock trees; the scan shift through all 16 chains on the placed netlist; the four-state reset check.
+Closed: the RTL and its twelve-run testbench at full size, with coverage and mutants passing in sign-off; the Murphi model checks of the sequencer; func timing at every corner; routing, DRC, LVS, grid, IR drop, power, equivalence and gate simulation in sign-off; the Gray-bus report at SS and FF; the lane clock trees; the scan shift through all 16 chains of the routed netlist; the four-state reset check; the equivalence proof of the placed netlist in CI.
 The block is one flat level, so there is no hierarchy to time flat.
 The specification's limits are used as locked; the test ports and the shift mode, for which it gives no budget, get their own in `signoff/balsamroot.toml`.
 
 **RTL freeze** is declared at commit cfbf6dd: 74,938 cells synthesized at `ELASTIC_DEPTH` = 6, 33,785 um2 of cells and macros, from which the outline follows at 52% utilization (core 610.20 x 106.65 um, die 614.52 x 110.97 um).
 The outline is held by a goal on die_area_um2 in `signoff/balsamroot.toml`.
-Depth 6 is kept although depth 4 comes nearer the planned 50,000 instances (71,633 against 74,953 in `make depth_trial`), because at depth 4 the read-path regression declares overruns with no stall whenever a lane's phase drifts across the sampling point.
+Depth 6 is kept although depth 4 comes nearer the planned 50,000 instances (71,633 against 74,953 in `make depth_trial`), because at depth 4 the read-path regression (`make readpath`) declares overruns with no stall whenever a lane's phase drifts across the sampling point.
 Later RTL changes need a reason from a report, the review table or a failing test.
 
 ## Repository
@@ -77,12 +79,14 @@ The tools that run each step are listed in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run` on every landing: lock, design, bench and mutants; synthesis through placement; the floorplan check; the early sign-off on the placed DEF |
-| `make -f tb/bench.mk bench` | the eleven testbench runs in Verilator |
+| `make ci` | the test command, run by `.ci/run` on every landing: lock, design, bench and mutants; synthesis through placement; the floorplan check; the equivalence proof of the placed netlist; the early sign-off on the placed DEF (about 25 minutes, over the 20 aimed at) |
+| `make -f tb/bench.mk bench` | the twelve testbench runs in Verilator (`make -f tools/sim.mk sim` in the four-state simulator) |
 | `make model` | the Murphi model checks of the sequencer (outside CI) |
 | `make model-test model-cases` | the reference model's tests and the testbench cases it generates |
 | `make readpath` | the read path alone at depths 4 to 10 |
 | `make depth_trial` | cell counts at each accepted elastic buffer depth |
 | `make synth floorplan place cts route final` | the layout, stage by stage |
 | `make signoff` | the whole sign-off run |
+| `make views` | the hand-off views |
+| `make equiv` | the equivalence proof of the placed netlist |
 | `make gray_bus scan_shift layout_figures xcheck` | the project's own checks |
