@@ -46,6 +46,7 @@ Open items, each in `signoff/pending` with its figure:
 - shift-mode hold, -13 ps at SS on two scan_in paths of run 028, for an ECO on the routed database;
 - the ck_core insertion of 366 ps against 350 ps, from the project's clock report (skew is met);
 - runs/signoff.csv, which the whole run with `--record` writes on the final layout.
+- CI holds the placed design to unconstrained endpoints and unmatched constraints (early sign-off) and to illegal macros (floorplan check), but not yet to unconnected supplies, which only sign-off's grid check on the routed layout judges.
 
 Closed: the RTL and its twelve-run testbench at full size, with coverage and mutants passing in sign-off; the Murphi model checks of the sequencer; func timing at every corner; routing, DRC, LVS, grid, IR drop, power, equivalence and gate simulation in sign-off; the Gray-bus report at SS and FF; the lane clock trees; the scan shift through all 16 chains of the routed netlist; the four-state reset check; the equivalence proof of the placed netlist in CI.
 The block is one flat level, so there is no hierarchy to time flat.
