@@ -2,7 +2,7 @@ Scan fixes and the recorded sign-off
 ====================================
 
 Run 028 rebuilt the layout at commit 98564f3 with run 026's clock and shift-hold settings, the stitcher that keeps synchronizer first stages off the ends of scan runs, and scan_in taken as asynchronous in func under the 600 ps bound.
-The flow took 159 s, and the whole sign-off run was started with ``--record``.
+The flow took 159 s, and the whole sign-off run with ``--record`` took 41 minutes and ended in SIGNOFF FAIL with 25 checks passed.
 
 The two scan misses of run 019 are gone: ``crossings`` finds no failing synchronizer, and the early run on the same constraints passes ``constrained``.
 The shift hold pass leaves two endpoints::
@@ -12,7 +12,7 @@ The shift hold pass leaves two endpoints::
 ==========================  ==============  ==============
 figure                      run 019         run 028
 ==========================  ==============  ==============
-func setup at SS            +84 ps          +205 ps
+func setup at SS            +84 ps          +55 ps
 func hold at SS and FF      +30, +8 ps      +27, +7 ps
 shift hold at SS            -99 ps, 98      -13 ps, 2
 ck_core insertion, skew     422, 66 ps      366, 62 ps

@@ -25,4 +25,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 026,2026-12-23,2a58dd6+,final,53.8,0,9.0,0,0,38235,"shift hold pass also at lane capture registers and synchronizer first stages (3298 buffers): shift hold SS -15.5 ps FF -9.7 ps (1 end each); ck_core skew 61.7 ps insertion 376.1 ps; lanes skew 4.5 to 15.5 ps insertion 158 to 229 ps"
 027,2026-12-23,76d4e5e+,signoff-timing,,,-18.3,0,0,38235,"sign-off slack and electrical on run 026 (clocks stopped unfinished at 08:49) from a scratch configuration: func setup and hold pass at SS TT FF; shift hold 1 end at SS (-18.3 ps, scan_in[5]) and 2 at FF; slew 8 pins over at SS in u_edge_finder"
 019,2026-12-23,6785db0,signoff,83.8,0,-99.4,0,0,37772,"whole sign-off (record 019): func met at SS and FF; shift hold -99 ps; ck_core skew 66 ps insertion 422 ps; area is cells and macros from sign-off"
-028,2026-12-23,98564f3,final,,,,0,0,,"run 026's clock and shift-hold settings with the new scan stitching and scan_in bound; ck_core skew 62 ps insertion 366 ps; whole sign-off with --record started"
+028,2026-12-23,98564f3,signoff,54.7,0,-13.3,0,0,37998,"whole sign-off with --record (record 028): func met at SS TT FF; shift hold -13 ps on 2 endpoints; ck_core skew 62 ps insertion 366 ps; area is cells and macros from sign-off"

@@ -1,0 +1,18 @@
+name,figure,value
+balsamroot,bench_cycles,5183
+balsamroot,bench_read_bits_per_cycle,640
+balsamroot,bench_workload_window_end_ns,3846
+balsamroot,bench_workload_window_start_ns,1942
+balsamroot,cell_area_um2,16199.4
+balsamroot,core_area_um2,65077.8
+balsamroot,die_area_um2,68193.3
+balsamroot,excepted_endpoints,5880
+balsamroot,exceptions,14
+balsamroot,hold_slack_ns,-0.013293
+balsamroot,max_delays_ns,0.6
+balsamroot,period_ns,0.952
+balsamroot,power_mw,161.058
+balsamroot,setup_slack_ns,0.054725
+balsamroot,synth_cells,74938
+balsamroot,timed_endpoints,98533
+balsamroot,wire_length_um,946358

@@ -11,12 +11,12 @@ It is one flat block on ASAP7 at 1.05 GHz, with about 103,000 placed instances a
 
 ## Targets and results
 
-Figures from run 028 (layout at commit 98564f3, sign-off run at SS 0.63 V 100 C, TT and FF with extracted parasitics) where the row names it, else from run 019 (commit 6785db0, the last whole sign-off run to finish).
+Figures from run 028 (layout at commit 98564f3, whole sign-off run with `--record` at SS 0.63 V 100 C, TT and FF with extracted parasitics) where the row names it, else from run 019 (commit 6785db0).
 Records of each run are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ck_core period at SS, func | 952 ps | setup slack +205 ps (TT +316, FF +382) | 028 sign-off |
+| ck_core period at SS, func | 952 ps | setup slack +55 ps (TT +193, FF +254) | 028 sign-off |
 | hold, func | 0 ps at SS and FF | +27 ps at SS, +7 ps at FF | 028 sign-off |
 | hold, shift | 0 ps | **-13 ps at SS, -5 ps at FF, on 2 endpoints** | 028 sign-off |
 | ck_core tree at SS | skew 80 ps, insertion 350 ps | skew 62 ps, **insertion 366 ps** | 028, `make clock_report` |
@@ -24,28 +24,27 @@ Records of each run are in `runs/`.
 | Gray buses at SS and FF | spread 150 ps, end to end 600 ps | worst 103 ps and 366 ps at SS, 38 ps and 170 ps at FF | 028, `make gray_bus` |
 | read throughput | 640 bits per core cycle | 640 | bench run workload |
 | read return | seven stages beyond the offset | every beat in its window | every bench run |
-| static IR drop per rail | 3% | 1.05% (VDD and VSS fed on M9) | 019 sign-off |
+| static IR drop per rail | 3% | 1.01% (VDD and VSS fed on M9) | 028 sign-off |
 | SLVT share | 35% of cells | 5.3% | 028, `make layout_figures` |
 | starting utilization | 52% | 51.9% of the synthesized area; 58.8% placed and routed | floorplan, 028 |
 | outline | about 6:1 | 614.52 x 110.97 um (5.5:1) | 019 |
 | instances | about 50,000 (estimate) | 74,938 synthesized, 103,254 placed | 019 sign-off, 028 |
-| signal layers | M1 to M7, power on M8 and M9 | met (routing check) | 019 sign-off |
-| DRC, LVS | kit deck, no error | 0 router violations; DRC and LVS pass | 019 sign-off; LVS 028 |
+| signal layers | M1 to M7, power on M8 and M9 | met (routing check) | 028 sign-off |
+| DRC, LVS | kit deck, no error | 0 router violations; DRC and LVS pass | 028 sign-off |
 | scan shift, 16 chains | every chain shifts | 22,380 flops and 35 lockup latches, 0 mismatches | 028, `make scan_shift` |
-| power on the workload | | 159 mW, 99 mW of it the SRAM figures that the limits give | 019 sign-off |
+| power on the workload | | 161 mW, about 99 mW of it the SRAM figures that the limits give | 028 sign-off |
 
 Power and IR drop rest on the SRAMs' stated powers and typical-only timing views, so they are estimates.
 The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, both SDCs) are built by `make views` into `build/flow/views`; the Liberty views cover func mode and leave out exceptions with `-through` or `-to`.
 
 ## Closed and open
 
-The last whole sign-off run to finish, run 019, ended in SIGNOFF FAIL with 25 checks passed, so the block is **not signed off**.
-Run 028 fixes two of its four misses (crossings and the scan_in bound); at the time of this commit its whole run had passed every check it had reached except shift hold.
+Run 028's whole sign-off run ended in SIGNOFF FAIL with 25 checks passed, so the block is **not signed off**.
+Its only design miss is shift-mode hold (open); crossings, constrained and record failed only on pending rows that the run had copied from before they were cleared, and those rows are now removed.
 Open items, each in `signoff/pending` with its figure:
 
 - shift-mode hold, -13 ps at SS on two scan_in paths of run 028, for an ECO on the routed database;
 - the ck_core insertion of 366 ps against 350 ps, from the project's clock report (skew is met);
-- runs/signoff.csv, which the whole run with `--record` writes on the final layout.
 - CI holds the placed design to unconstrained endpoints and unmatched constraints (early sign-off) and to illegal macros (floorplan check), but not yet to unconnected supplies, which only sign-off's grid check on the routed layout judges.
 
 Closed: the RTL and its twelve-run testbench at full size, with coverage and mutants passing in sign-off; the Murphi model checks of the sequencer; func timing at every corner; routing, DRC, LVS, grid, IR drop, power, equivalence and gate simulation in sign-off; the Gray-bus report at SS and FF; the lane clock trees; the scan shift through all 16 chains of the routed netlist; the four-state reset check; the equivalence proof of the placed netlist in CI.
