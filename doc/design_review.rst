@@ -4,7 +4,7 @@ Design review
 The plan of Balsamroot-TRN was reviewed before design work by reviewers who had only the requirements and the plan.
 They worked concrete cases through it and reported the faults that they could show, each with its failing case.
 Findings R1 to R11 come from the first review.
-Findings S1 to S4 come from a second review of the plan as fixed.
+Findings S1 to S5 come from a second review of the plan as fixed.
 Every fix is part of Specification and Interface.
 
 .. list-table::
@@ -91,3 +91,8 @@ Every fix is part of Specification and Interface.
      - high
      - The flush drains until all ten lanes of the subchannel have been quiet for ``DRAIN`` cycles and then restarts them together.
      - bench run stalls (lane 9 two cycles behind lane 0, a one-cycle gap placed 0 to 5 cycles after the overrun)
+   * - S5
+     - ``rst_core_n`` pulsed alone after two words of a four-word request leaves the controller holding word 3 valid, and the reset port takes it as a header, so payload data can write a register or start a sweep.
+     - high
+     - Both links start again from a header whenever ``ctl_ready`` falls, and ``ctl_pkt_in_ready`` and ``ctl_pkt_out_valid`` stay low until it rises. An unfinished packet is abandoned on both sides.
+     - bench run resets (``rst_core_n`` and ``rst_phy_n`` in mid-request and mid-response, and a request whose last word meets the fall of ``ctl_ready``)

@@ -45,7 +45,7 @@ scan_in, scan_out                                     in, out 16       ck_scan o
 ===================================================== ======= ======== ======= ===========================================================
 
 Every transfer on a valid/ready pair takes place at a rising ck_core edge where both are high.
-A sender holds its valid and data stable until the transfer.
+A sender holds its valid and data stable until the transfer, except on the packet links when ``ctl_ready`` falls (section Packets).
 DQ numbers run from 0 to 79: DQ *n* is DQ *n* mod 4 of lane *n* div 4.
 Lanes 0 to 9 and DQ 0 to 39 form subchannel A, lanes 10 to 19 and DQ 40 to 79 subchannel B.
 
@@ -290,7 +290,7 @@ Packets
 
 Requests and responses are packets of 64-bit words on the ``ctl_pkt_in`` and ``ctl_pkt_out`` links, with ``last`` high on the final word.
 The port handles one request at a time and answers every request with exactly one response, in order.
-``ctl_pkt_in_ready`` is low while a response is pending and during either reset's effect on the core.
+``ctl_pkt_in_ready`` is low while a response is pending and while ``ctl_ready`` is low.
 
 Request header (first word):
 
@@ -325,6 +325,14 @@ A memory read with ``count`` above 256 returns status length.
 The count field of other requests is ignored.
 ``ctl_pkt_in_ready`` rises one cycle after the last word of a response is transferred.
 
+Both links start again from a header whenever ``ctl_ready`` falls, whether for a reset or for the drain after an overrun.
+While ``ctl_ready`` is low, ``ctl_pkt_in_ready`` and ``ctl_pkt_out_valid`` are low, so that no word is transferred in either direction.
+A request or response whose last word has not been transferred when ``ctl_ready`` falls is abandoned by both sides.
+The controller may then lower ``ctl_pkt_in_valid`` without a transfer, drops the response words that it has taken, and sends a header as its first word after ``ctl_ready`` rises.
+The block likewise withdraws the response word it offers, discards the rest of the response, and takes the first word after ``ctl_ready`` rises as a header.
+A request whose last word is transferred in cycle *t* is carried out if ``ctl_ready`` is high in cycle *t* + 1, and otherwise has no effect at all.
+A request that is carried out still loses its response if ``ctl_ready`` falls before the response's last word is transferred, so the controller reads back any setting that it needs to confirm.
+
 ====== ============ ===============================================================================
 status name         meaning
 ====== ============ ===============================================================================
@@ -350,7 +358,7 @@ reset                 effect                                                    
 ===================== ============================================================= ===================
 
 The minimum covers two edges of every clock after the synchronizers assert, with margin for the lane clocks' phase.
-``ctl_ready``, ``ctl_pkt_in_ready``, ``ctl_cmd_valid`` and ``ctl_rd_valid`` fall within two cycles of either reset's assertion at the pin, except that a beat already in the output register or skid buffer is still delivered under ``rst_phy_n``.
+``ctl_ready``, ``ctl_pkt_in_ready``, ``ctl_pkt_out_valid``, ``ctl_cmd_valid`` and ``ctl_rd_valid`` fall within two cycles of either reset's assertion at the pin, except that a beat already in the output register or skid buffer is still delivered under ``rst_phy_n``.
 After the reset ends, ``ctl_ready`` rises once every synchronizer has released and each subchannel's drain has ended.
 The controller must not issue a read or send write data while ``ctl_ready`` is low, and must allow for reads that it issued before it saw ``ctl_ready`` fall: these are discarded by the drain, which is why ``DRAIN`` must exceed the channel's read latency.
 A packet or access in the first cycle after ``ctl_ready`` or ``ctl_pkt_in_ready`` rises is accepted normally.
