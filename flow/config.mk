@@ -76,5 +76,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 # the kit has no antenna rules
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
+# hold eco
+export ECO_HOLD_MARGIN = 10
+# BUFx2 in RVT is about 15 ps at SS and 7 ps at FF
+export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
+export ECO_HOLD_STEP_SLOW = 15
+export ECO_HOLD_STEP_FAST = 7
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

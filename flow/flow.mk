@@ -81,7 +81,7 @@ CTS_HOOKS := $(addprefix $(FLOW_SOURCE)/,clock_trunk.tcl scan_clock.tcl cts_repa
   $(PROJECT)/tools/trunk_routing.tcl $(PROJECT)/tools/shift_lane_ends.tcl $(PROJECT)/constraints/shift.sdc $(SETTINGS)/cts.mk
 CTS_DONE := $(FLOW_BUILD)/cts.done
 
-.PHONY: cts route final clock_report
+.PHONY: cts route eco final clock_report
 
 $(CTS_DONE): $(ORFS_RESULTS)/3_place.odb $(CTS_HOOKS)
 	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
@@ -112,17 +112,45 @@ $(ROUTE_DONE): $(GRT_DONE)
 
 route: place $(ROUTE_DONE)
 
+# hold ECO on the routed layout, judged at each corner before and after by OpenROAD from a DEF
+ECO_DIR := $(FLOW_BUILD)/eco
+ECO_DONE := $(FLOW_BUILD)/eco.done
+ECO_HOOKS := $(addprefix $(FLOW_SOURCE)/,eco.tcl eco_judge.tcl via_resistance.tcl) $(SETTINGS)/eco.mk
+ECO_JUDGE = $(ORFS) run OPENROAD_EXE=$(ECO_TIMER) RUN_SCRIPT=$(FLOW_SOURCE)/eco_judge.tcl \
+  RUN_LOG_NAME_STEM=5_4_eco_judge_$(1)_$(2) ECO_JUDGE_CORNER=$(2) ECO_JUDGE_DEF=$(ECO_DIR)/$(1).def \
+  ECO_JUDGE_OUT=$(ECO_DIR)/$(1)_$(2).txt $(3)
+ECO_TIMER ?= openroad
+
+$(SETTINGS)/eco.mk: FORCE
+	$(STAGE_SETTINGS) "hold eco"
+
+$(ECO_DONE): $(ROUTE_DONE) $(ECO_HOOKS)
+	rm -rf $(ECO_DIR) $(ORFS_RESULTS)/5_4_* $(ORFS_RESULTS)/6_*
+	mkdir -p $(ECO_DIR)
+	ODB_FILE=$(ORFS_RESULTS)/5_3_fillcell.odb DEF_FILE=$(ECO_DIR)/routed.def $(PNR_CMD) $(FLOW_SOURCE)/write_def.tcl
+	$(call ECO_JUDGE,routed,slow)
+	$(call ECO_JUDGE,routed,fast)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SOURCE)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_JUDGEMENTS="slow $(ECO_DIR)/routed_slow.txt fast $(ECO_DIR)/routed_fast.txt"
+	ODB_FILE=$(ORFS_RESULTS)/5_4_eco.odb DEF_FILE=$(ECO_DIR)/eco.def $(PNR_CMD) $(FLOW_SOURCE)/write_def.tcl
+	$(call ECO_JUDGE,eco,slow,ECO_JUDGE_REQUIRE=1)
+	$(call ECO_JUDGE,eco,fast,ECO_JUDGE_REQUIRE=1)
+	cp $(ORFS_RESULTS)/5_4_eco.odb $(ORFS_RESULTS)/5_route.odb
+	touch $@
+
+eco: route $(ECO_DONE)
+
 # final database, parasitics, DEF and GDS
 FINAL_DEF := $(ORFS_RESULTS)/6_final.def
 FINAL_GDS := $(ORFS_RESULTS)/6_final.gds
 FINAL_DONE := $(FLOW_BUILD)/final.done
 
-$(FINAL_DONE): $(ROUTE_DONE) $(SETTINGS)/final.mk
+$(FINAL_DONE): $(ECO_DONE) $(SETTINGS)/final.mk
 	rm -f $(ORFS_RESULTS)/6_*
 	$(ORFS) do-finish do-gds
 	touch $@
 
-final: route $(FINAL_DONE)
+final: eco $(FINAL_DONE)
 
 # tree targets on the final layout with its extracted wires
 clock_report: final

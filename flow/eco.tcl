@@ -1,0 +1,71 @@
+# Hold ECO of the routed layout. The shift hold pass after the clock trees judges the scan and
+# lane inputs on estimated wires, and the routed wires left a few of them up to 13 ps short at SS
+# (run 028). Each pin that the judgement at either corner finds within ECO_HOLD_MARGIN gets a
+# chain of delay buffers beside it, and only the touched nets are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set block [ord::get_db_block]
+
+set count {}
+foreach {corner file} $::env(ECO_JUDGEMENTS) {
+  set step $::env(ECO_HOLD_STEP_[string toupper $corner])
+  set judgement [open $file]
+  while {[gets $judgement line] >= 0} {
+    if {[string match #* $line]} continue
+    lassign $line name slack
+    set buffers [expr {int(ceil(($::env(ECO_HOLD_MARGIN) - $slack) / $step))}]
+    if {![dict exists $count $name] || $buffers > [dict get $count $name]} {
+      dict set count $name $buffers
+    }
+  }
+  close $judgement
+}
+puts "hold eco: [dict size $count] pins within $::env(ECO_HOLD_MARGIN) ps at a corner"
+
+remove_fillers
+global_route -start_incremental
+set touched {}
+set index 0
+dict for {name buffers} $count {
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL"} {
+    error "hold eco: no pin $name in the layout"
+  }
+  lappend touched [$iterm getNet]
+  set box [$iterm getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  for {set stage 0} {$stage < $buffers} {incr stage} {
+    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [get_pins $name] -location $location \
+      -buffer_name eco_hold_${index}_$stage -net_name eco_hold_${index}_$stage
+  }
+  puts "hold eco: $name gets $buffers buffers"
+  incr index
+}
+
+# only the new buffers move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  if {![string match eco_hold_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+if {![design_is_routed]} {
+  error "hold eco: unrouted nets after the ECO"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
