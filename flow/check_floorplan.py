@@ -5,7 +5,7 @@ import re
 import sys
 from pathlib import Path
 
-from floorplan import (HALO, LANES, UTILIZATION, lef_sizes)
+from floorplan import (CELL_LEFS, HALO, LANES, UTILIZATION, lef_sizes)
 
 UTILIZATION_BAND = (UTILIZATION - 0.02, UTILIZATION + 0.10)
 CHAINS = 16
@@ -58,6 +58,37 @@ def read_def(path):
     return die, components, pins, nets
 
 
+def read_special_nets(path):
+    text = Path(path).read_text()
+    match = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    connected = set()
+    for entry in (match.group(1) if match else "").split(";"):
+        net = re.search(r"-\s+(\S+)", entry)
+        if not net:
+            continue
+        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0]):
+            if inst != "PIN":
+                connected.add((inst.replace("\\", ""), pin, net.group(1)))
+    return connected
+
+
+def supply_pins(platform):
+    """Power and ground pins of each cell and macro, from the kit's LEF."""
+    pins = {}
+    for name in CELL_LEFS:
+        macro = pin = None
+        for line in (Path(platform) / name).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+                pins[macro] = {}
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and len(words) >= 2 and words[0] == "USE" and words[1].rstrip(";") in ("POWER", "GROUND"):
+                pins[macro][pin] = "VDD" if words[1].rstrip(";") == "POWER" else "VSS"
+    return pins
+
+
 def read_settings(*paths):
     settings = {}
     for path in paths:
@@ -68,7 +99,7 @@ def read_settings(*paths):
     return settings
 
 
-def check(def_path, settings, sizes):
+def check(def_path, settings, sizes, supplies):
     misses = []
     die, components, pins, nets = read_def(def_path)
     core = [float(v) for v in settings["CORE_AREA"].split()]
@@ -86,6 +117,19 @@ def check(def_path, settings, sizes):
     utilization = used / core_area
     if not UTILIZATION_BAND[0] <= utilization <= UTILIZATION_BAND[1]:
         misses.append(f"utilization {utilization:.1%} outside {UTILIZATION_BAND[0]:.0%} to {UTILIZATION_BAND[1]:.0%}")
+
+    # every supply pin of every instance on its grid net
+    connected = read_special_nets(def_path)
+    unsupplied = []
+    for name, (master, *_rest) in components.items():
+        if master and master not in supplies:
+            misses.append(f"no supply pins known for {master}")
+            continue
+        for pin, net in (supplies[master].items() if master else ()):
+            if (name, pin, net) not in connected and ("*", pin, net) not in connected:
+                unsupplied.append(f"{name}/{pin}")
+    if unsupplied:
+        misses.append(f"{len(unsupplied)} supply pins not on VDD or VSS, such as {unsupplied[0]}")
 
     # macros: orientation, inside the core, halos free of cells, pin edge facing a channel
     macros = {name: c for name, c in components.items() if c[0] and c[0].startswith("fakeram")}
@@ -231,7 +275,7 @@ def main():
     args = parser.parse_args()
     try:
         settings = read_settings(*args.settings)
-        misses, summary = check(args.def_file, settings, lef_sizes(args.platform))
+        misses, summary = check(args.def_file, settings, lef_sizes(args.platform), supply_pins(args.platform))
     except (OSError, KeyError, AttributeError, ValueError) as error:
         print(f"check_floorplan: cannot check: {error!r}")
         return 1

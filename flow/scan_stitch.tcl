@@ -196,3 +196,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $record
 puts "scan: $total flops in $chain_count chains, $latches lockup latches"
+
+# the lockup latches are new instances, which the grid's connection rules have not yet reached
+global_connect

@@ -24,6 +24,10 @@ PINS 3 ;
         + LAYER M9 ( 0 -12 ) ( 48 12 )
         + PLACED ( 0 5000 ) E ;
 END PINS
+SPECIALNETS 2 ;
+    - VDD ( PIN VDD ) ( u_deskew.release$_DFF_P_ VDD ) + USE POWER ;
+    - VSS ( PIN VSS ) + USE GROUND ;
+END SPECIALNETS
 NETS 2 ;
     - ck_core ( PIN ck_core ) ( u_deskew.release$_DFF_P_ CLK ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) + USE SIGNAL ;
