@@ -73,7 +73,7 @@ proc gated_nets {net} {
   return $found
 }
 
-# a buffer at each functional clock pin, ahead of its test clock mux
+# a buffer at each lane clock pin, ahead of its test clock mux
 set trunk_cells {}
 set port_nets {}
 set ports {ck_core}
@@ -83,6 +83,12 @@ for {set lane 0} {$lane < 20} {incr lane} {
 foreach port $ports {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
+  # the core test clock mux stands at the north pin, where a buffer would only add its 20 ps
+  # to the core insertion (run 030)
+  if {$port eq "ck_core"} {
+    lappend port_nets $net
+    continue
+  }
   set readers [input_iterms $net]
   set pin [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
