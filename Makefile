@@ -4,6 +4,9 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 CONFIG := signoff/balsamroot.toml
 
+# unchanged sources keep the dates they had, so that a fresh checkout restarts no stage
+$(shell python3 flow/content_dates.py build/content_dates.json >&2)
+
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
