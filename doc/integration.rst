@@ -64,7 +64,7 @@ The controller must keep the following rules, which the testbench also applies:
 
 - It sends write data and issues reads only while ``ctl_ready`` is high.
 - It allows for reads that it issued before it saw ``ctl_ready`` fall, which the block discards.
-- It abandons any packet that is unfinished in either direction when ``ctl_ready`` falls, and begins with a request header once ``ctl_ready`` rises again. A request whose last word went out in the cycle before ``ctl_ready`` fell has no effect.
+- It abandons any packet that is unfinished in either direction when ``ctl_ready`` falls, and begins with a request header once ``ctl_ready`` rises again. A request whose last word went out in the cycle before ``ctl_ready`` fell has no effect, and a delay write sent within four cycles before ``rst_core_n`` is asserted must be sent again.
 - It sets ``DRAIN`` above its longest read latency in core cycles. Because ``rst_core_n`` returns ``DRAIN`` to 64, that latency must also stay below 64 cycles, or the controller must stop issuing reads in time before it asserts ``rst_core_n``.
 - Within an unbroken full-rate read stream it holds ``ctl_rd_ready`` low for no more than D - 4 cycles in total (2 cycles at the planned depth of 6), and each cycle without read data gives one back.
 - Its outputs to the block arrive within 430 ps of the clock, and its inputs from the block need no more than 430 ps before the capturing edge, both against the mean arrival of the block's ``ck_core`` tree. Its outputs may change as early as the clock edge, and the block's inputs carry the hold buffering for that.
