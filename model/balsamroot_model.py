@@ -563,6 +563,16 @@ class Engine:
         return timing.cycle
 
 
+def request_carried_out(last_word_cycle, ready_low_cycle):
+    """ready_low_cycle is the first cycle with ctl_ready low, None if it stays high.
+
+    last_word_cycle is None for a request abandoned before its last word was transferred.
+    """
+    if last_word_cycle is None:
+        return False
+    return ready_low_cycle is None or ready_low_cycle > last_word_cycle + 1
+
+
 class PacketPort:
     """Request and response packets against an Engine."""
 
@@ -654,6 +664,15 @@ class PacketPort:
         if self.phy is not None:
             self.phy.delay_update(all_bits, dq, value)
         return STATUS_OK, []
+
+    def request_across_fall(self, words, last_word_cycle, ready_low_cycle, response_last_cycle=None):
+        """Returns whether the request was carried out, and its response unless ctl_ready fell first."""
+        if not request_carried_out(last_word_cycle, ready_low_cycle):
+            return False, None
+        response = self.request(words)
+        if ready_low_cycle is not None and (response_last_cycle is None or response_last_cycle >= ready_low_cycle):
+            return True, None
+        return True, response
 
     # convenience
 

@@ -236,6 +236,44 @@ class Packets(unittest.TestCase):
         self.assertEqual(self.engine.delay_updates, [(1, 0, 77), (0, 79, 12)])
 
 
+class PacketsAcrossReadyFall(unittest.TestCase):
+    def setUp(self):
+        self.engine = Engine()
+        self.port = PacketPort(self.engine)
+
+    def test_carried_out_rule(self):
+        self.assertTrue(model.request_carried_out(10, None))
+        self.assertTrue(model.request_carried_out(10, 12))
+        self.assertFalse(model.request_carried_out(10, 11))
+        self.assertFalse(model.request_carried_out(None, 30))
+
+    def test_cut_after_header(self):
+        header = PacketPort.header
+        harmful = header(0x20, 0x5A, 0, 0x80A5)
+        self.assertEqual(self.port.request_across_fall([header(0x01, 1, 0, 0x050), harmful], None, 20),
+                         (False, None))
+        self.assertEqual(self.port.read("THRESHOLD", tag=2)["data"], [0])
+        self.assertEqual(self.engine.delay_updates, [])
+
+    def test_boundary(self):
+        header = PacketPort.header
+        carried, response = self.port.request_across_fall([header(0x01, 1, 0, 0x050), 0x2222], 40, 42)
+        self.assertEqual((carried, response), (True, None))
+        carried, response = self.port.request_across_fall([header(0x01, 2, 0, 0x050), 0x3333], 50, 51)
+        self.assertEqual((carried, response), (False, None))
+        self.assertEqual(self.port.read("THRESHOLD")["data"], [0x2222])
+        carried, response = self.port.request_across_fall([header(0x01, 3, 0, 0x050), 0x4444], 60, 70, 63)
+        self.assertEqual((carried, response[0]), (True, header(0x01, 3, 0, 0)))
+
+    def test_cut_response(self):
+        for step in range(256):
+            self.engine.maps[3][step] = (step << 64) | (step + 500)
+        whole = self.port.read_map(3, 16, 16)
+        carried, response = self.port.request_across_fall([PacketPort.header(0x10, 4, 16, 0x310)], 80, 90, 120)
+        self.assertEqual((carried, response), (True, None))
+        self.assertEqual(self.port.read_map(3, 16, 16), whole)
+
+
 def full_rate_stream(rng, words, spread=2, start=12, drift_ps=0.0):
     """drift_ps is the phase slope in ps per rck edge, as a triangle of 1400 ps peak to peak."""
     lag = [rng.randint(0, spread) for _ in range(LANES)]
