@@ -11,7 +11,14 @@ def main():
     if not log.exists() or "Final congestion report" not in log.read_text():
         sys.exit(f"global route: {log} shows no finished global route")
 
-    # the router writes the report of its last incremental route only where gcells are over capacity
+    # The last route's own table decides. Its report file can still hold the markers of an earlier
+    # route in the same session (GRT-1279), so it only locates an overflow that the table shows.
+    totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)", log.read_text(), re.M)
+    if not totals:
+        sys.exit(f"global route: no congestion table in {log}")
+    if int(totals[-1][2]) == 0:
+        print("global route: no overflow")
+        return
     text = report.read_text() if report.exists() else ""
     kinds = Counter(re.findall(r"^violation type: (.+)$", text, re.M))
     places = re.findall(r"bbox = \(([\d.]+), ([\d.]+)\)", text)
@@ -22,7 +29,7 @@ def main():
         ys = sorted(float(y) for _, y in places)
         print(f"global route: overflow from x {xs[0]:.0f} to {xs[-1]:.0f} um, y {ys[0]:.0f} to {ys[-1]:.0f} um")
         sys.exit(f"global route: {sum(kinds.values())} gcells over capacity, so detailed routing does not start")
-    print("global route: no overflow")
+    sys.exit(f"global route: overflow {totals[-1][2]} in the last route, with no report of where")
 
 
 if __name__ == "__main__":
