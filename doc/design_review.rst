@@ -70,7 +70,7 @@ Every fix is part of Specification and Interface.
      - The ck_core insertion over the 600 um strip is estimated at about 360 ps against the 350 ps cap.
      - risk
      - A designed trunk (spine on M6 and M7 with double-width rules, one tap per lane pair) is tried on the first placed design.
-     - clock-tree runs 002 to 028 with the project's skew and insertion script; the designed trunk reaches 366 ps in run 028, still over the cap
+     - clock-tree runs 002 to 032 with the project's skew and insertion script; the designed trunk reached 366 ps in run 028 and 325 ps in run 032, once the core pin drove the test clock mux without a buffer
    * - S1
      - At D = 6 a 5-cycle stall lets word n + 6 overwrite word n's entry before it is read, while the visible lead of the synchronized write pointer stays at 6. A test of lead > D alone misses an overrun of one or two cycles.
      - high

@@ -26,3 +26,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 027,2026-12-23,76d4e5e+,signoff-timing,,,-18.3,0,0,38235,"sign-off slack and electrical on run 026 (clocks stopped unfinished at 08:49) from a scratch configuration: func setup and hold pass at SS TT FF; shift hold 1 end at SS (-18.3 ps, scan_in[5]) and 2 at FF; slew 8 pins over at SS in u_edge_finder"
 019,2026-12-23,6785db0,signoff,83.8,0,-99.4,0,0,37772,"whole sign-off (record 019): func met at SS and FF; shift hold -99 ps; ck_core skew 66 ps insertion 422 ps; area is cells and macros from sign-off"
 028,2026-12-23,98564f3,signoff,54.7,0,-13.3,0,0,37998,"whole sign-off with --record (record 028): func met at SS TT FF; shift hold -13 ps on 2 endpoints; ck_core skew 62 ps insertion 366 ps; area is cells and macros from sign-off"
+029,2026-12-23,c24f02a,signoff-timing,54.7,0,8.7,0,0,,"hold ECO on run 028's layout (record 029): 36 BUFx2 on 29 pins judged by OpenROAD at SS and FF, 0 route violations; sign-off slack and electrical pass in both modes"
+030,2026-12-23,37e2452,final,,,,0,0,,"trial on run 028's netlist without the ck_core pin buffer: ck_core insertion 344.5 ps skew 62.4 ps (record 029)"
+031,2026-12-23,1f3f754,grt,,,,1,,,"new packet port (review S5): one gcell over at the pin edge of map 7 after the global route repairs; a soft blockage before every SRAM pin edge moved it under map 7 (031a); stopped"
+032,2026-12-23,a96d1eb,final,75.3,0,3.0,0,0,,"full global route after the repairs clears the overflow; hold ECO 62 buffers on 58 pins; ck_core skew 70.3 ps insertion 325.1 ps; lanes skew 4.6 to 17.6 ps insertion 167 to 234 ps; slack and hold from sign-off; first built before that commit with the same route settings, and rebuilt at it with the same DEF"
