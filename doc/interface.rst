@@ -127,7 +127,7 @@ Flush and drain
   Beats already in the output register or the skid buffer are delivered, and the beat in the release register is discarded.
   Under ``rst_phy_n`` at most three beats are delivered after the assertion.
   A drain restarts in every cycle in which an overrun is declared.
-  With no traffic, ``ctl_ready`` rises ``DRAIN`` + 3 edges after the first ck_core edge with ``rst_core_n`` high, and ``DRAIN`` + 4 edges after ``rst_phy_n`` rises.
+  With no traffic, ``ctl_ready`` rises ``DRAIN`` + 3 edges after the first ck_core edge with ``rst_core_n`` high, and ``DRAIN`` + 4 edges after the first ck_core edge with ``rst_phy_n`` high.
   A lane may still write one word that it captured before ``rst_phy_n`` reached it, and its write pointer is held after that.
 
 The overrun comparison three cycles after a pop uses the write pointer as the second synchronizer stage holds it after the third ck_core edge that follows the pop.
