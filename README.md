@@ -7,54 +7,64 @@ It is one flat block on ASAP7 at 1.05 GHz, with about 103,000 placed instances a
 
 ![Routed layout](doc/layout.png)
 
-**Status: not signed off.** See [Closed and open](#closed-and-open).
+**Status: SIGNOFF PASS** in run 033, the whole sign-off run with `--record` on a layout rebuilt from a fresh checkout of commit 01f65a0.
 
 ## Targets and results
 
-Figures from run 028 (layout at commit 98564f3, whole sign-off run with `--record` at SS 0.63 V 100 C, TT and FF with extracted parasitics) where the row names it, else from run 019 (commit 6785db0).
+Figures from run 033 (layout rebuilt at commit 01f65a0, the same DEF as run 032's at a96d1eb, whole sign-off run at SS 0.63 V 100 C, TT and FF with extracted parasitics) unless the row names another source.
 Records of each run are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ck_core period at SS, func | 952 ps | setup slack +55 ps (TT +193, FF +254) | 028 sign-off |
-| hold, func | 0 ps at SS and FF | +27 ps at SS, +7 ps at FF | 028 sign-off |
-| hold, shift | 0 ps | **-13 ps at SS, -5 ps at FF, on 2 endpoints** | 028 sign-off |
-| ck_core tree at SS | skew 80 ps, insertion 350 ps | skew 62 ps, **insertion 366 ps** | 028, `make clock_report` |
-| rck0 to rck19 trees at SS | skew 80 ps, insertion 350 ps | skew 5 to 16 ps, insertion 158 to 229 ps | 026, `make clock_report` |
-| Gray buses at SS and FF | spread 150 ps, end to end 600 ps | worst 103 ps and 366 ps at SS, 38 ps and 170 ps at FF | 028, `make gray_bus` |
+| ck_core period at SS, func | 952 ps | setup slack +75 ps (TT +191, FF +251) | 033 sign-off |
+| hold, func | 0 ps at SS and FF | +28 ps at SS, +9 ps at FF | 033 sign-off |
+| hold, shift | 0 ps | +28 ps at SS, +3 ps at FF | 033 sign-off |
+| ck_core tree at SS | skew 80 ps, insertion 350 ps | skew 70 ps, insertion 325 ps | 033, `make clock_report` |
+| rck0 to rck19 trees at SS | skew 80 ps, insertion 350 ps | skew 5 to 18 ps, insertion 167 to 234 ps | 033, `make clock_report` |
+| Gray buses at SS and FF | spread 150 ps, end to end 600 ps | worst 125 ps and 404 ps at SS, 44 ps and 188 ps at FF | 033, `make gray_bus` |
 | read throughput | 640 bits per core cycle | 640 | bench run workload |
 | read return | seven stages beyond the offset | every beat in its window | every bench run |
-| static IR drop per rail | 3% | 1.01% (VDD and VSS fed on M9) | 028 sign-off |
-| SLVT share | 35% of cells | 5.3% | 028, `make layout_figures` |
-| starting utilization | 52% | 51.9% of the synthesized area; 58.8% placed and routed | floorplan, 028 |
-| outline | about 6:1 | 614.52 x 110.97 um (5.5:1) | 019 |
-| instances | about 50,000 (estimate) | 74,938 synthesized, 103,254 placed | 019 sign-off, 028 |
-| signal layers | M1 to M7, power on M8 and M9 | met (routing check) | 028 sign-off |
-| DRC, LVS | kit deck, no error | 0 router violations; DRC and LVS pass | 028 sign-off |
-| scan shift, 16 chains | every chain shifts | 22,380 flops and 35 lockup latches, 0 mismatches | 028, `make scan_shift` |
-| power on the workload | | 161 mW, about 99 mW of it the SRAM figures that the limits give | 028 sign-off |
+| static IR drop per rail | 3% | 1.17% (VDD and VSS fed on M9) | 033 sign-off |
+| SLVT share | 35% of cells | 6.1% | 033, `make layout_figures` |
+| starting utilization | 52% | 51.9% of the synthesized area at freeze; 58.6% placed and routed | floorplan, 033 |
+| outline | about 6:1 | 613.44 x 110.97 um (5.5:1) | 033 sign-off |
+| instances | about 50,000 (estimate) | 74,614 synthesized, 101,274 placed | 033 sign-off |
+| signal layers | M1 to M7, power on M8 and M9 | met (routing check) | 033 sign-off |
+| DRC, LVS | kit deck, no error | 0 router violations; DRC and LVS pass | 033 sign-off |
+| coverage | 90% of lines and branches | 99.1% of lines, 97.2% of branches | 033 sign-off |
+| scan shift, 16 chains | every chain shifts | 22,379 flops and 35 lockup latches, 0 mismatches | 033, `make scan_shift` |
+| power on the workload | | 160 mW, about 99 mW of it the SRAM figures that the limits give | 033 sign-off |
 
 Power and IR drop rest on the SRAMs' stated powers and typical-only timing views, so they are estimates.
-The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, both SDCs) are built by `make views` into `build/flow/views`; the Liberty views cover func mode and leave out exceptions with `-through` or `-to`.
+The Gray-bus figures come from OpenROAD's extraction of the routed layout, which the hold ECO writes, because the router's own extraction read hold up to 16 ps more optimistic than sign-off did.
+The clock report reads late arrivals with the constraints' 5% late derate.
+The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, both SDCs) are built by `make views` into `build/flow/views`, each Liberty view in a session with its corner alone; they cover func mode and leave out exceptions with `-through` or `-to`.
 
 ## Closed and open
 
-Run 028's whole sign-off run ended in SIGNOFF FAIL with 25 checks passed, so the block is **not signed off**.
-Its only design miss is shift-mode hold (open); crossings, constrained and record failed only on pending rows that the run had copied from before they were cleared, and those rows are now removed.
-Open items, each in `signoff/pending` with its figure:
+Run 033's whole sign-off run ended in SIGNOFF PASS with 27 checks passed, and wrote its figures to `runs/signoff.csv`.
+`signoff/pending` is empty.
+A release run (`--release`) compares the figures with that record and was not yet run at the time of this README.
+Sign-off's own notes on what it left out are in the record of run 033: DRC on 149 of 744 windows, LVS by metal tracing without device extraction, equivalence and gate simulation in func only, and the SRAMs as black boxes with typical-only timing.
 
-- shift-mode hold, -13 ps at SS on two scan_in paths of run 028, for an ECO on the routed database;
-- the ck_core insertion of 366 ps against 350 ps, from the project's clock report (skew is met);
-- CI holds the placed design to unconstrained endpoints and unmatched constraints (early sign-off) and to illegal macros (floorplan check), but not yet to unconnected supplies, which only sign-off's grid check on the routed layout judges.
-
-Closed: the RTL and its twelve-run testbench at full size, with coverage and mutants passing in sign-off; the Murphi model checks of the sequencer; func timing at every corner; routing, DRC, LVS, grid, IR drop, power, equivalence and gate simulation in sign-off; the Gray-bus report at SS and FF; the lane clock trees; the scan shift through all 16 chains of the routed netlist; the four-state reset check; the equivalence proof of the placed netlist in CI.
+Closed: the RTL and its twelve-run testbench at full size, with coverage and mutants passing in sign-off; the Murphi model checks of the sequencer; func and shift timing at every corner, shift hold by a scripted hold ECO on the routed layout (`make eco`); the ck_core and lane clock trees against the project's clock report; routing, DRC, LVS, grid, IR drop, power, equivalence and gate simulation in sign-off; the Gray-bus report at SS and FF; the scan shift through all 16 chains of the routed netlist; the four-state reset check; in CI, the equivalence proof of the placed netlist, the early sign-off and the floorplan check, which also fails on any supply pin left off VDD or VSS.
 The block is one flat level, so there is no hierarchy to time flat.
 The specification's limits are used as locked; the test ports and the shift mode, for which it gives no budget, get their own in `signoff/balsamroot.toml`.
+
+Open and known weaknesses:
+
+- Two mutants survive the mutation check (29 of 30 and 19 of 20 caught): a lane entry gate with its clock inverted, and a count discard forced outside RUN, which change nothing at the ports in a zero-delay simulation. The first could deliver a corrupted word where the pointer crossing takes its full 650 ps, which only a timing-aware simulation would show.
+- Shift hold at FF has 3 ps in hand, on a functional input under the scan clock.
+- The equivalence proof treats reads past the six-entry command buffer as don't-care and covers func mode only; the Liberty views cover func mode only.
+- The refresh deadline holds only if the controller accepts commands within its stated bound.
+- The testbench does not exercise the rule that a delay write sent within four cycles before `rst_core_n` may be lost.
+- The read-path regression was written by the read path's own author.
 
 **RTL freeze** is declared at commit cfbf6dd: 74,938 cells synthesized at `ELASTIC_DEPTH` = 6, 33,785 um2 of cells and macros, from which the outline follows at 52% utilization (core 610.20 x 106.65 um, die 614.52 x 110.97 um).
 The outline is held by a goal on die_area_um2 in `signoff/balsamroot.toml`.
 Depth 6 is kept although depth 4 comes nearer the planned 50,000 instances (71,633 against 74,953 in `make depth_trial`), because at depth 4 the read-path regression (`make readpath`) declares overruns with no stall whenever a lane's phase drifts across the sampling point.
-Later RTL changes need a reason from a report, the review table or a failing test.
+One RTL change followed the freeze, for design review S5: the packet port starts both links afresh whenever `ctl_ready` falls (commit 1f3f754, 74,614 cells).
+The floorplan derives the outline from the synthesized area, so with it the die is one site column narrower (613.44 um), still within the goal.
 
 ## Repository
 
@@ -79,13 +89,14 @@ The tools that run each step are listed in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run` on every landing: lock, design, bench and mutants; synthesis through placement; the floorplan check; the equivalence proof of the placed netlist; the early sign-off on the placed DEF (about 25 minutes, over the 20 aimed at) |
+| `make ci` | the test command, run by `.ci/run` on every landing: lock, design, bench and mutants; synthesis through placement; the floorplan check; the equivalence proof of the placed netlist; the early sign-off on the placed DEF (713 s on the last landing) |
 | `make -f tb/bench.mk bench` | the twelve testbench runs in Verilator (`make -f tools/sim.mk sim` in the four-state simulator) |
 | `make model` | the Murphi model checks of the sequencer (outside CI) |
 | `make model-test model-cases` | the reference model's tests and the testbench cases it generates |
 | `make readpath` | the read path alone at depths 4 to 10 |
 | `make depth_trial` | cell counts at each accepted elastic buffer depth |
-| `make synth floorplan place cts route final` | the layout, stage by stage |
+| `make synth floorplan place cts route eco final` | the layout, stage by stage; a stage restarts when the content of one of its inputs changes |
+| `make picture` | the layout picture of this README |
 | `make signoff` | the whole sign-off run |
 | `make views` | the hand-off views |
 | `make equiv` | the equivalence proof of the placed netlist |
