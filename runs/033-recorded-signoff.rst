@@ -1,5 +1,5 @@
-Recorded sign-off from a fresh checkout
-=======================================
+Recorded and release sign-off from a fresh checkout
+==================================================
 
 Run 033 cloned the repository at commit 01f65a0 into an empty folder and ran ``make final clock_report`` there, then the whole sign-off run with ``--record``.
 The flow took 10 minutes from synthesis to GDS, and its final DEF was the same, byte for byte, as run 032's in the working build folder.
@@ -34,3 +34,11 @@ lines, branches covered        99.1%, 97.0%  99.1%, 97.2%
 =============================  ============  ============
 
 The project's own checks on the same layout: Gray buses pass at SS and FF (worst 404 ps end to end and 125 ps spread at SS, lane 1's read pointer), the scan shift passes through all 16 chains with 0 mismatches, SLVT is 6.1% of cells and the routed utilization 58.6%.
+
+Release run (run 034)
+---------------------
+
+With the record committed (53ccd87), the whole sign-off run with ``--release`` on the same layout in the same clone took 41 minutes and passed, the record check included::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS balsamroot: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults

@@ -31,3 +31,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 031,2026-12-23,1f3f754,grt,,,,1,,,"new packet port (review S5): one gcell over at the pin edge of map 7 after the global route repairs; a soft blockage before every SRAM pin edge moved it under map 7 (031a); stopped"
 032,2026-12-23,a96d1eb,final,75.3,0,3.0,0,0,,"full global route after the repairs clears the overflow; hold ECO 62 buffers on 58 pins; ck_core skew 70.3 ps insertion 325.1 ps; lanes skew 4.6 to 17.6 ps insertion 167 to 234 ps; slack and hold from sign-off; first built before that commit with the same route settings, and rebuilt at it with the same DEF"
 033,2026-12-23,01f65a0,signoff,75.3,0,3.0,0,0,37846,"fresh checkout rebuilt to the same DEF as run 032; whole sign-off run with --record: SIGNOFF PASS, 27 checks (record 033); area is cells and macros from sign-off"
+034,2026-12-23,53ccd87,signoff,75.3,0,3.0,0,0,37846,"whole sign-off run with --release on run 033's layout: SIGNOFF PASS, 28 checks, record compared (record 033)"
