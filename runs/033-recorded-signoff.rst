@@ -1,5 +1,5 @@
 Recorded and release sign-off from a fresh checkout
-==================================================
+===================================================
 
 Run 033 cloned the repository at commit 01f65a0 into an empty folder and ran ``make final clock_report`` there, then the whole sign-off run with ``--record``.
 The flow took 10 minutes from synthesis to GDS, and its final DEF was the same, byte for byte, as run 032's in the working build folder.
