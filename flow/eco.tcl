@@ -1,5 +1,5 @@
 # Hold ECO of the routed layout. The shift hold pass after the clock trees judges the scan and
-# lane inputs on estimated wires, and the routed wires left a few of them up to 13 ps short at SS
+# port inputs on estimated wires, and the routed wires left a few of them up to 13 ps short at SS
 # (run 028). Each pin that the judgement at either corner finds within ECO_HOLD_MARGIN gets a
 # chain of delay buffers beside it, and only the touched nets are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl

@@ -24,11 +24,14 @@ read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 
 # the pins that the shift hold pass judges: scan inputs, synchronizer first stages and the
-# registers that the lane ports reach
+# registers that any input port reaches. The write data registers, which scan leaves out, came
+# within 3 ps of shift hold at FF in run 033 (ctl_wr_data[479]); an input port's path has the
+# port budget of setup to spare in function, so a delay buffer there costs no register path.
 proc judged {path} {
   set name [get_full_name [get_property $path endpoint]]
+  # a port's pin is named without an instance
   set start [get_full_name [get_property $path startpoint]]
-  expr {[string match */SI $name] || [string match *sync.stage1*/D $name] || [regexp {^lane[0-9]+_(dq|vld)} $start]}
+  expr {[string match */SI $name] || [string match *sync.stage1*/D $name] || ![string match */* $start]}
 }
 
 set out [open $::env(ECO_JUDGE_OUT) w]
