@@ -111,8 +111,9 @@ view       contents
 ========== =======================================================================
 GDS        layout with the SRAM macros merged
 LEF        abstract with pins, obstructions and the M9 supply pins
-Liberty    timing model at the slow corner (SS, 0.63 V, 100 C) and at the fast
-           corner, with each lane's ports timed against its own ``rck``\ *i*
+Liberty    timing models of ``func`` and of ``shift`` at the slow corner (SS,
+           0.63 V, 100 C) and at the fast corner, with each lane's ports timed
+           against its own ``rck``\ *i*
 netlist    routed Verilog netlist with the macros as instances
 SPEF       extracted parasitics of the routed block
 SDC        constraints for ``func`` and for ``shift``
@@ -121,4 +122,7 @@ Gray bus   report on the 40 Gray pointer buses from extracted parasitics
 
 The Gray-bus report lists every bus at both corners with its arrival spread across bits, which must be at most 150 ps, and its end-to-end delay, which must be at most 600 ps.
 The block is complete when sign-off passes and this report shows all 40 buses within both bounds.
+Each Liberty view is written in a session with its corner alone, because with both corners loaded the fast view takes the slow corner's clock-to-output delays and hides hold misses at the chip level.
+The views carry no input driving cell and no source latency, so that the chip's own drivers and clock arrival are counted once.
+Exceptions with ``-through`` or ``-to`` are not represented in the models.
 The SRAM macros have typical-only timing views, so timing through them in the Liberty views is an estimate.
