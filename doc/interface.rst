@@ -331,7 +331,7 @@ A request or response whose last word has not been transferred when ``ctl_ready`
 The controller may then lower ``ctl_pkt_in_valid`` without a transfer, drops the response words that it has taken, and sends a header as its first word after ``ctl_ready`` rises.
 The block likewise withdraws the response word it offers, discards the rest of the response, and takes the first word after ``ctl_ready`` rises as a header.
 A request whose last word is transferred in cycle *t* is carried out if ``ctl_ready`` is high in cycle *t* + 1, and otherwise has no effect at all.
-A register write takes effect at the end of cycle *t* + 2, and the pulse on ``phy_dly`` or the sweep control it causes follows in cycle *t* + 3, so ``rst_core_n`` asserted before then can still cancel a request that ``ctl_ready`` let through. The controller repeats any delay write that it sent within four cycles before it asserted ``rst_core_n``.
+A register write takes effect at the end of cycle *t* + 2, and the sweep control that it causes follows in cycle *t* + 3. The pulse of a delay write on ``phy_dly`` follows in cycle *t* + 4, because the sequencer registers the port behind its choice between sweep and packet updates. ``rst_core_n`` asserted before then can still cancel a request that ``ctl_ready`` let through. The controller repeats any delay write that it sent within four cycles before it asserted ``rst_core_n``.
 A request that is carried out still loses its response if ``ctl_ready`` falls before the response's last word is transferred, so the controller reads back any setting that it needs to confirm.
 
 ====== ============ ===============================================================================

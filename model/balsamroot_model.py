@@ -129,15 +129,24 @@ class WritePath:
 # comparator and edge finder
 
 class Comparator:
-    def __init__(self, seeds, select, invert):
+    """The counters keep their value from step to step and are cleared only by a store, a discard or reset."""
+
+    def __init__(self, seeds, select, invert, counts=None):
         self.expected = PatternSet(seeds, select, invert)
-        self.counts = [0] * DQS
+        self.counts = counts if counts is not None else [0] * DQS
         self.compared = [0, 0]
 
     def start_step(self):
         self.expected.reload()
-        self.counts = [0] * DQS
         self.compared = [0, 0]
+
+    def store(self):
+        counts = list(self.counts)
+        self.counts[:] = [0] * DQS
+        return counts
+
+    def discard(self):
+        self.counts[:] = [0] * DQS
 
     def compare(self, sub, data_bytes):
         expected = self.expected.beat(sub)
@@ -422,6 +431,7 @@ class Engine:
         self.dfe_value = None
         self.maps = [[0] * 256 for _ in range(10)]
         self.tables = [[0] * 64 for _ in range(5)]
+        self.counts = [0] * DQS
         self.delay_updates = []
         self.commands = []
         self.phy_writes = []
@@ -483,8 +493,12 @@ class Engine:
 
     # sweep
 
-    def run_sweep(self, phy):
-        """Run the sweep started by CONTROL.start or CONTROL.next to DONE."""
+    def run_sweep(self, phy, end_early=None):
+        """Run the sweep started by CONTROL.start or CONTROL.next to DONE.
+
+        end_early = (step, beats, code) ends the sweep in the step'th delay step of the sweep, counted
+        from 0, once beats read beats of each subchannel have been compared, with error code code.
+        """
         assert self.state == RUN
         sweep = sweep_fields(self.regs["SWEEP"])
         refresh = refresh_fields(self.regs["REFRESH"])
@@ -501,7 +515,8 @@ class Engine:
         assert delays and vrefs, "first step above last step"
 
         generator = PatternSet(seeds, select, invert)
-        comparator = Comparator(seeds, select, invert)
+        comparator = Comparator(seeds, select, invert, self.counts)
+        step_index = 0
         timing = self.timing
         timing.begin(refresh)
         sweep_commands = []
@@ -533,7 +548,10 @@ class Engine:
                     sweep_commands.append(command_word(
                         CMD_WRITE, rank, address["bank_group"], address["bank"], address["row"], column))
                     timing.command(rank)
+                ending = end_early is not None and end_early[0] == step_index
                 for column in columns:
+                    if ending and comparator.compared[0] >= end_early[1]:
+                        break
                     sweep_commands.append(command_word(
                         CMD_READ, rank, address["bank_group"], address["bank"], address["row"], column))
                     timing.command(rank)
@@ -541,10 +559,14 @@ class Engine:
                     comparator.compare(0, low)
                     comparator.compare(1, high)
                 timing.wait(timing.read_latency + timing.step_overhead)
+                if ending:
+                    return self.end_early(end_early[2], sweep_commands, step_writes, comparator)
 
+                counts = comparator.store()
                 for index in range(10):
-                    self.maps[index][delay] = map_word(comparator.counts, index)
+                    self.maps[index][delay] = map_word(counts, index)
                 timing.between_steps()
+                step_index += 1
 
             edges = []
             for dq in range(DQS):
@@ -561,6 +583,17 @@ class Engine:
         self.phy_writes.append(step_writes)
         self.sweep_cycles.append(timing.cycle)
         return timing.cycle
+
+    def end_early(self, code, sweep_commands, step_writes, comparator):
+        """DONE with an error code; the counts of the step in progress are never written to a map."""
+        comparator.discard()
+        self.state = DONE
+        self.error = code
+        self.pending = None
+        self.commands.append(sweep_commands)
+        self.phy_writes.append(step_writes)
+        self.sweep_cycles.append(self.timing.cycle)
+        return self.timing.cycle
 
 
 def request_carried_out(last_word_cycle, ready_low_cycle):

@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from balsamroot_model import (  # noqa: E402
-    ADDRESS, CONTROL_NEXT, CONTROL_START, DQS, Engine, PacketPort, WindowPhy,
+    ADDRESS, CONTROL_NEXT, CONTROL_START, DONE, DQS, ERROR_ABORTED, Engine, PacketPort, WindowPhy,
     refresh_value, sweep_fields, sweep_value, train_addr_value,
 )
 
@@ -199,6 +199,31 @@ def case_sweep_midcount():
     return {"regs": regs, "windows": windows, "sweeps": 1}
 
 
+def case_sweep_discard():
+    """A sweep aborted in its first step, which lies outside nearly every window, then started again."""
+    rng = random.Random(0xD15C)
+    delay_first, delay_last = 70, 75
+    beats = 64
+    select = mask80(rng)
+    invert = mask80(rng)
+    regs = [
+        ("SWEEP", sweep_value(9, 9, delay_first, delay_last, 0, 8, beats)),
+        ("PATTERN", 0x4E97),
+        ("DQ_SELECT0", split80(select)[0]),
+        ("DQ_SELECT1", split80(select)[1]),
+        ("DQ_INVERT0", split80(invert)[0]),
+        ("DQ_INVERT1", split80(invert)[1]),
+        ("THRESHOLD", beats // 2),
+        ("TRAIN_ADDR", train_addr_value(7, 1, 0x2D2D2, 900)),
+    ]
+    row = [random_window(rng, delay_first + 2, delay_last + 10, 6) for _ in range(DQS)]
+    row[5] = (delay_first + 1, delay_first + 4)
+    row[12] = (delay_first - 10, delay_last + 5)
+    row[44] = NO_PASS
+    row[63] = (delay_first - 5, delay_first - 1)
+    return {"regs": regs, "windows": [row], "sweeps": 1, "end_early": (0, 16, ERROR_ABORTED)}
+
+
 CASES = {
     "sweep_small": case_sweep_small,
     "sweep_saturate": case_sweep_saturate,
@@ -206,6 +231,7 @@ CASES = {
     "sweep_workload": case_sweep_workload,
     "sweep_wide": case_sweep_wide,
     "sweep_midcount": case_sweep_midcount,
+    "sweep_discard": case_sweep_discard,
 }
 
 
@@ -220,6 +246,12 @@ def run_case(case):
     port.phy = phy
     nvref = sweep["vref_last"] - sweep["vref_first"] + 1
     ndelay = sweep["delay_last"] - sweep["delay_first"] + 1
+
+    # a sweep that ends early leaves its step's counts behind only if they are not discarded
+    if "end_early" in case:
+        assert port.write("CONTROL", CONTROL_START)["status"] == 0
+        engine.run_sweep(phy, case["end_early"])
+        assert engine.state == DONE and engine.error == case["end_early"][2]
 
     tables_per_sweep = []
     maps = None

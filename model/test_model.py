@@ -4,6 +4,7 @@ import random
 import subprocess
 import sys
 import unittest
+from unittest import mock
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
@@ -429,6 +430,25 @@ class ReadReturnTiming(unittest.TestCase):
         skewed = ReadReturn(6, offsets=untrained["arrival"], gray_delay_ps=delays).run(late, rck_edge)
         self.assertEqual(skewed["slip"][4], 1)
         self.assertEqual(sum(skewed["slip"]), 1)
+
+
+class SweepEndedEarly(unittest.TestCase):
+    def setUp(self):
+        self.case = gen_cases.case_sweep_discard()
+        self.fresh = gen_cases.run_case({key: value for key, value in self.case.items() if key != "end_early"})
+
+    def test_counts_discarded(self):
+        ended = gen_cases.run_case(self.case)
+        self.assertEqual(ended["maps"], self.fresh["maps"])
+        self.assertEqual(ended["tables"], self.fresh["tables"])
+
+    def test_kept_counts_change_the_first_entry(self):
+        with mock.patch.object(Comparator, "discard", lambda comparator: None):
+            kept = gen_cases.run_case(self.case)
+        first = [entries[0] for entries in kept["maps"]]
+        self.assertNotEqual(first, [entries[0] for entries in self.fresh["maps"]])
+        self.assertEqual([entries[1:] for entries in kept["maps"]], [entries[1:] for entries in self.fresh["maps"]])
+        self.assertEqual(model.map_counts(kept["maps"][0][0])[0], 8 * (64 + 16))
 
 
 class CaseFiles(unittest.TestCase):
