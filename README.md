@@ -7,44 +7,44 @@ It is one flat block on ASAP7 at 1.05 GHz, with about 103,000 placed instances a
 
 ![Routed layout](doc/layout.png)
 
-**Status: SIGNOFF PASS**, with the release bars, in run 034 on a layout rebuilt from a fresh checkout (commit 01f65a0 for the layout, 53ccd87 for the record).
+**Status: SIGNOFF PASS** in run 035, the whole sign-off run on the layout of commit 3f6e6eb, whose figures are recorded in `runs/signoff.csv`.
 
 ## Targets and results
 
-Figures from run 033 (layout rebuilt at commit 01f65a0, the same DEF as run 032's at a96d1eb, whole sign-off run at SS 0.63 V 100 C, TT and FF with extracted parasitics) unless the row names another source.
+Figures from run 035 (run 032's routed layout with the hold ECO of commit 7c693fd, whole sign-off run at commit 3f6e6eb at SS 0.63 V 100 C, TT and FF with extracted parasitics) unless the row names another source.
 Records of each run are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ck_core period at SS, func | 952 ps | setup slack +75 ps (TT +191, FF +251) | 033 sign-off |
-| hold, func | 0 ps at SS and FF | +28 ps at SS, +9 ps at FF | 033 sign-off |
-| hold, shift | 0 ps | +28 ps at SS, +3 ps at FF | 033 sign-off |
-| ck_core tree at SS | skew 80 ps, insertion 350 ps | skew 70 ps, insertion 325 ps | 033, `make clock_report` |
-| rck0 to rck19 trees at SS | skew 80 ps, insertion 350 ps | skew 5 to 18 ps, insertion 167 to 234 ps | 033, `make clock_report` |
-| Gray buses at SS and FF | spread 150 ps, end to end 600 ps | worst 125 ps and 404 ps at SS, 44 ps and 188 ps at FF | 033, `make gray_bus` |
+| ck_core period at SS, func | 952 ps | setup slack +75 ps (TT +191, FF +251) | 035 sign-off |
+| hold, func | 0 ps at SS and FF | +28 ps at SS, +10 ps at FF | 035 sign-off |
+| hold, shift | 0 ps | +28 ps at SS, +10 ps at FF | 035 sign-off |
+| ck_core tree at SS | skew 80 ps, insertion 350 ps | skew 70 ps, insertion 325 ps | 035, `make clock_report` |
+| rck0 to rck19 trees at SS | skew 80 ps, insertion 350 ps | skew 5 to 18 ps, insertion 167 to 234 ps | 035, `make clock_report` |
+| Gray buses at SS and FF | spread 150 ps, end to end 600 ps | worst 125 ps and 404 ps at SS, 44 ps and 188 ps at FF | 035, `make gray_bus` |
 | read throughput | 640 bits per core cycle | 640 | bench run workload |
 | read return | seven stages beyond the offset | every beat in its window | every bench run |
-| static IR drop per rail | 3% | 1.17% (VDD and VSS fed on M9) | 033 sign-off |
-| SLVT share | 35% of cells | 6.1% | 033, `make layout_figures` |
-| starting utilization | 52% | 51.9% of the synthesized area at freeze; 58.6% placed and routed | floorplan, 033 |
-| outline | about 6:1 | 613.44 x 110.97 um (5.5:1) | 033 sign-off |
-| instances | about 50,000 (estimate) | 74,614 synthesized, 101,274 placed | 033 sign-off |
-| signal layers | M1 to M7, power on M8 and M9 | met (routing check) | 033 sign-off |
-| DRC, LVS | kit deck, no error | 0 router violations; DRC and LVS pass | 033 sign-off |
-| coverage | 90% of lines and branches | 99.1% of lines, 97.2% of branches | 033 sign-off |
-| scan shift, 16 chains | every chain shifts | 22,379 flops and 35 lockup latches, 0 mismatches | 033, `make scan_shift` |
-| power on the workload | | 160 mW, about 99 mW of it the SRAM figures that the limits give | 033 sign-off |
+| static IR drop per rail | 3% | 1.17% (VDD and VSS fed on M9) | 035 sign-off |
+| SLVT share | 35% of cells | 6.1% | 035, `make layout_figures` |
+| starting utilization | 52% | 51.9% of the synthesized area at freeze; 58.6% placed and routed | floorplan, 035 |
+| outline | about 6:1 | 613.44 x 110.97 um (5.5:1) | 035 sign-off |
+| instances | about 50,000 (estimate) | 74,614 synthesized, 101,356 placed | 035 sign-off |
+| signal layers | M1 to M7, power on M8 and M9 | met (routing check) | 035 sign-off |
+| DRC, LVS | kit deck, no error | 0 router violations; DRC and LVS pass | 035 sign-off |
+| coverage | 90% of lines and branches | 99.1% of lines, 97.2% of branches | 035 sign-off |
+| scan shift, 16 chains | every chain shifts | 22,379 flops and 35 lockup latches, 0 mismatches | 035, `make scan_shift` |
+| power on the workload | | 160 mW, about 99 mW of it the SRAM figures that the limits give | 035 sign-off |
 
 Power and IR drop rest on the SRAMs' stated powers and typical-only timing views, so they are estimates.
 The Gray-bus figures come from OpenROAD's extraction of the routed layout, which the hold ECO writes, because the router's own extraction read hold up to 16 ps more optimistic than sign-off did.
 The clock report reads late arrivals with the constraints' 5% late derate.
-The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, both SDCs) are built by `make views` into `build/flow/views`, each Liberty view in a session with its corner alone; they cover func mode and leave out exceptions with `-through` or `-to`.
+The hand-off views (GDS, LEF, Liberty of func and shift at SS and FF, netlist, SPEF, both SDCs) are built by `make views` into `build/flow/views`, each Liberty view in a session with its corner alone. The Liberty views leave out exceptions with `-through` or `-to`.
 
 ## Closed and open
 
-Run 033's whole sign-off run ended in SIGNOFF PASS with 27 checks passed, and wrote its figures to `runs/signoff.csv`.
+Run 035's whole sign-off run ended in SIGNOFF PASS with 28 checks passed, and wrote its figures to `runs/signoff.csv`.
 `signoff/pending` is empty.
-Run 034, the whole sign-off run with `--release` at commit 53ccd87 on the same layout, compared every figure with that record and ended in SIGNOFF PASS with 28 checks passed.
+The release bars were last run in run 034, on run 033's layout, before the hold ECO of run 035.
 Sign-off's own notes on what it left out are in the record of run 033: DRC on 149 of 744 windows, LVS by metal tracing without device extraction, equivalence and gate simulation in func only, and the SRAMs as black boxes with typical-only timing.
 
 Closed: the RTL and its twelve-run testbench at full size, with coverage and mutants passing in sign-off; the Murphi model checks of the sequencer; func and shift timing at every corner, shift hold by a scripted hold ECO on the routed layout (`make eco`); the ck_core and lane clock trees against the project's clock report; routing, DRC, LVS, grid, IR drop, power, equivalence and gate simulation in sign-off; the Gray-bus report at SS and FF; the scan shift through all 16 chains of the routed netlist; the four-state reset check; in CI, the equivalence proof of the placed netlist, the early sign-off and the floorplan check, which also fails on any supply pin left off VDD or VSS.
@@ -53,11 +53,11 @@ The specification's limits are used as locked; the test ports and the shift mode
 
 Open and known weaknesses:
 
-- Two mutants survive the mutation check (29 of 30 and 19 of 20 caught): a lane entry gate with its clock inverted, and a count discard forced outside RUN, which change nothing at the ports in a zero-delay simulation. The first could deliver a corrupted word where the pointer crossing takes its full 650 ps, which only a timing-aware simulation would show.
-- Shift hold at FF has 3 ps in hand, on a functional input under the scan clock.
-- The equivalence proof treats reads past the six-entry command buffer as don't-care and covers func mode only; the Liberty views cover func mode only.
+- Two mutants survive the mutation check (29 of 30 and 19 of 20 caught): a lane entry gate with its clock inverted, and a count discard forced outside RUN, which change nothing at the ports in a zero-delay simulation. The first could deliver a corrupted word where the pointer crossing takes its full 650 ps, which only a timing-aware simulation would show. The second only clears counters that are already zero outside RUN; no proof of that has been run.
+- Hold at FF has 10 ps in hand in both modes, on scan shift paths between lane buffer entries. Chip-level timing may read hold inside the block a few picoseconds worse than the block alone.
+- The equivalence proof treats reads past the six-entry command buffer as don't-care and covers func mode only.
 - The refresh deadline holds only if the controller accepts commands within its stated bound.
-- The testbench does not exercise the rule that a delay write sent within four cycles before `rst_core_n` may be lost.
+- The testbench checks every `phy_dly` pulse only in its directed delay-write case, and its controller model's repeat of a delay write shares the request queue with the test through a simple lock.
 - The read-path regression was written by the read path's own author.
 
 **RTL freeze** is declared at commit cfbf6dd: 74,938 cells synthesized at `ELASTIC_DEPTH` = 6, 33,785 um2 of cells and macros, from which the outline follows at 52% utilization (core 610.20 x 106.65 um, die 614.52 x 110.97 um).
