@@ -39,3 +39,11 @@ The count discard forced outside RUN clears counters that are already zero there
 
 The project's own checks on the new layout: the ck_core tree has 70.3 ps of skew and 325.1 ps of insertion, the lanes 4.6 to 17.6 ps of skew and 167 to 234 ps of insertion, as in run 033; the Gray buses pass at SS and FF (worst 404 ps end to end and 125 ps spread at SS); the scan shift passes through all 16 chains with 0 mismatches; SLVT is 6.1% of cells and the routed utilization 58.6%.
 The hand-off views now include ``shift`` at both corners, each view written in a session of its own.
+
+Release run (run 036)
+---------------------
+
+With the record committed (cfd4787), the whole sign-off run with ``--release`` on the same layout took 49 minutes and passed, the record check included::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS balsamroot: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

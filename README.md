@@ -7,7 +7,7 @@ It is one flat block on ASAP7 at 1.05 GHz, with about 103,000 placed instances a
 
 ![Routed layout](doc/layout.png)
 
-**Status: SIGNOFF PASS** in run 035, the whole sign-off run on the layout of commit 3f6e6eb, whose figures are recorded in `runs/signoff.csv`.
+**Status: SIGNOFF PASS**, with the release bars, in run 036 at commit cfd4787, on the layout of run 035 (commit 3f6e6eb).
 
 ## Targets and results
 
@@ -44,7 +44,7 @@ The hand-off views (GDS, LEF, Liberty of func and shift at SS and FF, netlist, S
 
 Run 035's whole sign-off run ended in SIGNOFF PASS with 28 checks passed, and wrote its figures to `runs/signoff.csv`.
 `signoff/pending` is empty.
-The release bars were last run in run 034, on run 033's layout, before the hold ECO of run 035.
+Run 036, the whole sign-off run with `--release` at commit cfd4787 on the same layout, compared every figure with that record and ended in SIGNOFF PASS with 29 checks passed.
 Sign-off's own notes on what it left out are in the record of run 033: DRC on 149 of 744 windows, LVS by metal tracing without device extraction, equivalence and gate simulation in func only, and the SRAMs as black boxes with typical-only timing.
 
 Closed: the RTL and its twelve-run testbench at full size, with coverage and mutants passing in sign-off; the Murphi model checks of the sequencer; func and shift timing at every corner, shift hold by a scripted hold ECO on the routed layout (`make eco`); the ck_core and lane clock trees against the project's clock report; routing, DRC, LVS, grid, IR drop, power, equivalence and gate simulation in sign-off; the Gray-bus report at SS and FF; the scan shift through all 16 chains of the routed netlist; the four-state reset check; in CI, the equivalence proof of the placed netlist, the early sign-off and the floorplan check, which also fails on any supply pin left off VDD or VSS.
