@@ -16,6 +16,7 @@ include tests/readpath/readpath.mk
 include flow/own_checks.mk
 include tools/xcheck.mk
 include tools/equiv.mk
+include tests/formal/formal.mk
 
 .PHONY: all ci ci-function ci-early ci-floorplan signoff lock depth_trial
 
