@@ -47,3 +47,5 @@ With the record committed (cfd4787), the whole sign-off run with ``--release`` o
 
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS balsamroot: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+After run 036, ``make discard_proof`` proved the second mutant equivalent by k-induction on a miter of two sequencer and comparator pairs, in 4 minutes 38 seconds; on a copy that never discards, the induction step fails on the discard invariant (exit 2).

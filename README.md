@@ -53,7 +53,7 @@ The specification's limits are used as locked; the test ports and the shift mode
 
 Open and known weaknesses:
 
-- Two mutants survive the mutation check (29 of 30 and 19 of 20 caught): a lane entry gate with its clock inverted, and a count discard forced outside RUN, which change nothing at the ports in a zero-delay simulation. The first could deliver a corrupted word where the pointer crossing takes its full 650 ps, which only a timing-aware simulation would show. The second only clears counters that are already zero outside RUN; no proof of that has been run.
+- Two mutants survive the mutation check (29 of 30 and 19 of 20 caught): a lane entry gate with its clock inverted, and a count discard forced outside RUN, which change nothing at the ports in a zero-delay simulation. The first could deliver a corrupted word where the pointer crossing takes its full 650 ps, which only a timing-aware simulation would show. The second only clears counters that are already zero outside RUN: `make discard_proof` proves by k-induction that it changes no output of the sequencer and comparator pair, with every other input of the pair free and both copies starting from equal registers, and fails on a copy that never discards.
 - Hold at FF has 10 ps in hand in both modes, on scan shift paths between lane buffer entries. Chip-level timing may read hold inside the block a few picoseconds worse than the block alone.
 - The equivalence proof treats reads past the six-entry command buffer as don't-care and covers func mode only.
 - The refresh deadline holds only if the controller accepts commands within its stated bound.
@@ -73,7 +73,7 @@ The floorplan derives the outline from the synthesized area, so with it the die 
 | `rtl/` | SystemVerilog of the block, one module per file; top `balsamroot` |
 | `tb/` | self-checking top-level testbench and its SRAM and kit-cell models |
 | `model/` | Python reference model and case generator; `model/murphi/` the sequencer's Murphi models |
-| `tests/` | cases written here (`tests/cases/`), the read-path regression, the scan-shift and four-state benches |
+| `tests/` | cases written here (`tests/cases/`), the read-path regression, the scan-shift and four-state benches, the formal proof of the count discard |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | floorplan generator, layout hooks, clock-tree, scan, report and check scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
@@ -101,3 +101,4 @@ The tools that run each step are listed in `tools/README.rst`.
 | `make views` | the hand-off views |
 | `make equiv` | the equivalence proof of the placed netlist |
 | `make gray_bus scan_shift layout_figures xcheck` | the project's own checks |
+| `make discard_proof` | the proof that a count discard outside RUN changes no output (outside CI, about 5 minutes) |
