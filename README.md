@@ -89,7 +89,7 @@ The tools that run each step are listed in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run` on every landing: lock, design, bench and mutants; synthesis through placement; the floorplan check; the equivalence proof of the placed netlist; the early sign-off on the placed DEF (713 s on the last landing) |
+| `make ci` | the test command, run by `.ci/run` on every landing: lock, design, bench and mutants; synthesis through placement; the floorplan check; the equivalence proof of the placed netlist; the early sign-off on the placed DEF (724 s in a fresh clone with an empty HOME at commit 878df5c) |
 | `make -f tb/bench.mk bench` | the twelve testbench runs in Verilator (`make -f tools/sim.mk sim` in the four-state simulator) |
 | `make model` | the Murphi model checks of the sequencer (outside CI) |
 | `make model-test model-cases` | the reference model's tests and the testbench cases it generates |
