@@ -18,7 +18,7 @@ include tools/xcheck.mk
 include tools/equiv.mk
 include tests/formal/formal.mk
 
-.PHONY: all ci ci-function ci-early ci-floorplan signoff lock depth_trial
+.PHONY: all ci ci-function ci-early ci-floorplan signoff routed_checks lock depth_trial
 
 all: place
 
@@ -29,7 +29,7 @@ lock:
 ci: ci-function place ci-floorplan equiv ci-early
 
 ci-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/ci/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/ci/function
 
 ci-floorplan: place
 	python3 flow/check_floorplan.py $(FLOW_BUILD)/$(FLOW_TOP)_placed.def flow/config.mk $(FLOW_BUILD)/floorplan/outline.mk
@@ -37,9 +37,23 @@ ci-floorplan: place
 ci-early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/$(FLOW_TOP)_placed.def --out build/ci/early
 
-# the whole sign-off run, after the layout
-signoff:
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/full
+# the layout to GDS with its hold ECO, the whole sign-off run on it, then the project's own checks;
+# each check runs even when one before it fails
+SIGNOFF_OUT ?= build/signoff/full
+signoff: final
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k routed_checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: the sign-off run or an own check failed"; fi; \
+	exit $$status
+
+# the own checks on the routed layout as it stands, with the extraction that the hold ECO judged it by
+ROUTED_CHECKS := LAYOUT_DEF=$(ECO_DIR)/eco.def LAYOUT_SPEF=$(ECO_DIR)/eco.spef LAYOUT_NETLIST=$(ORFS_RESULTS)/6_final.v
+routed_checks:
+	@status=0; \
+	$(MAKE) --no-print-directory -k clock_report gray_bus scan_shift xcheck $(ROUTED_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory layout_figures LAYOUT_DEF=$(FINAL_DEF) || status=1; \
+	exit $$status
 
 # cell counts of the whole block at each accepted elastic buffer depth, from which the depth was chosen
 DEPTHS := 4 6 8 10
