@@ -400,6 +400,8 @@ Scan
 The block has 16 scan chains, ``scan_in[j]`` to ``scan_out[j]``, stitched by location after the first global placement.
 Each chain takes a contiguous stretch of the strip, so that no chain runs its length.
 A chain passes from one clock tree to another only through a lockup latch, because in shift mode the trees keep their different insertions behind the muxes.
-No chain ends on the first stage of a synchronizer, and the reset synchronizers are left out.
+No chain ends on the first stage of a synchronizer.
+The reset synchronizers are left out, because they have no scan twin and ``scan_mode`` holds them released.
 ``scan_en`` has a buffer tree of its own.
 A shift simulation through every chain checks the stitching.
+It lists the registers that are on no chain (the 84 stages of the 42 reset synchronizers) and fails on any other.

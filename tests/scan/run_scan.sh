@@ -56,8 +56,8 @@ timeout 300 yosys -q -p "$reads write_verilog -noattr $work/cells.v" > "$work/ce
 # chains from the netlist, against the stitching record where there is one
 macros="$project/tb/models/fakeram_256x128.sv $project/tb/models/fakeram7_64x256.sv $(ls $project/tb/models/ICG*.sv)"
 python3 "$here/scan_chains.py" "$netlist" ${stitching:+--stitching "$stitching"} \
-  --models "$work/cells.v" $macros --include "$work/chains.svh" --empty-cells "$work/empty_cells.v" \
-  | tee "$work/chains.rpt" || fail "chains do not trace"
+  --models "$work/cells.v" $macros --include "$work/chains.svh" --empty-cells "$work/empty_cells.v" --unscanned "$work/unscanned.txt" \
+  | tee "$work/chains.rpt" || fail "the chains do not trace whole or leave registers out"
 
 # shift
 timeout 1800 verilator --binary --timing -j "$threads" --threads 1 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \

@@ -9,6 +9,9 @@ CHAINS = 16
 SCAN_FLOP = re.compile(r"^SDFH")
 FALLING_SCAN_FLOP = re.compile(r"^SDFL")
 LOCKUP_LATCH = re.compile(r"^DLL")
+# registers of the kit that have no scan twin, and the stages that the chains leave out
+PLAIN_REGISTER = re.compile(r"^(DFF|ASYNC_DFF|DHL|DLL)")
+RESET_SYNCHRONIZER_STAGE = re.compile(r"(^|\.)u_\w*reset_sync\.stage\d")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 NAME = r"(?:\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)"
@@ -144,7 +147,21 @@ def trace_chains(instances, aliases):
     left_out = sorted(scan_flops - stitched)
     if left_out:
         misses.append(f"{len(left_out)} scan flops on no chain, such as {left_out[0]}")
-    return chains, misses
+    return chains, misses, stitched
+
+
+# registers on no chain; only reset synchronizer stages may stay out
+def unscanned_registers(instances, stitched):
+    registers = []
+    misses = []
+    for name, (master, _) in sorted(instances.items()):
+        if name in stitched or not PLAIN_REGISTER.match(master):
+            continue
+        synchronizer = bool(RESET_SYNCHRONIZER_STAGE.search(name))
+        registers.append((name, master, "reset synchronizer" if synchronizer else "other"))
+        if not synchronizer:
+            misses.append(f"{name} ({master}) is on no chain and is no reset synchronizer stage")
+    return registers, misses
 
 
 def read_stitching(path):
@@ -172,11 +189,14 @@ def main():
     parser.add_argument("--models", nargs="*", default=[], help="Verilog models that the bench reads")
     parser.add_argument("--include", required=True, help="the SystemVerilog include to write")
     parser.add_argument("--empty-cells", required=True, help="where to write empty modules for physical cells")
+    parser.add_argument("--unscanned", required=True, help="where to list the registers on no chain")
     args = parser.parse_args()
 
     try:
         instances, aliases = read_netlist(args.netlist, args.top)
-        chains, misses = trace_chains(instances, aliases)
+        chains, misses, stitched = trace_chains(instances, aliases)
+        unscanned, unscanned_misses = unscanned_registers(instances, stitched)
+        misses += unscanned_misses
         stitching = read_stitching(args.stitching) if args.stitching else None
         known = set()
         for path in args.models:
@@ -210,6 +230,13 @@ def main():
         print(line)
     print(f"total {sum(len(c[1]) for c in chains)} flops and {sum(len(c[2]) for c in chains)} lockup latches "
           f"in {len(chains)} chains")
+
+    synchronizer_stages = sum(1 for *_, kind in unscanned if kind == "reset synchronizer")
+    print(f"on no chain: {len(unscanned)} registers, {synchronizer_stages} of them reset synchronizer stages "
+          f"(listed in {args.unscanned})")
+    Path(args.unscanned).write_text(
+        "# written by tests/scan/scan_chains.py from " + args.netlist + ": registers on no scan chain\n"
+        + "".join(f"{name}\t{master}\t{kind}\n" for name, master, kind in unscanned))
 
     lengths = ", ".join(str(len(flops)) for _, flops, _, _ in chains)
     inverts = ", ".join(f"1'b{inverts}" for *_, inverts in chains)
