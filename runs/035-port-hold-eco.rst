@@ -2,7 +2,7 @@ Hold ECO on every input port's registers
 ========================================
 
 Run 033 passed sign-off with 3 ps of shift hold at FF, from ``ctl_wr_data[479]`` to ``u_write_path.in_data[479]``.
-The write data registers are left out of scan, so in shift mode their only hold path starts at the port, and the hold ECO did not judge it: it took scan inputs, synchronizer first stages and the registers behind the lane ports.
+Shift mode also times the data inputs of the scan flops, and the hold path into a write data register's data input starts at its port, which the hold ECO did not judge: it took scan inputs, synchronizer first stages and the registers behind the lane ports.
 OpenROAD's extraction of the routed layout read 64 of these registers within 10 ps at FF, the worst 2.3 ps short::
 
     # u_write_path.in_data[479]$_DFF_P_/D -2.302963 not judged
