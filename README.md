@@ -3,15 +3,17 @@
 Balsamroot-TRN is the read-alignment and training engine of one DDR5-8400 RDIMM channel of a server SoC.
 It captures twenty 32-bit PHY lanes on their own divided read strobes, aligns them per 40-bit subchannel and returns 640 bits per 952 ps core cycle to the memory controller.
 For training it drives per-DQ LFSR patterns into the write path, counts errors per DQ bit at each write-delay step in ten 256x128 error maps, reduces each delay sweep to pass-window edges in five 64x256 edge tables, and steps delay, Vref and DFE while issuing the reads, writes and refreshes that training needs.
-It is one flat block on ASAP7 at 1.05 GHz, with about 103,000 placed instances and 15 SRAM macros.
+It is one flat block on ASAP7 at 1.05 GHz, with about 101,000 placed cells besides taps and fill, and 15 SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-**Status: SIGNOFF PASS**, with the release bars, in run 036 at commit cfd4787, on the layout of run 035 (commit 3f6e6eb).
+**Status: SIGNOFF PASS.** Run 037 (`make signoff` in a fresh checkout at commit cf4811c) rebuilt the layout of run 035 to GDS, passed the whole sign-off run with the record compared, and passed the project's own checks.
+Run 036 passed with the release bars at commit cfd4787 on the same layout, and no input of the sign-off has changed since.
 
 ## Targets and results
 
 Figures from run 035 (run 032's routed layout with the hold ECO of commit 7c693fd, whole sign-off run at commit 3f6e6eb at SS 0.63 V 100 C, TT and FF with extracted parasitics) unless the row names another source.
+Run 037 rebuilt that layout from a fresh checkout at commit cf4811c and gave the same figures in every row.
 Records of each run are in `runs/`.
 
 | target | specification | measured | run |
@@ -32,7 +34,7 @@ Records of each run are in `runs/`.
 | signal layers | M1 to M7, power on M8 and M9 | met (routing check) | 035 sign-off |
 | DRC, LVS | kit deck, no error | 0 router violations; DRC and LVS pass | 035 sign-off |
 | coverage | 90% of lines and branches | 99.1% of lines, 97.2% of branches | 035 sign-off |
-| scan shift, 16 chains | every chain shifts | 22,379 flops and 35 lockup latches, 0 mismatches | 035, `make scan_shift` |
+| scan shift, 16 chains | every chain shifts, reset synchronizers left out | 22,379 flops and 35 lockup latches, 0 mismatches; on no chain only the 84 reset synchronizer stages | 035, `make scan_shift`; the list from 037 |
 | power on the workload | | 160 mW, about 99 mW of it the SRAM figures that the limits give | 035 sign-off |
 
 Power and IR drop rest on the SRAMs' stated powers and typical-only timing views, so they are estimates.
@@ -47,7 +49,8 @@ Run 035's whole sign-off run ended in SIGNOFF PASS with 28 checks passed, and wr
 Run 036, the whole sign-off run with `--release` at commit cfd4787 on the same layout, compared every figure with that record and ended in SIGNOFF PASS with 29 checks passed.
 Sign-off's own notes on what it left out are in the record of run 033: DRC on 149 of 744 windows, LVS by metal tracing without device extraction, equivalence and gate simulation in func only, and the SRAMs as black boxes with typical-only timing.
 
-Closed: the RTL and its twelve-run testbench at full size, with coverage and mutants passing in sign-off; the Murphi model checks of the sequencer; func and shift timing at every corner, shift hold by a scripted hold ECO on the routed layout (`make eco`); the ck_core and lane clock trees against the project's clock report; routing, DRC, LVS, grid, IR drop, power, equivalence and gate simulation in sign-off; the Gray-bus report at SS and FF; the scan shift through all 16 chains of the routed netlist; the four-state reset check; in CI, the equivalence proof of the placed netlist, the early sign-off and the floorplan check, which also fails on any supply pin left off VDD or VSS.
+Closed: the RTL and its twelve-run testbench at full size, with coverage and mutants passing in sign-off; the Murphi model checks of the sequencer; func and shift timing at every corner, shift hold by a scripted hold ECO on the routed layout (`make eco`); the ck_core and lane clock trees against the project's clock report; routing, DRC, LVS, grid, IR drop, power, equivalence and gate simulation in sign-off; the Gray-bus report at SS and FF; the scan shift through all 16 chains of the routed netlist; the four-state reset check; in CI, coverage beside the bench and mutants, the equivalence proof of the placed netlist, the early sign-off and the floorplan check, which also fails on any supply pin left off VDD or VSS.
+`make signoff` builds the layout to GDS from a clean checkout, runs the whole sign-off and then the own checks on the routed layout (run 037).
 The block is one flat level, so there is no hierarchy to time flat.
 The specification's limits are used as locked; the test ports and the shift mode, for which it gives no budget, get their own in `signoff/balsamroot.toml`.
 
@@ -89,7 +92,7 @@ The tools that run each step are listed in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run` on every landing: lock, design, bench and mutants; synthesis through placement; the floorplan check; the equivalence proof of the placed netlist; the early sign-off on the placed DEF (724 s in a fresh clone with an empty HOME at commit 878df5c) |
+| `make ci` | the test command, run by `.ci/run` on every landing: lock, design, bench, mutants and coverage; synthesis through placement; the floorplan check; the equivalence proof of the placed netlist; the early sign-off on the placed DEF (702 s in a fresh clone with an empty HOME at commit 395cbfa) |
 | `make -f tb/bench.mk bench` | the twelve testbench runs in Verilator (`make -f tools/sim.mk sim` in the four-state simulator) |
 | `make model` | the Murphi model checks of the sequencer (outside CI) |
 | `make model-test model-cases` | the reference model's tests and the testbench cases it generates |
@@ -97,7 +100,7 @@ The tools that run each step are listed in `tools/README.rst`.
 | `make depth_trial` | cell counts at each accepted elastic buffer depth |
 | `make synth floorplan place cts route eco final` | the layout, stage by stage; a stage restarts when the content of one of its inputs changes |
 | `make picture` | the layout picture of this README |
-| `make signoff` | the whole sign-off run |
+| `make signoff` | the layout to GDS with its hold ECO, the whole sign-off run, then the clock report, Gray-bus report, scan shift, four-state check and layout figures on the routed layout (56 minutes in a fresh checkout, run 037) |
 | `make views` | the hand-off views |
 | `make equiv` | the equivalence proof of the placed netlist |
 | `make gray_bus scan_shift layout_figures xcheck` | the project's own checks |
