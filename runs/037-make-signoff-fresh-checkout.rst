@@ -44,3 +44,12 @@ layout figures                  utilization 58.6%, SLVT 6.1% of 101,356
 ``make signoff`` took 56 minutes in all.
 After the run the scan shift check also lists the registers on no chain and fails on any that is not a reset synchronizer stage.
 Run again at commit 8e7b41b on the same routed netlist, it listed the 84 stages of the 42 reset synchronizers and passed.
+
+Release run (run 038)
+---------------------
+
+``make final`` in the working checkout at commit ebbb41e gave the same final DEF as run 037's clone, byte for byte, in 10 minutes.
+The whole sign-off run with ``--release`` on it took 47 minutes and passed, with the lock and the record compared::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS balsamroot: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

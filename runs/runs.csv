@@ -35,3 +35,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 035,2026-12-23,3f6e6eb,signoff,75.3,0,9.6,0,0,37852,"hold ECO judges every input port's registers: 144 delay buffers on 122 pins of run 032's routed database; whole sign-off run with --record: SIGNOFF PASS, 28 checks (record 035); area is cells and macros from sign-off"
 036,2026-12-23,cfd4787,signoff,75.3,0,9.6,0,0,37852,"whole sign-off run with --release on run 035's layout: SIGNOFF PASS, 29 checks, record compared (record 035)"
 037,2026-12-24,cf4811c,signoff,75.3,0,9.6,0,0,37852,"make signoff in a fresh checkout: flow to GDS in 10 min with run 035's ECO judgement; whole sign-off run SIGNOFF PASS, 28 checks, record compared; own checks pass (record 037)"
+038,2026-12-24,ebbb41e,signoff,75.3,0,9.6,0,0,37852,"make final in the working checkout gives run 037's DEF byte for byte; whole sign-off run with --release: SIGNOFF PASS, 29 checks, lock and record compared (record 037)"

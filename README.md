@@ -8,7 +8,7 @@ It is one flat block on ASAP7 at 1.05 GHz, with about 101,000 placed cells besid
 ![Routed layout](doc/layout.png)
 
 **Status: SIGNOFF PASS.** Run 037 (`make signoff` in a fresh checkout at commit cf4811c) rebuilt the layout of run 035 to GDS, passed the whole sign-off run with the record compared, and passed the project's own checks.
-Run 036 passed with the release bars at commit cfd4787 on the same layout, and no input of the sign-off has changed since.
+Run 038 rebuilt the same layout, byte for byte, in the working checkout at commit ebbb41e and passed the whole sign-off run with the release bars.
 
 ## Targets and results
 
@@ -46,7 +46,7 @@ The hand-off views (GDS, LEF, Liberty of func and shift at SS and FF, netlist, S
 
 Run 035's whole sign-off run ended in SIGNOFF PASS with 28 checks passed, and wrote its figures to `runs/signoff.csv`.
 `signoff/pending` is empty.
-Run 036, the whole sign-off run with `--release` at commit cfd4787 on the same layout, compared every figure with that record and ended in SIGNOFF PASS with 29 checks passed.
+Run 036, the whole sign-off run with `--release` at commit cfd4787 on the same layout, compared every figure with that record and ended in SIGNOFF PASS with 29 checks passed, as did run 038 at commit ebbb41e.
 Sign-off's own notes on what it left out are in the record of run 033: DRC on 149 of 744 windows, LVS by metal tracing without device extraction, equivalence and gate simulation in func only, and the SRAMs as black boxes with typical-only timing.
 
 Closed: the RTL and its twelve-run testbench at full size, with coverage and mutants passing in sign-off; the Murphi model checks of the sequencer; func and shift timing at every corner, shift hold by a scripted hold ECO on the routed layout (`make eco`); the ck_core and lane clock trees against the project's clock report; routing, DRC, LVS, grid, IR drop, power, equivalence and gate simulation in sign-off; the Gray-bus report at SS and FF; the scan shift through all 16 chains of the routed netlist; the four-state reset check; in CI, coverage beside the bench and mutants, the equivalence proof of the placed netlist, the early sign-off and the floorplan check, which also fails on any supply pin left off VDD or VSS.
@@ -60,7 +60,7 @@ Open and known weaknesses:
 - Hold at FF has 10 ps in hand in both modes, on scan shift paths between lane buffer entries. Chip-level timing may read hold inside the block a few picoseconds worse than the block alone.
 - The equivalence proof treats reads past the six-entry command buffer as don't-care and covers func mode only.
 - The refresh deadline holds only if the controller accepts commands within its stated bound.
-- The testbench checks every `phy_dly` pulse only in its directed delay-write case, and its controller model's repeat of a delay write shares the request queue with the test through a simple lock.
+- The testbench checks the `phy_dly` pulses of delay-write packets only in its directed delay-write case, and elsewhere only the pulses of sweep steps. Its controller model's repeat of a delay write shares the request queue with the test through a simple lock.
 - The read-path regression was written by the read path's own author.
 
 **RTL freeze** is declared at commit cfbf6dd: 74,938 cells synthesized at `ELASTIC_DEPTH` = 6, 33,785 um2 of cells and macros, from which the outline follows at 52% utilization (core 610.20 x 106.65 um, die 614.52 x 110.97 um).
