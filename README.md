@@ -103,5 +103,6 @@ The tools that run each step are listed in `tools/README.rst`.
 | `make signoff` | the layout to GDS with its hold ECO, the whole sign-off run, then the clock report, Gray-bus report, scan shift, four-state check and layout figures on the routed layout (56 minutes in a fresh checkout, run 037) |
 | `make views` | the hand-off views |
 | `make equiv` | the equivalence proof of the placed netlist |
-| `make gray_bus scan_shift layout_figures xcheck` | the project's own checks |
+| `make gray_bus scan_shift layout_figures xcheck` | the project's own checks, on the placed design unless a layout is given |
+| `make routed_checks` | the own checks and the clock report on the routed layout, as `make signoff` runs them |
 | `make discard_proof` | the proof that a count discard outside RUN changes no output (outside CI, about 5 minutes) |
