@@ -19,8 +19,8 @@ Every fix is part of Specification and Interface.
    * - R1
      - At depth 4, with offsets at their reset value 0 and lane 0 two cycles ahead of lane 9, lane 0's word k waits in the elastic buffer until 4T + φ after it was written, but word k + 4 rewrites its entry at 4T. Five words need four entries.
      - high
-     - Each word is popped as soon as it is visible into a four-entry alignment FIFO in the deskew unit. The elastic buffer then holds a word at most 2T + φ, and depth 4 suffices at full rate.
-     - bench run spread (two cycles of spread, untrained offsets) at depth 6, and the read-path regression at depths 4 to 10, where depth 4 fails once a lane's phase drifts across the sampling point
+     - Each word is popped as soon as it is visible into a four-entry alignment FIFO in the deskew unit, two words in one cycle after a lane's phase drifts through its sampling point. The elastic buffer then holds a word at most 2T + φ, and depth 4 suffices at full rate.
+     - bench run spread (two cycles of spread, untrained offsets) at depth 6, and the read-path regression at depths 4 to 10 with drifting phases (run 039)
    * - R2
      - A full test on the writer's side counts 5 or 6 words outstanding at full rate, because of the pop and the read pointer's return trip, while only 3 are held. At depth 4 it drops one word in five, and a higher threshold lets the writer overwrite unread words.
      - high

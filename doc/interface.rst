@@ -76,6 +76,7 @@ Pointer code
 
 Pop and alignment
   The core side pops a word as soon as its synchronized write pointer shows it and the lane's four-entry alignment FIFO has room.
+  When two words are shown at once, both are popped in that cycle if the FIFO has room for both after the cycle's release.
   Lane *i*'s word becomes eligible ``LANE_OFFSET[i]`` cycles after it enters the alignment FIFO.
   A subchannel releases one word from each of its ten lanes in the first cycle in which the head of every one of its lanes is eligible and the output path can take the beat.
   Order is kept in every case, so a wrong offset costs latency and never data.
@@ -95,7 +96,7 @@ Latency
   With ``ctl_rd_ready`` high and the lane phases steady, a beat appears on ``ctl_rd_data`` at a ck_core edge later than 6T and no later than 7T + 650 ps after the rck edge that launched, at the pins, the word of the lane that became eligible last, plus that lane's offset in cycles.
   Every lane's word appears no earlier than 6T plus its own offset after its launch.
   The one-cycle window comes from the free-running phase between rck *i* and ck_core.
-  When a lane's phase drifts across a ck_core edge during an unbroken stream, two of its words can become visible at one edge while one is popped per cycle, so later words of that stream may take one cycle more, until the stream's next gap.
+  When a lane's phase drifts across a ck_core edge during an unbroken stream, two of its words become visible at one edge and are popped together, so the window holds through the drift.
   The bounds hold at the pins with ideal clocks; the placed design adds the difference between the ck_core and rck *i* insertion delays.
 
 Stall tolerance
@@ -113,7 +114,7 @@ Stall tolerance
   ===== ========================================
 
 Overrun
-  An overrun is declared for lane *i* when its synchronized write pointer leads its read pointer by more than D, or when, three cycles after a pop of pointer *p*, the synchronized write pointer leads *p* by more than D (the popped entry may have been rewritten before it was read).
+  An overrun is declared for lane *i* when its synchronized write pointer leads its read pointer by more than D, or when, three cycles after a pop of pointer *p* that was not popped in the first cycle that showed it, the synchronized write pointer leads *p* by more than D (the popped entry may have been rewritten before it was read).
   Either sets ``LANE_OVERFLOW[i]`` and starts a flush of the lane's subchannel.
   Inside the stall tolerance no overrun is declared.
   An overrun that corrupts a word is always declared.
@@ -135,6 +136,7 @@ A word whose entry was rewritten before it was read never reaches ``ctl_rd_data`
 
 Lap alarm
   The lane side compares its write pointer with the synchronized read pointer and sets the sticky ``LANE_LAP[i]`` when the writer leads by more than D.
+  The read pointer reaches the lane side one step per cycle, so after a double pop it trails by a word until a cycle without a pop.
   It is a diagnostic only, cleared by either reset.
 
 Write path

@@ -201,6 +201,14 @@ A word written at stage 2 is therefore read from its entry 2T + φ later, at mos
 Its entry is next written D words, or D·T, later.
 Since δ is less than T, 3T + δ is less than 4T, so depth 4 suffices at full rate with more than T - δ (about 300 ps) to spare.
 
+That bound needs every word to be popped in the cycle that first shows it.
+When a lane's phase drifts through its sampling point within one unbroken stream, its words are written at intervals slightly shorter than T, and at the crossing two words become visible at one ck_core edge.
+With one pop per cycle the second word, and every later word of that stream, would stay one cycle longer in the elastic buffer, up to 4T + δ, which is more than depth 4 holds.
+The core therefore pops both words in that cycle when the lane's alignment FIFO has room for two.
+The extra word is held in the alignment FIFO, where it adds one cycle to the lane's wait until the stream's next gap.
+This is the wait of 3 cycles after a drift that the next paragraph counts.
+The read pointer shown to the lane side advances one step per cycle, so its Gray code still changes one bit at a time and trails the core's pointer by a word after a double pop.
+
 The alignment FIFO must not push this back.
 At full rate a lane whose words wait w cycles for release holds w + 1 words in its alignment FIFO, one entered at each edge from its pop to its release.
 Four entries therefore hold any wait up to 3 cycles, provided that an entry released at an edge can be refilled at the same edge.
@@ -230,6 +238,9 @@ The core therefore also checks each pop.
 The pop of pointer p reads entry p mod D at a ck_core edge E.
 A write of pointer p + D before E rewrote the entry, and that write becomes visible in the synchronized pointer after edge E + 2 at the latest.
 The check compares p with the synchronized pointer held after edge E + 2 and declares an overrun when the pointer leads p by more than D.
+It cannot tell a rewrite just before E from one just after it, because both reach the synchronizer's first stage at edge E + 1.
+A word popped in the first cycle that shows it has stayed at most 3T + δ, so its entry is intact at every depth, but at depth 4 the pointer of its rewrite can reach the synchronizer just before edge E + 1 in the worst phase, and earlier still while the lane's phase drifts.
+The check is therefore made only for words that waited at least one cycle after they were shown, which are exactly the words whose pointer the delayed binary write pointer already holds at the pop.
 This is the check three cycles after a pop in Interface, counting the cycle in which the pop is issued.
 With equal delays on the pointer bits, the value p + D + 1 reaches the synchronizer after edge E + 1 inside the stall tolerance, so no overrun is declared.
 In the worst phase at the full tolerance this margin is only the difference between the delays of the two pointer bits involved, which the 150 ps spread bound limits.

@@ -29,6 +29,9 @@ module readpath_tb;
   logic [19:0] word_valid;
   logic [639:0] word_data;
   logic [19:0] word_pop;
+  logic [19:0] second_valid;
+  logic [639:0] second_data;
+  logic [19:0] second_pop;
   logic [19:0] lane_overrun;
   logic [19:0] lane_lap;
   logic [39:0] lane_offset = '0;
@@ -140,20 +143,23 @@ module readpath_tb;
 
   for (genvar lane = 0; lane < 20; lane++) begin : g_lane
     lane_receiver #(.DEPTH(DEPTH)) u_lane_receiver (
-      .rck        (rck[lane]),
-      .rst_core_n (rst_core_n),
-      .rst_phy_n  (rst_phy_n),
-      .scan_mode  (1'b0),
-      .scan_en    (1'b0),
-      .dq         (lane_dq[lane]),
-      .vld        (lane_vld[lane]),
-      .ck_core    (ck),
-      .core_rst_n (core_rst_n),
-      .word_valid (word_valid[lane]),
-      .word_data  (word_data[32*lane +: 32]),
-      .pop        (word_pop[lane]),
-      .overrun    (lane_overrun[lane]),
-      .lap        (lane_lap[lane])
+      .rck          (rck[lane]),
+      .rst_core_n   (rst_core_n),
+      .rst_phy_n    (rst_phy_n),
+      .scan_mode    (1'b0),
+      .scan_en      (1'b0),
+      .dq           (lane_dq[lane]),
+      .vld          (lane_vld[lane]),
+      .ck_core      (ck),
+      .core_rst_n   (core_rst_n),
+      .word_valid   (word_valid[lane]),
+      .word_data    (word_data[32*lane +: 32]),
+      .second_valid (second_valid[lane]),
+      .second_data  (second_data[32*lane +: 32]),
+      .pop          (word_pop[lane]),
+      .pop_second   (second_pop[lane]),
+      .overrun      (lane_overrun[lane]),
+      .lap          (lane_lap[lane])
     );
   end
 
@@ -164,7 +170,10 @@ module readpath_tb;
     .scan_en      (1'b0),
     .word_valid   (word_valid),
     .word_data    (word_data),
+    .second_valid (second_valid),
+    .second_data  (second_data),
     .pop          (word_pop),
+    .pop_second   (second_pop),
     .overrun      (lane_overrun),
     .lane_offset  (lane_offset),
     .drain_cycles (drain_cycles),
@@ -391,7 +400,7 @@ module readpath_tb;
       $display("ERROR %0d: ctl_ready high two cycles into rst_phy_n", cycle);
       errors++;
     end
-    if (core_rst_n && $isunknown({ctl_ready, ctl_rd_valid, ctl_rd_sub, word_pop, slip_set, overflow_set, flush_set, arrival})) begin
+    if (core_rst_n && $isunknown({ctl_ready, ctl_rd_valid, ctl_rd_sub, word_pop, second_pop, slip_set, overflow_set, flush_set, arrival})) begin
       $display("ERROR %0d: unknown control output", cycle);
       errors++;
     end
