@@ -18,7 +18,7 @@ include tools/xcheck.mk
 include tools/equiv.mk
 include tests/formal/formal.mk
 
-.PHONY: all ci ci-function ci-early ci-floorplan signoff routed_checks lock depth_trial
+.PHONY: all ci ci-function ci-early ci-floorplan floorplan_case signoff routed_checks lock depth_trial
 
 all: place
 
@@ -33,6 +33,13 @@ ci-function:
 
 ci-floorplan: place
 	python3 flow/check_floorplan.py $(FLOW_BUILD)/$(FLOW_TOP)_placed.def flow/config.mk $(FLOW_BUILD)/floorplan/outline.mk
+
+# the floorplan check must fail on the placed design with its die one site column per lane wider
+floorplan_case: place
+	mkdir -p build/cases
+	sed -f tests/cases/floorplan_wide_die.sed $(FLOW_BUILD)/$(FLOW_TOP)_placed.def > build/cases/floorplan_wide_die.def
+	! grep -q '^DIEAREA ( 0 0 ) ( 614520 ' build/cases/floorplan_wide_die.def
+	! python3 flow/check_floorplan.py build/cases/floorplan_wide_die.def flow/config.mk $(FLOW_BUILD)/floorplan/outline.mk
 
 ci-early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/$(FLOW_TOP)_placed.def --out build/ci/early

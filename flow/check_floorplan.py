@@ -5,7 +5,7 @@ import re
 import sys
 from pathlib import Path
 
-from floorplan import (CELL_LEFS, HALO, LANES, UTILIZATION, lef_sizes)
+from floorplan import (CELL_LEFS, FROZEN_DIE, HALO, LANES, UTILIZATION, lef_sizes)
 
 UTILIZATION_BAND = (UTILIZATION - 0.02, UTILIZATION + 0.10)
 CHAINS = 16
@@ -104,6 +104,15 @@ def check(def_path, settings, sizes, supplies):
     die, components, pins, nets = read_def(def_path)
     core = [float(v) for v in settings["CORE_AREA"].split()]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
+
+    # the frozen outline, in the layout and in the flow's settings
+    outlines = [("die", die)]
+    if "DIE_AREA" in settings:
+        outlines.append(("DIE_AREA", [float(v) for v in settings["DIE_AREA"].split()]))
+    for what, box in outlines:
+        if abs(box[2] - box[0] - FROZEN_DIE[0]) > 0.001 or abs(box[3] - box[1] - FROZEN_DIE[1]) > 0.001:
+            misses.append(f"{what} {box[2] - box[0]:.2f} x {box[3] - box[1]:.2f} um, "
+                          f"not the frozen {FROZEN_DIE[0]:.2f} x {FROZEN_DIE[1]:.2f} um")
 
     # placement and utilization
     unplaced = [name for name, (master, *_rest) in components.items() if master is None]

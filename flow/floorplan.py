@@ -9,6 +9,10 @@ ROW = 0.27
 SITE = 0.054
 UTILIZATION = 0.52
 
+# the outline frozen with the RTL; later RTL changes move the utilization and never the die
+FROZEN_DIE = (614.52, 110.97)
+UTILIZATION_LIMIT = 0.56
+
 # bands, from south to north
 SOUTH_BAND = 11.07
 HALO = 2.16
@@ -90,7 +94,12 @@ def plan(ports, masters, sizes):
         raise SystemExit(f"floorplan: no size for {', '.join(missing[:5])}")
 
     height = snap_up(SOUTH_BAND + HALO + MAP_HEIGHT + HALO + NORTH_BAND, ROW)
-    width = snap_up((cell_area + macro_area) / UTILIZATION / height, SITE * LANES)
+    width = FROZEN_DIE[0] - 2 * DIE_MARGIN
+    if abs(height + 2 * DIE_MARGIN - FROZEN_DIE[1]) > 1e-6:
+        raise SystemExit(f"floorplan: bands need a die {height + 2 * DIE_MARGIN:.2f} um high, not the frozen {FROZEN_DIE[1]}")
+    if (cell_area + macro_area) / (width * height) > UTILIZATION_LIMIT:
+        raise SystemExit(f"floorplan: {cell_area + macro_area:.0f} um2 of cells and macros exceed "
+                         f"{UTILIZATION_LIMIT:.0%} of the frozen core")
     core = (DIE_MARGIN, DIE_MARGIN, DIE_MARGIN + width, DIE_MARGIN + height)
     die = (0.0, 0.0, core[2] + DIE_MARGIN, core[3] + DIE_MARGIN)
 

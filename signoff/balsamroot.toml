@@ -86,8 +86,3 @@ reason = "scan_mode holds every reset synchronizer released, so the resets reach
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the next"
-
-# the outline frozen with the RTL: 614.52 x 110.97 um from the synthesized area at 52% utilization
-[[goal]]
-figure = "die_area_um2"
-max = 68200
