@@ -10,3 +10,6 @@ SYNTH_CMD = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 
 # place and route: a Tcl script of OpenROAD commands, run to its end on FLOW_THREADS threads
 PNR_CMD = $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS)
+
+# the router's log line for each hold repair pass, which the cell classes report counts
+PNR_HOLD_MESSAGE := Inserted ([0-9]+) hold buffers
