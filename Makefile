@@ -17,6 +17,8 @@ include flow/own_checks.mk
 include tools/xcheck.mk
 include tools/equiv.mk
 include tests/formal/formal.mk
+include flow/cell_classes.mk
+include flow/pictures.mk
 
 .PHONY: all ci ci-function ci-early ci-floorplan floorplan_case signoff routed_checks lock depth_trial
 

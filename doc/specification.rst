@@ -8,7 +8,7 @@ For training it drives per-DQ LFSR patterns into the write path, counts errors p
 
 The block is placed between the PHY, along its south edge, and the controller, along its north edge.
 The SoC holds twelve copies, one per channel.
-It is one flat block on ASAP7 at 1.05 GHz with about 50,000 instances (estimate) and 15 SRAM macros.
+It is one flat block on ASAP7 at 1.05 GHz with about 82,000 synthesized cells (first estimated at 50,000 instances) and 15 SRAM macros.
 Throughput is 640 bits per core cycle at every elastic buffer depth.
 
 Ports, registers, packets, commands and the rules seen at the ports are specified in Interface.
@@ -101,57 +101,79 @@ This covers the longer bound of ``rst_core_n`` with more than two cycles of marg
 Units
 -----
 
-Cell counts are the planned estimates at depth 6.
+Cell counts are those of the synthesized netlist at depth 6 of the RTL of commit 07fa7c1, from which the layout of run 042 was built, as the unit report of ``make synth`` gives them.
+A unit's count includes its synchronizers and clock gates, and the 15 macros are left out of the counts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 52 14
+   :widths: 18 14 46 11 11
 
    * - unit
      - clock
      - function
-     - cells (estimate)
+     - cells
+     - registers
    * - ``lane_receiver`` x20
      - rck\ *i* and ck_core
      - capture registers, elastic buffer, Gray write and read pointers with their synchronizers, overrun check, lap alarm and reset status
-     - 12,000
+     - 11,691
+     - 6,360
    * - ``deskew``
      - ck_core
      - alignment FIFOs (four entries per lane), lane offsets, subchannel release, stall, two-entry skid buffer, read return to the controller
-     - 9,000
+     - 22,342
+     - 6,051
    * - ``write_path``
      - ck_core
      - controller write data, pattern mux, PHY write outputs
-     - 2,500
+     - 2,584
+     - 1,284
    * - ``pattern_generator``
      - ck_core
      - 80 per-DQ DDR5 LFSRs, 8 bits per DQ per cycle
-     - 2,500
+     - 2,410
+     - 640
    * - ``comparator``
      - ck_core
      - expected pattern, per-DQ error count, 80 saturating 16-bit counters, error-map writes
-     - 8,000
+     - 12,603
+     - 2,262
    * - ``edge_finder``
      - ck_core
      - per-bit pass-window search over a sweep, edge-table writes
-     - 7,000
+     - 14,376
+     - 3,558
    * - ``sequencer``
      - ck_core
      - sweep control, PHY delay updates, Vref and DFE mode-register writes, command queue with refresh interval and per-rank timing
-     - 5,000
+     - 1,985
+     - 377
    * - ``packet_port``
      - ck_core
      - in-band packet decode, registers, result readout
-     - 5,000
-   * - wrappers
+     - 7,457
+     - 2,227
+   * - wrappers at the top level
      -
-     - ``sync_cell``, ``reset_sync``, ``clock_gate``, ``clock_mux``, ``error_map`` (fakeram_256x128), ``edge_table`` (fakeram7_64x256)
-     - 300
+     - ``reset_sync``, ``clock_mux``, ``error_map`` (fakeram_256x128), ``edge_table`` (fakeram7_64x256)
+     - 566
+     - 4
+   * - top level
+     -
+     - inverters that give the true value of a unit's register where its inverted output leaves the unit, and logic between units
+     - 6,156
+     - 0
 
-The total is about 51,000 cells.
-Each step of 2 in D moves about 2,600 cells, the 1,280 entry registers of two entries in twenty lanes and their read muxes.
+The planned size is therefore about 82,000 synthesized cells (82,170 cells with 22,763 registers), besides the macros.
+The first estimate of about 51,000 did not count the top-level inverters, and the deskew and edge finder came out at about twice their estimates.
+The two-word pop of Buffer residency added 7,556 cells to the 74,614 of the RTL freeze, 5,059 of them in the deskew unit's alignment FIFO inputs and 1,746 in the lane receivers' second read port.
+The layout adds about 27,000 cells to these, mostly hold buffers, repair buffers, clock trees and port buffers, and the record of run 040 accounts for them by class.
+
+``make depth_trial`` gives 76,802, 82,170, 84,086 and 89,540 cells at depths 4, 6, 8 and 10 for the same RTL.
+Each step of 2 in D adds the 1,280 entry registers of two entries in twenty lanes and their two read muxes, and the steps from 4 to 6 and from 8 to 10 add 420 registers more, because the pointers then gain a bit.
+A step therefore moves between 1,900 and 5,500 cells.
 Every depth from 4 to 10 sustains full throughput, and a deeper buffer buys tolerance of controller stalls.
-The depth is chosen in that range at the first synthesis to come nearest 50,000 instances.
+Depth 6 is kept, the planned value, because it gives the controller two ready-low cycles that depth 4 lacks.
 
 Read return
 -----------
