@@ -1,128 +1,263 @@
 Integration
 ===========
 
-Balsamroot-TRN is integrated once per DDR5 channel, as a strip of about 600 x 106 um (planned) between the channel's PHY and its memory controller.
-Its ports, registers and rules are specified in Interface, and its floorplan and clocking in Specification.
-These notes give what the chip must provide around the block.
+Balsamroot-TRN is placed once per DDR5 channel, as a strip between the channel's PHY and its memory controller.
+The routed die of run 035 is 613.44 x 110.97 um, with the core inset by 2.16 um on every side.
+Ports, registers and the rules seen at the ports are specified in Interface, and the floorplan, clocking and budgets in Specification.
+Below, D is ``ELASTIC_DEPTH``, which is 6 in this block and can be read from the ID register.
 
 Placement
 ---------
 
 The block is placed with its south edge against the PHY and spans the PHY's length.
 The controller is placed directly above its north edge.
-Lane *i* has its own 30 um column, numbered from lane 0 at the west end, so subchannel A lies in the west half and subchannel B in the east half.
+The core is divided into 20 lane columns of equal width, numbered from lane 0 at the west end, so subchannel A (lanes 0 to 9) lies in the west half and subchannel B (lanes 10 to 19) in the east half.
+In run 035 a column is 30.456 um wide, and the centre of lane column *i* is at x = 2.16 + 30.456 (*i* + 0.5) um from the die's west edge.
 The PHY's nibble for lane *i* must sit under that column, because the lane input window is specified at the block's pins and the capture registers sit at those pins.
-The west edge carries only the test ports and can face the chip's test routing.
+The west edge carries only the test ports, beside the south band.
+The floorplan figure in Specification, section Floorplan, shows the macros, bands and pin groups.
 
 Pin order
 ---------
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 56 36
+   :widths: 7 45 8 8 32
 
    * - edge
      - pins
+     - count
+     - layer
      - order
    * - N
-     - ``ctl_rd_data`` and ``ctl_wr_data``
-     - bits 32 *i* to 32 *i* + 31 of each above lane column *i*
+     - ``ctl_rd_data``, ``ctl_wr_data``
+     - 1,280
+     - M5
+     - bits 32 *i* to 32 *i* + 31 of each, interleaved, within 8 um of the centre of lane column *i*
    * - N
      - ``ck_core``, ``rst_core_n``, ``ctl_ready``, ``ctl_rd_valid``, ``ctl_rd_sub``, ``ctl_rd_ready``, ``ctl_wr_valid``, ``ctl_cmd_*``, ``ctl_pkt_in_*``, ``ctl_pkt_out_*``
-     - at the middle, ``ck_core`` at the centre
+     - 209
+     - M5
+     - between the data pins of lanes 7 to 11, ``ck_core`` at the centre of the edge
    * - S
-     - ``rck``\ *i*, ``lane``\ *i*\ ``_dq``, ``lane``\ *i*\ ``_vld`` and bits 32 *i* to 32 *i* + 31 of ``phy_wr_data``
-     - centred on lane column *i*
+     - ``rck``\ *i*, ``lane``\ *i*\ ``_dq``, ``lane``\ *i*\ ``_vld``, bits 32 *i* to 32 *i* + 31 of ``phy_wr_data``
+     - 1,320
+     - M5
+     - within 8 um of the centre of lane column *i*, ``rck``\ *i* and ``lane``\ *i*\ ``_vld`` in the middle of the lane's group
    * - S
      - ``phy_wr_valid``, ``phy_dly_*``, ``rst_phy_n``
-     - at the middle
+     - 20
+     - M5
+     - in the gap at the middle of the edge
    * - W
      - ``ck_scan``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - in the middle of the edge
+     - 35
+     - M4
+     - beside the south band
+   * - core
+     - ``VDD``, ``VSS``
+     - 2
+     - M9
+     - straps over the whole core, described under Power
 
 Read and write data of each lane run straight through its column, so the controller's data bits should leave it in the same order.
-The planned pin layers are M5 on the north and south edges and M4 on the west edge.
 The LEF view gives the exact positions.
 
 Clocks
 ------
 
-``ck_core`` enters at the middle of the north edge.
-The block's tree reaches its registers and macros with an insertion of at most 350 ps and a skew of at most 80 ps, to match the controller's tree.
-The controller and PHY ports are timed against the mean arrival of this tree, so the chip's clock distribution must reach the block's ``ck_core`` pin earlier than the controller's registers by the block's insertion, as the Liberty views give it.
+Every functional clock enters through a test clock mux beside its pin, and the mux is part of the tree's insertion.
+``ck_core`` enters at the centre of the north edge, and each ``rck``\ *i* at the centre of its lane's pins on the south edge.
+The lane clocks are asynchronous to ``ck_core`` and to each other, so chip-level constraints must declare them asynchronous.
+The block's own crossings are bounded inside it and do not appear in the timing views.
 
-Each ``rck``\ *i* comes from the PHY under lane *i* and is timed at the pin together with its lane's data, which must be valid from 150 to 400 ps after the strobe edge at the block's pins.
-The lane trees are shallow, so the PHY's strobe and data wires to the block should be short and matched per lane.
-All twenty lane clocks must run whenever either reset is asserted.
+The figures below are the clock report of run 035's routed layout at SS with the 5% late derate.
+They are the earliest and latest arrival at a register or macro clock pin, counted from the clock's pin.
+The specification's limits are 350 ps of insertion and 80 ps of skew for every clock.
 
-``ck_scan`` runs at 100 MHz from a test pin and is used in scan shift only.
+======== ============== ========== ============ ============ ==========
+clock    pin            sinks      earliest, ps insertion,   skew, ps
+                                                ps
+======== ============== ========== ============ ============ ==========
+ck_core  north, centre  17,338     254.8        325.1        70.3
+rck0     south, lane 0  259        191.1        198.4        7.3
+rck1     south, lane 1  259        209.2        219.5        10.3
+rck2     south, lane 2  259        183.2        190.7        7.5
+rck3     south, lane 3  258        196.9        201.5        4.6
+rck4     south, lane 4  259        185.7        190.7        5.0
+rck5     south, lane 5  259        178.5        192.0        13.5
+rck6     south, lane 6  259        189.1        199.5        10.4
+rck7     south, lane 7  259        189.4        204.3        14.9
+rck8     south, lane 8  258        156.7        167.1        10.4
+rck9     south, lane 9  259        172.2        181.4        9.2
+rck10    south, lane 10 260        216.0        233.6        17.6
+rck11    south, lane 11 258        181.6        189.9        8.3
+rck12    south, lane 12 258        166.5        180.1        13.6
+rck13    south, lane 13 259        174.4        182.2        7.8
+rck14    south, lane 14 259        183.1        192.0        8.9
+rck15    south, lane 15 259        190.3        202.0        11.7
+rck16    south, lane 16 258        195.0        202.7        7.7
+rck17    south, lane 17 259        188.7        198.8        10.1
+rck18    south, lane 18 259        178.8        189.5        10.7
+rck19    south, lane 19 258        180.0        188.0        8.0
+======== ============== ========== ============ ============ ==========
+
+The ``ck_core`` sinks include the clock pins of all 15 macros.
+In shift mode ``ck_scan`` reaches every register through the 21 test clock muxes and the functional trees, and the clock report does not cover it.
+
+The controller and PHY ports are timed against the mean arrival of the ``ck_core`` tree at its registers, which the controller's tree is to match.
+Sign-off run 038 on the same layout read that mean arrival as 269.5 ps at SS and 186.1 ps at FF, and the mean arrival of ``ck_scan`` in shift as 442.7 ps at SS and 303.1 ps at FF.
+The chip's clock distribution must therefore reach the block's ``ck_core`` pin earlier than the controller's registers by that mean arrival, at each corner.
+
+Each Liberty view gives the insertion at every clock pin for its own corner as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+Its setup, hold and clock-to-output arcs are counted from the clock pin and already contain the tree, so chip-level timing must not add the figures above again.
+The stand-alone SDCs of the views have the mean-arrival reference of the port delays resolved, so they can be read without the block's own constraint scripts.
+The views carry no input driving cell and no source latency, so that the chip's own drivers and clock arrival are counted once.
+
+All twenty lane clocks and ``ck_core`` must run whenever either reset is asserted.
+
+Port budgets
+------------
+
+The budgets below are what the block's constraints set at the pins, in both corners.
+Their derivation and the placement that follows from them are given in Specification, section Timing budgets.
+
+============================= ============================================= ==============================
+ports                         budget                                        counted from
+============================= ============================================= ==============================
+``lane``\ *i*\ ``_dq``,       valid from 150 to 400 ps after the strobe     ``rck``\ *i* at the pin
+``lane``\ *i*\ ``_vld``       edge
+controller inputs             input delay at most 430 ps, at least 0        mean ``ck_core`` arrival
+controller outputs            output delay 430 ps, hold 0                   mean ``ck_core`` arrival
+``phy_*`` outputs             output delay 380 ps, hold 0                   mean ``ck_core`` arrival
+``rst_core_n``, ``rst_phy_n`` asynchronous, distributed within 600 ps       none
+``scan_in``, ``scan_out``     3,000 ps each way at 100 MHz, in shift only   mean ``ck_scan`` arrival
+============================= ============================================= ==============================
+
+Every input was timed with a ``BUFx2_ASAP7_75t_R`` driver and every output with a 4 fF load.
+A chip that drives the pins more weakly, or loads them more, must time the block flat with its netlist and SPEF.
+The controller's outputs may change as early as its clock edge, and the block's link inputs carry the hold buffering for that.
 
 Controller obligations
 ----------------------
 
-The controller must keep the following rules, which the testbench also applies:
+At depth 6 the controller must keep the following rules, which the testbench also applies:
 
 - It sends write data and issues reads only while ``ctl_ready`` is high.
-- It allows for reads that it issued before it saw ``ctl_ready`` fall, which the block discards.
-- It abandons any packet that is unfinished in either direction when ``ctl_ready`` falls, and begins with a request header once ``ctl_ready`` rises again. A request whose last word went out in the cycle before ``ctl_ready`` fell has no effect, and a delay write sent within four cycles before ``rst_core_n`` is asserted must be sent again.
-- It sets ``DRAIN`` above its longest read latency in core cycles. Because ``rst_core_n`` returns ``DRAIN`` to 64, that latency must also stay below 64 cycles, or the controller must stop issuing reads in time before it asserts ``rst_core_n``.
-- Within an unbroken full-rate read stream it holds ``ctl_rd_ready`` low for no more than D - 4 cycles in total (2 cycles at the planned depth of 6), and each cycle without read data gives one back.
-- Its outputs to the block arrive within 430 ps of the clock, and its inputs from the block need no more than 430 ps before the capturing edge, both against the mean arrival of the block's ``ck_core`` tree. Its outputs may change as early as the clock edge, and the block's inputs carry the hold buffering for that.
+- It allows for reads that it issued before it saw ``ctl_ready`` fall, which the block discards in its drain.
+- It sets ``DRAIN`` above the channel's longest read latency in core cycles. Because ``rst_core_n`` returns ``DRAIN`` to 64, that latency must also stay below 64 cycles, or the controller must stop issuing reads in time before it asserts ``rst_core_n``.
+- Within one unbroken full-rate read stream it holds ``ctl_rd_ready`` low for at most D - 4 = 2 cycles in total, and each cycle in which no lane of a subchannel receives a word gives one cycle back.
+- It abandons any packet that is unfinished in either direction when ``ctl_ready`` falls, and starts with a request header once ``ctl_ready`` rises again. A request whose last word went out in the cycle before ``ctl_ready`` fell has no effect.
+- It sends again any delay write that it sent within four cycles before it asserted ``rst_core_n``.
+- While a training command is presented it holds ``ctl_cmd_ready`` low for no longer than the refresh deadline allows, which is 1,261 cycles with two ranks and 755 with four at the reset values (Sequencer, section Refresh).
 
-The exact rules and the tolerance at each depth are given in Interface, sections Read return and Resets.
-A longer ready stall is not lost silently but costs a flush of the subchannel and a status bit.
-The block's ``ELASTIC_DEPTH`` can be read from the ID register.
+The exact rules and the tolerance at each depth are given in Interface, sections Read return, Packets and Resets.
+A ready stall beyond the tolerance is not lost silently, but costs a flush of the subchannel, with the lane's ``LANE_OVERFLOW`` and the subchannel's ``FLUSH`` status bits set.
 
 Reset sequencing
 ----------------
 
 Both resets are active low and asynchronous at the pins.
-Each must stay low for at least 8 ck_core cycles with every clock running.
-At power-up both are asserted together and released once the clocks are stable.
-``rst_phy_n`` alone resets the lanes and drains the read path, keeps the register contents, and aborts a running sweep.
-``ctl_ready`` falls within two cycles of either reset's assertion and rises once the block has left reset and drained.
-The controller waits for ``ctl_ready`` before it issues reads or sends write data, and may do so in the first cycle after it rises.
+Each must stay low for at least 8 ``ck_core`` cycles with every clock running (Interface, section Resets).
+At power-up both are asserted together and held until the clocks are stable and 8 cycles have passed, and they can then be released together or in either order.
+``rst_core_n`` resets every register of the core and of every lane, including the register map.
+``rst_phy_n`` alone resets the lanes' capture and status registers, drains both subchannels, aborts a running sweep and keeps the register map.
+
+``ctl_ready`` falls within two cycles of either reset's assertion.
+With no traffic it rises ``DRAIN`` + 3 ``ck_core`` edges after the first edge with ``rst_core_n`` high, and ``DRAIN`` + 4 edges after the first edge with ``rst_phy_n`` high, which is 67 and 68 edges with ``DRAIN`` at its reset value.
+The controller may send write data, issue reads and send packets in the first cycle after ``ctl_ready`` rises.
 ``scan_mode`` must be low in functional operation, because it holds every reset synchronizer released.
 
 Scan
 ----
 
-The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the west edge, stitched by location.
-``scan_mode`` is a static select that switches every register to ``ck_scan`` through the test clock muxes and holds the reset synchronizers released.
-``scan_en`` enables shifting and is timed on ``ck_scan``.
-Only shift mode is timed, at 100 MHz, and the chip's test controller drives the chains from its own pins.
-In functional operation ``scan_mode`` and ``scan_en`` are tied low.
+The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the west edge, stitched by location after the first global placement.
+Each chain takes a contiguous stretch of the strip and holds 1,400 to 1,402 elements, which makes 22,379 scan flops and 35 lockup latches in all.
+A lockup latch is placed wherever a chain passes from one clock tree to another, because behind the muxes the trees keep their different insertions in shift.
+
+``scan_mode`` is a static select.
+It switches all 21 test clock muxes to ``ck_scan``, so that every register is clocked through the functional trees, and it holds the reset synchronizers released.
+``scan_en`` selects the scan inputs of every scan flop and has its own buffer tree.
+In functional operation both are tied low.
+
+The 84 stages of the 42 reset synchronizers, one for each reset in each of the 21 clock domains, are on no chain.
+They are the only registers with an asynchronous reset, ASAP7 has no scan flop with one, and ``scan_mode`` holds them released during test, so their asynchronous assertion is not covered by scan.
+The scan shift check lists the registers on no chain and fails on any other.
+
+Only shift is timed, with ``scan_en`` and ``scan_mode`` high, at 100 MHz.
+Capture with ``scan_en`` low is not a timed mode of the block, so the test program must treat captures across the lane and core domains as untimed.
 
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are straps on M9, and the chip's grid connects to them there.
+The supply pins ``VDD`` and ``VSS`` are straps on M9, 28 of ``VDD`` and 29 of ``VSS``, each 1.6 um wide, running north to south over the full core height at a pitch of 21.6 um per net.
+The chip's grid connects to them there.
 M8 and M9 carry only power inside the block, and signals use M1 to M7.
-The block holds static IR drop within 3% per rail from its M9 pins, analyzed with 4 mW per error map, 3 mW per edge table and the cell activity of the testbench's workload run.
-Drops at the block and chip levels add, so the chip's grid must keep its own drop to the block's pins within the chip's total budget less the block's 3%.
+The LEF obstructs every layer that the block occupies, so no chip-level wire can be routed over it.
+
+The IR-drop limits of the block and of the chip are shared, because their drops add.
+The block's share is 3% of the supply on each rail, measured from its M9 pins.
+Run 035's sign-off read 1.17% (8.2 mV) on the worst rail, with 4 mW per error map, 3 mW per edge table and the cell activity of the testbench's workload.
+The chip's grid must keep its own drop to the block's pins within the chip's total budget less the block's 3%.
+The same run read 160 mW on the workload at full read rate, 99 mW of it in the SRAM macros.
+Both figures rest on the SRAMs' stated powers and typical-only views, so they are estimates.
+
+Hold at the fast corner
+-----------------------
+
+Hold at FF has about 10 ps in hand in both modes (9.6 ps in run 035), on scan shift paths between lane buffer entries.
+Hold at SS has 28 ps.
+These paths are inside the block and are not in the Liberty views.
+Only a flat chip-level run sees them, and with its own extraction and derates it may read them a few picoseconds worse than the block's sign-off did.
+At the chip level the points to watch are the controller's hold at the block's link inputs, which assumes the controller's tree matches the block's mean ``ck_core`` arrival, the match of each lane's strobe and data wires between the PHY and the block's pins, and the slew of the clocks at the block's pins.
 
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views from the routed block.
+The timing views and the abstract are committed in ``views/``.
+``make views`` builds the rest from the routed layout into ``build/flow/views/``, where they are never committed.
 
-========== =======================================================================
-view       contents
-========== =======================================================================
-GDS        layout with the SRAM macros merged
-LEF        abstract with pins, obstructions and the M9 supply pins
-Liberty    timing models of ``func`` and of ``shift`` at the slow corner (SS,
-           0.63 V, 100 C) and at the fast corner, with each lane's ports timed
-           against its own ``rck``\ *i*
-netlist    routed Verilog netlist with the macros as instances
-SPEF       extracted parasitics of the routed block
-SDC        constraints for ``func`` and for ``shift``
-Gray bus   report on the 40 Gray pointer buses from extracted parasitics
-========== =======================================================================
+=============================== ===================== ======================================================================
+file                            where                 contents
+=============================== ===================== ======================================================================
+``balsamroot.lef``              ``views/``            abstract with pins, obstructions and the M9 supply pins
+``balsamroot_func_slow.lib``    ``views/``            ``func`` at SS, 0.63 V, 100 C
+``balsamroot_func_fast.lib``    ``views/``            ``func`` at FF, 0.77 V, 0 C
+``balsamroot_shift_slow.lib``   ``views/``            ``shift`` at SS
+``balsamroot_shift_fast.lib``   ``views/``            ``shift`` at FF
+``balsamroot_func.sdc``         ``views/``            constraints of ``func``, standing alone
+``balsamroot_shift.sdc``        ``views/``            constraints of ``shift``, standing alone
+``balsamroot.gds``              ``build/flow/views/`` layout with the SRAM macros merged
+``balsamroot.v``                ``build/flow/views/`` routed Verilog netlist with the macros as instances
+``balsamroot.spef``             ``build/flow/views/`` extracted parasitics of the routed block
+Gray-bus report                 ``build/flow/views/`` the 40 Gray pointer buses at SS and FF from extracted parasitics
+=============================== ===================== ======================================================================
 
-The Gray-bus report lists every bus at both corners with its arrival spread across bits, which must be at most 150 ps, and its end-to-end delay, which must be at most 600 ps.
-The block is complete when sign-off passes and this report shows all 40 buses within both bounds.
+Each lane's ports are timed against its own ``rck``\ *i* in the Liberty views.
 Each Liberty view is written in a session with its corner alone, because with both corners loaded the fast view takes the slow corner's clock-to-output delays and hides hold misses at the chip level.
-The views carry no input driving cell and no source latency, so that the chip's own drivers and clock arrival are counted once.
 Exceptions with ``-through`` or ``-to`` are not represented in the models.
-The SRAM macros have typical-only timing views, so timing through them in the Liberty views is an estimate.
+The Gray-bus report lists every bus with its arrival spread across bits, which must be at most 150 ps, and its end-to-end delay, which must be at most 600 ps.
+In run 035 the worst buses read 125 ps of spread and 404 ps end to end at SS, and 44 ps and 188 ps at FF.
+
+What was checked
+----------------
+
+The whole sign-off run of run 035 passed with 28 checks, and the release runs 036 and 038 on the same layout passed with 29, the record compared.
+The checks below left parts of the block unchecked, and the figures that rest on the SRAM views are estimates.
+
+=============================== ===========================================================================================
+check                           coverage
+=============================== ===========================================================================================
+DRC                             the kit's deck on the 149 of 744 windows that sign-off sampled, and the router's own
+                                check, with no violation, on the whole layout
+LVS                             metal and vias of the GDS traced to the cells' pins, without device extraction, because
+                                the kit has no LVS deck
+antenna                         not checked, because the kit has no antenna rules
+equivalence                     ``func`` only, with ``scan_en`` and ``scan_mode`` at 0 and the scan outputs left out
+gate-level simulation           ``func`` only, and ``shift`` by the scan shift simulation of all 16 chains on the
+                                routed netlist, with no mismatch
+setup and hold                  ``func`` and ``shift`` at SS, TT and FF with extracted parasitics, but not capture
+SRAM timing                     typical-only views with a 10% derate, so every path through a macro is an estimate
+power and IR drop               static only, with the SRAMs' stated powers, so both are estimates
+Liberty views                   not compared with the block's own timing by any check
+=============================== ===========================================================================================

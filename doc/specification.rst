@@ -359,6 +359,11 @@ Its height is set by the 84 um maps, their north and south halos and the 11 um s
 At 106 um this leaves about 5.5 um for each halo.
 The planned core is about 600 x 106 um, and the outline is fixed from the synthesized area at RTL freeze.
 
+.. figure:: floorplan.png
+   :width: 100%
+
+   Floorplan of the routed layout of run 035, drawn from its DEF by ``flow/layout_pictures.py`` (``make pictures``).
+
 ========== ================== ====================================================================
 band       height             contents
 ========== ================== ====================================================================
