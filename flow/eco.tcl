@@ -22,9 +22,45 @@ foreach {corner file} $::env(ECO_JUDGEMENTS) {
 }
 puts "hold eco: [dict size $count] pins within $::env(ECO_HOLD_MARGIN) ps at a corner"
 
+# drivers of nets over the slew limit get twice their drive or more, in place
+set resized {}
+foreach file $::env(ECO_SLEW_JUDGEMENTS) {
+  set judgement [open $file]
+  while {[gets $judgement line] >= 0} {
+    lassign $line name
+    dict set resized $name 1
+  }
+  close $judgement
+}
+
 remove_fillers
 global_route -start_incremental
 set touched {}
+dict for {name unused} $resized {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![regexp {^([A-Z0-9]+)x(\d+)(f?_.*)$} [[$inst getMaster] getName] -> base drive rest]} {
+    error "hold eco: cannot resize the slew driver $name"
+  }
+  set stronger {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp "^${base}x(\\d+)${rest}\$" [$master getName] -> size] && $size >= 2 * $drive
+          && ($stronger eq "" || $size < [lindex $stronger 0])} {
+        set stronger [list $size $master]
+      }
+    }
+  }
+  if {$stronger eq ""} {
+    error "hold eco: no stronger cell for $name ([[$inst getMaster] getName])"
+  }
+  puts "hold eco: $name [[$inst getMaster] getName] becomes [[lindex $stronger 1] getName]"
+  $inst swapMaster [lindex $stronger 1]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend touched [$iterm getNet]
+    }
+  }
+}
 set index 0
 dict for {name buffers} $count {
   set iterm [$block findITerm $name]
@@ -42,10 +78,11 @@ dict for {name buffers} $count {
   incr index
 }
 
-# only the new buffers move in legalization
+# only the new buffers and the resized drivers move in legalization
 set locked {}
 foreach inst [$block getInsts] {
-  if {![string match eco_hold_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![string match eco_hold_* [$inst getName]] && ![dict exists $resized [$inst getName]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

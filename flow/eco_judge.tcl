@@ -23,6 +23,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 
+# This timer passes no clock edge through a clock gate whose test enable is held at 1, so with
+# scan_en held the lane and alignment entry registers go untimed in shift. Sign-off times them,
+# and a scan chain that starts at one read -199 ps of hold at SS (run 042), so the enable is left
+# free here.
+unset_case_analysis [get_ports scan_en]
+
 # the pins that the shift hold pass judges: scan inputs, synchronizer first stages and the
 # registers that any input port reaches. The write data registers, which scan leaves out, came
 # within 3 ps of shift hold at FF in run 033 (ctl_wr_data[479]); an input port's path has the
@@ -52,7 +58,28 @@ close $out
 puts [format "hold eco: %s worst shift hold %.1f ps, %d judged pins within %s ps" \
   $::env(ECO_JUDGE_CORNER) [expr {[sta::worst_slack_cmd min] * 1e12}] $count $::env(ECO_HOLD_MARGIN)]
 
-# after the ECO no judged pin may miss
+# drivers of the nets over the slew limit, which the global routes read under it
+with_output_to_variable slew_report { report_check_types -max_slew -violators }
+set drivers {}
+foreach line [split $slew_report \n] {
+  if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    set net [get_nets -of_objects [get_pins $name]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] $name
+    }
+  }
+}
+set out [open $::env(ECO_JUDGE_SLEW_OUT) w]
+dict for {driver pin} $drivers {
+  puts $out "$driver $pin"
+}
+close $out
+puts "hold eco: $::env(ECO_JUDGE_CORNER) [dict size $drivers] drivers of nets over the slew limit"
+
+# after the ECO no judged pin may miss and no net may exceed the slew limit
 if {[info exists ::env(ECO_JUDGE_REQUIRE)] && $short > 0} {
   error "hold eco: $short judged pins still miss shift hold at $::env(ECO_JUDGE_CORNER)"
+}
+if {[info exists ::env(ECO_JUDGE_REQUIRE)] && [dict size $drivers] > 0} {
+  error "hold eco: [dict size $drivers] nets still over the slew limit at $::env(ECO_JUDGE_CORNER)"
 }

@@ -118,7 +118,7 @@ ECO_DONE := $(FLOW_BUILD)/eco.done
 ECO_HOOKS := $(addprefix $(FLOW_SOURCE)/,eco.tcl eco_judge.tcl via_resistance.tcl) $(SETTINGS)/eco.mk
 ECO_JUDGE = $(ORFS) run OPENROAD_EXE=$(ECO_TIMER) RUN_SCRIPT=$(FLOW_SOURCE)/eco_judge.tcl \
   RUN_LOG_NAME_STEM=5_4_eco_judge_$(1)_$(2) ECO_JUDGE_CORNER=$(2) ECO_JUDGE_DEF=$(ECO_DIR)/$(1).def \
-  ECO_JUDGE_OUT=$(ECO_DIR)/$(1)_$(2).txt $(3)
+  ECO_JUDGE_OUT=$(ECO_DIR)/$(1)_$(2).txt ECO_JUDGE_SLEW_OUT=$(ECO_DIR)/$(1)_$(2)_slew.txt $(3)
 ECO_TIMER ?= openroad
 
 $(SETTINGS)/eco.mk: FORCE
@@ -131,7 +131,8 @@ $(ECO_DONE): $(ROUTE_DONE) $(ECO_HOOKS)
 	$(call ECO_JUDGE,routed,slow)
 	$(call ECO_JUDGE,routed,fast)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SOURCE)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_JUDGEMENTS="slow $(ECO_DIR)/routed_slow.txt fast $(ECO_DIR)/routed_fast.txt"
+	  ECO_JUDGEMENTS="slow $(ECO_DIR)/routed_slow.txt fast $(ECO_DIR)/routed_fast.txt" \
+	  ECO_SLEW_JUDGEMENTS="$(ECO_DIR)/routed_slow_slew.txt $(ECO_DIR)/routed_fast_slew.txt"
 	ODB_FILE=$(ORFS_RESULTS)/5_4_eco.odb DEF_FILE=$(ECO_DIR)/eco.def $(PNR_CMD) $(FLOW_SOURCE)/write_def.tcl
 	$(call ECO_JUDGE,eco,slow,ECO_JUDGE_REQUIRE=1)
 	$(call ECO_JUDGE,eco,fast,ECO_JUDGE_REQUIRE=1)

@@ -154,6 +154,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set chain_flops [concat $chain_flops $segment]
   }
+  # A chain never starts on a register behind a clock gate. The scan input's budget counts from
+  # the tree's mean arrival, and a gated branch of a lane entry came 237 ps later at SS (run 042),
+  # which only a chain of delay buffers longer than the input's 600 ps bound in func could cover.
+  for {set index 0} {$index < [llength $chain_flops]} {incr index} {
+    set clock_driver [driver_of [[[lindex $chain_flops $index 0] findITerm CLK] getNet]]
+    if {$clock_driver eq "NULL" || ![string match ICG* [[[$clock_driver getInst] getMaster] getName]]} break
+  }
+  if {$index == [llength $chain_flops]} { error "scan: chain $chain holds only gated registers" }
+  set first [lindex $chain_flops $index]
+  set chain_flops [concat [list $first] [lreplace $chain_flops $index $index]]
+
   # a chain never ends on the first stage of a synchronizer
   for {set index [expr {[llength $chain_flops] - 1}]} {$index >= 0} {incr index -1} {
     if {![dict exists $first_stage [plain_name [[lindex $chain_flops $index 0] getName]]]} break
