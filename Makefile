@@ -49,9 +49,11 @@ ci-early: place
 # the layout to GDS with its hold ECO, the whole sign-off run on it, then the project's own checks;
 # each check runs even when one before it fails
 SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k routed_checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: the sign-off run or an own check failed"; fi; \
 	exit $$status
@@ -62,6 +64,7 @@ routed_checks:
 	@status=0; \
 	$(MAKE) --no-print-directory -k clock_report gray_bus scan_shift xcheck $(ROUTED_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory layout_figures LAYOUT_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory model_check || status=1; \
 	exit $$status
 
 # cell counts of the whole block at each accepted elastic buffer depth, from which the depth was chosen

@@ -106,3 +106,6 @@ views_check: $(VIEW_COMMITTED) $(VIEW_SPEF) $(VIEW_DIR)/$(FLOW_TOP).v $(FLOW_SOU
 views_copy: $(VIEW_COMMITTED)
 	mkdir -p $(PROJECT)/views
 	cp $(VIEW_COMMITTED) $(PROJECT)/views/
+
+# the Liberty views against the flat layout
+include $(FLOW_SOURCE)/model_check.mk

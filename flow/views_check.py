@@ -139,6 +139,19 @@ def bounded_inputs(sdc_path, ports):
     return bounded
 
 
+def read_clocks(path, sdc_path):
+    """Registers and those without a clock in the session, and the count that the SDC states."""
+    fields = Path(path).read_text().split()
+    if len(fields) != 4 or fields[0] != "registers" or fields[2] != "unclocked":
+        raise Unreadable(f"{path}: cannot read '{' '.join(fields)}'")
+    registers, unclocked = int(fields[1]), int(fields[3])
+    if not registers:
+        raise Unreadable(f"{path}: no registers")
+    stated = re.search(r"^# A timer that passes no clock through a clock gate with its test enable at 1 leaves\n"
+                       r"# (\d+) registers ", Path(sdc_path).read_text(), re.MULTILINE)
+    return registers, unclocked, int(stated.group(1)) if stated else 0
+
+
 def judge_log(path, kit_dir):
     """Errors and warnings of a session, with the lists that follow check_setup's warnings.
 
@@ -182,7 +195,7 @@ def main():
     work = Path(args.work)
     misses = []
     netlist_ports = None
-    unbudgeted, unconstrained = {}, {}
+    unbudgeted, unconstrained, clocks = {}, {}, {}
     print(f"{'session':<12} {'kit warnings':>12} {'inputs setup/hold':>18} {'outputs setup/hold':>19} "
           f"{'worst setup/hold':>17} {'view pins':>9}  arcs")
     try:
@@ -205,6 +218,10 @@ def main():
                 misses.append(f"{run}: output {port} has no set_output_delay")
             unbudgeted[run] = sorted(set(listed["input"]) & bounded)
             unconstrained[run] = len(listed["endpoint"])
+            clocks[run] = read_clocks(work / f"{run}.clocks", work / f"{mode}.sdc")
+            registers, unclocked, stated = clocks[run]
+            if unclocked != stated:
+                misses.append(f"{run}: {unclocked} registers without a clock, the SDC states {stated}")
             if netlist_ports is None:
                 netlist_ports = ports
             elif ports != netlist_ports:
@@ -253,6 +270,9 @@ def main():
             if run in unbudgeted:
                 print(f"{run}: bounded by set_max_delay alone, with no input delay: {' '.join(unbudgeted[run]) or 'none'}; "
                       f"check_setup's unconstrained endpoints: {unconstrained[run]}")
+            if run in clocks:
+                registers, unclocked, stated = clocks[run]
+                print(f"{run}: {unclocked} of {registers} registers without a clock, {stated} stated by the SDC")
     except (OSError, UnicodeDecodeError, ValueError, IndexError, Unreadable) as error:
         misses.append(f"cannot judge: {error}")
 

@@ -17,6 +17,18 @@ read_spef $::env(CHECK_SPEF)
 # unconstrained ports and endpoints, unclocked registers, loops
 check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -no_clock -loops -generated_clocks
 
+# registers that no rising clock edge reaches, which the hand-off SDC must state
+set registers 0
+set unclocked 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  incr registers
+  with_output_to_variable report [list report_arrival -digits 3 $pin]
+  if {![regexp {\^\) r -?[0-9]} $report]} { incr unclocked }
+}
+set channel [open $out.clocks w]
+puts $channel "registers $registers unclocked $unclocked"
+close $channel
+
 # port list of the netlist
 set channel [open $out.ports w]
 foreach port [get_ports *] {
