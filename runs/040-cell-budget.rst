@@ -132,4 +132,32 @@ Unchecked
 The split of the tree step's hold buffers between func and shift rests on the rising index of their names and on the counts of the two passes in the stage log (8,110 and 4,090).
 The script checks that the stage database holds exactly that many new hold buffers and fails otherwise, but it cannot see a pass that named its buffers out of order.
 The causes above were read from the constraints, the cell names and the netlist's connections, not from a timing report of each buffer.
-The figures are those of run 035's layout and change with the next rebuild, after which ``make cell_classes`` reads the new stage databases.
+The figures above are those of run 035's layout.
+
+The layout of run 044
+---------------------
+
+``make cell_classes`` was run again on the layout of run 044 (RTL of commit 07fa7c1 with the two-word pop, flow of commit cd8e390)::
+
+    82155 synthesized cells and 109528 in the final netlist, macros left out: 27373 gained, 27824 added and 451 synthesized cells removed
+
+============================  ======  ========  ======
+class                         cells   area um2  share
+============================  ======  ========  ======
+hold buffers, func            9,793   816.5     35.8%
+hold buffers, shift           4,701   381.8     17.2%
+slew and capacitance repair   6,536   526.5     23.9%
+port buffers                  2,826   210.1     10.3%
+setup repair                  2,033   149.0     7.4%
+clock tree ck_core            990     207.6     3.6%
+clock trees rck0 to rck19     821     178.0     3.0%
+clock tree ck_scan            22      3.8       0.1%
+tie cells                     63      2.8       0.2%
+scan lockup latches           39      8.6       0.1%
+synthesized cells removed     -451    -58.9     -1.6%
+total                         27,373  2,425.8   100.0%
+============================  ======  ========  ======
+
+The classes and their causes are those of run 035.
+The lane trees hold 129 buffers more, 294 of them below the lane entry gates (248 in run 035), and the shift hold buffers at the lane captures rose from 3,708 to 4,153; the cause of either rise was not traced.
+The ECO's 78 buffers include 20 at scan inputs of registers behind entry clock gates, which its judgement now times (run 043).

@@ -16,6 +16,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 015,2026-12-23,c13c2e4,cts,-207.5,,,,,,the router's own tree repair on the tap trees (max skew 40 ps): no cell changed; dropped
 016,2026-12-23,c13c2e4,final,-222.2,-1304,10.1,1,0,38124,ICGx4 in place of ICGx1 and delay buffers ahead of shallow taps; final extracted ck_core skew 71 ps insertion 421 ps; lanes skew 6 to 19 ps insertion 168 to 290 ps; routed past one gcell over
 018,2026-12-23,365849e,final,-146.0,-674,-134.3,0,0,38140,slew and load repaired again after timing repair on the global routes; five scan clock stages to the lanes; sign-off slack and electrical; ck_core skew 64 ps insertion 414 ps; lanes skew 5 to 18 ps insertion 168 to 240 ps
+019,2026-12-23,6785db0,signoff,83.8,0,-99.4,0,0,37772,"whole sign-off (record 019): func met at SS and FF; shift hold -99 ps; ck_core skew 66 ps insertion 422 ps; area is cells and macros from sign-off"
 020,2026-12-23,2a58dd6+,cts,25.6,0,9.9,,,,"core clock gates ICGx5 SL with no tree of their own: deepest tap 537 ps at the estimate, ck_core 534 ps; stopped and dropped"
 021,2026-12-23,2a58dd6+,cts,,,,,,,"shift hold in a second mode beside func: shift read -600 ps over 2249 ends and repair added 9402 buffers without converging; stopped"
 022,2026-12-23,2a58dd6+,cts,-205.5,-118303,-251.4,,,,"shift mode replacing func for one hold pass on every data pin (3878 buffers); func re-read before its corners existed, so port budgets lost the tree; stopped"
@@ -24,7 +25,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 025,2026-12-23,2a58dd6+,grt,72.1,0,10.0,1,,,"BUFx24 root and halves, BUFx16f taps, core gated trees clustered by 32: ck_core 419 ps at the estimate against 407 for run 024, one gcell over; dropped"
 026,2026-12-23,2a58dd6+,final,53.8,0,9.0,0,0,38235,"shift hold pass also at lane capture registers and synchronizer first stages (3298 buffers): shift hold SS -15.5 ps FF -9.7 ps (1 end each); ck_core skew 61.7 ps insertion 376.1 ps; lanes skew 4.5 to 15.5 ps insertion 158 to 229 ps"
 027,2026-12-23,76d4e5e+,signoff-timing,,,-18.3,0,0,38235,"sign-off slack and electrical on run 026 (clocks stopped unfinished at 08:49) from a scratch configuration: func setup and hold pass at SS TT FF; shift hold 1 end at SS (-18.3 ps, scan_in[5]) and 2 at FF; slew 8 pins over at SS in u_edge_finder"
-019,2026-12-23,6785db0,signoff,83.8,0,-99.4,0,0,37772,"whole sign-off (record 019): func met at SS and FF; shift hold -99 ps; ck_core skew 66 ps insertion 422 ps; area is cells and macros from sign-off"
 028,2026-12-23,98564f3,signoff,54.7,0,-13.3,0,0,37998,"whole sign-off with --record (record 028): func met at SS TT FF; shift hold -13 ps on 2 endpoints; ck_core skew 62 ps insertion 366 ps; area is cells and macros from sign-off"
 029,2026-12-23,c24f02a,signoff-timing,54.7,0,8.7,0,0,,"hold ECO on run 028's layout (record 029): 36 BUFx2 on 29 pins judged by OpenROAD at SS and FF, 0 route violations; sign-off slack and electrical pass in both modes"
 030,2026-12-23,37e2452,final,,,,0,0,,"trial on run 028's netlist without the ck_core pin buffer: ck_core insertion 344.5 ps skew 62.4 ps (record 029)"
@@ -36,3 +36,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 036,2026-12-23,cfd4787,signoff,75.3,0,9.6,0,0,37852,"whole sign-off run with --release on run 035's layout: SIGNOFF PASS, 29 checks, record compared (record 035)"
 037,2026-12-24,cf4811c,signoff,75.3,0,9.6,0,0,37852,"make signoff in a fresh checkout: flow to GDS in 10 min with run 035's ECO judgement; whole sign-off run SIGNOFF PASS, 28 checks, record compared; own checks pass (record 037)"
 038,2026-12-24,ebbb41e,signoff,75.3,0,9.6,0,0,37852,"make final in the working checkout gives run 037's DEF byte for byte; whole sign-off run with --release: SIGNOFF PASS, 29 checks, lock and record compared (record 037)"
+039,2026-12-24,07fa7c1,rtl,,,,,,,"read-path regression at depth 4: overruns with no stall after a phase crossing, from one pop a cycle and the check three cycles after a pop; two-word pop and waited-pop check: 80 of 80 runs pass at depths 4 to 10 (record 039)"
+040,2026-12-24,57d8685,signoff,75.3,0,9.6,0,0,37852,"cell classes of run 035's final database: 26,742 cells added by the layout, 14,329 of them hold buffers (record 040)"
+042,2026-12-24,b3e0d3c,signoff,109.6,0,-198.7,0,,,"first layout of the two-word pop in the frozen outline, 82,170 synthesized cells; sign-off timing fails slew on two repair inverters and shift hold on a chain head behind an entry clock gate (record 042)"
+043,2026-12-24,b3e0d3c,signoff,-94.8,-94.8,10.0,0,,,"ECO judges gated registers with scan_en free and resizes slew drivers: 21 delay buffers at the chain head break the scan input's 600 ps bound in func (record 043)"
+044,2026-12-24,cd8e390,signoff,109.6,0,10.0,0,,,"chains start on ungated registers, 39 lockup latches; ECO 78 buffers on 69 pins and two resized drivers; sign-off timing and electrical pass (record 044)"
+045,2026-12-24,7f05f80,signoff,109.6,0,10.0,0,0,38812,"whole sign-off run with --record on run 044's layout: SIGNOFF PASS, 28 checks; mutants 27 of 30 and 18 of 20 with three new survivors in the read logic (record 045)"
