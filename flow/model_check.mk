@@ -50,5 +50,5 @@ model_check_case:
 	python3 $(PROJECT)/tests/cases/model_view_arc_removed.py $(MODEL_LIB_SS) $(MODEL_CASE).lib ctl_rd_ready setup_rising
 	if ( $(call model_corner,SS,$(MODEL_CASE).lib,$(MODEL_CASE)) ); then \
 	  echo "model_check passed a view with an arc removed"; exit 1; fi
-	grep -q '^ctl inputs .* FAIL$$' $(MODEL_CASE).rpt
+	grep -q '^ctl_rd_ready setup: timed in the flat report, no path in the model FAIL$$' $(MODEL_CASE).rpt
 	echo "model_check failed the view with an arc removed, as it must"

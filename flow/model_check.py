@@ -126,7 +126,7 @@ def flat_slacks(path):
 
 def model_slacks(path, seen):
     """Worst slack per group of the wrapped view, over the ports that the flat report shows, and the ports it hides."""
-    worst, hidden = {}, {}
+    worst, hidden, present = {}, {}, set()
     with open(path) as text:
         lines = text.read().splitlines()
     if not lines or lines[-1] != 'end':
@@ -143,16 +143,17 @@ def model_slacks(path, seen):
         group = group_of(port, direction)
         if not group:
             continue
+        present.add((side, port))
         if (side, port) in seen:
             keep_worst(worst, group, side, value, port)
         else:
             hidden.setdefault((group, side), []).append((value, port))
-    return worst, hidden
+    return worst, hidden, present
 
 
 def compare(arguments):
     flat, seen = flat_slacks(arguments.flat)
-    model, hidden = model_slacks(arguments.model, seen)
+    model, hidden, present = model_slacks(arguments.model, seen)
     failures = 0
     print(f'{arguments.label}: flat {arguments.flat}, model {arguments.model}')
     print(f'{"group":<14} {"side":<6} {"flat ps":>9} {"model ps":>9} {"diff ps":>8}  worst port, flat and model')
@@ -174,8 +175,13 @@ def compare(arguments):
     for (group, side), ports in sorted(hidden.items()):
         value, port = min(ports)
         print(f'not in the flat report: {group} {side}, {len(ports)} ports, worst {port} {value * 1000:.1f} ps in the model')
-    print(f'{arguments.label}: {failures} of {2 * len(expected_groups())} comparisons failed, tolerance {arguments.tolerance} ps')
-    return 1 if failures else 0
+    # a port that the flat layout times and the view does not has lost an arc
+    untimed = sorted(seen - present)
+    for side, port in untimed:
+        print(f'{port} {side}: timed in the flat report, no path in the model FAIL')
+    print(f'{arguments.label}: {failures} of {2 * len(expected_groups())} comparisons failed, tolerance {arguments.tolerance} ps; '
+          f'{len(untimed)} ports untimed in the model')
+    return 1 if failures or untimed else 0
 
 
 def main():

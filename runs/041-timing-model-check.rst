@@ -184,3 +184,28 @@ The ``shift`` mode and its views, the TT corner, the reset and scan ports, recov
 The Liberty views of the rebuilt layout were not compared with its flat timing, because no sign-off run of that layout existed yet.
 Its wrapper session ran without an error.
 The hold and setup arcs of the views were not compared with a derate of timing checks applied.
+
+The layout of run 044
+---------------------
+
+``make views`` rebuilt every view on the layout of run 044 in 8.5 minutes (4 jobs), and ``make views_check`` passed.
+``make model_check`` against the whole sign-off run 045 passed all 46 comparisons at both corners, the largest difference 3.3 ps (hold of ``lane15_vld`` at SS) and 2.9 ps at FF:
+
+==============  ======  ========  ========  ========  ========
+group           check   SS flat   SS view   FF flat   FF view
+==============  ======  ========  ========  ========  ========
+lane inputs     setup   241.1     (all      436.1     (all
+(worst lane)                      within             within
+lane inputs     hold    139.8     3.3 ps)   119.3     2.9 ps)
+phy outputs     setup   234.5     235.4     398.6     399.4
+phy outputs     hold    118.4     119.2     51.3      51.9
+ctl inputs      setup   113.0     112.1     253.2     252.5
+ctl inputs      hold    69.9      70.0      19.2      18.7
+ctl outputs     setup   157.7     158.4     326.8     327.4
+ctl outputs     hold    111.0     111.7     49.9      50.5
+==============  ======  ========  ========  ========  ========
+
+On this layout the failing case with the setup arc of ``ctl_rd_ready`` removed no longer failed by its group, because ``ctl_cmd_ready`` comes within 3.7 ps of it at SS.
+The check now also fails on every port that the flat report times and the view leaves without a path, and the case fails on that line::
+
+    ctl_rd_ready setup: timed in the flat report, no path in the model FAIL
