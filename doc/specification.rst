@@ -357,12 +357,13 @@ The cells and macros are estimated at about 33,500 um2, of which the macros take
 At the starting utilization of 52% the core needs about 64,000 um2.
 Its height is set by the 84 um maps, their north and south halos and the 11 um south band, about 104 to 108 um.
 At 106 um this leaves about 5.5 um for each halo.
-The planned core is about 600 x 106 um, and the outline is fixed from the synthesized area at RTL freeze.
+The planned core is about 600 x 106 um, and the outline was fixed from the synthesized area at RTL freeze (core 610.20 x 106.65 um, die 614.52 x 110.97 um).
+The floorplan takes that outline as given, so a later RTL change moves the utilization and never the die.
 
 .. figure:: floorplan.png
    :width: 100%
 
-   Floorplan of the routed layout of run 035, drawn from its DEF by ``flow/layout_pictures.py`` (``make pictures``).
+   Floorplan of the routed layout of run 044, drawn from its DEF by ``flow/layout_pictures.py`` (``make pictures``).
 
 ========== ================== ====================================================================
 band       height             contents
@@ -439,6 +440,7 @@ The block has 16 scan chains, ``scan_in[j]`` to ``scan_out[j]``, stitched by loc
 Each chain takes a contiguous stretch of the strip, so that no chain runs its length.
 A chain passes from one clock tree to another only through a lockup latch, because in shift mode the trees keep their different insertions behind the muxes.
 No chain ends on the first stage of a synchronizer.
+No chain starts on a register behind a clock gate, because the scan input's budget counts from the tree's mean arrival and a gated branch can arrive more than 200 ps after it.
 The reset synchronizers are left out, because they have no scan twin and ``scan_mode`` holds them released.
 ``scan_en`` has a buffer tree of its own.
 A shift simulation through every chain checks the stitching.

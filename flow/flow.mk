@@ -81,7 +81,7 @@ CTS_HOOKS := $(addprefix $(FLOW_SOURCE)/,clock_trunk.tcl scan_clock.tcl cts_repa
   $(PROJECT)/tools/trunk_routing.tcl $(PROJECT)/tools/shift_lane_ends.tcl $(PROJECT)/constraints/shift.sdc $(SETTINGS)/cts.mk
 CTS_DONE := $(FLOW_BUILD)/cts.done
 
-.PHONY: cts route eco final clock_report picture
+.PHONY: cts route eco final clock_report
 
 $(CTS_DONE): $(ORFS_RESULTS)/3_place.odb $(CTS_HOOKS)
 	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
@@ -160,7 +160,3 @@ clock_report: final
 
 include $(FLOW_SOURCE)/views.mk
 
-# the README's picture of the final layout
-picture: final
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(FINAL_DEF) \
-	  PICTURE_PNG=$(PROJECT)/doc/layout.png PICTURE_WIDTH=1200 openroad -exit -no_init $(FLOW_SOURCE)/picture.tcl
