@@ -2,7 +2,7 @@ Integration
 ===========
 
 Balsamroot-TRN is placed once per DDR5 channel, as a strip between the channel's PHY and its memory controller.
-The routed die of run 035 is 613.44 x 110.97 um, with the core inset by 2.16 um on every side.
+The die is 614.52 x 110.97 um, the outline frozen with the RTL, with the core inset by 2.16 um on every side.
 Ports, registers and the rules seen at the ports are specified in Interface, and the floorplan, clocking and budgets in Specification.
 Below, D is ``ELASTIC_DEPTH``, which is 6 in this block and can be read from the ID register.
 
@@ -12,7 +12,7 @@ Placement
 The block is placed with its south edge against the PHY and spans the PHY's length.
 The controller is placed directly above its north edge.
 The core is divided into 20 lane columns of equal width, numbered from lane 0 at the west end, so subchannel A (lanes 0 to 9) lies in the west half and subchannel B (lanes 10 to 19) in the east half.
-In run 035 a column is 30.456 um wide, and the centre of lane column *i* is at x = 2.16 + 30.456 (*i* + 0.5) um from the die's west edge.
+A column is 30.51 um wide, and the centre of lane column *i* is at x = 2.16 + 30.51 (*i* + 0.5) um from the die's west edge.
 The PHY's nibble for lane *i* must sit under that column, because the lane input window is specified at the block's pins and the capture registers sit at those pins.
 The west edge carries only the test ports, beside the south band.
 The floorplan figure in Specification, section Floorplan, shows the macros, bands and pin groups.
@@ -71,7 +71,7 @@ Every functional clock enters through a test clock mux beside its pin, and the m
 The lane clocks are asynchronous to ``ck_core`` and to each other, so chip-level constraints must declare them asynchronous.
 The block's own crossings are bounded inside it and do not appear in the timing views.
 
-The figures below are the clock report of run 035's routed layout at SS with the 5% late derate.
+The figures below are the clock report of run 044's routed layout at SS with the 5% late derate (``make clock_report``).
 They are the earliest and latest arrival at a register or macro clock pin, counted from the clock's pin.
 The specification's limits are 350 ps of insertion and 80 ps of skew for every clock.
 
@@ -79,34 +79,34 @@ The specification's limits are 350 ps of insertion and 80 ps of skew for every c
 clock    pin            sinks      earliest, ps insertion,   skew, ps
                                                 ps
 ======== ============== ========== ============ ============ ==========
-ck_core  north, centre  17,338     254.8        325.1        70.3
-rck0     south, lane 0  259        191.1        198.4        7.3
-rck1     south, lane 1  259        209.2        219.5        10.3
-rck2     south, lane 2  259        183.2        190.7        7.5
-rck3     south, lane 3  258        196.9        201.5        4.6
-rck4     south, lane 4  259        185.7        190.7        5.0
-rck5     south, lane 5  259        178.5        192.0        13.5
-rck6     south, lane 6  259        189.1        199.5        10.4
-rck7     south, lane 7  259        189.4        204.3        14.9
-rck8     south, lane 8  258        156.7        167.1        10.4
-rck9     south, lane 9  259        172.2        181.4        9.2
-rck10    south, lane 10 260        216.0        233.6        17.6
-rck11    south, lane 11 258        181.6        189.9        8.3
-rck12    south, lane 12 258        166.5        180.1        13.6
-rck13    south, lane 13 259        174.4        182.2        7.8
-rck14    south, lane 14 259        183.1        192.0        8.9
-rck15    south, lane 15 259        190.3        202.0        11.7
-rck16    south, lane 16 258        195.0        202.7        7.7
-rck17    south, lane 17 259        188.7        198.8        10.1
-rck18    south, lane 18 259        178.8        189.5        10.7
-rck19    south, lane 19 258        180.0        188.0        8.0
+ck_core  north, centre  17,638     245.6        307.1        61.5
+rck0     south, lane 0  259        186.1        198.8        12.7
+rck1     south, lane 1  259        178.0        195.1        17.1
+rck2     south, lane 2  259        178.6        188.1        9.5
+rck3     south, lane 3  258        183.4        192.8        9.4
+rck4     south, lane 4  258        169.0        177.0        8.0
+rck5     south, lane 5  260        193.3        203.8        10.5
+rck6     south, lane 6  259        185.8        190.6        4.8
+rck7     south, lane 7  259        178.9        187.7        8.8
+rck8     south, lane 8  258        176.9        190.7        13.8
+rck9     south, lane 9  260        165.5        180.4        14.9
+rck10    south, lane 10 260        236.5        253.5        17.0
+rck11    south, lane 11 258        171.2        181.5        10.3
+rck12    south, lane 12 259        171.6        186.7        15.1
+rck13    south, lane 13 260        179.6        189.1        9.5
+rck14    south, lane 14 259        182.2        191.8        9.6
+rck15    south, lane 15 259        188.4        199.6        11.2
+rck16    south, lane 16 259        199.7        207.8        8.1
+rck17    south, lane 17 259        190.0        200.5        10.5
+rck18    south, lane 18 259        180.7        191.8        11.1
+rck19    south, lane 19 258        198.1        207.5        9.4
 ======== ============== ========== ============ ============ ==========
 
 The ``ck_core`` sinks include the clock pins of all 15 macros.
 In shift mode ``ck_scan`` reaches every register through the 21 test clock muxes and the functional trees, and the clock report does not cover it.
 
 The controller and PHY ports are timed against the mean arrival of the ``ck_core`` tree at its registers, which the controller's tree is to match.
-Sign-off run 038 on the same layout read that mean arrival as 269.5 ps at SS and 186.1 ps at FF, and the mean arrival of ``ck_scan`` in shift as 442.7 ps at SS and 303.1 ps at FF.
+Sign-off run 045 on the same layout read that mean arrival as 256.3 ps at SS and 177.7 ps at FF, and the mean arrival of ``ck_scan`` in shift as 427.1 ps at SS and 292.2 ps at FF.
 The chip's clock distribution must therefore reach the block's ``ck_core`` pin earlier than the controller's registers by that mean arrival, at each corner.
 
 Each Liberty view gives the insertion at every clock pin for its own corner as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
@@ -172,7 +172,8 @@ Scan
 ----
 
 The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the west edge, stitched by location after the first global placement.
-Each chain takes a contiguous stretch of the strip and holds 1,400 to 1,402 elements, which makes 22,379 scan flops and 35 lockup latches in all.
+Each chain takes a contiguous stretch of the strip, which makes 22,679 scan flops and 39 lockup latches in all.
+Every chain starts on a register whose clock does not pass a clock gate, because the scan input's budget counts from the tree's mean arrival.
 A lockup latch is placed wherever a chain passes from one clock tree to another, because behind the muxes the trees keep their different insertions in shift.
 
 ``scan_mode`` is a static select.
@@ -190,23 +191,23 @@ Capture with ``scan_en`` low is not a timed mode of the block, so the test progr
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are straps on M9, 28 of ``VDD`` and 29 of ``VSS``, each 1.6 um wide, running north to south over the full core height at a pitch of 21.6 um per net.
+The supply pins ``VDD`` and ``VSS`` are straps on M9, 29 of each, 1.6 um wide, running north to south over the full core height at a pitch of 21.6 um per net.
 The chip's grid connects to them there.
 M8 and M9 carry only power inside the block, and signals use M1 to M7.
 The LEF obstructs every layer that the block occupies, so no chip-level wire can be routed over it.
 
 The IR-drop limits of the block and of the chip are shared, because their drops add.
 The block's share is 3% of the supply on each rail, measured from its M9 pins.
-Run 035's sign-off read 1.17% (8.2 mV) on the worst rail, with 4 mW per error map, 3 mW per edge table and the cell activity of the testbench's workload.
+Run 045's sign-off read 1.00% (7.0 mV) on the worst rail, with 4 mW per error map, 3 mW per edge table and the cell activity of the testbench's workload.
 The chip's grid must keep its own drop to the block's pins within the chip's total budget less the block's 3%.
-The same run read 160 mW on the workload at full read rate, 99 mW of it in the SRAM macros.
+The same run read 164 mW on the workload at full read rate, 99 mW of it in the SRAM macros.
 Both figures rest on the SRAMs' stated powers and typical-only views, so they are estimates.
 
 Hold at the fast corner
 -----------------------
 
-Hold at FF has about 10 ps in hand in both modes (9.6 ps in run 035), on scan shift paths between lane buffer entries.
-Hold at SS has 28 ps.
+Hold at FF has about 10 ps in hand in both modes (10.0 ps in run 045), on scan shift paths between alignment FIFO entries.
+Hold at SS has 26 ps.
 These paths are inside the block and are not in the Liberty views.
 Only a flat chip-level run sees them, and with its own extraction and derates it may read them a few picoseconds worse than the block's sign-off did.
 At the chip level the points to watch are the controller's hold at the block's link inputs, which assumes the controller's tree matches the block's mean ``ck_core`` arrival, the match of each lane's strobe and data wires between the PHY and the block's pins, and the slew of the clocks at the block's pins.
@@ -235,14 +236,20 @@ Gray-bus report                 ``build/flow/views/`` the 40 Gray pointer buses 
 
 Each lane's ports are timed against its own ``rck``\ *i* in the Liberty views.
 Each Liberty view is written in a session with its corner alone, because with both corners loaded the fast view takes the slow corner's clock-to-output delays and hides hold misses at the chip level.
-Exceptions with ``-through`` or ``-to`` are not represented in the models.
+Exceptions with ``-to`` (the bounds between clocks) are not represented in the models, and the 600 ps bounds on ``rst_*`` and, in ``func``, ``scan_in*`` appear as setup arcs without hold arcs.
+``scan_mode`` and ``scan_en`` have no arcs and must be tied at the chip level.
+The clock-to-output arcs carry no derate, so chip-level timing must derate the view's instance as it derates its own cells, while the setup and hold arcs already contain the block's 5% derate.
+With the views, the port delays of the stand-alone SDCs count from the view's clock pin plus the late reference arrival that the SDC states for each ``-max`` delay and the early one for each ``-min`` delay.
+``make model_check`` times the ``func`` views so against run 045's flat sign-off timing, and every port group agreed within 3.3 ps at SS and 2.9 ps at FF (run 041).
+In shift, a timer that passes no clock through a clock gate whose test enable is held at 1, as OpenSTA does with the kit's clock gates, leaves the 6,400 registers behind the lane and alignment entry gates without a clock under ``balsamroot_shift.sdc``, which states that count.
+Their shift paths were timed in the block's sign-off, and the views check fails if the count changes.
 The Gray-bus report lists every bus with its arrival spread across bits, which must be at most 150 ps, and its end-to-end delay, which must be at most 600 ps.
-In run 035 the worst buses read 125 ps of spread and 404 ps end to end at SS, and 44 ps and 188 ps at FF.
+In run 044's layout the worst bus, the read pointer of lane 19, read 114 ps of spread and 407 ps end to end at SS, and 47 ps and 190 ps at FF, on the same extraction that sign-off times.
 
 What was checked
 ----------------
 
-The whole sign-off run of run 035 passed with 28 checks, and the release runs 036 and 038 on the same layout passed with 29, the record compared.
+The whole sign-off run 045 on the layout of run 044 passed with 28 checks and recorded its figures.
 The checks below left parts of the block unchecked, and the figures that rest on the SRAM views are estimates.
 
 =============================== ===========================================================================================
@@ -259,5 +266,6 @@ gate-level simulation           ``func`` only, and ``shift`` by the scan shift s
 setup and hold                  ``func`` and ``shift`` at SS, TT and FF with extracted parasitics, but not capture
 SRAM timing                     typical-only views with a 10% derate, so every path through a macro is an estimate
 power and IR drop               static only, with the SRAMs' stated powers, so both are estimates
-Liberty views                   not compared with the block's own timing by any check
+Liberty views                   ``func`` at SS and FF against the flat sign-off timing, per port group within 5 ps;
+                                ``shift`` views and the TT corner not compared
 =============================== ===========================================================================================

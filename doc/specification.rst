@@ -445,3 +445,31 @@ The reset synchronizers are left out, because they have no scan twin and ``scan_
 ``scan_en`` has a buffer tree of its own.
 A shift simulation through every chain checks the stitching.
 It lists the registers that are on no chain (the 84 stages of the 42 reset synchronizers) and fails on any other.
+
+Release notes
+-------------
+
+Release 1.0 contains the RTL frozen at commit cfbf6dd with the changes below, each made for the reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - commit
+     - change
+     - reason
+   * - 1f3f754
+     - Both packet links start again from a header whenever ``ctl_ready`` falls.
+     - A payload beat could be decoded as a header after a core reset (review row S5).
+   * - 07fa7c1
+     - A lane's two shown words are popped in one cycle when the alignment FIFO has room, and the overrun check three cycles after a pop tests only words that waited (Buffer residency, Overrun and flush). This adds 7,556 synthesized cells.
+     - At depth 4 the read-path regression declared overruns with no stall after a lane's phase drifted through its sampling point (run 039).
+   * - b3e0d3c
+     - The floorplan takes the frozen outline of 614.52 x 110.97 um as given.
+     - The die had followed each synthesis and narrowed by a site column per lane after the first change.
+   * - cd8e390
+     - The hold ECO times the registers behind clock gates in shift and resizes drivers of nets over the slew limit, and no scan chain starts on a register behind a clock gate.
+     - The first layout of the two-word pop failed sign-off's slew check and shift hold by 199 ps at a chain head (runs 042 to 044).
+   * - e650900, 3e9c95b
+     - The hand-off SDCs stand alone, the views come from sign-off's extraction, and the Liberty views are judged against the flat layout.
+     - A chip team's timer has no copy of the constraints' helper, and sign-off does not judge the views (run 041).
