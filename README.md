@@ -3,71 +3,74 @@
 Balsamroot-TRN is the read-alignment and training engine of one DDR5-8400 RDIMM channel of a server SoC.
 It captures twenty 32-bit PHY lanes on their own divided read strobes, aligns them per 40-bit subchannel and returns 640 bits per 952 ps core cycle to the memory controller.
 For training it drives per-DQ LFSR patterns into the write path, counts errors per DQ bit at each write-delay step in ten 256x128 error maps, reduces each delay sweep to pass-window edges in five 64x256 edge tables, and steps delay, Vref and DFE while issuing the reads, writes and refreshes that training needs.
-It is one flat block on ASAP7 at 1.05 GHz, with about 101,000 placed cells besides taps and fill, and 15 SRAM macros.
+It is one flat block on ASAP7 at 1.05 GHz, with about 110,000 placed cells besides taps and fill, and 15 SRAM macros.
 
-![Routed layout](doc/layout.png)
+![Placement of the routed layout: cells by unit, the 15 macros, the south band's 20 lane columns and the pin groups](doc/layout_placement.png)
 
-**Status: SIGNOFF PASS.** Run 037 (`make signoff` in a fresh checkout at commit cf4811c) rebuilt the layout of run 035 to GDS, passed the whole sign-off run with the record compared, and passed the project's own checks.
-Run 038 rebuilt the same layout, byte for byte, in the working checkout at commit ebbb41e and passed the whole sign-off run with the release bars.
+The picture shows the placement of run 044, drawn from the routed DEF by `flow/layout_pictures.py` (`make pictures`).
+
+**Status: SIGNOFF PASS.** Run 045, the whole sign-off run with `--record` on the layout of run 044 at commit 7f05f80, passed with 28 checks, and the project's own checks and the hand-off views pass on that layout.
 
 ## Targets and results
 
-Figures from run 035 (run 032's routed layout with the hold ECO of commit 7c693fd, whole sign-off run at commit 3f6e6eb at SS 0.63 V 100 C, TT and FF with extracted parasitics) unless the row names another source.
-Run 037 rebuilt that layout from a fresh checkout at commit cf4811c and gave the same figures in every row.
+Figures from run 045 (the layout of run 044, whole sign-off run at SS 0.63 V 100 C, TT and FF with extracted parasitics) unless the row names another source.
 Records of each run are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ck_core period at SS, func | 952 ps | setup slack +75 ps (TT +191, FF +251) | 035 sign-off |
-| hold, func | 0 ps at SS and FF | +28 ps at SS, +10 ps at FF | 035 sign-off |
-| hold, shift | 0 ps | +28 ps at SS, +10 ps at FF | 035 sign-off |
-| ck_core tree at SS | skew 80 ps, insertion 350 ps | skew 70 ps, insertion 325 ps | 035, `make clock_report` |
-| rck0 to rck19 trees at SS | skew 80 ps, insertion 350 ps | skew 5 to 18 ps, insertion 167 to 234 ps | 035, `make clock_report` |
-| Gray buses at SS and FF | spread 150 ps, end to end 600 ps | worst 125 ps and 404 ps at SS, 44 ps and 188 ps at FF | 035, `make gray_bus` |
-| read throughput | 640 bits per core cycle | 640 | bench run workload |
+| ck_core period at SS, func | 952 ps | setup slack +110 ps (TT +206, FF +253) | 045 sign-off |
+| hold, func | 0 ps at SS and FF | +26 ps at SS, +10 ps at FF | 045 sign-off |
+| hold, shift | 0 ps | +26 ps at SS, +10 ps at FF | 045 sign-off |
+| ck_core tree at SS | skew 80 ps, insertion 350 ps | skew 62 ps, insertion 307 ps | 044, `make clock_report` |
+| rck0 to rck19 trees at SS | skew 80 ps, insertion 350 ps | skew 5 to 17 ps, insertion 177 to 254 ps | 044, `make clock_report` |
+| Gray buses at SS and FF | spread 150 ps, end to end 600 ps | worst 114 ps and 407 ps at SS, 47 ps and 190 ps at FF | 044, `make views` |
+| read throughput | 640 bits per core cycle | 640 | 045, bench run workload |
 | read return | seven stages beyond the offset | every beat in its window | every bench run |
-| static IR drop per rail | 3% | 1.17% (VDD and VSS fed on M9) | 035 sign-off |
-| SLVT share | 35% of cells | 6.1% | 035, `make layout_figures` |
-| starting utilization | 52% | 51.9% of the synthesized area at freeze; 58.6% placed and routed | floorplan, 035 |
-| outline | about 6:1 | 613.44 x 110.97 um (5.5:1) | 035 sign-off |
-| instances | about 50,000 (estimate) | 74,614 synthesized, 101,356 placed | 035 sign-off |
-| signal layers | M1 to M7, power on M8 and M9 | met (routing check) | 035 sign-off |
-| DRC, LVS | kit deck, no error | 0 router violations; DRC and LVS pass | 035 sign-off |
-| coverage | 90% of lines and branches | 99.1% of lines, 97.2% of branches | 035 sign-off |
-| scan shift, 16 chains | every chain shifts, reset synchronizers left out | 22,379 flops and 35 lockup latches, 0 mismatches; on no chain only the 84 reset synchronizer stages | 035, `make scan_shift`; the list from 037 |
-| power on the workload | | 160 mW, about 99 mW of it the SRAM figures that the limits give | 035 sign-off |
+| elastic buffer depths | even, 4 to 10 | 4, 6, 8 and 10 pass the read-path regression with drifting phases; 6 built | 039, `make readpath` |
+| static IR drop per rail | 3% | 1.00% (VDD and VSS fed on M9) | 045 sign-off |
+| SLVT share | 35% of cells | 6.1% | 044, `make layout_figures` |
+| starting utilization | 52% | 51.9% at freeze, 53.3% synthesized now in the frozen core; 60.0% placed and routed | floorplan, 045 |
+| outline | frozen at RTL freeze: die at most 68,200 um2 | 614.52 x 110.97 um (68,193 um2, 5.5:1) | 045 sign-off, `make ci-floorplan` |
+| instances | about 50,000 (estimate) | plan about 82,000 synthesized; 82,155 synthesized, 109,528 placed, 27,373 of them added by the layout | 045 sign-off; classes 040, `make cell_classes` |
+| signal layers | M1 to M7, power on M8 and M9 | met (routing check) | 045 sign-off |
+| DRC, LVS | kit deck, no error | 0 router violations; DRC and LVS pass | 045 sign-off |
+| coverage | 90% of lines and branches | 99.1% of lines, 97.3% of branches | 045 sign-off |
+| mutants | | 27 of 30 and 18 of 20 caught | 045 sign-off |
+| scan shift, 16 chains | every chain shifts, reset synchronizers left out | 22,679 flops and 39 lockup latches, 0 mismatches; on no chain only the 84 reset synchronizer stages | 044, `make scan_shift` |
+| Liberty views against the layout | | every port group within 3.3 ps at SS and 2.9 ps at FF | 041, `make model_check` |
+| power on the workload | | 164 mW, about 99 mW of it the SRAM figures that the limits give | 045 sign-off |
 
 Power and IR drop rest on the SRAMs' stated powers and typical-only timing views, so they are estimates.
-The Gray-bus figures come from OpenROAD's extraction of the routed layout, which the hold ECO writes, because the router's own extraction read hold up to 16 ps more optimistic than sign-off did.
+The Gray-bus report and the hand-off views are taken from OpenROAD's extraction of the final DEF, the extraction that sign-off times; the router's own extraction read hold up to 16 ps more optimistic than sign-off did.
 The clock report reads late arrivals with the constraints' 5% late derate.
-The hand-off views (GDS, LEF, Liberty of func and shift at SS and FF, netlist, SPEF, both SDCs) are built by `make views` into `build/flow/views`, each Liberty view in a session with its corner alone. The Liberty views leave out exceptions with `-through` or `-to`.
 
 ## Closed and open
 
-Run 035's whole sign-off run ended in SIGNOFF PASS with 28 checks passed, and wrote its figures to `runs/signoff.csv`.
+Run 045's whole sign-off run ended in SIGNOFF PASS with 28 checks passed, and wrote its figures to `runs/signoff.csv`.
 `signoff/pending` is empty.
-Run 036, the whole sign-off run with `--release` at commit cfd4787 on the same layout, compared every figure with that record and ended in SIGNOFF PASS with 29 checks passed, as did run 038 at commit ebbb41e.
-Sign-off's own notes on what it left out are in the record of run 033: DRC on 149 of 744 windows, LVS by metal tracing without device extraction, equivalence and gate simulation in func only, and the SRAMs as black boxes with typical-only timing.
+Sign-off's own notes on what it left out: DRC on 149 of 744 windows, LVS by metal tracing without device extraction, equivalence and gate simulation in func only, and the SRAMs as black boxes with typical-only timing.
 
-Closed: the RTL and its twelve-run testbench at full size, with coverage and mutants passing in sign-off; the Murphi model checks of the sequencer; func and shift timing at every corner, shift hold by a scripted hold ECO on the routed layout (`make eco`); the ck_core and lane clock trees against the project's clock report; routing, DRC, LVS, grid, IR drop, power, equivalence and gate simulation in sign-off; the Gray-bus report at SS and FF; the scan shift through all 16 chains of the routed netlist; the four-state reset check; in CI, coverage beside the bench and mutants, the equivalence proof of the placed netlist, the early sign-off and the floorplan check, which also fails on any supply pin left off VDD or VSS.
-`make signoff` builds the layout to GDS from a clean checkout, runs the whole sign-off and then the own checks on the routed layout (run 037).
+Closed: the RTL and its twelve-run testbench at full size, with coverage and mutants passing in sign-off; the read path at every accepted depth; the Murphi model checks of the sequencer; func and shift timing at every corner, with a scripted hold and slew ECO on the routed layout (`make eco`); the clock trees against the project's clock report; routing, DRC, LVS, grid, IR drop, power, equivalence and gate simulation in sign-off; the Gray-bus report at SS and FF; the scan shift through all 16 chains of the routed netlist; the four-state reset check; the hand-off views, read back in fresh timer sessions (`make views_check`), held equal to the committed ones by sign-off, and the func views judged against the flat timing (`make model_check`); in CI, coverage beside the bench and mutants, the equivalence proof of the placed netlist, the early sign-off and the floorplan check, which also holds the die to the frozen outline.
+`make signoff` builds the layout to GDS and the views from a clean checkout, runs the whole sign-off and then the own checks on the routed layout.
 The block is one flat level, so there is no hierarchy to time flat.
 The specification's limits are used as locked; the test ports and the shift mode, for which it gives no budget, get their own in `signoff/balsamroot.toml`.
 
 Open and known weaknesses:
 
-- Two mutants survive the mutation check (29 of 30 and 19 of 20 caught): a lane entry gate with its clock inverted, and a count discard forced outside RUN, which change nothing at the ports in a zero-delay simulation. The first could deliver a corrupted word where the pointer crossing takes its full 650 ps, which only a timing-aware simulation would show. The second only clears counters that are already zero outside RUN: `make discard_proof` proves by k-induction that it changes no output of the sequencer and comparator pair, with every other input of the pair free and both copies starting from equal registers, and fails on a copy that never discards.
-- Hold at FF has 10 ps in hand in both modes, on scan shift paths between lane buffer entries. Chip-level timing may read hold inside the block a few picoseconds worse than the block alone.
+- Five mutants survive the mutation check. A lane entry gate with its clock inverted writes the entry half a cycle early, which no zero-delay test at the ports can see: the bench's stalls run holds the stated tolerance at every lane phase, a word then stays at least a cycle away from that early rewrite, and beyond the tolerance every corrupted pop is declared and flushed; it could only show with a crossing delay longer than rck's high time and a stall beyond the tolerance. A count discard forced outside RUN only clears counters that are already zero there, which `make discard_proof` proves by k-induction (outside CI). Three survivors sit in the new read logic (a second push on one alignment entry, the read code after a double pop, the waited-pop check of one lane), because the bench makes too few double pops and no overrun that only the waited-pop check catches.
+- Hold at FF has 10 ps in hand in both modes, on scan shift paths between alignment FIFO entries. Chip-level timing may read hold inside the block a few picoseconds worse than the block alone.
 - The equivalence proof treats reads past the six-entry command buffer as don't-care and covers func mode only.
 - The refresh deadline holds only if the controller accepts commands within its stated bound.
 - The testbench checks the `phy_dly` pulses of delay-write packets only in its directed delay-write case, and elsewhere only the pulses of sweep steps. Its controller model's repeat of a delay write shares the request queue with the test through a simple lock.
-- The read-path regression was written by the read path's own author.
+- The read-path regression was written by the read path's own author, and its lanes drift by at most 1 ps a cycle.
+- In shift, OpenSTA leaves the 6,400 registers behind the entry clock gates without a clock under the hand-off SDC, which states that count; sign-off times them. The shift views and the TT corner are not compared with the layout.
+- The two-word pop has not had a design review of its own.
 
-**RTL freeze** is declared at commit cfbf6dd: 74,938 cells synthesized at `ELASTIC_DEPTH` = 6, 33,785 um2 of cells and macros, from which the outline follows at 52% utilization (core 610.20 x 106.65 um, die 614.52 x 110.97 um).
-The outline is held by a goal on die_area_um2 in `signoff/balsamroot.toml`.
-Depth 6 is kept although depth 4 comes nearer the planned 50,000 instances (71,633 against 74,953 in `make depth_trial`), because at depth 4 the read-path regression (`make readpath`) declares overruns with no stall whenever a lane's phase drifts across the sampling point.
-One RTL change followed the freeze, for design review S5: the packet port starts both links afresh whenever `ctl_ready` falls (commit 1f3f754, 74,614 cells).
-The floorplan derives the outline from the synthesized area, so with it the die is one site column narrower (613.44 um), still within the goal.
+**RTL freeze** is declared at commit cfbf6dd: 74,938 cells synthesized at `ELASTIC_DEPTH` = 6, 33,785 um2 of cells and macros, from which the outline followed at 52% utilization (core 610.20 x 106.65 um, die 614.52 x 110.97 um).
+The floorplan takes that outline as given, and the locked limits hold it by a goal on die_area_um2.
+Two RTL changes followed the freeze, each for a failing case: the packet port starts both links afresh whenever `ctl_ready` falls, for design review S5 (commit 1f3f754, 74,614 cells); and the core pops two words of a lane in one cycle after its phase drifts through its sampling point, with the overrun check three cycles after a pop made only for words that waited, because at depth 4 the read-path regression declared overruns with no stall (commit 07fa7c1, 82,170 cells, run 039).
+`ELASTIC_DEPTH` stays 6, the plan's value, which gives the controller two ready-low cycles that depth 4 lacks.
+The specification's release notes list every change since the freeze.
 
 ## Repository
 
@@ -78,7 +81,8 @@ The floorplan derives the outline from the synthesized area, so with it the die 
 | `model/` | Python reference model and case generator; `model/murphi/` the sequencer's Murphi models |
 | `tests/` | cases written here (`tests/cases/`), the read-path regression, the scan-shift and four-state benches, the formal proof of the count discard |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | floorplan generator, layout hooks, clock-tree, scan, report and check scripts |
+| `flow/` | floorplan generator, layout hooks, clock-tree, scan, ECO, view, report and check scripts |
+| `views/` | the hand-off LEF, Liberty views and stand-alone SDCs, generated by `make views` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `signoff/` | sign-off configuration, the specification's limits and the list of open items |
 | `doc/` | specification, interface, sequencer, design review and integration notes |
@@ -86,23 +90,26 @@ The floorplan derives the outline from the synthesized area, so with it the die 
 
 ## Use
 
-The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Verilator, rumur and Python 3.
+The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD and OpenSTA, KLayout with its Python module, Verilator, rumur and Python 3.
 The tools that run each step are listed in `tools/README.rst`.
 `build/` holds every result and is never committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run` on every landing: lock, design, bench, mutants and coverage; synthesis through placement; the floorplan check; the equivalence proof of the placed netlist; the early sign-off on the placed DEF (702 s in a fresh clone with an empty HOME at commit 395cbfa) |
+| `make ci` | the test command, run by `.ci/run` on every landing: lock, design, bench, mutants and coverage; synthesis through placement; the floorplan check; the equivalence proof of the placed netlist; the early sign-off on the placed DEF |
 | `make -f tb/bench.mk bench` | the twelve testbench runs in Verilator (`make -f tools/sim.mk sim` in the four-state simulator) |
 | `make model` | the Murphi model checks of the sequencer (outside CI) |
 | `make model-test model-cases` | the reference model's tests and the testbench cases it generates |
-| `make readpath` | the read path alone at depths 4 to 10 |
+| `make readpath` | the read path alone at depths 4 to 10; `make readpath_trace` traces one lane at depth 4 |
 | `make depth_trial` | cell counts at each accepted elastic buffer depth |
 | `make synth floorplan place cts route eco final` | the layout, stage by stage; a stage restarts when the content of one of its inputs changes |
-| `make picture` | the layout picture of this README |
-| `make signoff` | the layout to GDS with its hold ECO, the whole sign-off run, then the clock report, Gray-bus report, scan shift, four-state check and layout figures on the routed layout (56 minutes in a fresh checkout, run 037) |
-| `make views` | the hand-off views |
+| `make views` | the hand-off views into `build/flow/views`, with the Gray-bus report and the read-back `make views_check`; `make views_copy` copies the committed ones to `views/` |
+| `make signoff` | the layout to GDS with its ECO, the views, the whole sign-off run (`SIGNOFF_FLAGS=--release` for the release bars), then the clock report, Gray-bus report, scan shift, four-state check, layout figures and model check on the routed layout |
 | `make equiv` | the equivalence proof of the placed netlist |
 | `make gray_bus scan_shift layout_figures xcheck` | the project's own checks, on the placed design unless a layout is given |
-| `make routed_checks` | the own checks and the clock report on the routed layout, as `make signoff` runs them |
+| `make routed_checks` | the own checks, the clock report and the model check on the routed layout, as `make signoff` runs them |
+| `make model_check` | the func Liberty views against the flat sign-off timing (`make model_check_case` shows it failing) |
+| `make cell_classes` | every cell that the layout adds after synthesis, by class |
+| `make pictures` | the placement picture of this README and the floorplan figure of the specification |
+| `make floorplan_case` | the floorplan check failing on a die wider than the frozen outline |
 | `make discard_proof` | the proof that a count discard outside RUN changes no output (outside CI, about 5 minutes) |
