@@ -249,7 +249,7 @@ In run 044's layout the worst bus, the read pointer of lane 19, read 114 ps of s
 What was checked
 ----------------
 
-The whole sign-off run 045 on the layout of run 044 passed with 28 checks and recorded its figures.
+The whole sign-off run 045 on the layout of run 044 passed with 28 checks and recorded its figures, and the release run 046 from a clean checkout passed with 30, the lock, the record and the committed views compared.
 The checks below left parts of the block unchecked, and the figures that rest on the SRAM views are estimates.
 
 =============================== ===========================================================================================

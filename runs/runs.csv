@@ -38,7 +38,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 038,2026-12-24,ebbb41e,signoff,75.3,0,9.6,0,0,37852,"make final in the working checkout gives run 037's DEF byte for byte; whole sign-off run with --release: SIGNOFF PASS, 29 checks, lock and record compared (record 037)"
 039,2026-12-24,07fa7c1,rtl,,,,,,,"read-path regression at depth 4: overruns with no stall after a phase crossing, from one pop a cycle and the check three cycles after a pop; two-word pop and waited-pop check: 80 of 80 runs pass at depths 4 to 10 (record 039)"
 040,2026-12-24,57d8685,signoff,75.3,0,9.6,0,0,37852,"cell classes of run 035's final database: 26,742 cells added by the layout, 14,329 of them hold buffers (record 040)"
+041,2026-12-24,7c06630,views,,,,,,,"func Liberty views against the flat sign-off timing: every port group within 3.3 ps at SS and 2.9 ps at FF on run 044's layout (record 041)"
 042,2026-12-24,b3e0d3c,signoff,109.6,0,-198.7,0,,,"first layout of the two-word pop in the frozen outline, 82,170 synthesized cells; sign-off timing fails slew on two repair inverters and shift hold on a chain head behind an entry clock gate (record 042)"
 043,2026-12-24,b3e0d3c,signoff,-94.8,-94.8,10.0,0,,,"ECO judges gated registers with scan_en free and resizes slew drivers: 21 delay buffers at the chain head break the scan input's 600 ps bound in func (record 043)"
 044,2026-12-24,cd8e390,signoff,109.6,0,10.0,0,,,"chains start on ungated registers, 39 lockup latches; ECO 78 buffers on 69 pins and two resized drivers; sign-off timing and electrical pass (record 044)"
 045,2026-12-24,7f05f80,signoff,109.6,0,10.0,0,0,38812,"whole sign-off run with --record on run 044's layout: SIGNOFF PASS, 28 checks; mutants 27 of 30 and 18 of 20 with three new survivors in the read logic (record 045)"
+046,2026-12-24,ac39aa8,signoff,109.6,0,10.0,0,0,38812,"make signoff with --release in a fresh clone: layout byte for byte run 044's, views rebuilt and read back, SIGNOFF PASS with 30 checks (lock, record, rebuilt compared), own checks and model check pass; release 1.0 (record 046)"

@@ -9,36 +9,36 @@ It is one flat block on ASAP7 at 1.05 GHz, with about 110,000 placed cells besid
 
 The picture shows the placement of run 044, drawn from the routed DEF by `flow/layout_pictures.py` (`make pictures`).
 
-**Status: SIGNOFF PASS.** Run 045, the whole sign-off run with `--record` on the layout of run 044 at commit 7f05f80, passed with 28 checks, and the project's own checks and the hand-off views pass on that layout.
+**Release 1.0: SIGNOFF PASS.** The release is commit ac39aa8. Run 046, `make signoff` with `--release` in a fresh clone of that commit, rebuilt the layout of run 044 byte for byte and every hand-off view, passed the whole sign-off run with 30 checks (lock, record and committed views compared), and passed the project's own checks.
 
 ## Targets and results
 
-Figures from run 045 (the layout of run 044, whole sign-off run at SS 0.63 V 100 C, TT and FF with extracted parasitics) unless the row names another source.
+Figures from run 046, the release run at commit ac39aa8 (the layout of run 044, whole sign-off run at SS 0.63 V 100 C, TT and FF with extracted parasitics), unless the row names another source; run 045 read the same figures at commit 7f05f80.
 Records of each run are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ck_core period at SS, func | 952 ps | setup slack +110 ps (TT +206, FF +253) | 045 sign-off |
-| hold, func | 0 ps at SS and FF | +26 ps at SS, +10 ps at FF | 045 sign-off |
-| hold, shift | 0 ps | +26 ps at SS, +10 ps at FF | 045 sign-off |
-| ck_core tree at SS | skew 80 ps, insertion 350 ps | skew 62 ps, insertion 307 ps | 044, `make clock_report` |
-| rck0 to rck19 trees at SS | skew 80 ps, insertion 350 ps | skew 5 to 17 ps, insertion 177 to 254 ps | 044, `make clock_report` |
-| Gray buses at SS and FF | spread 150 ps, end to end 600 ps | worst 114 ps and 407 ps at SS, 47 ps and 190 ps at FF | 044, `make views` |
-| read throughput | 640 bits per core cycle | 640 | 045, bench run workload |
+| ck_core period at SS, func | 952 ps | setup slack +110 ps (TT +206, FF +253) | 046 sign-off |
+| hold, func | 0 ps at SS and FF | +26 ps at SS, +10 ps at FF | 046 sign-off |
+| hold, shift | 0 ps | +26 ps at SS, +10 ps at FF | 046 sign-off |
+| ck_core tree at SS | skew 80 ps, insertion 350 ps | skew 62 ps, insertion 307 ps | 046, `make clock_report` |
+| rck0 to rck19 trees at SS | skew 80 ps, insertion 350 ps | skew 5 to 17 ps, insertion 177 to 254 ps | 046, `make clock_report` |
+| Gray buses at SS and FF | spread 150 ps, end to end 600 ps | worst 114 ps and 407 ps at SS, 47 ps and 190 ps at FF | 046, `make views` |
+| read throughput | 640 bits per core cycle | 640 | 046, bench run workload |
 | read return | seven stages beyond the offset | every beat in its window | every bench run |
 | elastic buffer depths | even, 4 to 10 | 4, 6, 8 and 10 pass the read-path regression with drifting phases; 6 built | 039, `make readpath` |
-| static IR drop per rail | 3% | 1.00% (VDD and VSS fed on M9) | 045 sign-off |
-| SLVT share | 35% of cells | 6.1% | 044, `make layout_figures` |
-| starting utilization | 52% | 51.9% at freeze, 53.3% synthesized now in the frozen core; 60.0% placed and routed | floorplan, 045 |
-| outline | frozen at RTL freeze: die at most 68,200 um2 | 614.52 x 110.97 um (68,193 um2, 5.5:1) | 045 sign-off, `make ci-floorplan` |
-| instances | about 50,000 (estimate) | plan about 82,000 synthesized; 82,155 synthesized, 109,528 placed, 27,373 of them added by the layout | 045 sign-off; classes 040, `make cell_classes` |
-| signal layers | M1 to M7, power on M8 and M9 | met (routing check) | 045 sign-off |
-| DRC, LVS | kit deck, no error | 0 router violations; DRC and LVS pass | 045 sign-off |
-| coverage | 90% of lines and branches | 99.1% of lines, 97.3% of branches | 045 sign-off |
-| mutants | | 27 of 30 and 18 of 20 caught | 045 sign-off |
-| scan shift, 16 chains | every chain shifts, reset synchronizers left out | 22,679 flops and 39 lockup latches, 0 mismatches; on no chain only the 84 reset synchronizer stages | 044, `make scan_shift` |
-| Liberty views against the layout | | every port group within 3.3 ps at SS and 2.9 ps at FF | 041, `make model_check` |
-| power on the workload | | 164 mW, about 99 mW of it the SRAM figures that the limits give | 045 sign-off |
+| static IR drop per rail | 3% | 1.00% (VDD and VSS fed on M9) | 046 sign-off |
+| SLVT share | 35% of cells | 6.1% | 046, `make layout_figures` |
+| starting utilization | 52% | 51.9% at freeze, 53.3% synthesized now in the frozen core; 60.0% placed and routed | floorplan, 046 |
+| outline | frozen at RTL freeze: die at most 68,200 um2 | 614.52 x 110.97 um (68,193 um2, 5.5:1) | 046 sign-off, `make ci-floorplan` |
+| instances | about 50,000 (estimate) | plan about 82,000 synthesized; 82,155 synthesized, 109,528 placed, 27,373 of them added by the layout | 046 sign-off; classes 040, `make cell_classes` |
+| signal layers | M1 to M7, power on M8 and M9 | met (routing check) | 046 sign-off |
+| DRC, LVS | kit deck, no error | 0 router violations; DRC and LVS pass | 046 sign-off |
+| coverage | 90% of lines and branches | 99.1% of lines, 97.3% of branches | 046 sign-off |
+| mutants | | 29 of 30 and 20 of 20 caught | 046 sign-off |
+| scan shift, 16 chains | every chain shifts, reset synchronizers left out | 22,679 flops and 39 lockup latches, 0 mismatches; on no chain only the 84 reset synchronizer stages | 046, `make scan_shift` |
+| Liberty views against the layout | | every port group within 3.3 ps at SS and 2.9 ps at FF | 041 and 046, `make model_check` |
+| power on the workload | | 164 mW, about 99 mW of it the SRAM figures that the limits give | 046 sign-off |
 
 Power and IR drop rest on the SRAMs' stated powers and typical-only timing views, so they are estimates.
 The Gray-bus report and the hand-off views are taken from OpenROAD's extraction of the final DEF, the extraction that sign-off times; the router's own extraction read hold up to 16 ps more optimistic than sign-off did.
@@ -46,7 +46,7 @@ The clock report reads late arrivals with the constraints' 5% late derate.
 
 ## Closed and open
 
-Run 045's whole sign-off run ended in SIGNOFF PASS with 28 checks passed, and wrote its figures to `runs/signoff.csv`.
+Run 045's whole sign-off run passed with 28 checks and wrote its figures to `runs/signoff.csv`, and run 046 passed with the release bars and every figure compared with that record.
 `signoff/pending` is empty.
 Sign-off's own notes on what it left out: DRC on 149 of 744 windows, LVS by metal tracing without device extraction, equivalence and gate simulation in func only, and the SRAMs as black boxes with typical-only timing.
 
@@ -57,7 +57,7 @@ The specification's limits are used as locked; the test ports and the shift mode
 
 Open and known weaknesses:
 
-- Five mutants survive the mutation check. A lane entry gate with its clock inverted writes the entry half a cycle early, which no zero-delay test at the ports can see: the bench's stalls run holds the stated tolerance at every lane phase, a word then stays at least a cycle away from that early rewrite, and beyond the tolerance every corrupted pop is declared and flushed; it could only show with a crossing delay longer than rck's high time and a stall beyond the tolerance. A count discard forced outside RUN only clears counters that are already zero there, which `make discard_proof` proves by k-induction (outside CI). Three survivors sit in the new read logic (a second push on one alignment entry, the read code after a double pop, the waited-pop check of one lane), because the bench makes too few double pops and no overrun that only the waited-pop check catches.
+- One mutant survives the mutation check (29 of 30): a lane entry gate with its clock inverted writes the entry half a cycle early, which no zero-delay test at the ports can see. The bench's stalls run holds the stated tolerance at every lane phase, a word then stays at least a cycle away from that early rewrite, and beyond the tolerance every corrupted pop is declared and flushed; it could only show with a crossing delay longer than rck's high time and a stall beyond the tolerance. The count discard mutant, forced outside RUN, was set aside by the mutant check; `make discard_proof` proves by k-induction that it changes no output (outside CI).
 - Hold at FF has 10 ps in hand in both modes, on scan shift paths between alignment FIFO entries. Chip-level timing may read hold inside the block a few picoseconds worse than the block alone.
 - The equivalence proof treats reads past the six-entry command buffer as don't-care and covers func mode only.
 - The refresh deadline holds only if the controller accepts commands within its stated bound.
@@ -96,7 +96,7 @@ The tools that run each step are listed in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run` on every landing: lock, design, bench, mutants and coverage; synthesis through placement; the floorplan check; the equivalence proof of the placed netlist; the early sign-off on the placed DEF |
+| `make ci` | the test command, run by `.ci/run` on every landing: lock, design, bench, mutants and coverage; synthesis through placement; the floorplan check; the equivalence proof of the placed netlist; the early sign-off on the placed DEF (827 s in a fresh clone with an empty HOME at commit fc34823) |
 | `make -f tb/bench.mk bench` | the twelve testbench runs in Verilator (`make -f tools/sim.mk sim` in the four-state simulator) |
 | `make model` | the Murphi model checks of the sequencer (outside CI) |
 | `make model-test model-cases` | the reference model's tests and the testbench cases it generates |
