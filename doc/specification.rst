@@ -472,4 +472,4 @@ Release 1.0 contains the RTL frozen at commit cfbf6dd with the changes below, ea
      - The first layout of the two-word pop failed sign-off's slew check and shift hold by 199 ps at a chain head (runs 042 to 044).
    * - e650900, 3e9c95b
      - The hand-off SDCs stand alone, the views come from sign-off's extraction, and the Liberty views are judged against the flat layout.
-     - A chip team's timer has no copy of the constraints' helper, and sign-off does not judge the views (run 041).
+     - A chip team's timer has no copy of the installed constraint script that the constraints source, and sign-off does not judge the views (run 041).
