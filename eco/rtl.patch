@@ -1,3 +1,30 @@
+diff -ru a/rtl/balsamroot.sv b/rtl/balsamroot.sv
+--- a/rtl/balsamroot.sv
++++ b/rtl/balsamroot.sv
+@@ -175,6 +175,7 @@
+   logic [19:0] word_pop;
+   logic [19:0] second_pop;
+   logic [19:0] lane_overrun;
++  logic [1:0] drain_active;
+   logic [19:0] lane_lap;
+ 
+   assign lane_dq[0] = lane0_dq;
+@@ -237,6 +238,7 @@
+       .second_data  (second_data[32*lane +: 32]),
+       .pop          (word_pop[lane]),
+       .pop_second   (second_pop[lane]),
++      .draining     (drain_active[lane / 10]),
+       .overrun      (lane_overrun[lane]),
+       .lap          (lane_lap[lane])
+     );
+@@ -246,7 +248,6 @@
+ 
+   logic [39:0] lane_offset;
+   logic [15:0] drain_cycles;
+-  logic [1:0] drain_active;
+   logic [19:0] slip_set;
+   logic [19:0] overflow_set;
+   logic [1:0] flush_set;
 diff -ru a/rtl/deskew.sv b/rtl/deskew.sv
 --- a/rtl/deskew.sv
 +++ b/rtl/deskew.sv
@@ -85,31 +112,18 @@ diff -ru a/rtl/deskew.sv b/rtl/deskew.sv
            occupancy <= occupancy + {2'b00, push} + {2'b00, push_second} - {2'b00, release_now[SUB]};
          end
          visible_q[lane] <= word_valid[lane];
-@@ -210,8 +219,9 @@
-       release_wait[40*sub +: 40] <= head_wait[40*sub +: 40];
-     end
- 
--    // drain until the lanes are quiet
--    assign drain_start[sub] = |overrun[10*sub +: 10];
-+    // drain until the lanes are quiet; a drain discards every word, so an overrun found while
-+    // draining is ignored, because a drained word may wait in its entry and meet the pop check
-+    assign drain_start[sub] = |overrun[10*sub +: 10] & ~flushing[sub];
- 
-     // counts down the quiet cycles still needed, in two bytes to keep the borrow short; any
-     // word shown restarts the count
-@@ -295,7 +305,7 @@
-   end
- 
-   assign drain_active = draining;
--  assign overflow_set = overrun;
-+  assign overflow_set = overrun & ~{{10{flushing[1]}}, {10{flushing[0]}}};
- 
-   always_ff @(posedge ck_core) begin
-     if (!rst_n) begin
 diff -ru a/rtl/lane_receiver.sv b/rtl/lane_receiver.sv
 --- a/rtl/lane_receiver.sv
 +++ b/rtl/lane_receiver.sv
-@@ -144,7 +144,9 @@
+@@ -17,6 +17,7 @@
+   output logic [31:0] second_data,
+   input  logic        pop,
+   input  logic        pop_second,
++  input  logic        draining,
+   output logic        overrun,
+   output logic        lap
+ );
+@@ -144,7 +145,9 @@
      assign buffer[entry] = entry_word;
    end
  
@@ -120,7 +134,7 @@ diff -ru a/rtl/lane_receiver.sv b/rtl/lane_receiver.sv
  
    logic [WIDTH-1:0] read_gray;
    logic [WIDTH-1:0] read_gray_lane;
-@@ -168,7 +170,7 @@
+@@ -168,7 +171,7 @@
    always_ff @(posedge rck) begin
      if (!lane_rst_n) begin
        lap_alarm <= 1'b0;
@@ -129,3 +143,22 @@ diff -ru a/rtl/lane_receiver.sv b/rtl/lane_receiver.sv
        lap_alarm <= 1'b1;
      end
    end
+@@ -255,7 +258,8 @@
+ 
+   // a word popped in the first cycle that shows it cannot have been rewritten, and the later lead
+   // cannot tell a rewrite just before its pop from one just after it, so only words that waited
+-  // are tested; the delayed pointer still lacks the word exactly in that first cycle
++  // are tested; the delayed pointer still lacks the word exactly in that first cycle. A drain pops
++  // one word a cycle and discards it, so its pops, which may wait without any rewrite, are not tested.
+   logic [3:0] popped_waited;
+   logic [WIDTH-1:0] read_history [4];
+   logic read_overrun;
+@@ -265,7 +269,7 @@
+     if (!core_rst_n) begin
+       popped_waited <= '0;
+     end else begin
+-      popped_waited <= {popped_waited[2:0], pop && write_pointer_core != read_pointer};
++      popped_waited <= {popped_waited[2:0], pop && !draining && write_pointer_core != read_pointer};
+     end
+   end
+ 
