@@ -40,15 +40,69 @@ if {![dict size $references]} {
   error "hand-off sdc: $source_file has no mean-arrival reference"
 }
 
-# This timer passes no clock edge through a clock gate whose test enable is held at 1, so with
-# scan_en held in shift the registers behind the lane and alignment entry gates drop out of the
-# mean, which sign-off counts them in. The means are taken with scan_en free, which changes no
-# clock path, and the reference is the register nearest them among those that keep their clock
-# with scan_en held, so that the SDC as shipped still finds it clocked.
-set enable [get_ports scan_en]
-if {![regexp -line {^\s*set_case_analysis\s+(\S+)\s+\[get_ports scan_en\]} $text -> enable_value]} {
+# scan enable
+# The kit's clock gate has its rising CLK to GCLK arc only in an arc without a condition, beside
+# falling arcs under "ENA + !ENA * SE" and "!ENA * !SE". OpenSTA drops such an arc once a
+# condition beside it is true, so a gate whose SE follows scan_en held at 1 passes no rising
+# edge and the registers behind the lane and alignment entry gates lose their clock. Where the
+# source holds scan_en at 1, the shift SDC therefore holds the scan flops' SE pins instead and
+# leaves the gates' test enables to follow scan_en, whose tester budget is then that of scan_in.
+# The rising arc has one delay whatever the enables, so no clock arrival changes.
+if {![regexp -line {^[ \t]*set_case_analysis[ \t]+(\S+)[ \t]+\[get_ports scan_en\][ \t]*$} $text held_line enable_value]} {
   error "hand-off sdc: $source_file does not hold scan_en"
 }
+set enable [get_ports scan_en]
+set flop_enables {[get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]}
+set replacements {}
+set additions {}
+if {$enable_value eq "1"} {
+  set held {}
+  foreach pin [get_pins */SE] {
+    if {[sta::pin_sim_logic_value $pin] eq "1"} { dict set held [get_full_name $pin] 1 }
+  }
+  set flops [subst $flop_enables]
+  foreach pin $flops {
+    set name [get_full_name $pin]
+    if {![dict exists $held $name]} {
+      error "hand-off sdc: $name is a scan enable that scan_en does not hold"
+    }
+    dict unset held $name
+  }
+  dict for {name value} $held {
+    if {![string match ICG* [get_property [get_cells -of_objects [get_pins $name]] ref_name]]} {
+      error "hand-off sdc: scan_en holds $name, which is neither a scan flop's nor a clock gate's"
+    }
+  }
+  set gates [dict size $held]
+  if {![llength $flops] || !$gates} {
+    error "hand-off sdc: scan_en holds [llength $flops] scan flops and $gates clock gates in $mode"
+  }
+  dict set replacements $held_line [list \
+    "# The enable is held at the scan flops' own pins and not at scan_en, because OpenSTA passes no" \
+    "# clock through an entry clock gate whose test enable is held at 1. The gates' test enables" \
+    "# follow scan_en, which is timed like scan_in below. With the Liberty views this line finds no" \
+    "# pin and is left out, since the views were written under it." \
+    "set_case_analysis 1 $flop_enables"]
+
+  # scan_en gets the budget of the scan inputs, after their last line
+  set budgets [regexp -all -inline -line {^[ \t]*set_input_delay[ \t].*\[get_ports scan_in\*\][ \t]*$} $text]
+  if {![llength $budgets]} {
+    error "hand-off sdc: $source_file gives scan_in no input delay"
+  }
+  set lines {"# scan_en reaches only the entry clock gates' test enables here"}
+  foreach line $budgets {
+    lappend lines [string map {{[get_ports scan_in*]} {[get_ports scan_en]}} $line]
+  }
+  dict set additions [lindex $budgets end] $lines
+
+  unset_case_analysis $enable
+  set_case_analysis 1 $flops
+  foreach line [lrange $lines 1 end] {
+    uplevel #0 $line
+  }
+  puts "hand-off sdc: $mode holds [llength $flops] scan flop enables; $gates clock gate test enables follow scan_en"
+}
+
 proc rising_arrival {pin clock corner} {
   with_output_to_variable report [list report_arrival -scene $corner -digits 6 $pin]
   if {[regexp "\\($clock \\^\\) r (\[-0-9.e\]+):(\[-0-9.e\]+)" $report -> early late]} {
@@ -65,26 +119,12 @@ proc clocked {pin corner} {
 set first [lindex $corners 0]
 set unclocked {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {![clocked $pin $first]} { dict set unclocked $pin 1 }
+  if {![clocked $pin $first]} { lappend unclocked [get_full_name $pin] }
 }
-set candidates {}
-dict for {variable reference} $references {
-  set clock [lindex $reference 0]
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if {[dict exists $unclocked $pin] || [string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    dict lappend candidates $clock $pin
-  }
+if {[llength $unclocked]} {
+  error "hand-off sdc: [llength $unclocked] registers receive no clock in $mode, [lindex $unclocked 0] first"
 }
 
-unset_case_analysis $enable
-set held [dict size $unclocked]
-set free 0
-foreach pin [dict keys $unclocked] {
-  if {![clocked $pin $first]} { incr free }
-}
-if {$free} {
-  error "hand-off sdc: $free registers receive no clock in $mode even with scan_en free"
-}
 set notes {}
 dict for {variable reference} $references {
   lassign $reference clock held_pin definition
@@ -92,7 +132,8 @@ dict for {variable reference} $references {
     dict set means $clock $corner [mean_clock_arrival $clock $corner]
   }
   set best {}
-  foreach candidate [dict get $candidates $clock] {
+  foreach candidate [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $candidate] ref_name]]} continue
     set off 0
     set arrivals {}
     foreach corner $corners {
@@ -108,7 +149,7 @@ dict for {variable reference} $references {
     }
   }
   if {![llength $best] || [lindex $best 0] == Inf} {
-    error "hand-off sdc: no register keeps $clock with scan_en at $enable_value"
+    error "hand-off sdc: no register of $clock has a rising arrival at both corners"
   }
   lassign $best off pin arrivals
   dict set references $variable [list $clock $pin $definition]
@@ -116,36 +157,48 @@ dict for {variable reference} $references {
     set mean [dict get $means $clock $corner]
     lappend notes [format "# %s at %s: mean %.1f ps over the registers, reference pin early %.3f late %.3f ps" \
       $clock $corner $mean $early $late]
-    puts [format "hand-off sdc: %s %s %s mean %.3f ps, reference %s early %.3f late %.3f ps (%s with scan_en held)" \
+    puts [format "hand-off sdc: %s %s %s mean %.3f ps, reference %s early %.3f late %.3f ps (%s as read)" \
       $mode $clock $corner $mean $pin $early $late $held_pin]
   }
 }
-set_case_analysis $enable_value $enable
-puts "hand-off sdc: $mode registers without a clock: $held with scan_en at $enable_value, none with it free"
+puts "hand-off sdc: $mode registers without a clock: none"
 
 # resolved copy of the constraints
 set lines {}
 foreach line [split [string trimright $text \n] \n] {
   if {[regexp {^\s*source\s} $line]} continue
   set skip 0
+  set written [list $line]
+  if {[dict exists $replacements $line]} {
+    set written [dict get $replacements $line]
+  }
+  if {[dict exists $additions $line]} {
+    lappend written {*}[dict get $additions $line]
+  }
   dict for {variable reference} $references {
     lassign $reference clock pin definition
     if {$line eq $definition} {
       set skip 1
       lappend lines "# the $clock budgets below count from one register clock pin, the one nearest the mean"
-      lappend lines "# arrival of the $clock tree at both corners of the routed layout, with scan_en free"
+      lappend lines "# arrival of the $clock tree at both corners of the routed layout, under these constraints"
       lappend lines "# With the Liberty views, count them from the view's $clock pin plus the late arrival"
       lappend lines "# below for each -max delay and the early arrival for each -min delay."
       lappend lines {*}[lsearch -all -inline $notes "# $clock at *"]
-      if {$held} {
-        lappend lines "# A timer that passes no clock through a clock gate with its test enable at 1 leaves"
-        lappend lines "# $held registers behind the lane and alignment entry gates without a clock here."
-      }
     }
-    set line [string map [list "{*}\$$variable" "-clock $clock -reference_pin \[get_pins {$pin}\]"] $line]
   }
   if {$skip} continue
-  lappend lines $line
+  dict unset replacements $line
+  dict unset additions $line
+  foreach entry $written {
+    dict for {variable reference} $references {
+      lassign $reference clock pin definition
+      set entry [string map [list "{*}\$$variable" "-clock $clock -reference_pin \[get_pins {$pin}\]"] $entry]
+    }
+    lappend lines $entry
+  }
+}
+if {[dict size $replacements] || [dict size $additions]} {
+  error "hand-off sdc: lines not found in $source_file: [concat [dict keys $replacements] [dict keys $additions]]"
 }
 set result [join $lines \n]
 foreach pattern {at_mean_arrival mean_clock_arrival {\{\*\}\$} {^\s*source\s}} {

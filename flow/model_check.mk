@@ -1,12 +1,13 @@
-# the block's Liberty views of func at SS and FF against the flat layout's sign-off timing
+# the block's Liberty views of func and shift at SS and FF against the flat layout's sign-off timing
 MODEL_CHECK_DIR ?= $(PROJECT)/build/model_check
 MODEL_TIMER ?= sta
 MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 1800
-MODEL_SDC ?= $(VIEW_DIR)/$(FLOW_TOP)_func.sdc
-MODEL_LIB_SS ?= $(VIEW_DIR)/$(FLOW_TOP)_func_slow.lib
-MODEL_LIB_FF ?= $(VIEW_DIR)/$(FLOW_TOP)_func_fast.lib
-MODEL_FLAT ?= $(abspath $(SIGNOFF_OUT))/timing/func
+MODEL_MODES ?= func shift
+MODEL_SDC = $(VIEW_DIR)/$(FLOW_TOP)_$(1).sdc
+MODEL_LIB_SS = $(VIEW_DIR)/$(FLOW_TOP)_$(1)_slow.lib
+MODEL_LIB_FF = $(VIEW_DIR)/$(FLOW_TOP)_$(1)_fast.lib
+MODEL_FLAT ?= $(abspath $(SIGNOFF_OUT))/timing
 MODEL_TOLERANCE ?= 5
 
 # the hand-off SDC names the corners as the flow does
@@ -19,36 +20,36 @@ MODEL_CELLS_SS := $(MODEL_NLDM)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 MODEL_CELLS_FF := $(MODEL_NLDM)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
 MODEL_MACROS := $(MODEL_NLDM)/fakeram_256x128.lib $(MODEL_NLDM)/fakeram7_64x256.lib
 
-# $(call model_corner,CORNER,LIBRARY,OUTPUT): time the wrapped view and compare it, as one shell command
+# $(call model_corner,MODE,CORNER,LIBRARY,OUTPUT): time the wrapped view and compare it, as one shell command
 define model_corner
-rm -f $(3)_wrapper.v $(3).tsv $(3).log $(3).rpt && \
-python3 $(FLOW_SOURCE)/model_check.py wrapper $(2) $(3)_wrapper.v --cell $(FLOW_TOP) --top $(FLOW_TOP)_wrapper && \
-{ CELL_LIBS='$(MODEL_CELLS_$(1)) $(MODEL_MACROS)' MODEL_LIB=$(2) MODEL_CORNER=$(MODEL_CORNER_$(1)) MODEL_SDC=$(MODEL_SDC) \
-  WRAPPER_NETLIST=$(3)_wrapper.v WRAPPER_TOP=$(FLOW_TOP)_wrapper MODEL_SLACKS=$(3).tsv \
+rm -f $(4)_wrapper.v $(4).tsv $(4).log $(4).rpt && \
+python3 $(FLOW_SOURCE)/model_check.py wrapper $(3) $(4)_wrapper.v --cell $(FLOW_TOP) --top $(FLOW_TOP)_wrapper && \
+{ CELL_LIBS='$(MODEL_CELLS_$(2)) $(MODEL_MACROS)' MODEL_LIB=$(3) MODEL_CORNER=$(MODEL_CORNER_$(2)) MODEL_SDC=$(call MODEL_SDC,$(1)) \
+  WRAPPER_NETLIST=$(4)_wrapper.v WRAPPER_TOP=$(FLOW_TOP)_wrapper MODEL_SLACKS=$(4).tsv \
   timeout $(MODEL_TIMEOUT) $(MODEL_TIMER) -no_init -no_splash -exit -threads $(MODEL_THREADS) $(FLOW_SOURCE)/model_check.tcl \
-  > $(3).log 2>&1 || { tail -5 $(3).log; false; }; } && \
-! grep -i '^error' $(3).log && \
-python3 $(FLOW_SOURCE)/model_check.py compare --flat $(MODEL_FLAT)/$(1)/sta.tsv --model $(3).tsv \
-  --label '$(1) $(notdir $(2))' --tolerance $(MODEL_TOLERANCE) > $(3).rpt; \
-status=$$?; cat $(3).rpt 2>/dev/null; exit $$status
+  > $(4).log 2>&1 || { tail -5 $(4).log; false; }; } && \
+! grep -i '^error' $(4).log && \
+python3 $(FLOW_SOURCE)/model_check.py compare --flat $(MODEL_FLAT)/$(1)/$(2)/sta.tsv --model $(4).tsv \
+  --mode $(1) --label '$(1) $(2) $(notdir $(3))' --tolerance $(MODEL_TOLERANCE) > $(4).rpt; \
+status=$$?; cat $(4).rpt 2>/dev/null; exit $$status
 endef
 
 .PHONY: model_check model_check_case
 
-# both corners are reported before either failure counts
+# every mode and corner is reported before any failure counts
 model_check:
 	mkdir -p $(MODEL_CHECK_DIR)
 	status=0; \
-	( $(call model_corner,SS,$(MODEL_LIB_SS),$(MODEL_CHECK_DIR)/func_SS) ) || status=1; \
-	( $(call model_corner,FF,$(MODEL_LIB_FF),$(MODEL_CHECK_DIR)/func_FF) ) || status=1; \
+	$(foreach mode,$(MODEL_MODES),$(foreach corner,SS FF, \
+	( $(call model_corner,$(mode),$(corner),$(call MODEL_LIB_$(corner),$(mode)),$(MODEL_CHECK_DIR)/$(mode)_$(corner)) ) || status=1;)) \
 	exit $$status
 
-# the slow view with the setup arc of ctl_rd_ready taken out must fail the check
+# the slow func view with the setup arc of ctl_rd_ready taken out must fail the check
 MODEL_CASE := $(MODEL_CHECK_DIR)/case/$(FLOW_TOP)_func_slow_arc_removed
 model_check_case:
 	mkdir -p $(dir $(MODEL_CASE))
-	python3 $(PROJECT)/tests/cases/model_view_arc_removed.py $(MODEL_LIB_SS) $(MODEL_CASE).lib ctl_rd_ready setup_rising
-	if ( $(call model_corner,SS,$(MODEL_CASE).lib,$(MODEL_CASE)) ); then \
+	python3 $(PROJECT)/tests/cases/model_view_arc_removed.py $(call MODEL_LIB_SS,func) $(MODEL_CASE).lib ctl_rd_ready setup_rising
+	if ( $(call model_corner,func,SS,$(MODEL_CASE).lib,$(MODEL_CASE)) ); then \
 	  echo "model_check passed a view with an arc removed"; exit 1; fi
 	grep -q '^ctl_rd_ready setup: timed in the flat report, no path in the model FAIL$$' $(MODEL_CASE).rpt
 	echo "model_check failed the view with an arc removed, as it must"

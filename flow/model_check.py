@@ -8,6 +8,7 @@ GROUP_LINE = re.compile(r'^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{\s*$')
 ATTRIBUTE_LINE = re.compile(r'^\s*(\w+)\s*:\s*"?([^";]*)"?\s*;\s*$')
 BIT = re.compile(r'^(.*)\[(\d+)\]$')
 LANE = re.compile(r'^lane(\d+)_(dq\[\d+\]|vld)$')
+SCAN = re.compile(r'^scan_(in|out)\[\d+\]$')
 ROLES = {'setup': 'setup', 'output setup': 'setup', 'hold': 'hold', 'output hold': 'hold'}
 
 
@@ -69,7 +70,7 @@ def write_wrapper(library, cell, top, output):
         out.write('\n'.join(lines) + '\n')
 
 
-def group_of(port, direction):
+def group_of(port, direction, mode):
     lane = LANE.match(port)
     if lane and direction == 'input':
         return f'lane{int(lane[1])} inputs'
@@ -77,11 +78,15 @@ def group_of(port, direction):
         return 'phy outputs'
     if port.startswith('ctl_'):
         return f'ctl {direction}s'
+    # the scan ports are budgeted only in shift; in func scan_in has a bare bound and scan_out a nominal delay
+    if mode == 'shift' and SCAN.match(port):
+        return f'scan {direction}s'
     return None
 
 
-def expected_groups():
-    return [f'lane{lane} inputs' for lane in range(20)] + ['phy outputs', 'ctl inputs', 'ctl outputs']
+def expected_groups(mode):
+    groups = [f'lane{lane} inputs' for lane in range(20)] + ['phy outputs', 'ctl inputs', 'ctl outputs']
+    return groups + (['scan inputs', 'scan outputs'] if mode == 'shift' else [])
 
 
 def keep_worst(worst, group, side, slack, port):
@@ -90,7 +95,7 @@ def keep_worst(worst, group, side, slack, port):
         worst[key] = (slack, port)
 
 
-def flat_slacks(path):
+def flat_slacks(path, mode):
     """Worst slack per group from sign-off's facts: outputs by endpoint, inputs by the start of each endpoint's worst path."""
     directions, rows, worst, seen = {}, [], {}, set()
     with open(path) as text:
@@ -117,14 +122,14 @@ def flat_slacks(path):
         direction = directions.get(port, '')
         if on_port == '0' and direction != 'input':
             continue
-        group = group_of(port, direction)
+        group = group_of(port, direction, mode)
         if group:
             keep_worst(worst, group, ROLES[role], value, port)
             seen.add((ROLES[role], port))
     return worst, seen
 
 
-def model_slacks(path, seen):
+def model_slacks(path, seen, mode):
     """Worst slack per group of the wrapped view, over the ports that the flat report shows, and the ports it hides."""
     worst, hidden, present = {}, {}, set()
     with open(path) as text:
@@ -140,7 +145,7 @@ def model_slacks(path, seen):
             value = float(slack)
         except ValueError:
             sys.exit(f'{path}:{number}: unparsed slack {slack}')
-        group = group_of(port, direction)
+        group = group_of(port, direction, mode)
         if not group:
             continue
         present.add((side, port))
@@ -152,12 +157,13 @@ def model_slacks(path, seen):
 
 
 def compare(arguments):
-    flat, seen = flat_slacks(arguments.flat)
-    model, hidden, present = model_slacks(arguments.model, seen)
+    flat, seen = flat_slacks(arguments.flat, arguments.mode)
+    model, hidden, present = model_slacks(arguments.model, seen, arguments.mode)
     failures = 0
     print(f'{arguments.label}: flat {arguments.flat}, model {arguments.model}')
     print(f'{"group":<14} {"side":<6} {"flat ps":>9} {"model ps":>9} {"diff ps":>8}  worst port, flat and model')
-    for group in expected_groups():
+    groups = expected_groups(arguments.mode)
+    for group in groups:
         for side in ('setup', 'hold'):
             flat_ps, flat_port = flat.get((group, side), (None, ''))
             model_ps, model_port = model.get((group, side), (None, ''))
@@ -179,7 +185,7 @@ def compare(arguments):
     untimed = sorted(seen - present)
     for side, port in untimed:
         print(f'{port} {side}: timed in the flat report, no path in the model FAIL')
-    print(f'{arguments.label}: {failures} of {2 * len(expected_groups())} comparisons failed, tolerance {arguments.tolerance} ps; '
+    print(f'{arguments.label}: {failures} of {2 * len(groups)} comparisons failed, tolerance {arguments.tolerance} ps; '
           f'{len(untimed)} ports untimed in the model')
     return 1 if failures or untimed else 0
 
@@ -195,6 +201,7 @@ def main():
     check = commands.add_parser('compare', help='compare group slacks of the flat layout and the view')
     check.add_argument('--flat', required=True, help="sign-off's sta.tsv of the mode and corner")
     check.add_argument('--model', required=True, help='slacks of the wrapped view')
+    check.add_argument('--mode', choices=('func', 'shift'), required=True)
     check.add_argument('--label', required=True)
     check.add_argument('--tolerance', type=float, default=5.0, help='ps')
     arguments = parser.parse_args()

@@ -28,6 +28,10 @@ if {!$referenced || ![dict size $reference]} {
 }
 regsub -all $pattern $text {} text
 
+# a case value on the block's own pins was applied when the view was written, and the wrapper has no such pins
+set internal_cases [regsub -all -line {^[ \t]*set_case_analysis[ \t]+\S+[ \t]+\[get_pins .*$} $text {} text]
+puts "model check: $internal_cases case values on the block's pins left out"
+
 set ::moved 0
 proc move_port_delay {command args} {
   set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]

@@ -139,17 +139,24 @@ def bounded_inputs(sdc_path, ports):
     return bounded
 
 
-def read_clocks(path, sdc_path):
-    """Registers and those without a clock in the session, and the count that the SDC states."""
-    fields = Path(path).read_text().split()
+def read_clocks(path):
+    """Registers, the count of those without a clock in the session, and the first of them by name."""
+    lines = Path(path).read_text().splitlines()
+    fields = lines[0].split() if lines else []
     if len(fields) != 4 or fields[0] != "registers" or fields[2] != "unclocked":
         raise Unreadable(f"{path}: cannot read '{' '.join(fields)}'")
     registers, unclocked = int(fields[1]), int(fields[3])
     if not registers:
         raise Unreadable(f"{path}: no registers")
-    stated = re.search(r"^# A timer that passes no clock through a clock gate with its test enable at 1 leaves\n"
-                       r"# (\d+) registers ", Path(sdc_path).read_text(), re.MULTILINE)
-    return registers, unclocked, int(stated.group(1)) if stated else 0
+    names = []
+    for line in lines[1:]:
+        words = line.split()
+        if len(words) != 2 or words[0] != "unclocked":
+            raise Unreadable(f"{path}: cannot read '{line}'")
+        names.append(words[1])
+    if len(names) != min(unclocked, 20):
+        raise Unreadable(f"{path}: {unclocked} registers without a clock but {len(names)} named")
+    return registers, unclocked, names
 
 
 def judge_log(path, kit_dir):
@@ -218,10 +225,10 @@ def main():
                 misses.append(f"{run}: output {port} has no set_output_delay")
             unbudgeted[run] = sorted(set(listed["input"]) & bounded)
             unconstrained[run] = len(listed["endpoint"])
-            clocks[run] = read_clocks(work / f"{run}.clocks", work / f"{mode}.sdc")
-            registers, unclocked, stated = clocks[run]
-            if unclocked != stated:
-                misses.append(f"{run}: {unclocked} registers without a clock, the SDC states {stated}")
+            clocks[run] = read_clocks(work / f"{run}.clocks")
+            registers, unclocked, names = clocks[run]
+            if unclocked:
+                misses.append(f"{run}: {unclocked} of {registers} registers without a clock, {names[0]} first")
             if netlist_ports is None:
                 netlist_ports = ports
             elif ports != netlist_ports:
@@ -271,8 +278,8 @@ def main():
                 print(f"{run}: bounded by set_max_delay alone, with no input delay: {' '.join(unbudgeted[run]) or 'none'}; "
                       f"check_setup's unconstrained endpoints: {unconstrained[run]}")
             if run in clocks:
-                registers, unclocked, stated = clocks[run]
-                print(f"{run}: {unclocked} of {registers} registers without a clock, {stated} stated by the SDC")
+                registers, unclocked, _ = clocks[run]
+                print(f"{run}: {unclocked} of {registers} registers without a clock")
     except (OSError, UnicodeDecodeError, ValueError, IndexError, Unreadable) as error:
         misses.append(f"cannot judge: {error}")
 

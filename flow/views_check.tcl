@@ -17,16 +17,19 @@ read_spef $::env(CHECK_SPEF)
 # unconstrained ports and endpoints, unclocked registers, loops
 check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -no_clock -loops -generated_clocks
 
-# registers that no rising clock edge reaches, which the hand-off SDC must state
+# registers that no rising clock edge reaches, the first few by name
 set registers 0
-set unclocked 0
+set unclocked {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   incr registers
   with_output_to_variable report [list report_arrival -digits 3 $pin]
-  if {![regexp {\^\) r -?[0-9]} $report]} { incr unclocked }
+  if {![regexp {\^\) r -?[0-9]} $report]} { lappend unclocked [get_full_name $pin] }
 }
 set channel [open $out.clocks w]
-puts $channel "registers $registers unclocked $unclocked"
+puts $channel "registers $registers unclocked [llength $unclocked]"
+foreach pin [lrange $unclocked 0 19] {
+  puts $channel "unclocked $pin"
+}
 close $channel
 
 # port list of the netlist
@@ -42,7 +45,7 @@ close $channel
 group_path -name port_inputs -from [all_inputs]
 group_path -name port_outputs -to [all_outputs]
 proc worst {delay group} {
-  set paths [find_timing_paths -path_delay $delay {*}[expr {$group eq "" ? {} : [list -path_group $group]}]]
+  set paths [find_timing_paths -path_delay $delay -sort_by_slack {*}[expr {$group eq "" ? {} : [list -path_group $group]}]]
   if {![llength $paths]} { return "none" }
   format %.1f [get_property [lindex $paths 0] slack]
 }
