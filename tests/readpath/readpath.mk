@@ -4,11 +4,16 @@ READPATH_DEPTHS ?= 4 6 8 10
 READPATH_SEEDS ?= 11 12
 READPATH_RTL := rtl/sync_cell.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/lane_receiver.sv rtl/deskew.sv tb/models/ICGx1_ASAP7_75t_R.sv
 
+# the release 1.1 lane receiver takes its subchannel's drain state, which release 1.0's lacks, so the
+# testbench connects that port only where the lane receiver being built declares it
+lane_drain_port = $(if $(shell grep -lE '^\s*input\s+logic\s+draining\b' $(1)),-DLANE_DRAINING)
+
 .PHONY: readpath readpath_trace
 
 $(READPATH_DIR)/obj%/readpath: tests/readpath/readpath_tb.sv $(READPATH_RTL)
 	mkdir -p $(READPATH_DIR)
-	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -GDEPTH=$* --top-module readpath_tb \
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -GDEPTH=$* \
+	  $(call lane_drain_port,$(filter %lane_receiver.sv,$(READPATH_RTL))) --top-module readpath_tb \
 	  -Mdir $(READPATH_DIR)/obj$* -o readpath tests/readpath/readpath_tb.sv $(READPATH_RTL) > $(READPATH_DIR)/build$*.log 2>&1
 
 readpath: $(foreach depth,$(READPATH_DEPTHS),$(READPATH_DIR)/obj$(depth)/readpath)
@@ -24,6 +29,100 @@ readpath: $(foreach depth,$(READPATH_DEPTHS),$(READPATH_DIR)/obj$(depth)/readpat
 TRACE_ARGS ?= +seed=11 +test=0 +wander=450
 readpath_trace: tests/readpath/readpath_tb.sv tests/readpath/trace_body.svh $(READPATH_RTL)
 	mkdir -p $(READPATH_DIR)
-	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -GDEPTH=4 -DTRACE -Itests/readpath --top-module readpath_tb \
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -GDEPTH=4 -DTRACE -Itests/readpath \
+	  $(call lane_drain_port,$(filter %lane_receiver.sv,$(READPATH_RTL))) --top-module readpath_tb \
 	  -Mdir $(READPATH_DIR)/trace4 -o readpath tests/readpath/readpath_tb.sv $(READPATH_RTL) > $(READPATH_DIR)/trace4.log 2>&1
 	$(READPATH_DIR)/trace4/readpath $(TRACE_ARGS) +cycles=6000 | grep -E "TRACE|OVERFLOW|READPATH" | head -n 60
+
+# review cases of the two-word pop, every case at every depth that it names, against one source folder:
+# make readpath_review READPATH_SOURCE=build/eco/src/rtl
+READPATH_SOURCE ?= rtl
+REVIEW_DIR = $(READPATH_DIR)/review/$(subst /,_,$(READPATH_SOURCE))
+REVIEW_RTL = tests/readpath/sync_cell_delay.sv $(addprefix $(READPATH_SOURCE)/,reset_sync.sv clock_gate.sv lane_receiver.sv deskew.sv) \
+  tb/models/ICGx1_ASAP7_75t_R.sv
+REVIEW_SEEDS ?= 21
+
+# binding lane 0 at its sampling edge with 5 ps of jitter on a 150 ps bus; the other lanes launch 2.4 cycles
+# later on 550 ps buses, so that lane 0 waits 3 cycles also when its pointer lands just after the edge
+REVIEW_BIND := +test=6 +geometry=1 +bind_lane=0 +bind=0 +jitter=5 +bus=550 +arrive=100 +lag=400 +burst=40 +gap=12 \
+  +burst_stall=1 +tolerance_stall=1 +cycles=3000
+# trained offsets, then lane 5 drifts later and lanes 9 and 0 earlier through their sampling edges in one stream
+REVIEW_DRIFT := +test=6 +geometry=1 +train_beats=200 +burst=1000 +late=32 +early=513 +drift_from=100 +cycles=900
+REVIEW_DRAIN := +test=7 +geometry=1 +bind_lane=3 +bind=20 +event_from=600 +step=40
+
+review.P1-equal      := $(REVIEW_BIND)
+review.P1-fast       := $(REVIEW_BIND) +skew=-100
+review.P1-slow       := $(REVIEW_BIND) +skew=100
+review.P2-ready      := $(REVIEW_DRIFT)
+review.P2-stall      := $(REVIEW_DRIFT) +stall_from=300 +stall_cycles=1 +tolerance_stall=1
+review.P3-drift      := +test=6 +geometry=1 +early=1 +drift_from=100 +burst=1000 +cycles=900 \
+  +stall_from=200 +stall_cycles=1 +tolerance_stall=1
+review.P3-stall      := +test=6 +geometry=1 +bus=550 +arrive=100 +lag=400 +burst=40 +gap=12 \
+  +burst_stall=1 +tolerance_stall=1 +cycles=3000
+review.P3-bus600     := +test=6 +bus=600 +read_bus=600 +wander=450 +burst=64 +cycles=3000
+review.P4-phy-reset  := $(REVIEW_DRAIN) +burst=48 +gap=8 +event=1
+review.P4-core-reset := $(REVIEW_DRAIN) +burst=48 +gap=8 +event=2
+review.P4-overrun    := $(REVIEW_DRAIN) +burst=24 +gap=8 +event=3
+
+depths.P2-stall := $(filter 6 8 10,$(READPATH_DEPTHS))
+depths.P4-phy-reset := $(filter 4 6,$(READPATH_DEPTHS))
+depths.P4-core-reset := $(filter 4 6,$(READPATH_DEPTHS))
+depths.P4-overrun := $(filter 4 6,$(READPATH_DEPTHS))
+REVIEW_CASES := P1-equal P1-fast P1-slow P2-ready P2-stall P3-drift P3-stall P3-bus600 P4-phy-reset P4-core-reset P4-overrun
+
+REVIEW_BINS = $(foreach depth,$(READPATH_DEPTHS),$(REVIEW_DIR)/obj$(depth)/readpath)
+
+.PHONY: readpath_review readpath_review_trace readpath_review_case
+
+$(REVIEW_BINS): $(REVIEW_DIR)/obj%/readpath: tests/readpath/readpath_tb.sv $(REVIEW_RTL)
+	mkdir -p $(REVIEW_DIR)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -GDEPTH=$* -DBUS_MODEL \
+	  $(call lane_drain_port,$(READPATH_SOURCE)/lane_receiver.sv) --top-module readpath_tb \
+	  -Mdir $(REVIEW_DIR)/obj$* -o readpath tests/readpath/readpath_tb.sv $(REVIEW_RTL) > $(REVIEW_DIR)/build$*.log 2>&1
+
+# one line per run; a run without its verdict line fails
+readpath_review: $(REVIEW_BINS)
+	@rm -f $(REVIEW_DIR)/results.txt
+	@$(foreach case,$(REVIEW_CASES),$(foreach depth,$(or $(depths.$(case)),$(READPATH_DEPTHS)),$(foreach seed,$(REVIEW_SEEDS),\
+	  log=$(REVIEW_DIR)/$(case).D$(depth).s$(seed).log; \
+	  timeout 120 $(REVIEW_DIR)/obj$(depth)/readpath $(review.$(case)) +seed=$(seed) > $$log 2>&1; \
+	  verdict=$$(grep -E "^READPATH (PASS|FAIL)" $$log | tail -n 1); \
+	  summary=$$(grep -E "^REVIEW" $$log | sed 's/^REVIEW [^:]*: //'); \
+	  echo "$(case) D=$(depth) seed=$(seed) $${verdict:-READPATH FAIL no verdict} $$summary" | tee -a $(REVIEW_DIR)/results.txt;)))
+	@echo "source $(READPATH_SOURCE): $$(grep -c 'READPATH PASS' $(REVIEW_DIR)/results.txt) of $$(wc -l < $(REVIEW_DIR)/results.txt) runs pass"
+	@! grep -qv "READPATH PASS" $(REVIEW_DIR)/results.txt
+
+# one review case traced: make readpath_review_trace CASE=P1-fast REVIEW_DEPTH=6 TRACE_ARGS="+trace_lane=0 +trace_from=400 +trace_to=460"
+REVIEW_DEPTH ?= 6
+CASE ?= P1-equal
+readpath_review_trace: tests/readpath/readpath_tb.sv tests/readpath/trace_body.svh $(REVIEW_RTL)
+	mkdir -p $(REVIEW_DIR)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -GDEPTH=$(REVIEW_DEPTH) -DBUS_MODEL -DTRACE -Itests/readpath \
+	  $(call lane_drain_port,$(READPATH_SOURCE)/lane_receiver.sv) --top-module readpath_tb -Mdir $(REVIEW_DIR)/trace$(REVIEW_DEPTH) -o readpath tests/readpath/readpath_tb.sv $(REVIEW_RTL) \
+	  > $(REVIEW_DIR)/trace$(REVIEW_DEPTH).log 2>&1
+	$(REVIEW_DIR)/trace$(REVIEW_DEPTH)/readpath $(review.$(CASE)) +seed=$(firstword $(REVIEW_SEEDS)) $(TRACE_ARGS) \
+	  | grep -E "TRACE|OVERFLOW|STEP|ERROR|READPATH" | head -n 80
+
+# the review checks seen to fail: a lane receiver that never declares an overrun, and a drain that keeps its
+# words, must each fail the forced overrun case
+REVIEW_CASE_SOURCE := $(READPATH_DIR)/review_case/rtl
+REVIEW_DRAIN_SOURCE := $(READPATH_DIR)/review_drain/rtl
+readpath_review_case:
+	rm -rf $(REVIEW_CASE_SOURCE)
+	mkdir -p $(REVIEW_CASE_SOURCE)
+	cp rtl/*.sv $(REVIEW_CASE_SOURCE)/
+	sed -i -f tests/cases/readpath_overrun_never_declared.sed $(REVIEW_CASE_SOURCE)/lane_receiver.sv
+	! grep -q "read_overrun | popped_overrun" $(REVIEW_CASE_SOURCE)/lane_receiver.sv
+	$(MAKE) --no-print-directory readpath_review READPATH_SOURCE=$(REVIEW_CASE_SOURCE) READPATH_DEPTHS=4 REVIEW_CASES=P4-overrun \
+	  > $(READPATH_DIR)/review_case.log 2>&1; test $$? -ne 0
+	grep -q "missed [1-9]" $(READPATH_DIR)/review_case.log
+	@echo "review case: a lane that never declares an overrun fails P4-overrun with missed rewrites"
+	rm -rf $(REVIEW_DRAIN_SOURCE)
+	mkdir -p $(REVIEW_DRAIN_SOURCE)
+	cp rtl/*.sv $(REVIEW_DRAIN_SOURCE)/
+	sed -i -f tests/cases/readpath_drain_delivers.sed $(REVIEW_DRAIN_SOURCE)/deskew.sv
+	! grep -q "assign flushing = draining" $(REVIEW_DRAIN_SOURCE)/deskew.sv
+	$(MAKE) --no-print-directory readpath_review READPATH_SOURCE=$(REVIEW_DRAIN_SOURCE) READPATH_DEPTHS=4 REVIEW_CASES=P4-overrun \
+	  > $(READPATH_DIR)/review_drain.log 2>&1; test $$? -ne 0
+	grep -q "delivered [1-9]" $(READPATH_DIR)/review_drain.log
+	@echo "review case: a drain that keeps its words fails P4-overrun with rewritten words delivered"

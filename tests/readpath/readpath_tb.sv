@@ -5,7 +5,8 @@ module readpath_tb;
 
   // options
   int seed = 1;
-  int test = 0;            // 0 clean, 1 stalls within tolerance, 2 overrun, 3 resets, 4 tolerance probe, 5 train
+  int test = 0;            // 0 clean, 1 stalls within tolerance, 2 overrun, 3 resets, 4 tolerance probe, 5 train,
+                           // 6 review streams, 7 review drains
   int spread_ps = 1900;    // lane launch spread
   int wander_ps = 0;       // rck phase wander amplitude
   int same_phase = 0;
@@ -16,6 +17,32 @@ module readpath_tb;
   int drain_value = 64;
   int extra_budget = 0;
   int flat = 0;
+
+  // review cases
+  int geometry = 0;        // phases from arrival times at the sampling edges
+  int arrive_ps = 450;     // pointer arrival after the sampling edge, every lane not named below
+  int bus_ps = 0;          // write pointer bus delay, every lane but the binding one
+  int read_bus_ps = 0;     // read pointer bus delay, every lane
+  int bind_lane = -1;
+  int bind_ps = 0;
+  int bind_bus_ps = 150;
+  int jitter_ps = 0;       // binding lane rck jitter, each way
+  int skew_ps = 0;         // extra delay of pointer bit 1 on the binding lane
+  int burst_beats = 64;
+  int burst_gap = 0;
+  int burst_stall = 0;     // ready-low cycles inside every burst
+  int tolerance_stall = 0; // set both stalls to D - 4
+  int stall_from = -1;     // one stall, cycles after the stream starts
+  int stall_cycles = 0;
+  int train_beats = 0;     // first burst for training, then the stream
+  int late_lanes = 0;      // masks of lanes that drift later and earlier through their sampling edges
+  int early_lanes = 0;
+  int drift_from = 100;
+  int drift_spacing = 20;
+  int drain_event = 0;     // 1 rst_phy_n, 2 rst_core_n, 3 stall beyond the tolerance
+  int event_from = 600;
+  int step_ps = 40;
+  int lag_ps = 0;          // launch of the other lanes beyond two cycles
 
   logic ck = 0;
   logic [19:0] rck = '0;
@@ -62,6 +89,34 @@ module readpath_tb;
     void'($value$plusargs("drain=%d", drain_value));
     void'($value$plusargs("extra=%d", extra_budget));
     void'($value$plusargs("flat=%d", flat));
+    void'($value$plusargs("geometry=%d", geometry));
+    void'($value$plusargs("arrive=%d", arrive_ps));
+    void'($value$plusargs("bus=%d", bus_ps));
+    void'($value$plusargs("read_bus=%d", read_bus_ps));
+    void'($value$plusargs("bind_lane=%d", bind_lane));
+    void'($value$plusargs("bind=%d", bind_ps));
+    void'($value$plusargs("bind_bus=%d", bind_bus_ps));
+    void'($value$plusargs("jitter=%d", jitter_ps));
+    void'($value$plusargs("skew=%d", skew_ps));
+    void'($value$plusargs("burst=%d", burst_beats));
+    void'($value$plusargs("gap=%d", burst_gap));
+    void'($value$plusargs("burst_stall=%d", burst_stall));
+    void'($value$plusargs("tolerance_stall=%d", tolerance_stall));
+    void'($value$plusargs("stall_from=%d", stall_from));
+    void'($value$plusargs("stall_cycles=%d", stall_cycles));
+    void'($value$plusargs("train_beats=%d", train_beats));
+    void'($value$plusargs("late=%d", late_lanes));
+    void'($value$plusargs("early=%d", early_lanes));
+    void'($value$plusargs("drift_from=%d", drift_from));
+    void'($value$plusargs("drift_spacing=%d", drift_spacing));
+    void'($value$plusargs("event=%d", drain_event));
+    void'($value$plusargs("event_from=%d", event_from));
+    void'($value$plusargs("step=%d", step_ps));
+    void'($value$plusargs("lag=%d", lag_ps));
+    if (tolerance_stall != 0) begin
+      if (burst_stall != 0) burst_stall = DEPTH - 4;
+      if (stall_cycles != 0) stall_cycles = DEPTH - 4;
+    end
     void'($urandom(seed));
   end
 
@@ -78,12 +133,39 @@ module readpath_tb;
   real lane_phase [20];
   int lane_edges [20];
   real lane_time [20];
+  real lane_shift [20];
+
+  // drifting lanes cross in turn: later ones first, then earlier ones from the highest lane down
+  function automatic int drift_distance(int lane);
+    int order;
+    order = 0;
+    if (late_lanes[lane]) return -drift_spacing;
+    for (int other = 19; other > lane; other--) if (early_lanes[other]) order++;
+    return drift_spacing * (order + 2);
+  endfunction
+
+  function automatic real arrival_of(int lane);
+    if (lane == bind_lane) return real'(bind_ps);
+    if (late_lanes[lane] || early_lanes[lane]) return real'(drift_distance(lane));
+    return real'(arrive_ps);
+  endfunction
+
+  function automatic real bus_of(int lane);
+    return real'(lane == bind_lane ? bind_bus_ps : bus_ps);
+  endfunction
 
   function automatic real phase_of(int lane);
     int h;
+    real phase;
     h = (seed * 7919 + lane * 104729 + 13) % 9973;
     if (same_phase != 0) h = (seed * 7919 + 13) % 9973;
-    return 1.5 + real'(h % 950);
+    if (geometry == 0) return 1.5 + real'(h % 950);
+
+    // first stage samples at 476 ps plus whole periods
+    phase = 476.0 + arrival_of(lane) - bus_of(lane);
+    while (phase <= 1.0) phase += T;
+    while (phase > T + 1.0) phase -= T;
+    return phase;
   endfunction
 
   for (genvar lane = 0; lane < 20; lane++) begin : g_clock
@@ -96,7 +178,8 @@ module readpath_tb;
       period_cycles = 3000.0 + 211.0 * lane;
       n = 0;
       forever begin
-        rise = n * T + lane_phase[lane] + $floor(wander_ps * $sin(6.2831853 * n / period_cycles));
+        rise = n * T + lane_phase[lane] + $floor(wander_ps * $sin(6.2831853 * n / period_cycles)) + lane_shift[lane];
+        if (lane == bind_lane && jitter_ps > 0) rise += real'($urandom_range(0, 200 * jitter_ps)) / 100.0 - jitter_ps;
         if (rise > $realtime) #(rise - $realtime);
         rck[lane] = 1;
         #476;
@@ -133,6 +216,36 @@ module readpath_tb;
     end
   end
 
+  // pointer bus delays of the review cases
+`ifdef BUS_MODEL
+  localparam int POINTER_WIDTH = $clog2(2 * DEPTH);
+
+  for (genvar lane = 0; lane < 20; lane++) begin : g_bus
+    initial begin
+      #1;
+      for (int index = 0; index < POINTER_WIDTH; index++) begin
+        real delay;
+        delay = bus_of(lane);
+        if (lane == bind_lane && index == 1) delay += skew_ps;
+        if (delay < 0.0) begin
+          $display("ERROR lane %0d bit %0d bus delay %f below zero", lane, index, delay);
+          errors++;
+        end
+        g_lane[lane].u_lane_receiver.u_write_sync.bit_delay[index] = delay;
+        g_lane[lane].u_lane_receiver.u_read_sync.bit_delay[index] = real'(read_bus_ps);
+      end
+    end
+  end
+`else
+  initial begin
+    #1;
+    if (bus_ps != 0 || read_bus_ps != 0 || skew_ps != 0 || (geometry != 0 && bind_lane >= 0)) begin
+      $display("ERROR bus delays asked for without the bus model");
+      errors++;
+    end
+  end
+`endif
+
   always @(negedge rst_phy_n) begin
     if (!phy_continue) begin
       for (int lane = 0; lane < 20; lane++) sched_head[lane] = sched_tail[lane];
@@ -158,6 +271,9 @@ module readpath_tb;
       .second_data  (second_data[32*lane +: 32]),
       .pop          (word_pop[lane]),
       .pop_second   (second_pop[lane]),
+`ifdef LANE_DRAINING
+      .draining     (drain_active[lane / 10]),
+`endif
       .overrun      (lane_overrun[lane]),
       .lap          (lane_lap[lane])
     );
@@ -201,6 +317,11 @@ module readpath_tb;
   int probe_cycle = -1;
   int issue_enable = 1;
   int full_rate = 0;
+  int burst_stall_at = -1;
+  int stream_start = -1;
+  int forced_stall_at = -1;
+  int trained = 0;
+  int last_issue_cycle = -1;
 
   function automatic int offset_of(int lane);
     return int'(lane_offset[2*lane +: 2]);
@@ -227,7 +348,7 @@ module readpath_tb;
   initial begin
     #2;
     for (int lane = 0; lane < 20; lane++) begin
-      if (test == 4) lane_spread[lane] = (lane % 10 == 0 || flat != 0) ? 0.0 : 2.0 * T;
+      if (test == 4 || geometry != 0) lane_spread[lane] = (lane % 10 == 0 || flat != 0) ? 0.0 : 2.0 * T + lag_ps;
       else lane_spread[lane] = real'($urandom_range(0, spread_ps));
     end
     for (int lane = 0; lane < 20; lane++) begin
@@ -239,7 +360,7 @@ module readpath_tb;
     end
     budget[0] = DEPTH - 4 + extra_budget;
     budget[1] = DEPTH - 4 + extra_budget;
-    full_rate = (test == 4) || (test == 2);
+    full_rate = (test == 4) || (test == 2) || (test >= 6);
   end
 
   // ready-low pattern
@@ -265,6 +386,12 @@ module readpath_tb;
       4: begin
         if (cycle >= 1500 && cycle < 1500 + probe_stall) ctl_rd_ready = 0;
       end
+      6, 7: begin
+        if (burst_stall_at >= 0 && cycle >= burst_stall_at && cycle < burst_stall_at + burst_stall) ctl_rd_ready = 0;
+        if (stall_from >= 0 && stream_start >= 0 && cycle >= stream_start + stall_from
+            && cycle < stream_start + stall_from + stall_cycles) ctl_rd_ready = 0;
+        if (forced_stall_at >= 0 && cycle >= forced_stall_at && cycle < forced_stall_at + DEPTH + 4) ctl_rd_ready = 0;
+      end
       default: ;
     endcase
     if (!ctl_rd_ready) begin
@@ -287,8 +414,15 @@ module readpath_tb;
       if (ctl_ready && issue_enable && cycle >= next_issue[sub]) begin
         int beats;
         beats = full_rate ? 64 : $urandom_range(1, 24);
+        if (test >= 6) beats = (train_beats > 0 && !trained) ? train_beats : burst_beats;
         issue_burst(sub, beats);
         next_issue[sub] = cycle + beats + (full_rate ? 0 : $urandom_range(0, 12));
+        if (test >= 6) next_issue[sub] += burst_gap;
+        if (sub == 0) last_issue_cycle = cycle;
+
+        // the stall lands where the burst is leaving the output, away from its ends
+        if (sub == 0 && burst_stall > 0 && beats > burst_stall + 16)
+          burst_stall_at = cycle + latency_cycles + 12 + $urandom_range(0, beats - burst_stall - 16);
       end
     end
   end
@@ -409,7 +543,7 @@ module readpath_tb;
   task automatic phy_reset(int length);
     @(posedge ck);
     #($urandom_range(1, 950));
-    phy_continue = $urandom_range(0, 1);
+    phy_continue = test == 7 ? 1 : $urandom_range(0, 1);
     rst_phy_n = 0;
     phy_reset_cycle = cycle;
     beats_after_phy_reset = 0;
@@ -437,6 +571,19 @@ module readpath_tb;
     end
     if (!ctl_ready) begin
       $display("ERROR %0d: ctl_ready did not rise within %0d cycles", cycle, limit);
+      errors++;
+    end
+  endtask
+
+  task automatic wait_delivered(int limit);
+    int waited;
+    waited = 0;
+    while ((expected[0] != seq_next[0] || expected[1] != seq_next[1]) && waited < limit) begin
+      @(posedge ck);
+      waited++;
+    end
+    if (waited >= limit) begin
+      $display("ERROR %0d: training burst not delivered within %0d cycles", cycle, limit);
       errors++;
     end
   endtask
@@ -490,12 +637,41 @@ module readpath_tb;
           errors++;
         end
       end
+      6: begin
+        if (train_beats > 0) begin
+          wait (seq_next[0] > 0);
+          issue_enable = 0;
+          wait_delivered(train_beats + 200);
+          repeat (20) @(posedge ck);
+          train;
+          trained = 1;
+          issue_enable = 1;
+        end
+        stream_start = cycle;
+        repeat (run_cycles) @(posedge ck);
+      end
+      7: begin
+        stream_start = cycle;
+        repeat (event_from) @(posedge ck);
+
+        // start just after a burst is issued, so that its reads return during the drain
+        while (cycle != last_issue_cycle + 1) @(posedge ck);
+        event_cycle = cycle;
+        case (drain_event)
+          1: phy_reset(12);
+          2: core_reset(12);
+          default: forced_stall_at = cycle + 28;
+        endcase
+        repeat (DEPTH + 6) @(posedge ck);
+        wait_ready(drain_value + 400);
+        repeat (300) @(posedge ck);
+      end
       default: repeat (run_cycles) @(posedge ck);
     endcase
     issue_enable = 0;
     repeat (200) @(posedge ck);
     for (int sub = 0; sub < 2; sub++) begin
-      if (expected[sub] != seq_next[sub] && test != 3 && test != 2 && overflow_count == 0) begin
+      if (expected[sub] != seq_next[sub] && test != 3 && test != 2 && test != 7 && overflow_count == 0) begin
         $display("ERROR sub %0d delivered up to %0d of %0d", sub, expected[sub], seq_next[sub]);
         errors++;
       end
@@ -515,10 +691,178 @@ module readpath_tb;
       $display("LATENCY %0d beats, %f to %f cycles", latency_checked, latency_least, latency_most);
     end
     if (test == 4) $display("TOLERANCE depth %0d stall %0d overrun %0d seed %0d", DEPTH, probe_stall, overflow_count != 0, seed);
+    if (test >= 6) review_verdict();
     if (errors == 0) $display("READPATH PASS");
     else $display("READPATH FAIL %0d errors", errors);
     $finish;
   end
+
+  // drift of the named lanes, 1 ps a cycle, through their sampling edges and as far beyond
+  always @(posedge ck) begin
+    if (stream_start >= 0 && cycle >= stream_start + drift_from) begin
+      for (int lane = 0; lane < 20; lane++) begin
+        if ((late_lanes[lane] || early_lanes[lane]) && (lane_shift[lane] < 0.0 ? -lane_shift[lane] : lane_shift[lane]) < 2.0 * (drift_distance(lane) < 0 ? -drift_distance(lane) : drift_distance(lane)))
+          lane_shift[lane] += late_lanes[lane] ? 1.0 : -1.0;
+      end
+    end
+  end
+
+  // step of the binding lane across its sampling edge during a drain, once it pops each word as it shows
+  int event_cycle = -1;
+  int step_cycle = -1;
+  int step_streak = 0;
+
+  always @(posedge ck) begin
+    if (test == 7 && bind_lane >= 0 && event_cycle >= 0 && step_cycle < 0) begin
+      if (drain_active[bind_lane / 10] && word_valid[bind_lane] && !second_valid[bind_lane] && cycle > event_cycle + 2
+          && rst_phy_n && rst_core_n && core_rst_n && ctl_rd_ready)
+        step_streak++;
+      else
+        step_streak = 0;
+      if (step_streak >= 4) begin
+        lane_shift[bind_lane] -= step_ps;
+        step_cycle = cycle;
+        $display("STEP cycle %0d lane %0d moved %0d ps earlier during the drain", cycle, bind_lane, step_ps);
+      end
+    end
+  end
+
+  // true overruns: a lane write into an entry whose word the core has not popped yet. Words are
+  // counted without the pointers' modulus, because a drain behind a long stall can leave 2D words
+  // unread, which the pointers show as none
+  real rewrite_time [20];
+  real rewritten_at [20][longint];
+  bit drained_tag [20][int];
+  longint written_words [20];
+  longint popped_words [20];
+  int lapped [20];
+  int true_rewrites = 0;
+  int drained_rewrites = 0;
+  int unbacked = 0;
+  int missed = 0;
+  int delivered_rewrites = 0;
+  int false_laps = 0;
+  logic [19:0] lap_last = '0;
+
+  initial begin
+    for (int lane = 0; lane < 20; lane++) begin
+      rewrite_time[lane] = -1.0e12;
+      written_words[lane] = 0;
+      popped_words[lane] = 0;
+    end
+  end
+
+  for (genvar lane = 0; lane < 20; lane++) begin : g_truth
+    always @(posedge rck[lane]) begin
+      if (!g_lane[lane].u_lane_receiver.lane_core_rst_n) begin
+        written_words[lane] = 0;
+      end else if (g_lane[lane].u_lane_receiver.write_enable) begin
+        if (test >= 6 && core_rst_n && written_words[lane] - popped_words[lane] >= DEPTH) begin
+          rewrite_time[lane] = $realtime;
+          if (!rewritten_at[lane].exists(written_words[lane] - DEPTH))
+            rewritten_at[lane][written_words[lane] - DEPTH] = $realtime;
+          lapped[lane] = 1;
+          true_rewrites++;
+        end
+        written_words[lane]++;
+      end
+    end
+  end
+
+  function automatic real oldest_rewrite(int lane);
+    real oldest;
+    oldest = -1.0;
+    foreach (rewritten_at[lane][word]) begin
+      if (oldest < 0.0 || rewritten_at[lane][word] < oldest) oldest = rewritten_at[lane][word];
+    end
+    return oldest;
+  endfunction
+
+  always @(posedge ck) begin
+    for (int lane = 0; lane < 20; lane++) begin
+      real oldest;
+      if (!core_rst_n) begin
+        popped_words[lane] = 0;
+        rewritten_at[lane].delete();
+        continue;
+      end
+      if (test >= 6) begin
+        if (overflow_set[lane]) begin
+          if ($realtime - rewrite_time[lane] > 8.0 * T) begin
+            unbacked++;
+            if (unbacked <= 5)
+              $display("ERROR %0d: lane %0d overrun declared with no rewrite before a pop in the last 8 cycles", cycle, lane);
+          end
+          rewritten_at[lane].delete();
+        end
+
+        // a rewritten word that is popped during a drain is discarded, so its rewrite may go undeclared
+        if (word_pop[lane] && drain_active[lane / 10] && rewritten_at[lane].exists(popped_words[lane])) begin
+          drained_rewrites++;
+          drained_tag[lane][int'(word_data[32*lane +: 27])] = 1;
+          rewritten_at[lane].delete(popped_words[lane]);
+        end
+
+        oldest = oldest_rewrite(lane);
+        if (oldest >= 0.0 && $realtime - oldest > 8.0 * T) begin
+          missed++;
+          $display("ERROR %0d: lane %0d entry rewritten before its pop and not declared", cycle, lane);
+          rewritten_at[lane].delete();
+        end
+        if (lane_lap[lane] && !lap_last[lane] && !lapped[lane]) begin
+          false_laps++;
+          $display("ERROR %0d: lane %0d LANE_LAP with at most D words unread", cycle, lane);
+        end
+      end
+      popped_words[lane] += longint'(word_pop[lane]) + longint'(word_pop[lane] && second_pop[lane]);
+    end
+    if (test >= 6) lap_last = lane_lap;
+  end
+
+  always @(posedge ck) begin
+    if (test >= 6 && ctl_rd_valid && ctl_rd_ready) begin
+      for (int lane = 0; lane < 20; lane++) begin
+        if (ctl_rd_sub[lane / 10] && drained_tag[lane].exists(int'(ctl_rd_data[32*lane +: 27]))) begin
+          delivered_rewrites++;
+          $display("ERROR %0d: lane %0d delivered the rewritten word %0d popped during a drain", cycle, lane,
+                   int'(ctl_rd_data[32*lane +: 27]));
+        end
+      end
+    end
+  end
+
+  task automatic review_verdict;
+    errors += unbacked + missed + false_laps + delivered_rewrites;
+    if (test == 6) begin
+      for (int sub = 0; sub < 2; sub++) begin
+        if (expected[sub] != seq_next[sub]) begin
+          $display("ERROR sub %0d delivered up to %0d of %0d", sub, expected[sub], seq_next[sub]);
+          errors++;
+        end
+      end
+      if (overflow_count != 0 || flush_count != 0) begin
+        $display("ERROR overflow %0d flush %0d inside the tolerance", overflow_count, flush_count);
+        errors++;
+      end
+    end
+    if (test == 7) begin
+      if (step_cycle < 0) begin
+        $display("ERROR lane %0d was not stepped during a drain", bind_lane);
+        errors++;
+      end
+      if (drain_event == 3 && overflow_count == 0) begin
+        $display("ERROR no overrun beyond the tolerance");
+        errors++;
+      end
+      if (drain_event != 3 && overflow_count != 0) begin
+        $display("ERROR overflow %0d after a reset", overflow_count);
+        errors++;
+      end
+    end
+    $display("REVIEW depth %0d test %0d seed %0d: beats %0d/%0d of %0d/%0d overflow %0d flush %0d rewrites %0d unbacked %0d missed %0d drained %0d delivered %0d lap %0d false_lap %0d step %0d",
+             DEPTH, test, seed, expected[0], expected[1], seq_next[0], seq_next[1], overflow_count, flush_count,
+             true_rewrites, unbacked, missed, drained_rewrites, delivered_rewrites, lap_seen, false_laps, step_cycle);
+  endtask
 
   initial begin
     #(2000000000);

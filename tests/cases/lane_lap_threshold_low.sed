@@ -1,0 +1,1 @@
+s/(WIDTH+1)'(DEPTH + 4)/(WIDTH+1)'(DEPTH - 2)/
