@@ -51,6 +51,8 @@ ORFS_ECO := $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_SETUP_MARGIN ?= 80
 ECO_HOLD_MARGIN_PS ?= 15
 ECO_SLEW_MARGIN ?= 25
+ECO_ROUTED_SETUP_MARGIN ?= 40
+ECO_ENABLE_BUFFER ?= BUFx4_ASAP7_75t_R
 
 $(ECO_ROUTED): $(ECO_EDITS) $(FLOW_SOURCE)/functional_eco.tcl
 	rm -rf $(ECO_RESULTS)
@@ -59,7 +61,8 @@ $(ECO_ROUTED): $(ECO_EDITS) $(FLOW_SOURCE)/functional_eco.tcl
 	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_5_frozen.sdc
 	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_SOURCE)/functional_eco.tcl RUN_LOG_NAME_STEM=5_5_functional_eco \
 	  ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_FROZEN_CHAINS=$(ORFS_RESULTS)/scan_chains.txt \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_EXCEPTIONS=$(abspath $(ECO_BUILD))/frozen.toml
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	  ECO_ROUTED_SETUP_MARGIN=$(ECO_ROUTED_SETUP_MARGIN) ECO_ENABLE_BUFFER=$(ECO_ENABLE_BUFFER) ECO_EXCEPTIONS=$(abspath $(ECO_BUILD))/frozen.toml
 	touch $@
 
 functional_eco: $(ECO_ROUTED)
@@ -70,3 +73,9 @@ $(ECO_FINAL): $(ECO_ROUTED) $(SETTINGS)/final.mk
 	touch $@
 
 eco_final: $(ECO_FINAL)
+
+# tree targets on the ECO layout with its extracted wires
+.PHONY: eco_clock_report
+eco_clock_report: $(ECO_FINAL)
+	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_SOURCE)/final_clocks.tcl CLOCK_ARRIVALS=$(ECO_REPORTS)/final_clock_arrivals.csv
+	python3 $(FLOW_SOURCE)/clock_report.py $(ECO_REPORTS)/final_clock_arrivals.csv

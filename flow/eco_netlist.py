@@ -289,7 +289,8 @@ def main():
             name = f"inv{len(inverters)}"
             inverters[layout_net] = name
             created[name] = {"A": layout_net, "Y": new_net(name + "_y")}
-            cells[name] = "INVx1_ASAP7_75t_R"
+            loads = len(patched.loads.get(net, []))
+            cells[name] = "INVx1_ASAP7_75t_R" if loads <= 2 else "INVx2_ASAP7_75t_R" if loads <= 6 else "INVx3_ASAP7_75t_R"
             reused.add(layout_net)
         return new_net(inverters[layout_net] + "_y")
 

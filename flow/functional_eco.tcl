@@ -138,9 +138,20 @@ proc eco_clock_like {name} {
   connect_test_pins $name
 }
 
+# the new registers take their scan enable through one new buffer for each enable net of their
+# siblings, so that the held enable tree keeps its loads
 proc connect_test_pins {name} {
   set sibling [dict get $::siblings $name]
-  [[find_inst $name] findITerm SE] connect [[$sibling findITerm SE] getNet]
+  set enable [[$sibling findITerm SE] getNet]
+  set buffer_name "eco_scan_enable_[$enable getId]"
+  set buffer [$::block findInst $buffer_name]
+  if {$buffer eq "NULL"} {
+    set buffer [odb::dbInst_create $::block [$::db findMaster $::env(ECO_ENABLE_BUFFER)] $buffer_name]
+    [$buffer findITerm A] connect $enable
+    [$buffer findITerm Y] connect [odb::dbNet_create $::block "${buffer_name}_y"]
+    touch $enable
+  }
+  [[find_inst $name] findITerm SE] connect [[$buffer findITerm Y] getNet]
 }
 
 source $::env(ECO_EDITS)
@@ -305,6 +316,43 @@ foreach name [dict keys $touched] {
 puts "eco: $rerouted routed nets cleared for routing again, [dict size $touched] nets touched"
 global_connect
 global_route -end_incremental
+
+# a second repair of the new cells on the global routes, which estimate the wires better than
+# the placement did
+set before [llength [$block getInsts]]
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen_cells [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+hold_frozen
+estimate_parasitics -global_routing
+report_worst_slack -max
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_ROUTED_SETUP_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen_cells [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+detailed_placement -max_displacement {60 20}
+release_frozen
+check_placement -verbose
+foreach inst [$block getInsts] {
+  if {![dict exists $frozen_cells [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+global_connect
+global_route -end_incremental
+puts "eco: the repair on global routes added [expr {[llength [$block getInsts]] - $before}] cells"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
