@@ -96,3 +96,110 @@ Every fix is part of Specification and Interface.
      - high
      - Both links start again from a header whenever ``ctl_ready`` falls, and ``ctl_pkt_in_ready`` and ``ctl_pkt_out_valid`` stay low until it rises. An unfinished packet is abandoned on both sides.
      - bench run resets (``rst_core_n`` and ``rst_phy_n`` in mid-request and mid-response, and a request whose last word meets the fall of ``ctl_ready``)
+
+Review of the two-word pop
+--------------------------
+
+The two-word pop and the waited-pop check changed the read path after RTL freeze (Specification, section Release notes, commit 07fa7c1).
+They were reviewed after release 1.0 in the same way as the plan, by one reviewer with the requirements, the specification's sections Read return, Buffer residency, Stall tolerance and Overrun and flush, and Interface, section Read return.
+The reviewer worked cases through a cycle model of one and three lanes and found the faults P1 to P4, which release 1.1 fixes.
+The same review found that a word popped in the first cycle that shows it leaves its entry at least 302 ps before the rewrite at every depth, that no rewrite before a pop is missed and no rewritten word is delivered, and that the latency window and the minimum reset lengths hold.
+The timing of the second-pop decision and of the alignment FIFO's entry multiplexers was not judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Depth 6, lane 0 binding with a wait of 3 and a full alignment FIFO, its pointer bus settling at its sampling point, and ready low for the 2 cycles that Interface allows. The word popped at edge E is read about 750 ps before its rewrite, but the rewrite reaches the synchronizer just before E + 1, so an overrun and a flush are declared. At depth 4 the same happens with ready always high when a double pop meets a full alignment FIFO.
+     - high
+     - The alignment FIFO has a sixth entry, a spare at the binding lane, so that the first ready-low cycle stays out of the elastic buffer. At the tolerance of D - 4 cycles a checked word then leaves its entry at least 2T - δ before the rewrite, which clears the check's band by more than 300 ps even with the pointer bits 600 ps apart.
+     - read-path regression, case P1; run 047 (fails on 1.0), run 048 (passes on 1.1)
+   * - P2
+     - Depth 4, ready high, offsets trained to a spread of 2 cycles. Lanes 9 and 0 drift earlier through their sampling points and lane 5 later, so the release moves a cycle later and lane 0 waits 4 cycles. Every later word of lane 0 waits a cycle in the elastic buffer and is declared an overrun, and at depth 6 only one ready-low cycle remains.
+     - high
+     - The alignment FIFO holds the wait of 4 cycles that independent drift gives, in five of its six entries. Interface requires each lane's phase to stay within a range shorter than 802 ps from the training of the offsets to the end of the stream.
+     - read-path regression, case P2; run 047 (fails on 1.0), run 048 (passes on 1.1)
+   * - P3
+     - Depth 6, lane 0 double-pops, so the read pointer shown to the lane trails by a word, and then ready is low for the 2 allowed cycles. The lane sees a lead of 7 or 8, above D, while at most 6 words are written and unread, and ``LANE_LAP`` is set. With both pointer buses near 600 ps the same happens with no stall.
+     - medium
+     - The lap alarm is set only at a lead above D + 4, above the lead of D + 2 (7 at depth 4) that the lane can see inside the tolerance. Interface states the leads that set it at each depth.
+     - read-path regression, case P3; run 047 (fails on 1.0), run 048 (passes on 1.1)
+   * - P4
+     - Depth 4, a drain with reads returning and one lane stepped across its sampling point. The drain popped one word a cycle, so the second word waited a cycle, was checked and met its settled rewrite, and ``LANE_OVERFLOW`` and ``FLUSH`` were set after ``rst_core_n`` too.
+     - medium
+     - Pops made during a drain are left out of the waited-pop check, since every drained word is discarded, and the lead test of the visible write pointer still declares real overruns. A drain after an overrun can hold more than two shown words a lane, so popping both shown words would not have been enough.
+     - read-path regression, case P4; run 047 (fails on 1.0), run 048 (passes on 1.1)
+
+Review of the release 1.1 fix
+-----------------------------
+
+The fixed read path of release 1.1 was reviewed in the same way before its ECO was laid out, by one reviewer who had no part in the fix.
+The reviewer had the requirements and the changed sections as they then stood, which were the specification's sections Read return, Latency, Buffer residency, Stall tolerance and Overrun and flush, and Interface, section Read return.
+In that text an overrun found while a subchannel drained was ignored, as in version ddb4861 of the patch (run 048).
+Since then only the pops made during a drain are left out of the waited-pop check.
+The reviewer read neither the RTL nor the tests and worked cases through a cycle model of one and three lanes written from those sections, and found the faults F1 to F9.
+The same review found that the Gray tables are cyclic with one bit changing a step at every depth, that every depth keeps full rate with no stall, that D - 4 ready-low cycles raise no overrun, flush or lap alarm with the bits 150 ps and 600 ps apart, that no rewritten word is delivered beyond the tolerance apart from F1, and that the lap bound of D + 2 holds, all with drift of at most 2 ps a cycle.
+Not judged were the RTL and the tests, the unchanged sections, the minimum reset lengths, the cycle at which a flush takes effect, the counting of ``LANE_SLIP`` and ``LANE_ARRIVAL``, metastability, real rck drift rates and jitter, insertion drift in the placed design, and the skew of ck_core across the first stage of one bus.
+F5 is met by that change, and every other fix is in the documents alone, with no further change to the RTL.
+Run 048 ran two earlier versions of the patch, and no read-path or bench run of the current one is recorded yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Depth 4, one lane, pointer bits at 600 ps, and the lane's phase stepping 450 ps earlier over four beats, inside the range. Word 49 is popped in the first cycle that shows it, which is not checked, 116 ps after word 53 rewrote its entry, and two rewritten beats are delivered with no overrun.
+     - high
+     - Interface limits a lane's phase change to less than 100 ps over any ten consecutive rck cycles. Buffer residency, Stall tolerance and Overrun and flush subtract it, which leaves more than 200 ps at depth 4 for a word popped in its first cycle and more than 150 ps in the waited-pop check with the bits 600 ps apart.
+     - No test yet. The reviewer's cycle model was run with phase steps of 99 ps every ten cycles over 740 ps, either way, at depths 4 to 10, with bus delays of 0 to 150 ps and of 600 ps and with 0 or D - 4 ready-low cycles. None of its 1,568 runs declared an overrun or lap alarm or delivered a rewritten word, while the case at the left still failed.
+   * - F2
+     - Depth 6, one lane, bits at 600 ps, the phase drifting 1 ps a cycle earlier over 400 ps. After the lane crosses its sampling point every later beat of the stream arrives 7T + φ after launch, up to 7T + 970 ps, which is 320 ps past the window that Interface said holds through the drift.
+     - medium
+     - Latency and Interface state that the release never moves earlier within a stream, so after the last-eligible lane crosses earlier each later beat takes a cycle more until the next gap. The bound grows by the phase moved since the last gap, to under 8T + 450 ps inside the 750 ps range, and the claim that the window holds through the drift is removed.
+     - No test yet.
+   * - F3
+     - Interface compared the popped pointer with the second synchronizer stage after the third edge following the pop, a cycle later than Specification. At depth 6 with a two-cycle wait that rule declares an overrun for a word read 1,215 ps before its rewrite, and with one lane's bits 300 ps apart it does so inside the tolerance.
+     - medium
+     - Interface names the first stage's sample at edge E + 1, which the second stage holds after E + 2 and the delayed binary copy after E + 3, as Specification does. ``lane_receiver`` compares the delayed binary copy after E + 3 in release 1.0 and with the patch, so Specification was right.
+     - Read-path case P1 runs the check of the RTL (run 048, earlier versions of the patch). No test of the stated edge yet.
+   * - F4
+     - The sections did not say what each reset alone does to the crossing pointers. Read as leaving the lane's write pointer at 11 through ``rst_core_n`` at depth 6, the lane sees a lead of 11 and sets ``LANE_LAP``, and the core drains 11 stale words, so ``ctl_ready`` rises late.
+     - medium
+     - Resets in Specification and Interface give the state after each reset alone. ``rst_core_n`` zeroes the lane's write pointer and the core's read and shown pointers, and the lane's copies follow within the minimum low time. ``rst_phy_n`` holds the write pointer while the drain brings the read pointers up to it. ``LANE_LAP`` is clear after either reset, and with no traffic ``ctl_ready`` rises ``DRAIN`` + 3 or ``DRAIN`` + 4 edges after the reset ends. The design cannot reach the case at the left, so no logic was needed.
+     - Read-path cases P4-core-reset and P4-phy-reset show no lap alarm after either reset (run 048, earlier versions of the patch). No test yet of the pointers after a reset alone at depths 8 and 10.
+   * - F5
+     - Depth 6, three lanes, 8 ready-low cycles. Lane 1's overrun starts a drain, and the check of lane 0's word, which was rewritten before its pop ahead of the drain, arrives during the drain and is dropped, so ``LANE_OVERFLOW[0]`` stays clear.
+     - low
+     - Answered by the change made since the review. Only pops made during a drain are left out of the check, through the lane receiver's input ``draining``, so a pop made before the drain is checked and its overrun sets ``LANE_OVERFLOW`` and restarts the drain. Interface states the one exception, a drained word rewritten by one or two words.
+     - Read-path case P4-overrun, which fails on the reviewed version ddb4861 (run 048). Not yet run on the current patch.
+   * - F6
+     - Depth 4, three lanes, offsets 0, 0 and 3 while lane 2's arrival value is 0, and the lanes drifting 400 ps apart. Lane 0 needs 8 entries and overruns with ready high, and the flush drops 312 of 700 beats, although Interface said that a wrong offset costs latency and never data.
+     - low
+     - Interface gives the range of ``LANE_OFFSET`` (0 to 3 cycles) and states that an offset beyond the precondition takes cycles from the stall tolerance and can overrun its lane and flush the subchannel with ready high.
+     - No test yet.
+   * - F7
+     - Depth 6, one lane, bits at 450 to 600 ps, 20 ps setup and 10 ps hold, and the phase moving 800 ps earlier inside the 802 ps range. A bit inside the first stage's window resolves to either edge, so the lane pops in three different cycles after launch and the binding lane can lose its spare entry. The stated check margin of more than 800 ps also left out the setup time.
+     - low
+     - The range is shorter than 750 ps, T less the 150 ps bit spread and 50 ps for the first stage's setup and hold window, which the kit's Liberty gives as under 35 ps at SS for slews up to 80 ps. The check margin is restated as T - (δ - δ_min) - w - Δ, more than 600 ps within the spread bound. This replaces the 802 ps of row P2.
+     - No test yet.
+   * - F8
+     - Quiet was not defined. At depth 6 with three lanes, 12 ready-low cycles and traffic stopping after beat 119, reading quiet as no newly visible word with ``DRAIN`` at 4 leaves beats 118 and 119 in the elastic buffers past the drain, and they are delivered ahead of the next stream.
+     - low
+     - A cycle is quiet when no lane shows a word that it has not popped, which is what the design counts, and the drain ends after ``DRAIN`` + 1 quiet cycles in a row. Inside a stream a lane is quiet for at most one cycle in a row, so any ``DRAIN`` of 1 or more ends a drain only in a gap that all lanes share, and the rule on the read latency binds. The proposed minimum of 2D + 4 is not needed, because a backlog keeps the drain running and drained pops are marked when they are made.
+     - No test yet.
+   * - F9
+     - "No larger than its lane's arrival value" reads as 0 once trained offsets are in force, because the arrival is measured with them. "Arrive within two cycles" gave no time, although the wait bound of 4 takes the spread at the training.
+     - low
+     - Interface names the ``LANE_ARRIVAL`` value measured with every offset at zero, and the spread at the training of the offsets, or at the start of the stream when the offsets are zero.
+     - Wording only, no test needed.

@@ -69,6 +69,8 @@ Clocks
 Every functional clock enters through a test clock mux beside its pin, and the mux is part of the tree's insertion.
 ``ck_core`` enters at the centre of the north edge, and each ``rck``\ *i* at the centre of its lane's pins on the south edge.
 The lane clocks are asynchronous to ``ck_core`` and to each other, so chip-level constraints must declare them asynchronous.
+Each lane clock must have a duty cycle of 45% to 55% at the block's pin, after the PHY's divider and the wire to the pin (Interface, section Clocks).
+The block's own timing was read with a 50% duty cycle, and ``constraints/rck_duty.sdc`` adds the range for the ECO's sign-off.
 The block's own crossings are bounded inside it and do not appear in the timing views.
 
 The figures below are the clock report of run 044's routed layout at SS with the 5% late derate (``make clock_report``).
@@ -210,6 +212,7 @@ Hold at FF has about 10 ps in hand in both modes (10.0 ps in run 045), on scan s
 Hold at SS has 26 ps.
 These paths are inside the block and are not in the Liberty views.
 Only a flat chip-level run sees them, and with its own extraction and derates it may read them a few picoseconds worse than the block's sign-off did.
+With the block's netlist, SPEF and ``balsamroot_shift.sdc``, a fresh OpenSTA session reads the same worst shift hold at FF as sign-off, 10.0 ps on that path.
 At the chip level the points to watch are the controller's hold at the block's link inputs, which assumes the controller's tree matches the block's mean ``ck_core`` arrival, the match of each lane's strobe and data wires between the PHY and the block's pins, and the slew of the clocks at the block's pins.
 
 Hand-off views
@@ -237,12 +240,18 @@ Gray-bus report                 ``build/flow/views/`` the 40 Gray pointer buses 
 Each lane's ports are timed against its own ``rck``\ *i* in the Liberty views.
 Each Liberty view is written in a session with its corner alone, because with both corners loaded the fast view takes the slow corner's clock-to-output delays and hides hold misses at the chip level.
 Exceptions with ``-to`` (the bounds between clocks) are not represented in the models, and the 600 ps bounds on ``rst_*`` and, in ``func``, ``scan_in*`` appear as setup arcs without hold arcs.
-``scan_mode`` and ``scan_en`` have no arcs and must be tied at the chip level.
+``scan_mode`` has no arcs and must be tied at the chip level, and so must ``scan_en`` in ``func``.
+In the ``shift`` views ``scan_en`` has setup and hold arcs against ``ck_scan``, which come from the entry clock gates' test enables.
 The clock-to-output arcs carry no derate, so chip-level timing must derate the view's instance as it derates its own cells, while the setup and hold arcs already contain the block's 5% derate.
 With the views, the port delays of the stand-alone SDCs count from the view's clock pin plus the late reference arrival that the SDC states for each ``-max`` delay and the early one for each ``-min`` delay.
-``make model_check`` times the ``func`` views so against run 045's flat sign-off timing, and every port group agreed within 3.3 ps at SS and 2.9 ps at FF (run 041).
-In shift, a timer that passes no clock through a clock gate whose test enable is held at 1, as OpenSTA does with the kit's clock gates, leaves the 6,400 registers behind the lane and alignment entry gates without a clock under ``balsamroot_shift.sdc``, which states that count.
-Their shift paths were timed in the block's sign-off, and the views check fails if the count changes.
+``make model_check`` times the ``func`` and ``shift`` views so against the flat sign-off timing of the same layout.
+With the views of the release 1.0 layout and a sign-off timing run on that layout, every port group agreed within 3.3 ps at SS and 2.9 ps at FF in ``func``, and within 3.2 ps at SS and 5.0 ps at FF in ``shift``.
+The largest difference is the shift hold of ``lane15_vld`` at FF, 17.1 ps flat and 22.1 ps in the view, which is 4.96 ps on the optimistic side and just inside the check's tolerance of 5 ps.
+OpenSTA passes no rising edge through the kit's clock gate once the gate's test enable is held at 1, because the gate's only rising arc has no condition and a condition beside it is then true.
+A shift SDC that held ``scan_en`` at its port would thus leave every register behind the lane and alignment entry gates without a clock.
+``balsamroot_shift.sdc`` therefore holds the SE pins of the scan flops at 1 and gives ``scan_en``, which then reaches only the gates' test enables, the budget of ``scan_in``.
+With the Liberty views that case value finds no pin, and the shift views were written under it.
+The views check fails on any register without a clock in either mode (``make views_check_case`` shows it failing on an SDC with ``scan_en`` held at the port).
 The Gray-bus report lists every bus with its arrival spread across bits, which must be at most 150 ps, and its end-to-end delay, which must be at most 600 ps.
 In run 044's layout the worst bus, the read pointer of lane 19, read 114 ps of spread and 407 ps end to end at SS, and 47 ps and 190 ps at FF, on the same extraction that sign-off times.
 
@@ -266,6 +275,6 @@ gate-level simulation           ``func`` only, and ``shift`` by the scan shift s
 setup and hold                  ``func`` and ``shift`` at SS, TT and FF with extracted parasitics, but not capture
 SRAM timing                     typical-only views with a 10% derate, so every path through a macro is an estimate
 power and IR drop               static only, with the SRAMs' stated powers, so both are estimates
-Liberty views                   ``func`` at SS and FF against the flat sign-off timing, per port group within 5 ps;
-                                ``shift`` views and the TT corner not compared
+Liberty views                   ``func`` and ``shift`` at SS and FF against the flat sign-off timing, per port group
+                                within 5 ps; the TT corner not compared
 =============================== ===========================================================================================

@@ -28,7 +28,7 @@ ctl_pkt_in_valid, ctl_pkt_in_last, ctl_pkt_in_data    in      1, 1, 64 ck_core r
 ctl_pkt_in_ready                                      out     1        ck_core request word accepted
 ctl_pkt_out_valid, ctl_pkt_out_last, ctl_pkt_out_data out     1, 1, 64 ck_core response packet word
 ctl_pkt_out_ready                                     in      1        ck_core response word accepted
-rck0 to rck19                                         in      1 each           divided read strobe of lane *i*
+rck0 to rck19                                         in      1 each           divided read strobe of lane *i*, duty cycle 45% to 55%
 lane0_dq to lane19_dq                                 in      32 each  rck *i* lane data, DQ *d* of the nibble, UI *u*, in bit 8 *d* + *u*
 lane0_vld to lane19_vld                               in      1 each   rck *i* lane word valid
 rst_phy_n                                             in      1        async   lane reset, active low
@@ -51,6 +51,22 @@ Lanes 0 to 9 and DQ 0 to 39 form subchannel A, lanes 10 to 19 and DQ 40 to 79 su
 
 In normal operation ``scan_mode`` and ``scan_en`` are low.
 With ``scan_mode`` high every register is clocked by ck_scan and every reset synchronizer is held released.
+
+Clocks
+------
+
+The lane clocks run at the core period with drifting phases, asynchronous to ck_core and to each other.
+Each must meet the following at its pin whenever it runs.
+
+============== ======= ===================================================
+clock          period  high and low time
+============== ======= ===================================================
+rck0 to rck19  952 ps  each at least 428 ps, a duty cycle of 45% to 55%
+============== ======= ===================================================
+
+The lane registers use only the rising edge.
+The high and low times matter to the pulse widths of the lane's cells, to the entry clock gates, whose latches are open while the clock is low, and to the scan lockup latches at the lane boundaries, which open on the falling edge.
+Specification, section Clocks, derives the bound.
 
 Read return
 -----------
@@ -75,11 +91,14 @@ Pointer code
   ===== ===== ======= ===============================================================
 
 Pop and alignment
-  The core side pops a word as soon as its synchronized write pointer shows it and the lane's four-entry alignment FIFO has room.
+  The core side pops a word as soon as its synchronized write pointer shows it and the lane's six-entry alignment FIFO has room.
   When two words are shown at once, both are popped in that cycle if the FIFO has room for both after the cycle's release.
   Lane *i*'s word becomes eligible ``LANE_OFFSET[i]`` cycles after it enters the alignment FIFO.
   A subchannel releases one word from each of its ten lanes in the first cycle in which the head of every one of its lanes is eligible and the output path can take the beat.
-  Order is kept in every case, so a wrong offset costs latency and never data.
+  Order is kept in every case.
+  ``LANE_OFFSET[i]`` takes 0 to 3 cycles.
+  An offset above the bound of Stall tolerance makes its lane wait longer, and each extra cycle takes one ready-low cycle from the tolerance, so a large enough error overruns the lane and flushes its subchannel with ``ctl_rd_ready`` high.
+  The flushed words are lost, and ``LANE_OVERFLOW`` and ``FLUSH`` report them.
   The two subchannels are released independently.
   A beat carries the subchannels released together in one cycle, with their bits in ``ctl_rd_sub`` and the other subchannel's data bits undefined.
 
@@ -96,12 +115,22 @@ Latency
   With ``ctl_rd_ready`` high and the lane phases steady, a beat appears on ``ctl_rd_data`` at a ck_core edge later than 6T and no later than 7T + 650 ps after the rck edge that launched, at the pins, the word of the lane that became eligible last, plus that lane's offset in cycles.
   Every lane's word appears no earlier than 6T plus its own offset after its launch.
   The one-cycle window comes from the free-running phase between rck *i* and ck_core.
-  When a lane's phase drifts across a ck_core edge during an unbroken stream, two of its words become visible at one edge and are popped together, so the window holds through the drift.
+  Within an unbroken stream the release never moves earlier.
+  After the lane that became eligible last drifts earlier across a ck_core edge, each later beat of the stream appears one cycle later in that lane's window, and the upper bound grows by the phase that the lane has moved earlier since the stream's last gap.
+  Inside the phase range of Stall tolerance the beat then appears less than 8T + 450 ps after that launch, plus the offset, and the window holds again from the stream's next gap.
   The bounds hold at the pins with ideal clocks; the placed design adds the difference between the ck_core and rck *i* insertion delays.
 
 Stall tolerance
   ``ctl_rd_ready`` gates the output register directly.
-  Within one unbroken full-rate stream on the lanes, with up to two cycles of lane-to-lane spread and each offset either zero or no larger than its lane's arrival value, the controller may hold ``ctl_rd_ready`` low for at most D - 4 cycles in total.
+  Within one unbroken full-rate stream on the lanes, the controller may hold ``ctl_rd_ready`` low for at most D - 4 cycles in total, provided that:
+
+  - The lanes of a subchannel arrive within two cycles of each other at the training of the offsets, or at the start of the stream when the offsets are zero.
+  - Each offset is either zero or no larger than its lane's ``LANE_ARRIVAL`` value as measured with every offset at zero.
+  - Each lane's phase relative to ck_core stays within a range shorter than 750 ps, from the training of the offsets to the end of the stream, or from the start of the stream when the offsets are zero. This is T less the 150 ps spread bound of a Gray pointer bus and 50 ps for the setup and hold window of the first synchronizer stage.
+  - Each lane's phase changes by less than 100 ps over any ten consecutive rck cycles.
+
+  A wider range would let the words of one lane arrive in three different cycles of one stream, and a lane whose phase kept drifting would add a cycle of wait at each crossing, which no finite FIFO holds.
+  A faster change could let the rewrite of an entry come before the pop of a word that is popped in the first cycle that shows it, and such a pop is not checked (below).
   Each cycle in which no lane of a subchannel receives a word gives one cycle of that allowance back to the subchannel.
 
   ===== ========================================
@@ -113,31 +142,50 @@ Stall tolerance
   10    6
   ===== ========================================
 
+  Inside this tolerance no overrun, flush or lap alarm is declared, and at zero stall every depth delivers 640 bits per core cycle.
+
 Overrun
   An overrun is declared for lane *i* when its synchronized write pointer leads its read pointer by more than D, or when, three cycles after a pop of pointer *p* that was not popped in the first cycle that showed it, the synchronized write pointer leads *p* by more than D (the popped entry may have been rewritten before it was read).
+  Let the pop take the word at ck_core edge E.
+  The comparison uses the write pointer that the first synchronizer stage sampled at edge E + 1, which the second stage holds after E + 2 and the delayed binary copy after E + 3, and its result is registered at E + 4.
   Either sets ``LANE_OVERFLOW[i]`` and starts a flush of the lane's subchannel.
-  Inside the stall tolerance no overrun is declared.
-  An overrun that corrupts a word is always declared.
+  A pop made during a drain is not checked three cycles later (section Flush and drain).
+  While the phases meet the conditions of Stall tolerance, every rewrite of an entry before a pop made outside a drain is declared, and a word whose entry was rewritten before it was read never reaches ``ctl_rd_data``.
+  A rewrite up to one cycle after the pop can be declared as well, although the word was read intact.
+  Inside the stall tolerance a checked word leaves its entry at least 2T - 750 ps before the rewrite, and the rewrite reaches the first synchronizer stage more than 150 ps after the last edge at which the check could count it, so no overrun is declared.
+  Beyond the tolerance an overrun may be declared for a word that was read intact.
 
 Flush and drain
-  During a drain of a subchannel every word that becomes visible on its lanes is popped and discarded, its alignment FIFOs, release register and arrival state are cleared, and ``ctl_ready`` is low.
-  The drain ends once no lane of the subchannel has shown a word for ``DRAIN`` consecutive cycles.
+  During a drain of a subchannel every word that becomes visible on its lanes is popped and discarded.
+  Its alignment FIFOs, release register and arrival state are cleared, and ``ctl_ready`` is low.
+  A cycle is quiet when no lane of the subchannel shows a word that it has not yet popped, so a backlog of shown words keeps the drain running.
+  The drain ends after ``DRAIN`` + 1 quiet cycles in a row.
   All ten lanes then restart together from empty buffers.
   A drain starts at an overrun (setting ``FLUSH[s]`` for the subchannel), at the end of ``rst_core_n`` and during and after ``rst_phy_n``.
   ``DRAIN`` must exceed the longest read latency of the channel, so that every read issued before ``ctl_ready`` fell has returned and been discarded when the drain ends.
   Beats already in the output register or the skid buffer are delivered, and the beat in the release register is discarded.
   Under ``rst_phy_n`` at most three beats are delivered after the assertion.
-  A drain restarts in every cycle in which an overrun is declared.
-  With no traffic, ``ctl_ready`` rises ``DRAIN`` + 3 edges after the first ck_core edge with ``rst_core_n`` high, and ``DRAIN`` + 4 edges after the first ck_core edge with ``rst_phy_n`` high.
+  A drain pops one word a cycle, so drained words can wait in their entries without any rewrite, and pops made during a drain are left out of the check three cycles after a pop.
+  The lead test of the visible write pointer still runs, so a drain declares only real overruns, each of which sets ``LANE_OVERFLOW[i]`` and restarts the drain.
+  A pop made before the drain is checked as usual, also when its result arrives during the drain.
+  A rewrite of a drained word by one or two words may go undeclared, and the word is discarded.
   A lane may still write one word that it captured before ``rst_phy_n`` reached it, and its write pointer is held after that.
 
-The overrun comparison three cycles after a pop uses the write pointer as the second synchronizer stage holds it after the third ck_core edge that follows the pop.
-A word whose entry was rewritten before it was read never reaches ``ctl_rd_data``.
-
 Lap alarm
-  The lane side compares its write pointer with the synchronized read pointer and sets the sticky ``LANE_LAP[i]`` when the writer leads by more than D.
+  The lane side compares its write pointer, delayed one rck cycle, with the synchronized read pointer and sets the sticky ``LANE_LAP[i]`` when the writer leads by more than D + 4.
   The read pointer reaches the lane side one step per cycle, so after a double pop it trails by a word until a cycle without a pop.
-  It is a diagnostic only, cleared by either reset.
+  Inside the stall tolerance the lane sees a lead of at most D + 2, or 7 at depth 4, so ``LANE_LAP`` stays clear.
+  The lead is counted modulo 2D, so the alarm is set only by the leads below.
+  It is a diagnostic only, cleared by either reset, and ``LANE_OVERFLOW`` reports every overrun except the rewrite of a drained word by one or two words.
+
+  ===== ================================= ==================
+  D     largest lead inside the tolerance leads that set it
+  ===== ================================= ==================
+  4     7                                 none
+  6     8                                 11
+  8     10                                13 to 15
+  10    12                                15 to 19
+  ===== ================================= ==================
 
 Write path
 ----------
@@ -361,6 +409,25 @@ reset                 effect                                                    
 ===================== ============================================================= ===================
 
 The minimum covers two edges of every clock after the synchronizers assert, with margin for the lane clocks' phase.
+Each reset alone leaves the read path as follows.
+
+========================================= ======================================= ==========================================
+state                                     after ``rst_core_n`` alone              after ``rst_phy_n`` alone
+========================================= ======================================= ==========================================
+core read pointer and shown pointer       zero                                    kept, then brought up to the lane's write
+                                                                                  pointer by the drain, the shown pointer
+                                                                                  one step a cycle
+lane write pointer                        zero                                    held, after at most one more word
+lane's copies of both pointers            zero, having followed both pointers     follow both pointers
+                                          within the minimum low time
+``LANE_LAP``                              clear                                   clear
+``ctl_ready`` with no traffic             rises ``DRAIN`` + 3 edges after the     rises ``DRAIN`` + 4 edges after the first
+                                          first ck_core edge with ``rst_core_n``  ck_core edge with ``rst_phy_n`` high
+                                          high
+========================================= ======================================= ==========================================
+
+With traffic, every cycle in which a lane still shows a word delays the end of the drain, and ``ctl_ready`` rises correspondingly later.
+``LANE_LAP`` stays clear after either reset unless a later stall goes beyond the stall tolerance.
 ``ctl_ready``, ``ctl_pkt_in_ready``, ``ctl_pkt_out_valid``, ``ctl_cmd_valid`` and ``ctl_rd_valid`` fall within two cycles of either reset's assertion at the pin, except that a beat already in the output register or skid buffer is still delivered under ``rst_phy_n``.
 After the reset ends, ``ctl_ready`` rises once every synchronizer has released and each subchannel's drain has ended.
 The controller must not issue a read or send write data while ``ctl_ready`` is low, and must allow for reads that it issued before it saw ``ctl_ready`` fall: these are discarded by the drain, which is why ``DRAIN`` must exceed the channel's read latency.

@@ -34,7 +34,7 @@ Clocks
      - insertion at most 350 ps, skew at most 80 ps
    * - rck\ *i*
      - PHY, pin on the south edge under lane *i*
-     - 952 ps, mesochronous with drifting phase
+     - 952 ps, mesochronous with drifting phase, duty cycle 45% to 55%
      - capture registers, buffer entries, write pointer and read-pointer synchronizer of lane *i* (about 250 registers at depth 6, estimate)
      - insertion at most 350 ps, skew at most 80 ps, and short enough at the capture registers for hold
    * - ck_scan
@@ -53,6 +53,37 @@ Each functional clock has a test clock mux (``clock_mux``) beside its pin.
 ``scan_mode`` selects ck_scan at all 21 muxes, so that in ``shift`` every register is clocked by ck_scan through the functional trees.
 The mux is part of its tree's insertion.
 
+Lane clock duty cycle
+~~~~~~~~~~~~~~~~~~~~~
+
+Each rck\ *i* must be high and low for at least 428 ps at its pin, a duty cycle of 45% to 55% (Interface, section Clocks).
+The lane registers use only the rising edge, so the bound follows from the three places where the falling edge counts.
+The figures were read at SS, unless FF is named, on the routed layout of release 1.0 with the stand-alone ``func`` constraints and the extraction of the hand-off views.
+
+Entry clock gates
+  Each buffer entry is written through its own clock gate (``clock_gate``, the kit's ICG cell), whose latch is open while rck is low and whose output is rck ANDed with the latch.
+  The enable is launched at a rising edge from ``write_index`` and ``capture_valid`` and reaches the gate up to 554 ps after that edge at the pin.
+  While rck is high the latch holds, so the changing enable can neither add nor cut a pulse, and the gate checks the enable against the next rising edge, a full period later.
+  The duty cycle therefore does not enter the enable's timing.
+
+Pulse widths
+  At the slews of the lane trees the lane's flops, clock gates and lockup latches need up to about 100 ps high and 65 ps low at their clock pins in the kit's Liberty.
+  The lane trees shorten the high time by up to 16 ps and the low time by up to 61 ps with the 5% derate, so the cells alone need about 120 ps high and 130 ps low at the pin.
+
+Lockup latches
+  A scan chain passes from one lane's segment to the next, or into the core, through a lockup latch that is clocked by the lane clock of the segment that ends and opens on its falling edge.
+  These scan paths are idle in ``func`` but timed there.
+  With a high time of 476 ps the worst of them has 142.7 ps of setup slack (287.7 ps at FF) and at least 460 ps of hold slack, so the high time can grow to 619 ps, a low time of 333 ps, before one of them fails.
+
+The lower bound of 45% comes from the argument about the surviving mutant whose entry gate has its clock inverted.
+With the clock inverted the latch would be open while rck is high, and the entry would be written at the falling edge with the enable that the latch held then.
+The enable settles 56.1 ps before the falling edge reaches its gate at a 50% duty cycle and 8.5 ps before at 45%, so down to a high time of 428 ps such a gate writes the right word half a cycle early, as that argument assumes.
+The upper bound of 55% leaves the lockup paths 95 ps of setup slack.
+
+``constraints/rck_duty.sdc`` models the range for the ECO's sign-off.
+Read after ``func.sdc``, it moves each lane clock's falling edge 47.6 ps earlier for hold and later for setup, and leaves the rising edges as they are.
+With it the lockup paths read 95.1 ps of setup slack and 435.6 ps of hold slack at SS, and 240.1 ps and 412.7 ps at FF.
+
 Resets
 ------
 
@@ -64,13 +95,19 @@ The synchronizers are the only registers with an asynchronous reset, and they st
 ``scan_mode`` holds every synchronizer released.
 Every clock keeps running through both resets.
 
-``rst_core_n`` resets every register of the core and of every lane.
-Both pointers of each elastic buffer return to zero while neither side samples the other.
+``rst_core_n`` resets the core and every lane.
+Both pointers of each elastic buffer return to zero while neither side acts on what it receives from the other, the lane's write pointer in its own domain and the core's read pointer and shown pointer in ck_core.
+The synchronizer stages, the core's delayed binary write pointer and the lane's delayed write pointer and received read pointer have no reset and follow their inputs, so within the minimum reset length they hold zero as well.
 When it ends, the core drains both subchannels as described under Overrun and flush below.
+The lap alarm is held clear during the reset and sees a lead of zero when it ends, so ``LANE_LAP`` stays clear.
 
 ``rst_phy_n`` resets the capture and status registers of every lane but freezes each lane's write pointer, because a live Gray pointer must never move by more than one code.
 The core pops and discards every word that becomes visible, clears the alignment FIFOs, release registers and arrival state of both subchannels, and aborts a running sweep with error code 2.
 Each lane resumes from its frozen pointer.
+The core's read pointer and shown pointer are not reset, and the drain brings them up to the frozen write pointer, the shown pointer one step a cycle.
+The lane's delayed write pointer and received read pointer keep following the two pointers.
+The lap alarm is held clear during the reset.
+A lane writes at most one more word after the reset reaches it, and the drain pops one a cycle, so when the reset ends the lead that the lane sees is at most one above its value before the reset, D + 3 inside the stall tolerance, and ``LANE_LAP`` stays clear.
 ``rst_phy_n`` changes no register of the register map.
 
 ``ctl_ready`` is low from the assertion of either reset until every unit behind the controller ports has left reset and the drain of each subchannel has ended.
@@ -120,7 +157,7 @@ A unit's count includes its synchronizers and clock gates, and the 15 macros are
      - 6,360
    * - ``deskew``
      - ck_core
-     - alignment FIFOs (four entries per lane), lane offsets, subchannel release, stall, two-entry skid buffer, read return to the controller
+     - alignment FIFOs (six entries per lane), lane offsets, subchannel release, stall, two-entry skid buffer, read return to the controller
      - 22,342
      - 6,051
    * - ``write_path``
@@ -184,13 +221,16 @@ A word passes seven register stages between the lane pins and the controller edg
 stage  clock    register                                        place
 ====== ======== =============================================== ==================================
 1      rck\ *i* capture of ``lane``\ *i*\ ``_dq`` and ``_vld``  south band, at the lane's pins
-2      rck\ *i* buffer entry and Gray write pointer             south band
-3, 4   ck_core  write-pointer synchronizer                      south band, beside the lane
-5      ck_core  pop into the lane's alignment FIFO              south band
-offset ck_core  wait in the alignment FIFO, 0 to 3 cycles       channel
+2      rck\ *i* buffer entry and Gray write pointer             middle band, mostly 50 to 90 um
+3, 4   ck_core  write-pointer synchronizer                      middle band, mostly 50 to 90 um
+5      ck_core  pop into the lane's alignment FIFO              middle band, mostly 50 to 90 um
+offset ck_core  0 to 4 cycles in the six-entry alignment FIFO    channel
 6      ck_core  subchannel release                              channel, centred in the subchannel
 7      ck_core  ``ctl_rd_data`` output register and skid buffer north side, above the lane
 ====== ======== =============================================== ==================================
+
+Heights are given above the die's south edge in the release 1.0 layout.
+Stages 2 to 5 were planned in the south band, but the placer put them in the middle band above their lane, with nearly a third of their registers more than half a lane column from the lane's ``rck`` pin (section Floorplan).
 
 Only valid words are written.
 The writer never stalls and never tests for a full buffer, because the PHY cannot stall.
@@ -205,12 +245,20 @@ Latency
 Let the word be launched at the lane pins at rck edge t.
 It is captured at t + T and written with its pointer at t + 2T.
 The first ck_core edge that samples the new pointer follows after φ, with δ < φ ≤ T + δ.
-Here δ is the crossing delay of the pointer bus with the first stage's setup time, under 650 ps because the bus is bounded at 600 ps.
+Here δ is the crossing delay of the pointer bus with the first stage's setup time, under 650 ps because the bus is bounded at 600 ps, and δ_min is the shortest delay of a pointer bit.
+A bit that changes inside the first stage's setup and hold window can be taken at either edge.
+In the kit's Liberty that window is under 35 ps at SS for slews up to 80 ps, and the budgets below take it as w = 50 ps.
 The pointer leaves the synchronizer one edge later, and the word is popped at the next edge, at t + 4T + φ.
 A lane's word becomes eligible for release ``LANE_OFFSET[i]`` cycles after it enters the alignment FIFO, and the last lane of a subchannel to become eligible is released at the next edge.
 The output register loads it one edge after that.
 The word therefore reaches ``ctl_rd_data`` 6T + φ after its launching edge, plus the offset of the subchannel's last eligible lane.
 This is the one-cycle window of Interface, section Read return, and φ moves within it with the phase between rck\ *i* and ck_core.
+
+Within an unbroken stream the release takes one beat per cycle, so it never moves earlier.
+When the lane that becomes eligible last drifts earlier through its sampling point, its words become eligible a cycle sooner but are still released at the same edges.
+Each later word of that lane then reaches ``ctl_rd_data`` 7T + φ after its launch, and the latency grows further as the phase moves on, until the stream's next gap lets the release wait for the words again.
+Until that gap the latency is at most 7T + δ plus the phase that the lane has moved earlier since the last gap, which the 750 ps phase range of Buffer residency keeps under 8T + 450 ps.
+A drift the other way moves the release later with the lane and keeps the window.
 
 The count holds between register clock edges, as in the testbench.
 In the placed design the window moves earlier by the difference between ck_core insertion and the lane's rck insertion, because the ports are timed at the pins.
@@ -220,23 +268,38 @@ Buffer residency
 
 The core pops each word as soon as its synchronized write pointer shows it and the lane's alignment FIFO has room.
 A word written at stage 2 is therefore read from its entry 2T + φ later, at most 3T + δ.
-Its entry is next written D words, or D·T, later.
-Since δ is less than T, 3T + δ is less than 4T, so depth 4 suffices at full rate with more than T - δ (about 300 ps) to spare.
+Its entry is next written D words later.
+Interface limits the change of a lane's phase over any ten consecutive rck cycles to Δ = 100 ps, so the rewrite comes at least D·T - Δ after the write at every depth.
+Since 3T + δ + Δ is less than 4T, depth 4 suffices at full rate with more than T - δ - Δ (about 200 ps) to spare.
+With a faster change the rewrite could come before the pop of a word that is popped in the first cycle that shows it.
+Such a word is not checked (Overrun and flush), so it would be delivered rewritten with no overrun declared.
 
 That bound needs every word to be popped in the cycle that first shows it.
-When a lane's phase drifts through its sampling point within one unbroken stream, its words are written at intervals slightly shorter than T, and at the crossing two words become visible at one ck_core edge.
-With one pop per cycle the second word, and every later word of that stream, would stay one cycle longer in the elastic buffer, up to 4T + δ, which is more than depth 4 holds.
-The core therefore pops both words in that cycle when the lane's alignment FIFO has room for two.
+When a lane's phase drifts earlier through its sampling point within one unbroken stream, its words are written at intervals slightly shorter than T, and at the crossing two words become visible at one ck_core edge.
+With one pop per cycle the second word, and every later word of that stream, would stay one cycle longer in the elastic buffer.
+The core therefore pops both words in that cycle when the lane's alignment FIFO has room for two after the cycle's release.
 The extra word is held in the alignment FIFO, where it adds one cycle to the lane's wait until the stream's next gap.
-This is the wait of 3 cycles after a drift that the next paragraph counts.
+A drift the other way leaves one edge without a word, which delays the subchannel's release by a cycle if that lane is the last to become eligible.
+The sampling point of a word is its lane's phase plus the delay of the pointer bit that its write changes, so a lane whose phase lies within the bit spread of its sampling point alternates between two pop cycles, with the same double pops and empty edges.
 The read pointer shown to the lane side advances one step per cycle, so its Gray code still changes one bit at a time and trails the core's pointer by a word after a double pop.
 
 The alignment FIFO must not push this back.
-At full rate a lane whose words wait w cycles for release holds w + 1 words in its alignment FIFO, one entered at each edge from its pop to its release.
-Four entries therefore hold any wait up to 3 cycles, provided that an entry released at an edge can be refilled at the same edge.
+At full rate a lane whose words wait w cycles for release holds w + 1 words in its alignment FIFO, one entered at each edge from its pop to its release, because an entry released at an edge can be refilled at the same edge.
 The wait of a lane is the cycle in which the subchannel's last lane becomes eligible, less the lane's pop cycle.
-With offsets at zero it is at most the spread of 2 cycles, and with offsets trained to the spread it is at most 3 cycles once a lane has drifted through its sampling point.
-Offsets larger than the spread make lanes wait longer, and each cycle of wait beyond 3 holds a word one cycle longer in the elastic buffer and takes one cycle from the stall tolerance below.
+Trained offsets make every lane eligible in the same cycle at the phases of the training, and the earliest lane then waits the spread of at most 2 cycles.
+Interface requires each lane's phase to stay within a range shorter than 750 ps, from the training to the end of the stream.
+This is T less the 150 ps spread bound of the pointer bus and the window w of the first stage.
+The sampling points of a lane's words, with the window in which a bit can resolve to either edge, then span less than one cycle, so each lane pops at most one cycle away from its trained pop cycle, earlier or later.
+The lanes drift independently, and in the worst case the earliest lane pops a cycle earlier while the latest lane pops a cycle later and moves the release a cycle later.
+The earliest lane then waits 2 + 1 + 1 = 4 cycles and holds 5 words.
+Offsets at zero give the same bound, with the spread taken at the start of the stream.
+A wider range would let a lane pop the words of one stream in three different cycles, and a lane that kept drifting would add a cycle of wait at every crossing.
+With a range just under T the earliest lane could pop two cycles early while the latest pops two cycles late, so the earliest lane fills its alignment FIFO with no stall and its words wait in the elastic buffer, where the rewrite of a waited word can fall inside the band of the waited-pop check (Overrun and flush).
+
+The alignment FIFO therefore has six entries.
+Five hold the wait of 4 cycles, and the sixth is a spare at the lane that binds, so that the first ready-low cycle of a stream is taken in the alignment FIFO and not in the elastic buffer.
+Without a stall no word stays in the elastic buffer beyond the cycle that shows it, at every depth.
+Offsets larger than the trained values make lanes wait longer, and each cycle of wait beyond 4 takes one cycle from the stall tolerance below.
 
 Stall tolerance
 ~~~~~~~~~~~~~~~
@@ -244,13 +307,15 @@ Stall tolerance
 ``ctl_rd_ready`` holds the output register directly from its pin, and a registered copy stops the release.
 The two-entry skid buffer takes the two beats that the release sends before the copy takes effect.
 The release then stops for as many cycles as ready was low, and within an unbroken full-rate stream the output never catches up, so every ready-low cycle leaves one more word queued on every lane.
-The queue first fills the alignment FIFO, which has 3 - w spare entries, and then the elastic buffer.
-A word may stay in the elastic buffer until just before its entry is rewritten, D·T after it was written, and without a stall it stays at most 3T + δ.
-The elastic buffer therefore absorbs k stall cycles as long as 3T + δ + kT < D·T, which holds for every phase when k ≤ D - 4.
-The lane that binds has a wait of 3 cycles and no spare alignment entries, so the stream tolerates D - 4 ready-low cycles at the least.
-This is 0 cycles at depth 4 and 2 cycles at the planned depth of 6.
+The queue first fills the alignment FIFO, which has 5 - w spare entries, and then the elastic buffer.
+The lane that binds has a wait of 4 cycles and one spare entry, so its first ready-low cycle costs nothing and each later one holds its words one cycle longer in the elastic buffer.
+After k ready-low cycles, with k at least 1, a word of that lane leaves its entry at most 3T + δ + (k - 1)T after it was written, and its entry is rewritten at least D·T - Δ after it was written.
+The word leaves its entry (D - 2 - k)T - δ - Δ before the rewrite.
+The waited-pop check of Overrun and flush needs more than T - δ_min + w here, and this holds for every phase and bit skew when k ≤ D - 4.
+At k = D - 4 the word leaves 2T - δ - Δ before the rewrite.
+The stream therefore tolerates D - 4 ready-low cycles, which is 0 cycles at depth 4 and 2 cycles at the planned depth of 6.
 Each cycle in which a subchannel's lanes receive no word lets every queue shrink by one, so it returns one cycle of the allowance.
-Interface gives the rule per depth for the controller.
+Interface gives the rule per depth for the controller, with its conditions on offsets and phase.
 
 Overrun and flush
 ~~~~~~~~~~~~~~~~~
@@ -258,20 +323,40 @@ Overrun and flush
 The synchronized write pointer lags the real one by up to 2T + δ, so a test of the visible lead against D misses an overrun of one or two words.
 The core therefore also checks each pop.
 The pop of pointer p reads entry p mod D at a ck_core edge E.
-A write of pointer p + D before E rewrote the entry, and that write becomes visible in the synchronized pointer after edge E + 2 at the latest.
-The check compares p with the synchronized pointer held after edge E + 2 and declares an overrun when the pointer leads p by more than D.
-It cannot tell a rewrite just before E from one just after it, because both reach the synchronizer's first stage at edge E + 1.
-A word popped in the first cycle that shows it has stayed at most 3T + δ, so its entry is intact at every depth, but at depth 4 the pointer of its rewrite can reach the synchronizer just before edge E + 1 in the worst phase, and earlier still while the lane's phase drifts.
-The check is therefore made only for words that waited at least one cycle after they were shown, which are exactly the words whose pointer the delayed binary write pointer already holds at the pop.
-This is the check three cycles after a pop in Interface, counting the cycle in which the pop is issued.
-With equal delays on the pointer bits, the value p + D + 1 reaches the synchronizer after edge E + 1 inside the stall tolerance, so no overrun is declared.
-In the worst phase at the full tolerance this margin is only the difference between the delays of the two pointer bits involved, which the 150 ps spread bound limits.
-Comparing one edge later would declare overruns inside the tolerance.
+Its entry is rewritten by the write of pointer p + D, which moves the write pointer to p + D + 1.
+The check compares p with the pointer that the synchronizer's first stage took at edge E + 1, which the delayed binary write pointer holds three cycles after the pop, and declares an overrun when that pointer leads p by more than D.
+A rewrite before E reaches the first stage by edge E + 1 because δ is less than T, so it is always declared.
+A rewrite up to T - δ_min + w after E can still be taken by the first stage at the same edge, so the check may also declare it although the word was read intact.
+This band after the pop is the check's only uncertainty.
+
+A word popped in the first cycle that shows it has stayed at most 3T + δ, and its entry is rewritten at least D·T - Δ after the write, so the entry is intact at every depth.
+At depth 4 its rewrite can still fall inside the band, so the check is made only for words that waited at least one cycle after they were shown.
+These are exactly the words whose pointer the delayed binary write pointer already holds at the pop.
+The second word of a double pop is popped in the cycle that shows it and is not checked either.
+Inside the stall tolerance a word waits in the elastic buffer only at a lane whose alignment FIFO is full, and it leaves its entry at least 2T - δ before the rewrite (Stall tolerance).
+The band ends T - δ_min + w after the pop, so the rewrite misses it by at least T - (δ - δ_min) - w - Δ.
+Within the 150 ps spread bound of the pointer bus δ - δ_min is at most 150 ps + w, so the margin is more than 600 ps.
+With the bits of one bus 600 ps apart it is still more than 150 ps, so no overrun is declared inside the tolerance.
+Beyond the tolerance a rewrite can fall in the band, and an overrun may then be declared for a word that was read intact.
 
 An overrun sets the lane's sticky overflow status and starts a flush of its subchannel.
 A flush, and the end of either reset, start a drain.
-The core pops and discards every word that becomes visible on the subchannel's lanes until all ten have been quiet for ``DRAIN`` cycles, and then restarts them together from empty buffers, so that a spread wider than the gap cannot leave the lanes a word apart.
-The lane side also compares its write pointer with the synchronized read pointer and keeps a sticky lap alarm as a diagnostic.
+The core pops and discards every word that becomes visible on the subchannel's lanes until all ten lanes have been quiet for ``DRAIN`` + 1 cycles in a row, and then restarts them together from empty buffers, so that a spread wider than the gap cannot leave the lanes a word apart.
+A cycle is quiet when no lane of the subchannel shows a word that it has not popped, so a backlog of shown words keeps the drain running while it is popped one word a cycle.
+Inside a stream a lane is quiet for at most one cycle in a row, at the empty edge of a drift later, because the sampling points of its words span less than a cycle.
+Any ``DRAIN`` of 1 or more therefore ends a drain only in a gap that all ten lanes share, and the limit that binds is the read latency of Interface, section Flush and drain.
+A drain pops one word a cycle, so after a phase crossing, or after an overrun that left more than two shown words in a buffer, drained words wait in their entries and can meet the waited-pop check with no rewrite.
+Pops made while the subchannel drains are therefore left out of the waited-pop check, since every drained word is discarded, and only the lead test of the visible write pointer judges them.
+That test declares a lap only when the synchronized pointer, which lags the real one, already leads by more than D, so a drain declares only real overruns, and a rewrite of a drained word by one or two words goes undeclared.
+A pop made before the drain started is checked as usual, also when its result arrives during the drain, and an overrun found then sets the lane's overflow status and starts the drain again.
+The drain state reaches each lane receiver as a registered level, and a drain ends only after ``DRAIN`` quiet cycles, so every pop of the drain is marked and every pop after it is checked.
+
+The lane side compares its write pointer, delayed one rck cycle, with the read pointer that it receives through its synchronizer, and keeps a sticky lap alarm as a diagnostic.
+The received pointer is the shown pointer as the first stage sampled it, which trails the core's read pointer by a word after a double pop.
+Between that sample and the compared write pointer the lane writes at most two more words, because the bus delay is less than a cycle.
+Inside the stall tolerance a word stays in the elastic buffer less than (D - 1)T - Δ, or 4T - Δ at depth 4, so at most D - 1 words (4 at depth 4) are written and unread at any time.
+The lane therefore sees a lead of at most D + 2, or 7 at depth 4, and the alarm is set only at a lead above D + 4.
+The lead is counted modulo 2D, so at depth 4 the alarm is never set.
 The registers and rules are given in Interface, section Read return.
 
 Training path
@@ -310,7 +395,7 @@ The controller and PHY ports are timed against the mean arrival of the ck_core t
 interface                 budget at SS                          placement
 ========================= ===================================== ==========================================
 lane inputs               capture insertion about 130 ps + wire capture registers at the lane pins
-PHY outputs               about 480 ps clock to pin             output registers at the south pins
+PHY outputs               about 480 ps clock to pin             output registers (planned at the south pins)
 controller links          about 430 ps each way                 link registers at the north pins
 Gray pointer buses        under 100 ps (planned)                synchronizers within 20 um of their source
 other crossings           600 ps                                reset buffered along the south band
@@ -326,7 +411,8 @@ Lane inputs
 PHY outputs
   The output delay of 380 ps leaves 572 ps of the cycle.
   Taking off 30 ps of uncertainty, 40 ps for a register clocked up to half the 80 ps skew after the tree's mean, and about 18 ps of derate on the 350 ps insertion leaves about 480 ps for clock-to-output and wire.
-  The write-data and delay-update output registers sit at the south pins.
+  The write-data and delay-update output registers were planned at the south pins.
+  The release 1.0 layout holds 4 of the 642 within 10 um of the south edge and most of them between 50 and 90 um (section Floorplan), and the outputs meet their output delay from there, since sign-off's worst setup slack was +110 ps (run 046).
 
 Controller links
   The input and output delays of 430 ps leave 522 ps, and the same deductions leave about 430 ps each way, so the link registers sit at the north pins.
@@ -368,9 +454,8 @@ The floorplan takes that outline as given, so a later RTL change moves the utili
 ========== ================== ====================================================================
 band       height             contents
 ========== ================== ====================================================================
-south      about 11 um        20 lane columns of 30 um in lane order with capture, buffers,
-                              core-side synchronizers, write-path output registers and pattern
-                              LFSRs
+south      about 11 um        20 lane columns of 30 um in lane order with the lane pins and most
+                              of the capture registers
 middle     84 um              five slices of four lanes, each with two error maps, one edge table
                               and their logic in channels between them
 north side within the middle  ``ctl_rd_data`` registers and skid buffer, write-path input
@@ -385,6 +470,27 @@ The table faces the edge finder's channel.
 The three macros take 66.7 um of the slice's width, which leaves about 53 um for halos and channels.
 The tables sit at the south of the middle band and leave about 37 um above each for north-side registers.
 Offset, eligibility and release registers use the remaining channel space, with each subchannel's release centred in its half.
+
+The floorplan gives the lane receivers no region of their own, and the placer put most of their registers in the middle band, where the deskew stage's registers also lie.
+The table gives the lane receiver registers of the release 1.0 final DEF by height above the die's south edge (``make lane_places``, on the layout of run 044 as run 046 rebuilt it).
+The south band runs from 2.2 to 13.2 um, and the macros start at 15.4 um.
+
+============== ====== ======= ========= ========= ======== ==================
+registers      count  < 10 um 10-50 um  50-90 um  > 90 um  off their column
+============== ====== ======= ========= ========= ======== ==================
+capture        660    445     100       115       0        41
+buffer entries 3,840  483     796       2,561     0        1,086
+pointers       980    8       199       732       41       517
+synchronizers  440    0       89        303       48       232
+overrun, lap   440    0       86        302       52       267
+all            6,360  936     1,270     4,013     141      2,143
+============== ====== ======= ========= ========= ======== ==================
+
+A register is off its column when it lies more than half a lane column (15.3 um) from its lane's ``rck`` pin in x.
+The capture registers of every lane but lanes 2, 7 and 18 are mostly in the lowest 10 um, and the buffer entries of lanes 8, 9 and 12 are there too.
+The entries of the other lanes lie between 10 and 90 um, more than three quarters of them above 50 um, and the pointers and synchronizers of lane 0 lie along the north side, above 90 um.
+Each lane tree therefore spans most of the block's height, while its insertion and skew stay within their targets.
+The write-path output registers and the pattern LFSRs, which the plan put in the south band, also lie in the middle band and along the north side, 4 of 642 and none of 640 in the lowest 10 um.
 
 Macros
 ~~~~~~
@@ -430,7 +536,9 @@ Below each tap the tree builder balances the registers and macro clock pins of t
 The SRAM clock pins are not given a separate macro tree but hang on their column's register tree.
 The insertion over the strip is estimated at about 360 ps against the 350 ps cap, so the trunk is tried on the first placed design.
 
-Each lane tree is built alone from its pin and mux, within its 30 um column, and kept shallow for capture hold.
+Each lane tree is built alone from its pin and mux and kept shallow for capture hold.
+It is not held to the lane's 30 um column.
+In the release 1.0 layout the registers on the lane trees lie up to 106 um above the south edge and up to 166 um from their lane's ``rck`` pin in x, and 1,450 of the 5,140 lie more than half a column from it, while the trees stay within 177 to 254 ps of insertion and 5 to 17 ps of skew at SS (run 046).
 The ck_scan tree runs from the west pin along the south band to the 20 lane muxes and up to the ck_core mux.
 
 Scan
@@ -473,3 +581,22 @@ Release 1.0 contains the RTL frozen at commit cfbf6dd with the changes below, ea
    * - e650900, 3e9c95b
      - The hand-off SDCs stand alone, the views come from sign-off's extraction, and the Liberty views are judged against the flat layout.
      - A chip team's timer has no copy of the installed constraint script that the constraints source, and sign-off does not judge the views (run 041).
+
+Release 1.1 is a functional ECO on the release 1.0 layout.
+The frozen RTL stays as it is, and the change is a patch to it.
+It fixes the four faults that the design review of the two-word pop found (Design review, section Review of the two-word pop, rows P1 to P4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - change
+     - reason
+   * - Each lane's alignment FIFO has six entries instead of four (Buffer residency).
+     - With the lanes drifting independently the earliest lane can wait 4 cycles, which a four-entry FIFO cannot hold at full rate (P2). The sixth entry takes the first ready-low cycle at the binding lane, so that the waited-pop check clears its band at the stated tolerance (P1).
+   * - Pops made during a drain are left out of the waited-pop check, and each lane receiver has the drain state of its subchannel as an input (Overrun and flush).
+     - With one pop per cycle a drained word waited in its entry after a phase crossing, or behind the backlog of an overrun, and met the waited-pop check, so drains declared overruns that did not happen (P4).
+   * - The lap alarm is set only at a lead above D + 4 (Overrun and flush).
+     - The read pointer seen from the lane trails the core's, so the lane saw leads above D inside the stall tolerance with no lap (P3).
+   * - Interface states that each lane's phase stays within a range shorter than 750 ps, from the training of the offsets to the end of the stream, and changes by less than 100 ps over any ten consecutive rck cycles. The stall tolerance per depth is unchanged.
+     - The wait bound of 4 cycles rests on the range, which leaves room for the bit spread and the first synchronizer stage's setup and hold window, and the residency and check margins rest on the rate (Design review, section Review of the release 1.1 fix, rows F1 and F7).
