@@ -8,7 +8,11 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # test clock muxes select ck_scan for every register
 set_case_analysis 1 [get_ports scan_mode]
 # the chains shift, so every scan flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
+# The enable is held at the scan flops' own pins and not at scan_en, because OpenSTA passes no
+# clock through an entry clock gate whose test enable is held at 1. The gates' test enables
+# follow scan_en, which is timed like scan_in below. With the Liberty views this line finds no
+# pin and is left out, since the views were written under it.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -23,27 +27,28 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 
 # tester ports, against the mean arrival of the scan tree
 # the ck_scan budgets below count from one register clock pin, the one nearest the mean
-# arrival of the ck_scan tree at both corners of the routed layout, with scan_en free
+# arrival of the ck_scan tree at both corners of the routed layout, under these constraints
 # With the Liberty views, count them from the view's ck_scan pin plus the late arrival
 # below for each -max delay and the early arrival for each -min delay.
-# ck_scan at slow: mean 427.1 ps over the registers, reference pin early 397.112 late 456.716 ps
-# ck_scan at fast: mean 292.2 ps over the registers, reference pin early 273.046 late 311.668 ps
-# A timer that passes no clock through a clock gate with its test enable at 1 leaves
-# 6400 registers behind the lane and alignment entry gates without a clock here.
+# ck_scan at slow: mean 433.4 ps over the registers, reference pin early 403.130 late 463.023 ps
+# ck_scan at fast: mean 297.2 ps over the registers, reference pin early 277.888 late 317.130 ps
 
-set_input_delay -clock ck_scan -reference_pin [get_pins {u_deskew.g_output[5].output_word[29]$_DFFE_PP_/CLK}] -max 3000 [get_ports scan_in*]
-set_input_delay -clock ck_scan -reference_pin [get_pins {u_deskew.g_output[5].output_word[29]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_in*]
-set_output_delay -clock ck_scan -reference_pin [get_pins {u_deskew.g_output[5].output_word[29]$_DFFE_PP_/CLK}] -max 3000 [get_ports scan_out*]
-set_output_delay -clock ck_scan -reference_pin [get_pins {u_deskew.g_output[5].output_word[29]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_out*]
+set_input_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[0][435]$_DFFE_PP_/CLK}] -max 3000 [get_ports scan_in*]
+set_input_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[0][435]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_in*]
+# scan_en reaches only the entry clock gates' test enables here
+set_input_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[0][435]$_DFFE_PP_/CLK}] -max 3000 [get_ports scan_en]
+set_input_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[0][435]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_en]
+set_output_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[0][435]$_DFFE_PP_/CLK}] -max 3000 [get_ports scan_out*]
+set_output_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[0][435]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_out*]
 
 # functional ports toggle with the shift and are held or ignored by the tester; the functional
 # clock ports are deselected by every test clock mux
 set functional_inputs [get_ports {ck_core rck* lane*_dq* lane*_vld ctl_rd_ready ctl_wr_* ctl_cmd_ready ctl_pkt_in_valid ctl_pkt_in_last ctl_pkt_in_data* ctl_pkt_out_ready}]
-set_input_delay -clock ck_scan -reference_pin [get_pins {u_deskew.g_output[5].output_word[29]$_DFFE_PP_/CLK}] -max 3000 $functional_inputs
-set_input_delay -clock ck_scan -reference_pin [get_pins {u_deskew.g_output[5].output_word[29]$_DFFE_PP_/CLK}] -min 0 $functional_inputs
+set_input_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[0][435]$_DFFE_PP_/CLK}] -max 3000 $functional_inputs
+set_input_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[0][435]$_DFFE_PP_/CLK}] -min 0 $functional_inputs
 set functional_outputs [get_ports -filter "direction == output" {ctl_* phy_*}]
-set_output_delay -clock ck_scan -reference_pin [get_pins {u_deskew.g_output[5].output_word[29]$_DFFE_PP_/CLK}] -max 3000 $functional_outputs
-set_output_delay -clock ck_scan -reference_pin [get_pins {u_deskew.g_output[5].output_word[29]$_DFFE_PP_/CLK}] -min 0 $functional_outputs
+set_output_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[0][435]$_DFFE_PP_/CLK}] -max 3000 $functional_outputs
+set_output_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[0][435]$_DFFE_PP_/CLK}] -min 0 $functional_outputs
 
 # asynchronous resets
 set resets [get_ports {rst_core_n rst_phy_n}]
