@@ -1,6 +1,6 @@
 diff -ru a/tb/balsamroot_tb.sv b/tb/balsamroot_tb.sv
---- a/tb/balsamroot_tb.sv	2026-12-24 15:56:18.886471124 +0000
-+++ b/tb/balsamroot_tb.sv	2026-12-24 15:56:27.549848842 +0000
+--- a/tb/balsamroot_tb.sv	2026-12-24 16:46:29.759117675 +0000
++++ b/tb/balsamroot_tb.sv	2026-12-24 16:46:37.671588985 +0000
 @@ -1154,8 +1154,8 @@
                     u_reads.max_latency_ps));
    endtask
@@ -33,16 +33,54 @@ diff -ru a/tb/balsamroot_tb.sv b/tb/balsamroot_tb.sv
      end
      if ((lap[19:0] & lap_seen) != lap_seen) begin
        fail($sformatf("stall of %0d cycles: LANE_LAP %h cleared lanes %h without a reset", low, lap[19:0],
-@@ -1269,7 +1267,7 @@
+@@ -1268,8 +1266,45 @@
+     expect_clean(what);
    endtask
  
++  // from empty buffers with ready low throughout, each lane pops its first six words into its alignment FIFO
++  // as in a stream without a stall, so it sees a lead of at most D + 2 until it sees the sixth pop and of at
++  // most N - 6 after it, and a burst of N = D + 10 words must therefore leave LANE_LAP clear
++  task automatic burst_episode(int words);
++    logic [63:0] overflow;
++    logic [63:0] flush;
++    logic [63:0] lap;
++    clear_status_counts();
++    u_resets.drain_expected = 1'b1;
++    u_controller.ready_plan.delete();
++    repeat (words + 100) begin
++      u_controller.ready_plan.push_back(1'b0);
++    end
++    u_controller.ready_mode = u_controller.READY_PLAN;
++    stream(words);
++    quiesce(600, $sformatf("burst of %0d words with ready low", words));
++    u_controller.ready_mode = u_controller.READY_HIGH;
++    u_resets.drain_expected = 1'b0;
++
++    reg_read(REG_LANE_OVERFLOW, overflow);
++    reg_read(REG_FLUSH, flush);
++    reg_read(REG_LANE_LAP, lap);
++    note($sformatf("burst of %0d words with ready low: FLUSH %b, LANE_OVERFLOW %h, LANE_LAP %h", words,
++                   flush[1:0], overflow[19:0], lap[19:0]));
++    if (lap[19:0] != '0) begin
++      fail($sformatf("burst of %0d words with ready low: LANE_LAP %h, but no lane can lead by more than D + 4",
++                     words, lap[19:0]));
++    end
++    reg_write(REG_LANE_OVERFLOW, 64'hf_ffff);
++    reg_write(REG_FLUSH, 64'h3);
++
++    clear_status_counts();
++    stream(60);
++    quiesce(300, "stream after the burst");
++    expect_clean("stream after the burst");
++  endtask
++
    // lanes 1 and 19 are moved two cycles ahead of the rest of their subchannels, 1 ps a cycle, so
 -  // that they alone wait two cycles. A stall of D - 1 cycles then stops their pops for D - 2 cycles
 +  // that they alone wait two cycles. A stall of D + 1 cycles then stops their pops for D - 2 cycles
    // and leaves one word in their buffers beyond D cycles, while the other lanes stay well inside.
    // Only the check after the pop can see an overrun of one word.
    task automatic lone_overrun();
-@@ -1284,10 +1282,10 @@
+@@ -1284,10 +1319,10 @@
      end
      u_phy.shift_from = core_cycle();
      cycles(most + 20);
@@ -55,7 +93,7 @@ diff -ru a/tb/balsamroot_tb.sv b/tb/balsamroot_tb.sv
      end
    endtask
  
-@@ -1393,16 +1391,17 @@
+@@ -1393,16 +1428,17 @@
      end
      reg_write(REG_LANE_OFFSET, 64'h0);
  
@@ -78,7 +116,7 @@ diff -ru a/tb/balsamroot_tb.sv b/tb/balsamroot_tb.sv
        end
      end
  
-@@ -1424,14 +1423,14 @@
+@@ -1424,15 +1460,16 @@
      wait_ready(400, "rst_phy_n after the stalls");
      cycles(4);
      reg_expect(REG_LANE_LAP, 64'h0, 64'hffff_ffff_ffff_ffff, "LANE_LAP after rst_phy_n");
@@ -93,9 +131,11 @@ diff -ru a/tb/balsamroot_tb.sv b/tb/balsamroot_tb.sv
 -    lap_due = '0;
 +    overran = '0;
      lap_seen = '0;
++    burst_episode(depth + 10);
  
      // stalls of exactly the tolerance with every lane at each phase step
-@@ -1692,7 +1691,7 @@
+     tolerance_sweep();
+@@ -1692,7 +1729,7 @@
    endtask
  
    // lanes l and l + 10 are two cycles ahead of the rest, so that they alone wait two cycles, and a
@@ -104,7 +144,7 @@ diff -ru a/tb/balsamroot_tb.sv b/tb/balsamroot_tb.sv
    // rewritten before the pop, but the lead test sees the rewrite only from D cycles on, so the check
    // after the pop must flag it. +lone_lag=N puts the rck edges N ps after ck_core.
    task automatic lone_overruns(int lag_ps);
-@@ -1704,11 +1703,11 @@
+@@ -1704,11 +1741,11 @@
          target_ps[lane] = lag_ps + ((lane % 10 == lone) ? 0 : 2 * int'(period_ps)) - lane_bias_ps[lane];
        end
        move_lanes(target_ps, 3);

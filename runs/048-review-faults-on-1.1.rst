@@ -161,3 +161,35 @@ The new ``eco/tb.patch`` was not run against release 1.0, whose bench is the loc
 Of the bench build with the old patch on 3923130 only the stalls run counts, because the other runs were started outside the work tree and lacked their reference files.
 The rewrite flag still counts a write at the rck edge before the pop's ck_core edge, with no data-path delay from the entry.
 The patched design was not synthesized, laid out or checked for equivalence here, and sign-off was not run on it.
+
+Lap alarm lead on lane 15
+-------------------------
+
+The mutant check of sign-off on the patched design left one survivor in the lap alarm of lane 15, bit 1 of the wrap-around add of the ``lead`` function stuck at 1.
+The stuck bit can only raise a wrapped lead, by two where bit 1 is clear, so it sets ``LANE_LAP`` early and never suppresses it.
+At depth 6 it turns a lead of 9 into 11, the one lead that sets the alarm, and in the stalls run lane 15 reached 9 only in episodes where it overran, which the bench allowed.
+In the stall sweep with the previous ``eco/tb.patch`` the mutant showed only as one more alarm bit in an episode where every lane overran::
+
+    patched RTL  [8389977 ps] stall of 10 cycles: FLUSH 11, LANE_OVERFLOW fffff, LANE_LAP 000ab, 340 and 280 words lost
+    mutant       [8389977 ps] stall of 10 cycles: FLUSH 11, LANE_OVERFLOW fffff, LANE_LAP 080ab, 340 and 280 words lost
+
+The stalls run now adds one burst after the ``rst_core_n`` check of ``LANE_LAP``: D + 10 reads into empty buffers with ``ctl_rd_ready`` held low throughout, after which ``LANE_LAP`` must read zero on every lane.
+Each lane pops its first six words into its alignment FIFO as it would without a stall, so until it sees the sixth pop its lead is at most D + 2 (Interface, section Stall tolerance), and after it at most N - 6, which is D + 4.
+The mutant was made on a copy of ``build/eco/src/rtl`` with ``tests/cases/lane_lap_lead_bit1_stuck.sed``, which gives the lane receiver a parameter that sets the stuck bit in the lap alarm's lead only, enabled for lane 15 alone.
+The bench was built from ``build/eco/src`` after ``make eco_src`` with the new patch (git blob 69697ab, sha256 ba8b9b79), in ``build/mutantwork``:
+
+=========================  ======================  ======================
+run                        previous tb.patch       new tb.patch
+=========================  ======================  ======================
+bench, patched RTL         12 of 12 pass           12 of 12 pass
+stalls, mutant of lane 15  pass                    fail, 6 errors
+=========================  ======================  ======================
+
+On the patched RTL every lane overruns in the burst and none shows the alarm, and on the mutant lane 15 does::
+
+    [13326097 ps] burst of 16 words with ready low: FLUSH 11, LANE_OVERFLOW fffff, LANE_LAP 00000
+    BENCH FAIL at 13326097 ps: burst of 16 words with ready low: LANE_LAP 08000, but no lane can lead by more than D + 4
+
+The other errors follow from the sticky alarm of lane 15, which the lone-lane episodes then see on a lane that did not overrun.
+A wrapped lead of 9 needs lane 15's read pointer at 9 of its 12 values when the burst stops its pops, so an earlier change of the stalls run that moves the pointers can hide the mutant again.
+Only the stalls run was run on the mutant, and the mutant check of sign-off was not rerun.
