@@ -44,3 +44,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 044,2026-12-24,cd8e390,signoff,109.6,0,10.0,0,,,"chains start on ungated registers, 39 lockup latches; ECO 78 buffers on 69 pins and two resized drivers; sign-off timing and electrical pass (record 044)"
 045,2026-12-24,7f05f80,signoff,109.6,0,10.0,0,0,38812,"whole sign-off run with --record on run 044's layout: SIGNOFF PASS, 28 checks; mutants 27 of 30 and 18 of 20 with three new survivors in the read logic (record 045)"
 046,2026-12-24,ac39aa8,signoff,109.6,0,10.0,0,0,38812,"make signoff with --release in a fresh clone: layout byte for byte run 044's, views rebuilt and read back, SIGNOFF PASS with 30 checks (lock, record, rebuilt compared), own checks and model check pass; release 1.0 (record 046)"
+047,2026-12-24,8be4c81,rtl,,,,,,,"review cases P1 to P4 on release 1.0 with a per-bit pointer bus model and a rewrite flag (make readpath_review, seed 21): 11 of 37 runs pass; P1 fails at depths 4 to 10, P2 at 4 and with D - 4 ready-low cycles at 6 to 10, false LANE_LAP at every depth, P4 at 4 after either reset and at 4 and 6 after a forced overrun (record 047)"
+048,2026-12-24,3ba9ab0,rtl,,,,,,,"review cases on the release 1.1 RTL: 37 of 37 pass with eco/rtl.patch 3923130 (sha256 7203bc46, drain input of the lane receiver) as with b975bbf, 35 of 37 with ddb4861; oracle accepts undeclared rewrites of words popped during a drain, fails their delivery, and counts words without the modulus 2D; release 1.0 still 11 of 37; make readpath 80 of 80 on each; bench 12 of 12 on 3923130 with eco/tb.patch requiring overruns from D + 1 (lane 0, lone lanes) and D + 3 (subchannel B) (record 048)"
