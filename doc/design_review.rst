@@ -162,12 +162,12 @@ Run 048 ran two earlier versions of the patch, and no read-path or bench run of 
      - Depth 4, one lane, pointer bits at 600 ps, and the lane's phase stepping 450 ps earlier over four beats, inside the range. Word 49 is popped in the first cycle that shows it, which is not checked, 116 ps after word 53 rewrote its entry, and two rewritten beats are delivered with no overrun.
      - high
      - Interface limits a lane's phase change to less than 100 ps over any ten consecutive rck cycles. Buffer residency, Stall tolerance and Overrun and flush subtract it, which leaves more than 200 ps at depth 4 for a word popped in its first cycle and more than 150 ps in the waited-pop check with the bits 600 ps apart.
-     - No test yet. The reviewer's cycle model was run with phase steps of 99 ps every ten cycles over 740 ps, either way, at depths 4 to 10, with bus delays of 0 to 150 ps and of 600 ps and with 0 or D - 4 ready-low cycles. None of its 1,568 runs declared an overrun or lap alarm or delivered a rewritten word, while the case at the left still failed.
+     - Read-path cases F1-earlier, F1-later, F1-step, F1-bus0 and F1-stall (the last eligible lane) and F1-bind150, F1-bind600 and F1-bind-skew (the binding lane of P1 with D - 4 ready-low cycles), each stepping 99 ps in every ten cycles at depths 4 to 10, declare no overrun, flush or lap alarm and deliver no rewritten word (run 052). The case at the left, run once at depth 4 as F1-outside, still delivers a rewritten word with no overrun (run 052). The reviewer's cycle model was run with phase steps of 99 ps every ten cycles over 740 ps, either way, at depths 4 to 10, with bus delays of 0 to 150 ps and of 600 ps and with 0 or D - 4 ready-low cycles. None of its 1,568 runs declared an overrun or lap alarm or delivered a rewritten word, while the case at the left still failed.
    * - F2
      - Depth 6, one lane, bits at 600 ps, the phase drifting 1 ps a cycle earlier over 400 ps. After the lane crosses its sampling point every later beat of the stream arrives 7T + φ after launch, up to 7T + 970 ps, which is 320 ps past the window that Interface said holds through the drift.
      - medium
      - Latency and Interface state that the release never moves earlier within a stream, so after the last-eligible lane crosses earlier each later beat takes a cycle more until the next gap. The bound grows by the phase moved since the last gap, to under 8T + 450 ps inside the 750 ps range, and the claim that the window holds through the drift is removed.
-     - No test yet.
+     - Read-path cases F2-drift (400 ps) and F2-range (740 ps) check every beat against the grown bound, and F2-steady and the second stream of each against the window, at depths 4 to 10 (run 052). The latest beat came 8T + 337 ps after its launch.
    * - F3
      - Interface compared the popped pointer with the second synchronizer stage after the third edge following the pop, a cycle later than Specification. At depth 6 with a two-cycle wait that rule declares an overrun for a word read 1,215 ps before its rewrite, and with one lane's bits 300 ps apart it does so inside the tolerance.
      - medium
@@ -187,12 +187,12 @@ Run 048 ran two earlier versions of the patch, and no read-path or bench run of 
      - Depth 4, three lanes, offsets 0, 0 and 3 while lane 2's arrival value is 0, and the lanes drifting 400 ps apart. Lane 0 needs 8 entries and overruns with ready high, and the flush drops 312 of 700 beats, although Interface said that a wrong offset costs latency and never data.
      - low
      - Interface gives the range of ``LANE_OFFSET`` (0 to 3 cycles) and states that an offset beyond the precondition takes cycles from the stall tolerance and can overrun its lane and flush the subchannel with ready high.
-     - No test yet.
+     - Read-path cases F6-ready and F6-stall at depths 4 to 10 record the behaviour with offset 3 on a lane whose arrival value is 0 and two lanes crossing their sampling edges 500 ps apart, and no overrun or flush was declared and every word was delivered (run 052).
    * - F7
      - Depth 6, one lane, bits at 450 to 600 ps, 20 ps setup and 10 ps hold, and the phase moving 800 ps earlier inside the 802 ps range. A bit inside the first stage's window resolves to either edge, so the lane pops in three different cycles after launch and the binding lane can lose its spare entry. The stated check margin of more than 800 ps also left out the setup time.
      - low
      - The range is shorter than 750 ps, T less the 150 ps bit spread and 50 ps for the first stage's setup and hold window, which the kit's Liberty gives as under 35 ps at SS for slews up to 80 ps. The check margin is restated as T - (δ - δ_min) - w - Δ, more than 600 ps within the spread bound. This replaces the 802 ps of row P2.
-     - No test yet.
+     - Read-path case F7-window at depths 4 to 10, with bits at 450 to 600 ps resolving either way inside a 20 ps setup and 10 ps hold window, the binding lane moving 740 ps earlier and then D - 4 ready-low cycles: no overrun, flush or lap alarm (run 052).
    * - F8
      - Quiet was not defined. At depth 6 with three lanes, 12 ready-low cycles and traffic stopping after beat 119, reading quiet as no newly visible word with ``DRAIN`` at 4 leaves beats 118 and 119 in the elastic buffers past the drain, and they are delivered ahead of the next stream.
      - low

@@ -64,15 +64,53 @@ review.P4-phy-reset  := $(REVIEW_DRAIN) +burst=48 +gap=8 +event=1
 review.P4-core-reset := $(REVIEW_DRAIN) +burst=48 +gap=8 +event=2
 review.P4-overrun    := $(REVIEW_DRAIN) +burst=24 +gap=8 +event=3
 
+# review of the fix. A last eligible lane with 600 ps bits steps 99 ps in every ten cycles, as 33 ps in
+# three cycles to keep the rck low time; the binding lane of P1 does the same with its stalls
+REVIEW_STEP := +test=6 +geometry=1 +flat=1 +bind_lane=3 +bind=30 +arrive=850 +burst=64 +gap=12 +cycles=3000 \
+  +move=33 +move_cycles=3 +move_period=10
+REVIEW_BIND_STEP := +test=6 +geometry=1 +bind_lane=0 +bind=0 +bus=550 +arrive=100 +lag=400 +burst=40 +gap=12 \
+  +burst_stall=1 +tolerance_stall=1 +cycles=3000 +move_earlier=1 +move=33 +move_cycles=3 +move_period=10
+review.F1-earlier    := $(REVIEW_STEP) +bind_bus=600 +bus=600 +move_earlier=8
+review.F1-later      := $(REVIEW_STEP) +bind_bus=600 +bus=600 +move_later=8
+review.F1-step       := +test=6 +geometry=1 +flat=1 +bind_lane=3 +bind=30 +arrive=850 +burst=64 +gap=12 +cycles=3000 \
+  +bind_bus=600 +bus=600 +move_earlier=8 +move=99 +move_cycles=1 +move_period=10
+review.F1-bus0       := $(REVIEW_STEP) +bind_bus=0 +bus=0 +move_earlier=8
+review.F1-stall      := $(REVIEW_STEP) +bind_bus=600 +bus=600 +move_earlier=8 +burst_stall=1 +tolerance_stall=1
+review.F1-bind150    := $(REVIEW_BIND_STEP) +bind_bus=150
+review.F1-bind600    := $(REVIEW_BIND_STEP) +bind_bus=600
+review.F1-bind-skew  := $(REVIEW_BIND_STEP) +bind_bus=0 +skew=600
+
+# the same lane drifts 1 ps a cycle earlier through its sampling edge in the first of two streams
+REVIEW_LATE := +test=6 +geometry=1 +flat=1 +bind_lane=3 +bind=30 +bind_bus=600 +arrive=850 +bus=600 +latency_check=1
+review.F2-steady     := $(REVIEW_LATE) +burst=400 +gap=12 +cycles=1200
+review.F2-drift      := $(REVIEW_LATE) +move_earlier=8 +move_total=400 +burst=400 +gap=12 +cycles=1200
+review.F2-range      := $(REVIEW_LATE) +move_earlier=8 +move_total=740 +burst=800 +gap=40 +cycles=1600
+
+# offset 3 on lane 2, whose arrival is 0, with lanes 0 and 2 crossing their sampling edges 500 ps apart;
+# overruns and flushes may be declared, rewritten or lost words may not be delivered unreported
+REVIEW_OFFSET := +test=6 +geometry=1 +flat=1 +arrive=740 +bind_lane=0 +bind=100 +bind_bus=600 +bus=600 \
+  +offset_lane=2 +offset_value=3 +overrun_allowed=1 +move_earlier=1 +move_later=4 +move_total=250 +burst=700 +gap=12 \
+  +cycles=1400
+review.F6-ready      := $(REVIEW_OFFSET)
+review.F6-stall      := $(REVIEW_OFFSET) +burst_stall=1 +tolerance_stall=1
+
+# pointer bits 450 to 600 ps with a 20 ps setup and 10 ps hold window, the binding lane moving 740 ps
+# earlier in one stream and then the stall of the tolerance
+review.F7-window     := +test=6 +geometry=1 +bind_lane=0 +bind=370 +bind_bus=450 +bus=450 +bus_spread=150 +setup=20 +hold=10 \
+  +arrive=100 +lag=400 +burst=1200 +cycles=1100 +stall_from=900 +stall_cycles=1 +tolerance_stall=1 \
+  +move_earlier=1 +move_total=740
+
 depths.P2-stall := $(filter 6 8 10,$(READPATH_DEPTHS))
 depths.P4-phy-reset := $(filter 4 6,$(READPATH_DEPTHS))
 depths.P4-core-reset := $(filter 4 6,$(READPATH_DEPTHS))
 depths.P4-overrun := $(filter 4 6,$(READPATH_DEPTHS))
-REVIEW_CASES := P1-equal P1-fast P1-slow P2-ready P2-stall P3-drift P3-stall P3-bus600 P4-phy-reset P4-core-reset P4-overrun
+REVIEW_CASES := P1-equal P1-fast P1-slow P2-ready P2-stall P3-drift P3-stall P3-bus600 P4-phy-reset P4-core-reset P4-overrun \
+  F1-earlier F1-later F1-step F1-bus0 F1-stall F1-bind150 F1-bind600 F1-bind-skew F2-steady F2-drift F2-range \
+  F6-ready F6-stall F7-window
 
 REVIEW_BINS = $(foreach depth,$(READPATH_DEPTHS),$(REVIEW_DIR)/obj$(depth)/readpath)
 
-.PHONY: readpath_review readpath_review_trace readpath_review_case
+.PHONY: readpath_review readpath_review_trace readpath_review_case readpath_review_outside readpath_latency_case
 
 $(REVIEW_BINS): $(REVIEW_DIR)/obj%/readpath: tests/readpath/readpath_tb.sv $(REVIEW_RTL)
 	mkdir -p $(REVIEW_DIR)
@@ -87,7 +125,7 @@ readpath_review: $(REVIEW_BINS)
 	  log=$(REVIEW_DIR)/$(case).D$(depth).s$(seed).log; \
 	  timeout 120 $(REVIEW_DIR)/obj$(depth)/readpath $(review.$(case)) +seed=$(seed) > $$log 2>&1; \
 	  verdict=$$(grep -E "^READPATH (PASS|FAIL)" $$log | tail -n 1); \
-	  summary=$$(grep -E "^REVIEW" $$log | sed 's/^REVIEW [^:]*: //'); \
+	  summary=$$(grep -E "^(REVIEW|LATENCY last|WINDOW)" $$log | sed 's/^REVIEW [^:]*: //' | tr '\n' ' '); \
 	  echo "$(case) D=$(depth) seed=$(seed) $${verdict:-READPATH FAIL no verdict} $$summary" | tee -a $(REVIEW_DIR)/results.txt;)))
 	@echo "source $(READPATH_SOURCE): $$(grep -c 'READPATH PASS' $(REVIEW_DIR)/results.txt) of $$(wc -l < $(REVIEW_DIR)/results.txt) runs pass"
 	@! grep -qv "READPATH PASS" $(REVIEW_DIR)/results.txt
@@ -126,3 +164,30 @@ readpath_review_case:
 	  > $(READPATH_DIR)/review_drain.log 2>&1; test $$? -ne 0
 	grep -q "delivered [1-9]" $(READPATH_DIR)/review_drain.log
 	@echo "review case: a drain that keeps its words fails P4-overrun with rewritten words delivered"
+
+# the reviewer's step of 450 ps over four beats, outside the rate bound, recorded and not judged
+review.F1-outside := +test=6 +geometry=1 +flat=1 +bind_lane=3 +bind=30 +arrive=850 +bind_bus=600 +bus=600 +burst=64 +gap=12 \
+  +cycles=600 +move_earlier=8 +move=113 +move_cycles=4 +move_period=1000 +move_total=450 +move_from=71
+readpath_review_outside: $(REVIEW_DIR)/obj4/readpath
+	timeout 120 $(REVIEW_DIR)/obj4/readpath $(review.F1-outside) +seed=$(firstword $(REVIEW_SEEDS)) > $(REVIEW_DIR)/F1-outside.D4.log 2>&1
+	grep -E "^(ERROR|REVIEW|READPATH)" $(REVIEW_DIR)/F1-outside.D4.log | head -n 12
+	grep -qE "^READPATH (PASS|FAIL)" $(REVIEW_DIR)/F1-outside.D4.log
+
+# the latency check seen to fail: the window alone through the drift of F2-range, and a deskew unit that
+# makes every word eligible a cycle late in F2-steady
+LATENCY_CASE_SOURCE := $(READPATH_DIR)/latency_case/rtl
+readpath_latency_case: $(REVIEW_DIR)/obj6/readpath
+	timeout 120 $(REVIEW_DIR)/obj6/readpath $(review.F2-range) +latency_growth=0 +seed=$(firstword $(REVIEW_SEEDS)) \
+	  > $(READPATH_DIR)/latency_window.log 2>&1; test $$? -eq 0
+	grep -q "^READPATH FAIL" $(READPATH_DIR)/latency_window.log
+	grep -q "latency .* beyond" $(READPATH_DIR)/latency_window.log
+	@echo "latency case: the window alone fails through the drift of F2-range"
+	rm -rf $(LATENCY_CASE_SOURCE)
+	mkdir -p $(LATENCY_CASE_SOURCE)
+	cp $(READPATH_SOURCE)/*.sv $(LATENCY_CASE_SOURCE)/
+	sed -i -f tests/cases/readpath_eligible_late.sed $(LATENCY_CASE_SOURCE)/deskew.sv
+	! cmp -s $(READPATH_SOURCE)/deskew.sv $(LATENCY_CASE_SOURCE)/deskew.sv
+	$(MAKE) --no-print-directory readpath_review READPATH_SOURCE=$(LATENCY_CASE_SOURCE) READPATH_DEPTHS=6 REVIEW_CASES=F2-steady \
+	  > $(READPATH_DIR)/latency_case.log 2>&1; test $$? -ne 0
+	grep -q "latency .* beyond" $(READPATH_DIR)/review/$(subst /,_,$(LATENCY_CASE_SOURCE))/F2-steady.D6.s$(firstword $(REVIEW_SEEDS)).log
+	@echo "latency case: words eligible a cycle late fail F2-steady on latency"

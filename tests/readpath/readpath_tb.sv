@@ -44,6 +44,23 @@ module readpath_tb;
   int step_ps = 40;
   int lag_ps = 0;          // launch of the other lanes beyond two cycles
 
+  // review of the fix
+  int move_earlier = 0;    // masks of lanes whose phase moves earlier and later
+  int move_later = 0;
+  int move_ps = 1;         // phase change in each moving cycle
+  int move_cycles = 1;     // moving cycles in every period
+  int move_period = 1;
+  int move_total = 0;      // 0 moves to the end of the run
+  int move_from = 100;
+  int bus_spread_ps = 0;   // pointer bits from bus to bus + spread, every lane
+  int setup_ps = 0;        // first stage window in which a bit resolves either way
+  int hold_ps = 0;
+  int offset_lane = -1;
+  int offset_value = 0;
+  int overrun_allowed = 0; // outside the preconditions: overruns and flushes may be declared
+  int latency_check = 0;   // every beat against the window, grown after a crossing earlier
+  int latency_growth = 1;
+
   logic ck = 0;
   logic [19:0] rck = '0;
   logic rst_core_n = 0;
@@ -113,6 +130,21 @@ module readpath_tb;
     void'($value$plusargs("event_from=%d", event_from));
     void'($value$plusargs("step=%d", step_ps));
     void'($value$plusargs("lag=%d", lag_ps));
+    void'($value$plusargs("move_earlier=%d", move_earlier));
+    void'($value$plusargs("move_later=%d", move_later));
+    void'($value$plusargs("move=%d", move_ps));
+    void'($value$plusargs("move_cycles=%d", move_cycles));
+    void'($value$plusargs("move_period=%d", move_period));
+    void'($value$plusargs("move_total=%d", move_total));
+    void'($value$plusargs("move_from=%d", move_from));
+    void'($value$plusargs("bus_spread=%d", bus_spread_ps));
+    void'($value$plusargs("setup=%d", setup_ps));
+    void'($value$plusargs("hold=%d", hold_ps));
+    void'($value$plusargs("offset_lane=%d", offset_lane));
+    void'($value$plusargs("offset_value=%d", offset_value));
+    void'($value$plusargs("overrun_allowed=%d", overrun_allowed));
+    void'($value$plusargs("latency_check=%d", latency_check));
+    void'($value$plusargs("latency_growth=%d", latency_growth));
     if (tolerance_stall != 0) begin
       if (burst_stall != 0) burst_stall = DEPTH - 4;
       if (stall_cycles != 0) stall_cycles = DEPTH - 4;
@@ -197,6 +229,7 @@ module readpath_tb;
   int sched_head [20];
   int sched_tail [20];
   real launch_time [20][int];
+  int launch_edge [20][int];
   int phy_continue = 1;
 
   for (genvar lane = 0; lane < 20; lane++) begin : g_phy
@@ -208,6 +241,7 @@ module readpath_tb;
         lane_vld[lane] = 1;
         lane_dq[lane] = {5'(lane), 27'(sched_tag[lane][sched_head[lane]])};
         launch_time[lane][sched_tag[lane][sched_head[lane]]] = lane_time[lane];
+        launch_edge[lane][sched_tag[lane][sched_head[lane]]] = lane_edges[lane];
         sched_head[lane] = (sched_head[lane] + 1) % RING;
       end else begin
         lane_vld[lane] = 0;
@@ -226,6 +260,7 @@ module readpath_tb;
       for (int index = 0; index < POINTER_WIDTH; index++) begin
         real delay;
         delay = bus_of(lane);
+        if (POINTER_WIDTH > 1) delay += real'(bus_spread_ps) * index / (POINTER_WIDTH - 1);
         if (lane == bind_lane && index == 1) delay += skew_ps;
         if (delay < 0.0) begin
           $display("ERROR lane %0d bit %0d bus delay %f below zero", lane, index, delay);
@@ -234,12 +269,15 @@ module readpath_tb;
         g_lane[lane].u_lane_receiver.u_write_sync.bit_delay[index] = delay;
         g_lane[lane].u_lane_receiver.u_read_sync.bit_delay[index] = real'(read_bus_ps);
       end
+      g_lane[lane].u_lane_receiver.u_write_sync.setup_window = real'(setup_ps);
+      g_lane[lane].u_lane_receiver.u_write_sync.hold_window = real'(hold_ps);
     end
   end
 `else
   initial begin
     #1;
-    if (bus_ps != 0 || read_bus_ps != 0 || skew_ps != 0 || (geometry != 0 && bind_lane >= 0)) begin
+    if (bus_ps != 0 || read_bus_ps != 0 || skew_ps != 0 || bus_spread_ps != 0 || setup_ps != 0 || hold_ps != 0
+        || (geometry != 0 && bind_lane >= 0)) begin
       $display("ERROR bus delays asked for without the bus model");
       errors++;
     end
@@ -358,6 +396,7 @@ module readpath_tb;
         default: lane_offset[2*lane +: 2] = 2'd0;
       endcase
     end
+    if (offset_lane >= 0) lane_offset[2*offset_lane +: 2] = 2'(offset_value);
     budget[0] = DEPTH - 4 + extra_budget;
     budget[1] = DEPTH - 4 + extra_budget;
     full_rate = (test == 4) || (test == 2) || (test >= 6);
@@ -707,6 +746,23 @@ module readpath_tb;
     end
   end
 
+  // phase movement of the named lanes, move_ps in each of the first move_cycles cycles of every period
+  int moved_ps = 0;
+
+  always @(posedge ck) begin
+    if ((move_earlier | move_later) != 0 && stream_start >= 0 && cycle >= stream_start + move_from
+        && (move_total == 0 || moved_ps < move_total)
+        && (cycle - stream_start - move_from) % move_period < move_cycles) begin
+      int amount;
+      amount = move_total == 0 || move_total - moved_ps > move_ps ? move_ps : move_total - moved_ps;
+      for (int lane = 0; lane < 20; lane++) begin
+        if (move_earlier[lane]) lane_shift[lane] -= real'(amount);
+        if (move_later[lane]) lane_shift[lane] += real'(amount);
+      end
+      moved_ps += amount;
+    end
+  end
+
   // step of the binding lane across its sampling edge during a drain, once it pops each word as it shows
   int event_cycle = -1;
   int step_cycle = -1;
@@ -791,7 +847,8 @@ module readpath_tb;
           if ($realtime - rewrite_time[lane] > 8.0 * T) begin
             unbacked++;
             if (unbacked <= 5)
-              $display("ERROR %0d: lane %0d overrun declared with no rewrite before a pop in the last 8 cycles", cycle, lane);
+              $display("%s %0d: lane %0d overrun declared with no rewrite before a pop in the last 8 cycles",
+                       overrun_allowed != 0 ? "NOTE" : "ERROR", cycle, lane);
           end
           rewritten_at[lane].delete();
         end
@@ -831,9 +888,137 @@ module readpath_tb;
     end
   end
 
+  // latency of every beat from the launch of its last eligible lane. A lane's bound grows by the phase
+  // that it has moved earlier since its own last gap, from the latest phase it held since then. After a
+  // crossing several lanes tie as last eligible, and the beat must meet the bound of one of them
+  int popped_at [20][int];
+  int stream_first [20];
+  real phase_latest [20];
+  int latency_beats = 0;
+  int latency_grown = 0;
+  int latency_failures = 0;
+  int latency_ties_over = 0;
+  real latency_low = 1.0e9;
+  real latency_high = 0.0;
+  real growth_high = 0.0;
+
+  always @(posedge ck) begin
+    for (int lane = 0; lane < 20; lane++) begin
+      if (word_pop[lane]) popped_at[lane][int'(word_data[32*lane +: 27])] = cycle;
+      if (word_pop[lane] && second_pop[lane]) popped_at[lane][int'(second_data[32*lane +: 27])] = cycle;
+    end
+  end
+
+  // pops of each lane: waited ones, which the overrun check judges, double ones, and the fullest alignment FIFO
+  int waited_pops [20];
+  int double_pops [20];
+  int occupancy_high [20];
+
+  for (genvar lane = 0; lane < 20; lane++) begin : g_pops
+    always @(posedge ck) begin
+      if (core_rst_n && !drain_active[lane / 10]) begin
+        if (word_pop[lane] && g_lane[lane].u_lane_receiver.write_pointer_core != g_lane[lane].u_lane_receiver.read_pointer)
+          waited_pops[lane]++;
+        if (word_pop[lane] && second_pop[lane]) double_pops[lane]++;
+        if (int'(u_deskew.g_lane[lane].occupancy) > occupancy_high[lane]) occupancy_high[lane] = int'(u_deskew.g_lane[lane].occupancy);
+      end
+    end
+  end
+
+  function automatic real launch_phase(int lane, int tag);
+    return launch_time[lane][tag] - real'(launch_edge[lane][tag]) * T;
+  endfunction
+
+  always @(posedge ck) begin
+    if (latency_check != 0 && ctl_rd_valid && ctl_rd_ready) begin
+      for (int sub = 0; sub < 2; sub++) begin
+        int tag;
+        int last_eligible;
+        int best_lane;
+        int over;
+        logic known;
+        real best_latency;
+        real best_bound;
+        real best_growth;
+        if (!ctl_rd_sub[sub]) continue;
+        tag = int'(ctl_rd_data[320*sub +: 27]);
+        known = !disrupted;
+        last_eligible = -1;
+        for (int index = 0; index < 10; index++) begin
+          int lane;
+          lane = 10 * sub + index;
+          if (!launch_time[lane].exists(tag) || !popped_at[lane].exists(tag) || int'(ctl_rd_data[32*lane +: 27]) != tag) known = 0;
+          else if (popped_at[lane][tag] + offset_of(lane) > last_eligible) last_eligible = popped_at[lane][tag] + offset_of(lane);
+        end
+        if (!known) continue;
+        best_lane = -1;
+        best_latency = 0.0;
+        best_bound = 0.0;
+        best_growth = 0.0;
+        over = 0;
+        for (int index = 0; index < 10; index++) begin
+          int lane;
+          real latency;
+          real growth;
+          real bound;
+          lane = 10 * sub + index;
+          if (!launch_edge[lane].exists(tag - 1) || launch_edge[lane][tag] - launch_edge[lane][tag - 1] != 1) begin
+            stream_first[lane] = tag;
+            phase_latest[lane] = launch_phase(lane, tag);
+          end else if (launch_phase(lane, tag) > phase_latest[lane]) begin
+            phase_latest[lane] = launch_phase(lane, tag);
+          end
+          latency = $realtime - T - launch_time[lane][tag] - offset_of(lane) * T;
+          if (latency <= 6.0 * T) begin
+            latency_failures++;
+            $display("ERROR %0d: lane %0d beat %0d latency %0.1f ps, not later than 6T", cycle, lane, tag, latency);
+          end
+          if (popped_at[lane][tag] + offset_of(lane) != last_eligible) continue;
+          growth = latency_growth != 0 ? phase_latest[lane] - launch_phase(lane, tag) : 0.0;
+          bound = 7.0 * T + 650.0 + growth;
+          if (bound > 8.0 * T + 450.0) bound = 8.0 * T + 450.0;
+          if (latency > bound) over = 1;
+          if (best_lane < 0 || latency - bound < best_latency - best_bound) begin
+            best_lane = lane;
+            best_latency = latency;
+            best_bound = bound;
+            best_growth = growth;
+          end
+        end
+        latency_beats++;
+        if (best_growth > 0.5) latency_grown++;
+        if (best_growth > growth_high) growth_high = best_growth;
+        if (best_latency < latency_low) latency_low = best_latency;
+        if (best_latency > latency_high) latency_high = best_latency;
+        if (best_latency > best_bound) begin
+          latency_failures++;
+          if (latency_failures <= 5)
+            $display("ERROR %0d: lane %0d beat %0d latency %0.1f ps beyond %0.1f ps (moved earlier %0.1f ps since beat %0d)",
+                     cycle, best_lane, tag, best_latency, best_bound, best_growth, stream_first[best_lane]);
+        end else if (over != 0) begin
+          latency_ties_over++;
+        end
+      end
+    end
+  end
+
   task automatic review_verdict;
-    errors += unbacked + missed + false_laps + delivered_rewrites;
-    if (test == 6) begin
+    errors += (overrun_allowed != 0 ? 0 : unbacked) + missed + false_laps + delivered_rewrites;
+    for (int lane = 0; lane < 20; lane++) begin
+      if (move_earlier[lane] || move_later[lane] || lane == bind_lane || lane == offset_lane || lane == 0)
+        $display("LANE %0d: waited pops %0d, double pops %0d, alignment FIFO up to %0d", lane, waited_pops[lane],
+                 double_pops[lane], occupancy_high[lane]);
+    end
+    if (latency_check != 0) begin
+      errors += latency_failures;
+      $display("LATENCY last eligible %0d beats, %0.1f to %0.1f ps, %0d with the bound grown by up to %0.1f ps, %0d beyond, %0d beyond a tied lane's own bound",
+               latency_beats, latency_low, latency_high, latency_grown, growth_high, latency_failures, latency_ties_over);
+      if (latency_beats == 0) begin
+        $display("ERROR no beat checked for latency");
+        errors++;
+      end
+    end
+    if (test == 6 && overrun_allowed == 0) begin
       for (int sub = 0; sub < 2; sub++) begin
         if (expected[sub] != seq_next[sub]) begin
           $display("ERROR sub %0d delivered up to %0d of %0d", sub, expected[sub], seq_next[sub]);
@@ -859,9 +1044,9 @@ module readpath_tb;
         errors++;
       end
     end
-    $display("REVIEW depth %0d test %0d seed %0d: beats %0d/%0d of %0d/%0d overflow %0d flush %0d rewrites %0d unbacked %0d missed %0d drained %0d delivered %0d lap %0d false_lap %0d step %0d",
+    $display("REVIEW depth %0d test %0d seed %0d: beats %0d/%0d of %0d/%0d overflow %0d flush %0d rewrites %0d unbacked %0d missed %0d drained %0d delivered %0d lap %0d false_lap %0d step %0d moved %0d",
              DEPTH, test, seed, expected[0], expected[1], seq_next[0], seq_next[1], overflow_count, flush_count,
-             true_rewrites, unbacked, missed, drained_rewrites, delivered_rewrites, lap_seen, false_laps, step_cycle);
+             true_rewrites, unbacked, missed, drained_rewrites, delivered_rewrites, lap_seen, false_laps, step_cycle, moved_ps);
   endtask
 
   initial begin
