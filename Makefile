@@ -51,20 +51,17 @@ ci-early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/$(FLOW_TOP)_placed.def --out build/ci/early
 
 # both releases' layouts, the views of release 1.1, the whole sign-off run of each configuration
-# side by side, then the project's own checks on the ECO layout; each runs even when one before it fails
+# one after the other, then the project's own checks on the ECO layout; each runs even when one
+# before it fails. Two sign-off runs side by side ran out of the machine's 47 GB (run 051).
 SIGNOFF_OUT ?= build/signoff/full
 ECO_SIGNOFF_OUT ?= build/signoff/eco
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 12
 signoff: final eco_final
 	@status=0; \
-	$(MAKE) --no-print-directory views || status=1; \
-	mkdir -p build/signoff; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & frozen_run=$$!; \
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) > $(ECO_SIGNOFF_OUT).log 2>&1 & eco_run=$$!; \
-	wait $$frozen_run || status=1; \
-	wait $$eco_run || status=1; \
-	tail -n 3 $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log; \
+	$(MAKE) --no-print-directory -j 4 views || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k routed_checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a sign-off run or an own check failed"; fi; \
 	exit $$status

@@ -13,7 +13,7 @@ The block is placed with its south edge against the PHY and spans the PHY's leng
 The controller is placed directly above its north edge.
 The core is divided into 20 lane columns of equal width, numbered from lane 0 at the west end, so subchannel A (lanes 0 to 9) lies in the west half and subchannel B (lanes 10 to 19) in the east half.
 A column is 30.51 um wide, and the centre of lane column *i* is at x = 2.16 + 30.51 (*i* + 0.5) um from the die's west edge.
-The PHY's nibble for lane *i* must sit under that column, because the lane input window is specified at the block's pins and the capture registers sit at those pins.
+The PHY's nibble for lane *i* must sit under that column, because the lane input window is specified at the block's pins and most capture registers (445 of the 660) lie within 10 um of them (``make lane_places``).
 The west edge carries only the test ports, beside the south band.
 The floorplan figure in Specification, section Floorplan, shows the macros, bands and pin groups.
 
@@ -218,8 +218,10 @@ At the chip level the points to watch are the controller's hold at the block's l
 Hand-off views
 --------------
 
+The views are those of release 1.1, built from the layout of its functional ECO on the release 1.0 database.
+The abstract is byte for byte release 1.0's, so a chip floorplan made with it stands, while the Liberty views and SDCs are new.
 The timing views and the abstract are committed in ``views/``.
-``make views`` builds the rest from the routed layout into ``build/flow/views/``, where they are never committed.
+``make views`` builds the rest from the ECO layout into ``build/eco/views/``, where they are never committed.
 
 =============================== ===================== ======================================================================
 file                            where                 contents
@@ -231,10 +233,10 @@ file                            where                 contents
 ``balsamroot_shift_fast.lib``   ``views/``            ``shift`` at FF
 ``balsamroot_func.sdc``         ``views/``            constraints of ``func``, standing alone
 ``balsamroot_shift.sdc``        ``views/``            constraints of ``shift``, standing alone
-``balsamroot.gds``              ``build/flow/views/`` layout with the SRAM macros merged
-``balsamroot.v``                ``build/flow/views/`` routed Verilog netlist with the macros as instances
-``balsamroot.spef``             ``build/flow/views/`` extracted parasitics of the routed block
-Gray-bus report                 ``build/flow/views/`` the 40 Gray pointer buses at SS and FF from extracted parasitics
+``balsamroot.gds``              ``build/eco/views/``  layout with the SRAM macros merged
+``balsamroot.v``                ``build/eco/views/``  routed Verilog netlist with the macros as instances
+``balsamroot.spef``             ``build/eco/views/``  extracted parasitics of the routed block
+Gray-bus report                 ``build/eco/views/``  the 40 Gray pointer buses at SS and FF from extracted parasitics
 =============================== ===================== ======================================================================
 
 Each lane's ports are timed against its own ``rck``\ *i* in the Liberty views.

@@ -2,7 +2,7 @@
 """Functional ECO of the routed layout: the database edits that bring the patched RTL into it.
 
 Both the patched synthesized netlist and the layout's netlist are simulated with the same random
-values on every register output, input port and tie, 1,024 patterns at once, so that each net
+values on every register output, input port and tie, 65,536 patterns at once, so that each net
 gets a signature. An input of a register or clock gate in the patched units whose signature
 differs from the layout's has a changed cone. Its cone is copied from the patched netlist, but a
 net whose signature some layout net already has (and that is neither almost always 0 nor almost
@@ -25,7 +25,7 @@ NET = re.compile(r"\\\S+\s|[^,\s{}]+")
 PORT = re.compile(r"^\s*(input|output|inout)\s+(\[(\d+):(\d+)\]\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*;", re.M)
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DLL|DHL|fakeram)")
 TIE = re.compile(r"^TIE(HI|LO)")
-WIDTH = 1024
+WIDTH = 1 << 16
 MASK = (1 << WIDTH) - 1
 
 
@@ -183,7 +183,7 @@ class Simulation:
 
 def useful(signature):
     ones = bin(signature).count("1")
-    return 8 <= ones <= WIDTH - 8
+    return 64 <= ones <= WIDTH - 64
 
 
 def tcl(name):

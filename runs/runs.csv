@@ -46,3 +46,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 046,2026-12-24,ac39aa8,signoff,109.6,0,10.0,0,0,38812,"make signoff with --release in a fresh clone: layout byte for byte run 044's, views rebuilt and read back, SIGNOFF PASS with 30 checks (lock, record, rebuilt compared), own checks and model check pass; release 1.0 (record 046)"
 047,2026-12-24,8be4c81,rtl,,,,,,,"review cases P1 to P4 on release 1.0 with a per-bit pointer bus model and a rewrite flag (make readpath_review, seed 21): 11 of 37 runs pass; P1 fails at depths 4 to 10, P2 at 4 and with D - 4 ready-low cycles at 6 to 10, false LANE_LAP at every depth, P4 at 4 after either reset and at 4 and 6 after a forced overrun (record 047)"
 048,2026-12-24,3ba9ab0,rtl,,,,,,,"review cases on the release 1.1 RTL: 37 of 37 pass with eco/rtl.patch 3923130 (sha256 7203bc46, drain input of the lane receiver) as with b975bbf, 35 of 37 with ddb4861; oracle accepts undeclared rewrites of words popped during a drain, fails their delivery, and counts words without the modulus 2D; release 1.0 still 11 of 37; make readpath 80 of 80 on each; bench 12 of 12 on 3923130 with eco/tb.patch requiring overruns from D + 1 (lane 0, lone lanes) and D + 3 (subchannel B) (record 048)"
+049,2026-12-24,3ba9ab0,eco,89.2,0,12.6,0,0,,"functional ECO of release 1.1 on the 1.0 routed database, six attempts: signature-matched cones, mirrored gated branches, held cells locked; attempt 6 setup +89.2 ps and hold +12.6 ps in sign-off's slack check, slew clean, 90 held cells moved (record 049)"
+050,2026-12-24,2349a26,eco,,,,0,,,"attempt 7 with held cells locked through both repairs: sign-off frozen check passes, 17,229 cells added, 8,300 removed, none moved or resized, 36,868 nets rerouted; views built, LEF equal to 1.0's, views check 0 registers unclocked; scan shift and four-state check pass (record 049)"
+052,2026-12-24,6c7fb7d,rtl,,,,,,,"review cases F1, F2, F6 and F7 of the 1.1 fix (make readpath_review, seed 21, depths 4 to 10): 93 of 93 pass on eco/rtl.patch 3923130 with P1 to P4, 41 of 93 on release 1.0; steps of 99 ps in ten cycles and 740 ps drifts raise no overrun, flush or lap alarm; latest beat 8T + 337 ps after a 740 ps drift; F6 declares no overrun; the reviewer's 450 ps step still delivers rewritten word 49 with no overrun (record 052)"
