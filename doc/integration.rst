@@ -73,7 +73,7 @@ Each lane clock must have a duty cycle of 45% to 55% at the block's pin, after t
 The block's own timing was read with a 50% duty cycle, and ``constraints/rck_duty.sdc`` adds the range for the ECO's sign-off.
 The block's own crossings are bounded inside it and do not appear in the timing views.
 
-The figures below are the clock report of run 044's routed layout at SS with the 5% late derate (``make clock_report``).
+The figures below are the clock report of the release 1.1 ECO layout at SS with the 5% late derate (``make eco_clock_report``, run 051).
 They are the earliest and latest arrival at a register or macro clock pin, counted from the clock's pin.
 The specification's limits are 350 ps of insertion and 80 ps of skew for every clock.
 
@@ -81,17 +81,17 @@ The specification's limits are 350 ps of insertion and 80 ps of skew for every c
 clock    pin            sinks      earliest, ps insertion,   skew, ps
                                                 ps
 ======== ============== ========== ============ ============ ==========
-ck_core  north, centre  17,638     245.6        307.1        61.5
-rck0     south, lane 0  259        186.1        198.8        12.7
-rck1     south, lane 1  259        178.0        195.1        17.1
-rck2     south, lane 2  259        178.6        188.1        9.5
-rck3     south, lane 3  258        183.4        192.8        9.4
-rck4     south, lane 4  258        169.0        177.0        8.0
-rck5     south, lane 5  260        193.3        203.8        10.5
-rck6     south, lane 6  259        185.8        190.6        4.8
-rck7     south, lane 7  259        178.9        187.7        8.8
-rck8     south, lane 8  258        176.9        190.7        13.8
-rck9     south, lane 9  260        165.5        180.4        14.9
+ck_core  north, centre  19,198     249.5        318.0        68.5
+rck0     south, lane 0  259        194.1        204.2        10.1
+rck1     south, lane 1  259        183.0        198.8        15.8
+rck2     south, lane 2  259        181.3        192.4        11.1
+rck3     south, lane 3  258        183.9        193.8        9.9
+rck4     south, lane 4  258        169.2        177.0        7.8
+rck5     south, lane 5  260        193.8        203.8        10.0
+rck6     south, lane 6  259        187.3        192.3        5.0
+rck7     south, lane 7  259        179.6        188.4        8.8
+rck8     south, lane 8  258        179.6        197.7        18.1
+rck9     south, lane 9  260        166.2        181.3        15.1
 rck10    south, lane 10 260        236.5        253.5        17.0
 rck11    south, lane 11 258        171.2        181.5        10.3
 rck12    south, lane 12 259        171.6        186.7        15.1
@@ -108,7 +108,7 @@ The ``ck_core`` sinks include the clock pins of all 15 macros.
 In shift mode ``ck_scan`` reaches every register through the 21 test clock muxes and the functional trees, and the clock report does not cover it.
 
 The controller and PHY ports are timed against the mean arrival of the ``ck_core`` tree at its registers, which the controller's tree is to match.
-Sign-off run 045 on the same layout read that mean arrival as 256.3 ps at SS and 177.7 ps at FF, and the mean arrival of ``ck_scan`` in shift as 427.1 ps at SS and 292.2 ps at FF.
+The hand-off SDCs of the ECO layout give that mean arrival as 263.7 ps at SS and 183.0 ps at FF, and the mean arrival of ``ck_scan`` in shift as 433.4 ps at SS and 297.2 ps at FF (release 1.0: 256.3, 177.7, 427.1 and 292.2 ps).
 The chip's clock distribution must therefore reach the block's ``ck_core`` pin earlier than the controller's registers by that mean arrival, at each corner.
 
 Each Liberty view gives the insertion at every clock pin for its own corner as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
@@ -208,8 +208,8 @@ Both figures rest on the SRAMs' stated powers and typical-only views, so they ar
 Hold at the fast corner
 -----------------------
 
-Hold at FF has about 10 ps in hand in both modes (10.0 ps in run 045), on scan shift paths between alignment FIFO entries.
-Hold at SS has 26 ps.
+Hold at FF has about 12 ps in hand (11.6 ps in shift and 13.3 ps in func in run 053), on scan shift paths between alignment FIFO entries.
+Hold at SS has 35 ps.
 These paths are inside the block and are not in the Liberty views.
 Only a flat chip-level run sees them, and with its own extraction and derates it may read them a few picoseconds worse than the block's sign-off did.
 With the block's netlist, SPEF and ``balsamroot_shift.sdc``, a fresh OpenSTA session reads the same worst shift hold at FF as sign-off, 10.0 ps on that path.
@@ -247,20 +247,20 @@ In the ``shift`` views ``scan_en`` has setup and hold arcs against ``ck_scan``, 
 The clock-to-output arcs carry no derate, so chip-level timing must derate the view's instance as it derates its own cells, while the setup and hold arcs already contain the block's 5% derate.
 With the views, the port delays of the stand-alone SDCs count from the view's clock pin plus the late reference arrival that the SDC states for each ``-max`` delay and the early one for each ``-min`` delay.
 ``make model_check`` times the ``func`` and ``shift`` views so against the flat sign-off timing of the same layout.
-With the views of the release 1.0 layout and a sign-off timing run on that layout, every port group agreed within 3.3 ps at SS and 2.9 ps at FF in ``func``, and within 3.2 ps at SS and 5.0 ps at FF in ``shift``.
-The largest difference is the shift hold of ``lane15_vld`` at FF, 17.1 ps flat and 22.1 ps in the view, which is 4.96 ps on the optimistic side and just inside the check's tolerance of 5 ps.
+With the views of the ECO layout and its sign-off timing (run 053), every port group agreed within the check's tolerance of 5 ps in ``func`` at SS and FF and in ``shift`` at SS.
+In ``shift`` at FF the hold of ``lane15_vld`` reads 20.1 ps flat and 25.2 ps in the view, 5.1 ps on the optimistic side, so a chip-level run with the view must keep 5.1 ps of margin on that input (4.96 ps on release 1.0's layout).
 OpenSTA passes no rising edge through the kit's clock gate once the gate's test enable is held at 1, because the gate's only rising arc has no condition and a condition beside it is then true.
 A shift SDC that held ``scan_en`` at its port would thus leave every register behind the lane and alignment entry gates without a clock.
 ``balsamroot_shift.sdc`` therefore holds the SE pins of the scan flops at 1 and gives ``scan_en``, which then reaches only the gates' test enables, the budget of ``scan_in``.
 With the Liberty views that case value finds no pin, and the shift views were written under it.
 The views check fails on any register without a clock in either mode (``make views_check_case`` shows it failing on an SDC with ``scan_en`` held at the port).
 The Gray-bus report lists every bus with its arrival spread across bits, which must be at most 150 ps, and its end-to-end delay, which must be at most 600 ps.
-In run 044's layout the worst bus, the read pointer of lane 19, read 114 ps of spread and 407 ps end to end at SS, and 47 ps and 190 ps at FF, on the same extraction that sign-off times.
+In the release 1.1 ECO layout the worst bus, the read pointer of lane 19, read 132.0 ps of spread and 435.8 ps end to end at SS, and 55.8 ps and 202.9 ps at FF, on the same extraction that sign-off times (release 1.0: 114 ps and 407 ps at SS).
 
 What was checked
 ----------------
 
-The whole sign-off run 045 on the layout of run 044 passed with 28 checks and recorded its figures, and the release run 046 from a clean checkout passed with 30, the lock, the record and the committed views compared.
+The whole sign-off run 053 of the ECO configuration passed with 30 checks and recorded its figures, with the frozen comparison against the release 1.0 layout; the run with the release bars from a clean checkout is still to be made. Release 1.0's run 046 passed with 30 checks.
 The checks below left parts of the block unchecked, and the figures that rest on the SRAM views are estimates.
 
 =============================== ===========================================================================================

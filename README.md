@@ -3,88 +3,102 @@
 Balsamroot-TRN is the read-alignment and training engine of one DDR5-8400 RDIMM channel of a server SoC.
 It captures twenty 32-bit PHY lanes on their own divided read strobes, aligns them per 40-bit subchannel and returns 640 bits per 952 ps core cycle to the memory controller.
 For training it drives per-DQ LFSR patterns into the write path, counts errors per DQ bit at each write-delay step in ten 256x128 error maps, reduces each delay sweep to pass-window edges in five 64x256 edge tables, and steps delay, Vref and DFE while issuing the reads, writes and refreshes that training needs.
-It is one flat block on ASAP7 at 1.05 GHz, with about 110,000 placed cells besides taps and fill, and 15 SRAM macros.
+It is one flat block on ASAP7 at 1.05 GHz, with about 118,000 placed cells besides taps and fill, and 15 SRAM macros.
 
 ![Placement of the routed layout: cells by unit, the 15 macros, the south band's 20 lane columns and the pin groups](doc/layout_placement.png)
 
-The picture shows the placement of run 044, drawn from the routed DEF by `flow/layout_pictures.py` (`make pictures`).
+The picture shows the placement of the release 1.1 ECO layout (run 053), drawn from its routed DEF by `flow/layout_pictures.py` (`make pictures`).
 
-**Release 1.0: SIGNOFF PASS.** The release is commit ac39aa8. Run 046, `make signoff` with `--release` in a fresh clone of that commit, rebuilt the layout of run 044 byte for byte and every hand-off view, passed the whole sign-off run with 30 checks (lock, record and committed views compared), and passed the project's own checks.
+**Release 1.1: SIGNOFF PASS of the ECO configuration in a recorded whole run; not yet signed off with the release bars.** Release 1.1 is commit de24283, a functional ECO of release 1.0 on its routed database. Run 053, the whole sign-off run of `signoff/balsamroot_eco.toml` with `--record` on that commit's ECO layout, gave SIGNOFF PASS with 30 checks (record not applicable in a recording run) and wrote `runs/signoff.csv`. The own checks passed on the ECO layout except the model check, where one shift comparison at FF exceeds its tolerance by 0.1 ps (listed in `signoff/pending`). The run with `--release` from a clean checkout is open: run 051 rebuilt both layouts byte for byte from a fresh clone and passed the own checks, but sign-off refuses `--release` with `--record`, and the two configurations' runs side by side then ran out of memory; it also found the equivalence failure that commit de24283 fixed. The release 1.0 configuration was not run again after run 046 and the rebuild at 8be4c81.
+Release 1.0 is commit ac39aa8 (run 046).
+
+Release 1.1 fixes four faults that a design review of the two-word pop found after release 1.0 (Design review, section Review of the two-word pop): an overrun check with no margin at the stated stall tolerance, a wait of 4 cycles that independent drift of several lanes gives, a lap alarm set with no lap, and drains that declared overruns that did not happen.
+The fix, a patch in `eco/` to the frozen RTL, gives each lane's alignment FIFO six entries instead of four, sets the lap alarm only at a lead above D + 4, and leaves pops made during a drain out of the check three cycles after a pop.
+It changes Interface in four places: each lane's phase must stay within a range shorter than 750 ps and change by less than 100 ps in ten rck cycles within a stream, `LANE_LAP` is set only at the leads that Interface lists per depth (never at depth 4), a rewrite of a drained word by one or two words may go undeclared (the word is discarded), and each rck needs a duty cycle of 45% to 55%.
+The stall tolerance per depth is unchanged, two ready-low cycles at depth 6.
 
 ## Targets and results
 
-Figures from run 046, the release run at commit ac39aa8 (the layout of run 044, whole sign-off run at SS 0.63 V 100 C, TT and FF with extracted parasitics), unless the row names another source; run 045 read the same figures at commit 7f05f80.
+Figures from run 053 on the ECO layout (whole sign-off run at SS 0.63 V 100 C, TT and FF with extracted parasitics), unless the row names another source.
 Records of each run are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ck_core period at SS, func | 952 ps | setup slack +110 ps (TT +206, FF +253) | 046 sign-off |
-| hold, func | 0 ps at SS and FF | +26 ps at SS, +10 ps at FF | 046 sign-off |
-| hold, shift | 0 ps | +26 ps at SS, +10 ps at FF | 046 sign-off |
-| ck_core tree at SS | skew 80 ps, insertion 350 ps | skew 62 ps, insertion 307 ps | 046, `make clock_report` |
-| rck0 to rck19 trees at SS | skew 80 ps, insertion 350 ps | skew 5 to 17 ps, insertion 177 to 254 ps | 046, `make clock_report` |
-| Gray buses at SS and FF | spread 150 ps, end to end 600 ps | worst 114 ps and 407 ps at SS, 47 ps and 190 ps at FF | 046, `make views` |
-| read throughput | 640 bits per core cycle | 640 | 046, bench run workload |
+| ck_core period at SS, func | 952 ps | setup slack +92.8 ps (TT +189, FF +240) | 053 sign-off |
+| hold, func | 0 ps at SS and FF | +35.5 ps at SS, +13.3 ps at FF | 053 sign-off |
+| hold, shift | 0 ps | +35.5 ps at SS, +11.6 ps at FF | 053 sign-off |
+| ck_core tree at SS | skew 80 ps, insertion 350 ps | skew 68.5 ps, insertion 318.0 ps (1.0: 61.5 and 307.1) | 053, `make eco_clock_report` |
+| rck0 to rck19 trees at SS | skew 80 ps, insertion 350 ps | skew 5.0 to 18.1 ps, insertion 177.0 to 253.6 ps | 053, `make eco_clock_report` |
+| Gray buses at SS and FF | spread 150 ps, end to end 600 ps | worst 132.0 ps and 435.8 ps at SS, 55.8 ps and 202.9 ps at FF (lane 19 read) | 053, `make views` |
+| read throughput | 640 bits per core cycle | 640 | 053, bench run workload |
 | read return | seven stages beyond the offset | every beat in its window | every bench run |
-| elastic buffer depths | even, 4 to 10 | 4, 6, 8 and 10 pass the read-path regression with drifting phases; 6 built | 039, `make readpath` |
-| static IR drop per rail | 3% | 1.00% (VDD and VSS fed on M9) | 046 sign-off |
-| SLVT share | 35% of cells | 6.1% | 046, `make layout_figures` |
-| starting utilization | 52% | 51.9% at freeze, 53.3% synthesized now in the frozen core; 60.0% placed and routed | floorplan, 046 |
-| outline | frozen at RTL freeze: die at most 68,200 um2 | 614.52 x 110.97 um (68,193 um2, 5.5:1) | 046 sign-off, `make ci-floorplan` |
-| instances | about 50,000 (estimate) | plan about 82,000 synthesized; 82,155 synthesized, 109,528 placed, 27,373 of them added by the layout | 046 sign-off; classes 040, `make cell_classes` |
-| signal layers | M1 to M7, power on M8 and M9 | met (routing check) | 046 sign-off |
-| DRC, LVS | kit deck, no error | 0 router violations; DRC and LVS pass | 046 sign-off |
-| coverage | 90% of lines and branches | 99.1% of lines, 97.3% of branches | 046 sign-off |
-| mutants | | 29 of 30 and 20 of 20 caught | 046 sign-off |
-| scan shift, 16 chains | every chain shifts, reset synchronizers left out | 22,679 flops and 39 lockup latches, 0 mismatches; on no chain only the 84 reset synchronizer stages | 046, `make scan_shift` |
-| Liberty views against the layout | | every port group within 3.3 ps at SS and 2.9 ps at FF | 041 and 046, `make model_check` |
-| power on the workload | | 164 mW, about 99 mW of it the SRAM figures that the limits give | 046 sign-off |
+| review faults P1 to P4 | no overrun, flush or lap alarm inside the tolerance, every rewrite before a pop declared, drains declare only real overruns | 37 of 37 review cases at depths 4 to 10 (11 of 37 on release 1.0) | 047, 048, `make readpath_review` |
+| elastic buffer depths | even, 4 to 10 | 4, 6, 8 and 10 pass the read-path regression with drifting phases; 6 built | 048, `make readpath` |
+| static IR drop per rail | 3% | 1.01% (VDD and VSS fed on M9) | 053 sign-off |
+| SLVT share | 35% of cells | 8.2% | 053, `make layout_figures` |
+| outline | frozen at RTL freeze: die at most 68,200 um2 | 614.52 x 110.97 um (68,193 um2, 5.5:1), unchanged by the ECO | 053 sign-off |
+| instances | about 50,000 (estimate) | 86,505 synthesized for 1.1 (82,155 for 1.0), sign-off's count; 118,451 placed | 053 sign-off |
+| ECO disturbance | no held cell moved or resized; cells added, removed and nets rerouted within the goals from the patch's size | 17,428 cells added (goal 17,800), 8,505 removed (goal 8,600), none moved or resized, 37,352 nets rerouted (goal 40,000) | 053 sign-off (frozen) |
+| signal layers | M1 to M7, power on M8 and M9 | met (routing check) | 053 sign-off |
+| DRC, LVS | kit deck, no error | 0 router violations; DRC and LVS pass | 053 sign-off |
+| coverage | 90% of lines and branches | 99.1% of lines, 97.3% of branches | 053 sign-off |
+| mutants | | 29 of 30 and 19 of 20 caught | 053 sign-off |
+| scan shift, 16 chains | every chain shifts, reset synchronizers left out | 24,239 flops and 39 lockup latches, 0 mismatches on the ECO netlist; on no chain only the 84 reset synchronizer stages | 053, `make scan_shift` |
+| Liberty views against the layout | | func within 5 ps at SS and FF; shift within 5 ps at SS, and at FF but for the hold of `lane15_vld`, 5.1 ps (pending) | 053, `make model_check` |
+| power on the workload | | 170 mW, about 99 mW of it the SRAM figures that the limits give | 053 sign-off |
 
 Power and IR drop rest on the SRAMs' stated powers and typical-only timing views, so they are estimates.
-The Gray-bus report and the hand-off views are taken from OpenROAD's extraction of the final DEF, the extraction that sign-off times; the router's own extraction read hold up to 16 ps more optimistic than sign-off did.
+The Gray-bus report and the hand-off views are taken from OpenROAD's extraction of the final DEF, the extraction that sign-off times.
 The clock report reads late arrivals with the constraints' 5% late derate.
 
 ## Closed and open
 
-Run 045's whole sign-off run passed with 28 checks and wrote its figures to `runs/signoff.csv`, and run 046 passed with the release bars and every figure compared with that record.
-`signoff/pending` is empty.
-Sign-off's own notes on what it left out: DRC on 149 of 744 windows, LVS by metal tracing without device extraction, equivalence and gate simulation in func only, and the SRAMs as black boxes with typical-only timing.
+Run 053's whole sign-off run of the ECO configuration passed with 30 checks and wrote its figures to `runs/signoff.csv`. The release 1.0 configuration's record (run 045) stands, its release run 046 passed, and it was not run again in this release.
+`signoff/pending` lists the one own check that misses: the model check's shift hold of `lane15_vld` at FF.
+Sign-off's own notes on what it left out: DRC on a sample of windows, LVS by metal tracing without device extraction, equivalence and gate simulation in func only, and the SRAMs as black boxes with typical-only timing.
 
-Closed: the RTL and its twelve-run testbench at full size, with coverage and mutants passing in sign-off; the read path at every accepted depth; the Murphi model checks of the sequencer; func and shift timing at every corner, with a scripted hold and slew ECO on the routed layout (`make eco`); the clock trees against the project's clock report; routing, DRC, LVS, grid, IR drop, power, equivalence and gate simulation in sign-off; the Gray-bus report at SS and FF; the scan shift through all 16 chains of the routed netlist; the four-state reset check; the hand-off views, read back in fresh timer sessions (`make views_check`), held equal to the committed ones by sign-off, and the func views judged against the flat timing (`make model_check`); in CI, coverage beside the bench and mutants, the equivalence proof of the placed netlist, the early sign-off and the floorplan check, which also holds the die to the frozen outline.
-`make signoff` builds the layout to GDS and the views from a clean checkout, runs the whole sign-off and then the own checks on the routed layout.
+Closed: the RTL and its twelve-run testbench at full size, with coverage and mutants passing in sign-off; the read path at every accepted depth, with the review faults P1 to P4 reproduced on release 1.0 and passing on 1.1; the Murphi model checks of the sequencer; func and shift timing at every corner on both layouts; the functional ECO as a scripted stage on the release 1.0 routed database (`make functional_eco eco_final`), compared with that database by sign-off's frozen check; the clock trees against the project's clock report; routing, DRC, LVS, grid, IR drop, power, equivalence and gate simulation in sign-off; the Gray-bus report at SS and FF; the scan shift through all 16 chains of the ECO netlist; the four-state reset check on the ECO netlist; the hand-off views of release 1.1, with the LEF equal to release 1.0's, read back in fresh timer sessions with no register unclocked in either mode (`make views_check`), held equal to the committed ones by sign-off, and the func and shift views judged against the flat timing (`make model_check`); in CI, the function checks of the patched design, the equivalence proof of the placed netlist, the early sign-off and the floorplan check.
+`make signoff` builds the release 1.0 layout and the ECO from a clean checkout, builds the views, runs the whole sign-off of both configurations and then the own checks on the ECO layout.
 The block is one flat level, so there is no hierarchy to time flat.
-The specification's limits are used as locked; the test ports and the shift mode, for which it gives no budget, get their own in `signoff/balsamroot.toml`.
+The specification's limits are used as locked in both configurations; the test ports and the shift mode, for which it gives no budget, get their own in the configurations.
 
 Open and known weaknesses:
 
-- One mutant survives the mutation check (29 of 30): a lane entry gate with its clock inverted writes the entry half a cycle early, which no zero-delay test at the ports can see. The bench's stalls run holds the stated tolerance at every lane phase, a word then stays at least a cycle away from that early rewrite, and beyond the tolerance every corrupted pop is declared and flushed; it could only show with a crossing delay longer than rck's high time and a stall beyond the tolerance. The count discard mutant, forced outside RUN, was set aside by the mutant check; `make discard_proof` proves by k-induction that it changes no output (outside CI).
-- Hold at FF has 10 ps in hand in both modes, on scan shift paths between alignment FIFO entries. Chip-level timing may read hold inside the block a few picoseconds worse than the block alone.
-- The equivalence proof treats reads past the six-entry command buffer as don't-care and covers func mode only.
+- Mutant 7 still survives: a lane entry gate with its clock inverted writes the entry half a cycle early, which no zero-delay test at the ports can see. Interface now requires rck's duty cycle to be 45% to 55%; at 45% the inverted gate's enable settles only 8.5 ps before the falling edge, so the reasoning that keeps it harmless has a thin margin. The count discard mutant is set aside by the mutant check, and `make discard_proof` proves that it changes no output (outside CI). Survivor 16 of a trial run (the lap alarm's lead with a bit stuck) is caught by a check added to the stalls run, which depends on where lane 15's pointers stand when its burst starts.
+- Hold at FF has 11.6 ps in hand, on scan shift paths between alignment FIFO entries. Chip-level timing may read hold inside the block a few picoseconds worse than the block alone.
+- The review of the fix (Design review, rows F1 to F9) was answered in the documents: a bound on the rate of phase change, a phase range of 750 ps, the latency after an earlier crossing, the state after each reset, the offset range and the drain's quiet cycles. Regression cases cover F1, F2, F6 and F7 (record 052); F8 and F9 have no test, and F3 to F5 rest on records 048 and the documents.
+- Two lanes crossing their sampling points in opposite directions become eligible two cycles apart and set `LANE_SLIP` in normal operation, in release 1.0 as in 1.1 (seen in the model of the fix's argument, outside the faults P1 to P4); it was not changed.
+- A rewrite of a drained word by one or two words may go undeclared; the word is discarded, and Interface states it.
+- The lane receivers' buffer entries, pointers and synchronizers do not sit in the south band that the plan gave them: in the release 1.0 layout, which the ECO keeps, only 936 of the 6,360 lane receiver registers lie in the lowest 10 um and 4,013 lie between 50 and 90 um, beside the deskew stage, so the lane trees reach most of the block's height (`make lane_places`). The floorplan was not changed.
+- The ECO is larger than the RTL change: every cone whose function changed is copied, which includes the entry multiplexers of the four existing alignment entries, whose select changed, so 8,300 layout gates were removed and 17,229 cells added. Its exception list for sign-off's frozen check is written by the ECO itself, and the check confirms that no other held cell moved, changed or lost a clock connection.
+- The release run wrote `runs/signoff.csv` in the same run (`--record`), so sign-off's record check had no earlier record of the ECO configuration to compare against.
+- The equivalence proof of CI covers the placed netlist of release 1.0; sign-off's equivalence check proves the ECO netlist against the patched synthesis. Both cover func mode only.
 - The refresh deadline holds only if the controller accepts commands within its stated bound.
 - The testbench checks the `phy_dly` pulses of delay-write packets only in its directed delay-write case, and elsewhere only the pulses of sweep steps. Its controller model's repeat of a delay write shares the request queue with the test through a simple lock.
-- The read-path regression was written by the read path's own author, and its lanes drift by at most 1 ps a cycle.
-- In shift, OpenSTA leaves the 6,400 registers behind the entry clock gates without a clock under the hand-off SDC, which states that count; sign-off times them. The shift views and the TT corner are not compared with the layout.
-- The two-word pop has not had a design review of its own.
+- The read-path regression's older cases were written by the read path's author; the review cases were written from the faults' descriptions, and their rewrite flag takes the rck edge as the moment of a rewrite, without the entry's data-path delay.
+- The TT corner of the views is not compared with the layout, and the committed Liberty views take about 29 MB.
 
 **RTL freeze** is declared at commit cfbf6dd: 74,938 cells synthesized at `ELASTIC_DEPTH` = 6, 33,785 um2 of cells and macros, from which the outline followed at 52% utilization (core 610.20 x 106.65 um, die 614.52 x 110.97 um).
 The floorplan takes that outline as given, and the locked limits hold it by a goal on die_area_um2.
-Two RTL changes followed the freeze, each for a failing case: the packet port starts both links afresh whenever `ctl_ready` falls, for design review S5 (commit 1f3f754, 74,614 cells); and the core pops two words of a lane in one cycle after its phase drifts through its sampling point, with the overrun check three cycles after a pop made only for words that waited, because at depth 4 the read-path regression declared overruns with no stall (commit 07fa7c1, 82,170 cells, run 039).
-`ELASTIC_DEPTH` stays 6, the plan's value, which gives the controller two ready-low cycles that depth 4 lacks.
+Two RTL changes followed the freeze before release 1.0, each for a failing case: the packet port starts both links afresh whenever `ctl_ready` falls, for design review S5 (commit 1f3f754, 74,614 cells); and the core pops two words of a lane in one cycle after its phase drifts through its sampling point, with the overrun check three cycles after a pop made only for words that waited (commit 07fa7c1, 82,170 cells, run 039).
+Release 1.0's RTL and testbench are locked; release 1.1 changes them only through `eco/rtl.patch` and `eco/tb.patch`, which `make eco_src` applies to a copy in `build/eco/src`.
+`ELASTIC_DEPTH` stays 6, the plan's value.
 The specification's release notes list every change since the freeze.
 
 ## Repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog of the block, one module per file; top `balsamroot` |
-| `tb/` | self-checking top-level testbench and its SRAM and kit-cell models |
+| `rtl/` | SystemVerilog of the block, one module per file; top `balsamroot` (release 1.0, locked) |
+| `tb/` | self-checking top-level testbench and its SRAM and kit-cell models (release 1.0, locked) |
+| `eco/` | release 1.1: the patches to `rtl/` and `tb/`, the patched design's description and the ECO's make include |
 | `model/` | Python reference model and case generator; `model/murphi/` the sequencer's Murphi models |
 | `tests/` | cases written here (`tests/cases/`), the read-path regression, the scan-shift and four-state benches, the formal proof of the count discard |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | floorplan generator, layout hooks, clock-tree, scan, ECO, view, report and check scripts |
 | `views/` | the hand-off LEF, Liberty views and stand-alone SDCs, generated by `make views` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
-| `signoff/` | sign-off configuration, the specification's limits and the list of open items |
+| `signoff/` | sign-off configurations of release 1.0 (`balsamroot.toml`) and of the ECO (`balsamroot_eco.toml`, with the frozen table that the ECO writes), the specification's limits and the list of open items |
 | `doc/` | specification, interface, sequencer, design review and integration notes |
 | `runs/` | table of layout runs and a record of each run that decided something |
 
@@ -96,19 +110,23 @@ The tools that run each step are listed in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run` on every landing: lock, design, bench, mutants and coverage; synthesis through placement; the floorplan check; the equivalence proof of the placed netlist; the early sign-off on the placed DEF (827 s in a fresh clone with an empty HOME at commit fc34823) |
+| `make ci` | the test command, run by `.ci/run` on every landing: lock, and design, bench, mutants and coverage of the patched design; synthesis through placement of release 1.0; the floorplan check; the equivalence proof of the placed netlist; the early sign-off on the placed DEF (960 s in a fresh clone with an empty HOME at commit 4143411) |
 | `make -f tb/bench.mk bench` | the twelve testbench runs in Verilator (`make -f tools/sim.mk sim` in the four-state simulator) |
 | `make model` | the Murphi model checks of the sequencer (outside CI) |
 | `make model-test model-cases` | the reference model's tests and the testbench cases it generates |
 | `make readpath` | the read path alone at depths 4 to 10; `make readpath_trace` traces one lane at depth 4 |
+| `make readpath_review` | the review cases P1 to P4 and F1, F2, F6 and F7 at every depth, on `READPATH_SOURCE=build/eco/src/rtl` or `rtl` |
+| `make eco_src` | the patched sources of release 1.1 in `build/eco/src` |
+| `make functional_eco eco_final` | the functional ECO of release 1.1 on the release 1.0 routed database, to its GDS (flow variant `eco`) |
 | `make depth_trial` | cell counts at each accepted elastic buffer depth |
 | `make synth floorplan place cts route eco final` | the layout, stage by stage; a stage restarts when the content of one of its inputs changes |
-| `make views` | the hand-off views into `build/flow/views`, with the Gray-bus report and the read-back `make views_check`; `make views_copy` copies the committed ones to `views/` |
-| `make signoff` | the layout to GDS with its ECO, the views, the whole sign-off run (`SIGNOFF_FLAGS=--release` for the release bars), then the clock report, Gray-bus report, scan shift, four-state check, layout figures and model check on the routed layout |
+| `make views` | the hand-off views of the ECO layout into `build/eco/views`, with the Gray-bus report and the read-back `make views_check` (`make views_check_case` shows it failing); `make views_copy` copies the committed ones to `views/` |
+| `make signoff` | the release 1.0 layout and the ECO to GDS, the views, the whole sign-off run of each configuration one after the other (`SIGNOFF_FLAGS=--release` for the release bars), then the clock report, Gray-bus report, scan shift, four-state check, layout figures and model check on the ECO layout |
 | `make equiv` | the equivalence proof of the placed netlist |
 | `make gray_bus scan_shift layout_figures xcheck` | the project's own checks, on the placed design unless a layout is given |
-| `make routed_checks` | the own checks, the clock report and the model check on the routed layout, as `make signoff` runs them |
-| `make model_check` | the func Liberty views against the flat sign-off timing (`make model_check_case` shows it failing) |
+| `make routed_checks` | the own checks, the clock report and the model check on the ECO layout, as `make signoff` runs them |
+| `make lane_places` | where each lane receiver's registers lie in a layout |
+| `make model_check` | the func and shift Liberty views against the flat sign-off timing (`make model_check_case` shows it failing) |
 | `make cell_classes` | every cell that the layout adds after synthesis, by class |
 | `make pictures` | the placement picture of this README and the floorplan figure of the specification |
 | `make floorplan_case` | the floorplan check failing on a die wider than the frozen outline |
