@@ -147,7 +147,7 @@ The reviewer read neither the RTL nor the tests and worked cases through a cycle
 The same review found that the Gray tables are cyclic with one bit changing a step at every depth, that every depth keeps full rate with no stall, that D - 4 ready-low cycles raise no overrun, flush or lap alarm with the bits 150 ps and 600 ps apart, that no rewritten word is delivered beyond the tolerance apart from F1, and that the lap bound of D + 2 holds, all with drift of at most 2 ps a cycle.
 Not judged were the RTL and the tests, the unchanged sections, the minimum reset lengths, the cycle at which a flush takes effect, the counting of ``LANE_SLIP`` and ``LANE_ARRIVAL``, metastability, real rck drift rates and jitter, insertion drift in the placed design, and the skew of ck_core across the first stage of one bus.
 F5 is met by that change, and every other fix is in the documents alone, with no further change to the RTL.
-Run 048 ran two earlier versions of the patch, and no read-path or bench run of the current one is recorded yet.
+Run 048 ran two earlier versions of the patch and the current one, and run 052 the cases written for this review on the current one.
 
 .. list-table::
    :header-rows: 1
@@ -172,17 +172,17 @@ Run 048 ran two earlier versions of the patch, and no read-path or bench run of 
      - Interface compared the popped pointer with the second synchronizer stage after the third edge following the pop, a cycle later than Specification. At depth 6 with a two-cycle wait that rule declares an overrun for a word read 1,215 ps before its rewrite, and with one lane's bits 300 ps apart it does so inside the tolerance.
      - medium
      - Interface names the first stage's sample at edge E + 1, which the second stage holds after E + 2 and the delayed binary copy after E + 3, as Specification does. ``lane_receiver`` compares the delayed binary copy after E + 3 in release 1.0 and with the patch, so Specification was right.
-     - Read-path case P1 runs the check of the RTL (run 048, earlier versions of the patch). No test of the stated edge yet.
+     - Read-path case P1 runs the check of the RTL, and passes on the current patch (runs 048 and 052). No test of the stated edge yet.
    * - F4
      - The sections did not say what each reset alone does to the crossing pointers. Read as leaving the lane's write pointer at 11 through ``rst_core_n`` at depth 6, the lane sees a lead of 11 and sets ``LANE_LAP``, and the core drains 11 stale words, so ``ctl_ready`` rises late.
      - medium
      - Resets in Specification and Interface give the state after each reset alone. ``rst_core_n`` zeroes the lane's write pointer and the core's read and shown pointers, and the lane's copies follow within the minimum low time. ``rst_phy_n`` holds the write pointer while the drain brings the read pointers up to it. ``LANE_LAP`` is clear after either reset, and with no traffic ``ctl_ready`` rises ``DRAIN`` + 3 or ``DRAIN`` + 4 edges after the reset ends. The design cannot reach the case at the left, so no logic was needed.
-     - Read-path cases P4-core-reset and P4-phy-reset show no lap alarm after either reset (run 048, earlier versions of the patch). No test yet of the pointers after a reset alone at depths 8 and 10.
+     - Read-path cases P4-core-reset and P4-phy-reset show no lap alarm after either reset, at depths 4 and 6 (runs 048 and 052) and 8 and 10 (run 055). No test reads the pointers themselves after a reset alone.
    * - F5
      - Depth 6, three lanes, 8 ready-low cycles. Lane 1's overrun starts a drain, and the check of lane 0's word, which was rewritten before its pop ahead of the drain, arrives during the drain and is dropped, so ``LANE_OVERFLOW[0]`` stays clear.
      - low
      - Answered by the change made since the review. Only pops made during a drain are left out of the check, through the lane receiver's input ``draining``, so a pop made before the drain is checked and its overrun sets ``LANE_OVERFLOW`` and restarts the drain. Interface states the one exception, a drained word rewritten by one or two words.
-     - Read-path case P4-overrun, which fails on the reviewed version ddb4861 (run 048). Not yet run on the current patch.
+     - Read-path case P4-overrun, which fails on the reviewed version ddb4861 (run 048) and passes on the current patch at depths 4 and 6 (runs 048 and 052) and 8 (run 055). At depth 10 the case never makes its step, so it is not run there.
    * - F6
      - Depth 4, three lanes, offsets 0, 0 and 3 while lane 2's arrival value is 0, and the lanes drifting 400 ps apart. Lane 0 needs 8 entries and overruns with ready high, and the flush drops 312 of 700 beats, although Interface said that a wrong offset costs latency and never data.
      - low
@@ -197,7 +197,7 @@ Run 048 ran two earlier versions of the patch, and no read-path or bench run of 
      - Quiet was not defined. At depth 6 with three lanes, 12 ready-low cycles and traffic stopping after beat 119, reading quiet as no newly visible word with ``DRAIN`` at 4 leaves beats 118 and 119 in the elastic buffers past the drain, and they are delivered ahead of the next stream.
      - low
      - A cycle is quiet when no lane shows a word that it has not popped, which is what the design counts, and the drain ends after ``DRAIN`` + 1 quiet cycles in a row. Inside a stream a lane is quiet for at most one cycle in a row, so any ``DRAIN`` of 1 or more ends a drain only in a gap that all lanes share, and the rule on the read latency binds. The proposed minimum of 2D + 4 is not needed, because a backlog keeps the drain running and drained pops are marked when they are made.
-     - No test yet.
+     - Read-path cases F8-quiet (``DRAIN`` 4, as in the row) and F8-quiet-drain2 (``DRAIN`` 2) at depths 6, 8 and 10: one stream of 120 beats with D + 6 ready-low cycles near its end, so that the drain covers the last writes with 8 to 12 words held in each lane when the last new word is shown. No beat of that stream is delivered after the drain, and all 480 beats of the next stream arrive (run 055). A quiet count that waits only for new words (``make readpath_review_quiet_case``) fails five of the six runs. It passes F8-quiet at depth 6, because the overrun's lead test restarts the drain until about D - 2 words are shown, so the row's reading harms only with ``DRAIN`` below about D - 3. Both cases set ``DRAIN`` below the read latency that Interface requires, with no read in flight when the drain ends. They are not run at depth 4. There the stall leaves 2D words unread in lanes 0 and 10, which their pointers show as none, so the drain ends with the testbench's word count 2D behind the design's, and the testbench reports each later write of those lanes as an undeclared rewrite (114 in F8-quiet, with every beat of the next stream delivered and aligned, run 055).
    * - F9
      - "No larger than its lane's arrival value" reads as 0 once trained offsets are in force, because the arrival is measured with them. "Arrive within two cycles" gave no time, although the wait bound of 4 takes the spread at the training.
      - low

@@ -100,17 +100,28 @@ review.F7-window     := +test=6 +geometry=1 +bind_lane=0 +bind=370 +bind_bus=450
   +arrive=100 +lag=400 +burst=1200 +cycles=1100 +stall_from=900 +stall_cycles=1 +tolerance_stall=1 \
   +move_earlier=1 +move_total=740
 
+# one stream of 120 beats with D + 6 ready-low cycles near its end, so that the overrun's drain covers the
+# last beats with a backlog in the elastic buffers and must end in the gap before the next stream. The lead
+# test restarts the drain until about D - 2 words are shown, so only a DRAIN below D - 3 exposes a quiet count
+# that ignores shown words, and the second case takes DRAIN at 2 for depth 6
+review.F8-quiet        := +test=6 +geometry=1 +burst=120 +gap=12 +stall_from=100 +overrun_stall=6 +cycles=600 +drain=4
+review.F8-quiet-drain2 := +test=6 +geometry=1 +burst=120 +gap=12 +stall_from=100 +overrun_stall=6 +cycles=600 +drain=2
+
 depths.P2-stall := $(filter 6 8 10,$(READPATH_DEPTHS))
-depths.P4-phy-reset := $(filter 4 6,$(READPATH_DEPTHS))
-depths.P4-core-reset := $(filter 4 6,$(READPATH_DEPTHS))
-depths.P4-overrun := $(filter 4 6,$(READPATH_DEPTHS))
+# at depth 4 ten ready-low cycles leave 2D words unread in some lanes, which the pointers show as none and the
+# bench counts as missed rewrites, and after a shorter stall the lead test leaves too few words for the quiet count to matter
+depths.F8-quiet := $(filter 6 8 10,$(READPATH_DEPTHS))
+depths.F8-quiet-drain2 := $(filter 6 8 10,$(READPATH_DEPTHS))
+# at depth 10 no drain shows lane 3 one word at a time for the four cycles that the step waits for, so the case makes no step
+depths.P4-overrun := $(filter 4 6 8,$(READPATH_DEPTHS))
 REVIEW_CASES := P1-equal P1-fast P1-slow P2-ready P2-stall P3-drift P3-stall P3-bus600 P4-phy-reset P4-core-reset P4-overrun \
   F1-earlier F1-later F1-step F1-bus0 F1-stall F1-bind150 F1-bind600 F1-bind-skew F2-steady F2-drift F2-range \
-  F6-ready F6-stall F7-window
+  F6-ready F6-stall F7-window F8-quiet F8-quiet-drain2
 
 REVIEW_BINS = $(foreach depth,$(READPATH_DEPTHS),$(REVIEW_DIR)/obj$(depth)/readpath)
 
-.PHONY: readpath_review readpath_review_trace readpath_review_case readpath_review_outside readpath_latency_case
+.PHONY: readpath_review readpath_review_trace readpath_review_case readpath_review_quiet_case readpath_review_outside \
+  readpath_latency_case
 
 $(REVIEW_BINS): $(REVIEW_DIR)/obj%/readpath: tests/readpath/readpath_tb.sv $(REVIEW_RTL)
 	mkdir -p $(REVIEW_DIR)
@@ -164,6 +175,28 @@ readpath_review_case:
 	  > $(READPATH_DIR)/review_drain.log 2>&1; test $$? -ne 0
 	grep -q "delivered [1-9]" $(READPATH_DIR)/review_drain.log
 	@echo "review case: a drain that keeps its words fails P4-overrun with rewritten words delivered"
+
+# the quiet count seen to fail: a drain that counts a cycle quiet when no lane shows a new word ends with
+# part of the backlog still shown, and its words reach the output ahead of the next stream. With DRAIN at 4
+# the lead test hides this at depth 6, so F8-quiet may pass there and every other run must fail
+REVIEW_QUIET_SOURCE := $(READPATH_DIR)/review_quiet/rtl
+REVIEW_QUIET_LOGS = $(READPATH_DIR)/review/$(subst /,_,$(REVIEW_QUIET_SOURCE))
+readpath_review_quiet_case:
+	rm -rf $(REVIEW_QUIET_SOURCE)
+	rm -f $(REVIEW_QUIET_LOGS)/F8-quiet*.log
+	mkdir -p $(REVIEW_QUIET_SOURCE)
+	cp build/eco/src/rtl/*.sv $(REVIEW_QUIET_SOURCE)/
+	sed -i -f tests/cases/readpath_drain_ends_early.sed $(REVIEW_QUIET_SOURCE)/deskew.sv $(REVIEW_QUIET_SOURCE)/lane_receiver.sv
+	! cmp -s build/eco/src/rtl/deskew.sv $(REVIEW_QUIET_SOURCE)/deskew.sv
+	! cmp -s build/eco/src/rtl/lane_receiver.sv $(REVIEW_QUIET_SOURCE)/lane_receiver.sv
+	$(MAKE) --no-print-directory readpath_review READPATH_SOURCE=$(REVIEW_QUIET_SOURCE) READPATH_DEPTHS="6 8 10" \
+	  REVIEW_SEEDS=$(firstword $(REVIEW_SEEDS)) REVIEW_CASES="F8-quiet F8-quiet-drain2" > $(READPATH_DIR)/review_quiet.log 2>&1; \
+	  test $$? -ne 0
+	grep -E "^F8-quiet" $(READPATH_DIR)/review_quiet.log | cut -d ' ' -f 1-6
+	test $$(grep -cE "^F8-quiet(-drain2)? D=(6|8|10) seed=[0-9]+ READPATH (PASS|FAIL)" $(READPATH_DIR)/review_quiet.log) -eq 6
+	! grep -E "^F8-quiet.* READPATH PASS" $(READPATH_DIR)/review_quiet.log | grep -qv "^F8-quiet D=6 "
+	test $$(grep -l "delivered beat [0-9]* of the earlier stream after its drain" $(REVIEW_QUIET_LOGS)/F8-quiet*.log | wc -l) -ge 5
+	@echo "quiet case: a drain that waits only for new words fails F8-quiet at depths 8 and 10 and F8-quiet-drain2 at 6 to 10"
 
 # the reviewer's step of 450 ps over four beats, outside the rate bound, recorded and not judged
 review.F1-outside := +test=6 +geometry=1 +flat=1 +bind_lane=3 +bind=30 +arrive=850 +bind_bus=600 +bus=600 +burst=64 +gap=12 \

@@ -60,6 +60,7 @@ module readpath_tb;
   int overrun_allowed = 0; // outside the preconditions: overruns and flushes may be declared
   int latency_check = 0;   // every beat against the window, grown after a crossing earlier
   int latency_growth = 1;
+  int overrun_stall = 0;   // the one stall lasts D + overrun_stall cycles, and its drain must end inside the gap
 
   logic ck = 0;
   logic [19:0] rck = '0;
@@ -145,10 +146,12 @@ module readpath_tb;
     void'($value$plusargs("overrun_allowed=%d", overrun_allowed));
     void'($value$plusargs("latency_check=%d", latency_check));
     void'($value$plusargs("latency_growth=%d", latency_growth));
+    void'($value$plusargs("overrun_stall=%d", overrun_stall));
     if (tolerance_stall != 0) begin
       if (burst_stall != 0) burst_stall = DEPTH - 4;
       if (stall_cycles != 0) stall_cycles = DEPTH - 4;
     end
+    if (overrun_stall > 0) stall_cycles = DEPTH + overrun_stall;
     void'($urandom(seed));
   end
 
@@ -790,6 +793,7 @@ module readpath_tb;
   real rewritten_at [20][longint];
   bit drained_tag [20][int];
   longint written_words [20];
+  int last_write_cycle [20];
   longint popped_words [20];
   int lapped [20];
   int true_rewrites = 0;
@@ -821,6 +825,7 @@ module readpath_tb;
           true_rewrites++;
         end
         written_words[lane]++;
+        last_write_cycle[lane] = cycle;
       end
     end
   end
@@ -1002,6 +1007,111 @@ module readpath_tb;
     end
   end
 
+  // drain of an overrun that overlaps the end of a stream, and the stream after it
+  logic [7:0] shown_code [20];
+  logic [7:0] code_last [20];
+  int drain_from [2] = '{-1, -1};
+  int drain_end [2] = '{-1, -1};
+  int later_first [2] = '{-1, -1};
+  int last_written [2] = '{-1, -1};
+  int last_shown [2] = '{-1, -1};
+  int held_least [2] = '{0, 0};
+  int held_most [2] = '{0, 0};
+  int ready_rise = -1;
+  int later_beats [2] = '{0, 0};
+  int earlier_after [2] = '{0, 0};
+
+  for (genvar lane = 0; lane < 20; lane++) begin : g_shown
+    assign shown_code[lane] = 8'(g_lane[lane].u_lane_receiver.write_gray_core);
+  end
+
+  // sampled late in the cycle, after the pops and the lane writes of the edge have been counted
+  always @(posedge ck) begin
+    #300;
+    if (overrun_stall > 0) begin
+      for (int sub = 0; sub < 2; sub++) begin
+        if (overflow_count == 0 || drain_end[sub] >= 0) continue;
+        if (drain_active[sub]) begin
+          logic shown_new;
+          if (drain_from[sub] < 0) drain_from[sub] = cycle;
+          shown_new = 0;
+          for (int lane = 10 * sub; lane < 10 * sub + 10; lane++) if (shown_code[lane] != code_last[lane]) shown_new = 1;
+          if (shown_new) begin
+            last_shown[sub] = cycle;
+            held_least[sub] = 1 << 30;
+            held_most[sub] = 0;
+            for (int lane = 10 * sub; lane < 10 * sub + 10; lane++) begin
+              int held;
+              held = int'(written_words[lane] - popped_words[lane]);
+              if (held < held_least[sub]) held_least[sub] = held;
+              if (held > held_most[sub]) held_most[sub] = held;
+            end
+          end
+        end else if (drain_from[sub] >= 0) begin
+          drain_end[sub] = cycle;
+          later_first[sub] = seq_next[sub];
+          for (int lane = 10 * sub; lane < 10 * sub + 10; lane++)
+            if (last_write_cycle[lane] > last_written[sub]) last_written[sub] = last_write_cycle[lane];
+        end
+      end
+      if (ready_rise < 0 && drain_end[0] >= 0 && drain_end[1] >= 0 && ctl_ready) ready_rise = cycle;
+    end
+    code_last = shown_code;
+  end
+
+  always @(posedge ck) begin
+    if (overrun_stall > 0 && ctl_rd_valid && ctl_rd_ready) begin
+      for (int sub = 0; sub < 2; sub++) begin
+        int tag;
+        if (!ctl_rd_sub[sub] || drain_end[sub] < 0) continue;
+        tag = int'(ctl_rd_data[320*sub +: 27]);
+        if (tag < later_first[sub]) begin
+          earlier_after[sub]++;
+          $display("ERROR %0d: sub %0d delivered beat %0d of the earlier stream after its drain ended at %0d", cycle, sub,
+                   tag, drain_end[sub]);
+        end else begin
+          later_beats[sub]++;
+        end
+      end
+    end
+  end
+
+  task automatic drain_verdict;
+    if (overflow_count == 0) begin
+      $display("ERROR no overrun beyond the tolerance");
+      errors++;
+    end
+    for (int sub = 0; sub < 2; sub++) begin
+      errors += earlier_after[sub];
+      if (drain_from[sub] < 0 || drain_end[sub] < 0) begin
+        $display("ERROR sub %0d: no drain after the overrun, or it did not end (from %0d to %0d)", sub, drain_from[sub],
+                 drain_end[sub]);
+        errors++;
+        continue;
+      end
+
+      // the case must reach the condition that it is written for
+      if (last_written[sub] < drain_from[sub] || held_most[sub] <= drain_value + 1) begin
+        $display("ERROR sub %0d: last beat written at %0d, drain from %0d, at most %0d words held at the last new word, so the drain does not cover the end of the stream with a backlog",
+                 sub, last_written[sub], drain_from[sub], held_most[sub]);
+        errors++;
+      end
+      if (seq_next[sub] <= later_first[sub] || later_beats[sub] != seq_next[sub] - later_first[sub]) begin
+        $display("ERROR sub %0d: %0d beats of the later stream delivered, %0d issued", sub, later_beats[sub],
+                 seq_next[sub] - later_first[sub]);
+        errors++;
+      end
+      $display("REVIEW drain: sub %0d drain from %0d, last beat written %0d, last new word shown %0d with %0d to %0d words held per lane, drain ended %0d, later beats %0d from %0d, earlier beats after the drain %0d",
+               sub, drain_from[sub], last_written[sub], last_shown[sub], held_least[sub], held_most[sub], drain_end[sub],
+               later_beats[sub], later_first[sub], earlier_after[sub]);
+    end
+    if (ready_rise < 0) begin
+      $display("ERROR ctl_ready did not rise after the drains");
+      errors++;
+    end
+    $display("REVIEW drain: ctl_ready rose %0d", ready_rise);
+  endtask
+
   task automatic review_verdict;
     errors += (overrun_allowed != 0 ? 0 : unbacked) + missed + false_laps + delivered_rewrites;
     for (int lane = 0; lane < 20; lane++) begin
@@ -1025,10 +1135,11 @@ module readpath_tb;
           errors++;
         end
       end
-      if (overflow_count != 0 || flush_count != 0) begin
+      if (overrun_stall == 0 && (overflow_count != 0 || flush_count != 0)) begin
         $display("ERROR overflow %0d flush %0d inside the tolerance", overflow_count, flush_count);
         errors++;
       end
+      if (overrun_stall > 0) drain_verdict();
     end
     if (test == 7) begin
       if (step_cycle < 0) begin

@@ -66,7 +66,7 @@ Open and known weaknesses:
 
 - Mutant 7 still survives: a lane entry gate with its clock inverted writes the entry half a cycle early, which no zero-delay test at the ports can see. Interface now requires rck's duty cycle to be 45% to 55%; at 45% the inverted gate's enable settles only 8.5 ps before the falling edge, so the reasoning that keeps it harmless has a thin margin. The count discard mutant is set aside by the mutant check, and `make discard_proof` proves that it changes no output (outside CI). Survivor 16 of a trial run (the lap alarm's lead with a bit stuck) is caught by a check added to the stalls run, which depends on where lane 15's pointers stand when its burst starts.
 - Hold at FF has 11.6 ps in hand, on scan shift paths between alignment FIFO entries. Chip-level timing may read hold inside the block a few picoseconds worse than the block alone.
-- The review of the fix (Design review, rows F1 to F9) was answered in the documents: a bound on the rate of phase change, a phase range of 750 ps, the latency after an earlier crossing, the state after each reset, the offset range and the drain's quiet cycles. Regression cases cover F1, F2, F6 and F7 (record 052); F8 and F9 have no test, and F3 to F5 rest on records 048 and the documents.
+- The review of the fix (Design review, rows F1 to F9) was answered in the documents: a bound on the rate of phase change, a phase range of 750 ps, the latency after an earlier crossing, the state after each reset, the offset range and the drain's quiet cycles. Regression cases cover F1, F2, F6 and F7 (record 052) and F8 at depths 6 to 10 (record 055); F9 is wording only, F3 has no test of the stated edge, and F4 and F5 rest on the P4 cases (records 048, 052 and 055).
 - Two lanes crossing their sampling points in opposite directions become eligible two cycles apart and set `LANE_SLIP` in normal operation, in release 1.0 as in 1.1 (seen in the model of the fix's argument, outside the faults P1 to P4); it was not changed.
 - A rewrite of a drained word by one or two words may go undeclared; the word is discarded, and Interface states it.
 - The lane receivers' buffer entries, pointers and synchronizers do not sit in the south band that the plan gave them: in the release 1.0 layout, which the ECO keeps, only 936 of the 6,360 lane receiver registers lie in the lowest 10 um and 4,013 lie between 50 and 90 um, beside the deskew stage, so the lane trees reach most of the block's height (`make lane_places`). The floorplan was not changed.
