@@ -249,6 +249,11 @@ With the views, the port delays of the stand-alone SDCs count from the view's cl
 ``make model_check`` times the ``func`` and ``shift`` views so against the flat sign-off timing of the same layout.
 With the views of the ECO layout and its sign-off timing (run 053), every port group agreed within the check's tolerance of 5 ps in ``func`` at SS and FF and in ``shift`` at SS.
 In ``shift`` at FF the hold of ``lane15_vld`` reads 20.1 ps flat and 25.2 ps in the view, 5.1 ps on the optimistic side, so a chip-level run with the view must keep 5.1 ps of margin on that input (4.96 ps on release 1.0's layout).
+The view's hold table itself reproduces the flat timing of that port driven by an ideal ramp to within 0.05 ps (252.65 ps flat and 252.61 ps in the view at a 40 ps ramp and a 10 ps clock slew, run 055).
+The difference lies outside the table.
+The SDC counts the ``ck_scan`` budgets from one register pin for both corners, whose early arrival at FF is 1.2 ps later than that of the pin that sign-off takes at FF (277.9 ps against 276.8 ps).
+The constraints' driving cell sees the view's pins as lumped capacitances, and ``lane15_vld`` has the largest of any lane input (13.4 fF, a long net from the pin to its input buffer), so the wrapper's arrival at the capture register is 3.7 ps later than through the routed net, and 0.3 ps more come from the ``ck_scan`` pin.
+Every lane input reads optimistic in ``shift`` at FF for the same reasons (1.1 ps to 5.1 ps), so a chip-level run that times these ports with the views must keep at least 6 ps of hold margin on them, or time them flat.
 OpenSTA passes no rising edge through the kit's clock gate once the gate's test enable is held at 1, because the gate's only rising arc has no condition and a condition beside it is then true.
 A shift SDC that held ``scan_en`` at its port would thus leave every register behind the lane and alignment entry gates without a clock.
 ``balsamroot_shift.sdc`` therefore holds the SE pins of the scan flops at 1 and gives ``scan_en``, which then reaches only the gates' test enables, the budget of ``scan_in``.
