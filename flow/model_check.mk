@@ -56,24 +56,24 @@ model_check_case:
 
 # one input's hold path in the flat layout, from the driving cell and from ideal ramps, with the early
 # arrivals of the hand-off SDC's and sign-off's reference pins:
-# make model_check_port PORT=lane15_vld PORT_MODE=shift PORT_CORNER=FF
-PORT ?= lane15_vld
-PORT_MODE ?= shift
-PORT_CORNER ?= FF
-PORT_CLOCK ?= ck_scan
-PORT_RAMPS ?= 10 40 20 40 10 0
-PORT_DIR = $(MODEL_CHECK_DIR)/port/$(PORT_MODE)_$(PORT_CORNER)_$(PORT)
-PORT_RUN = PORT_NAME='$(PORT)' PORT_CLOCK=$(PORT_CLOCK) PORT_CORNER=$(PORT_CORNER) PORT_SDC=$(call MODEL_SDC,$(PORT_MODE)) \
+# make model_check_port MODEL_PORT=lane15_vld MODEL_PORT_MODE=shift MODEL_PORT_CORNER=FF
+MODEL_PORT ?= lane15_vld
+MODEL_PORT_MODE ?= shift
+MODEL_PORT_CORNER ?= FF
+MODEL_PORT_CLOCK ?= ck_scan
+MODEL_PORT_RAMPS ?= 10 40 20 40 10 0
+MODEL_PORT_DIR = $(MODEL_CHECK_DIR)/port/$(MODEL_PORT_MODE)_$(MODEL_PORT_CORNER)_$(MODEL_PORT)
+MODEL_PORT_RUN = PORT_NAME='$(MODEL_PORT)' PORT_CLOCK=$(MODEL_PORT_CLOCK) PORT_CORNER=$(MODEL_PORT_CORNER) PORT_SDC=$(call MODEL_SDC,$(MODEL_PORT_MODE)) \
   PORT_NETLIST=$(VIEW_DIR)/$(FLOW_TOP).v PORT_SPEF=$(VIEW_SPEF) FLOW_HOME=$(FLOW_HOME) PORT_REFERENCES="$$references" \
   timeout $(MODEL_TIMEOUT) $(MODEL_TIMER) -no_init -no_splash -exit -threads $(MODEL_THREADS) $(FLOW_SOURCE)/port_hold.tcl
 
 .PHONY: model_check_port
 model_check_port:
-	mkdir -p $(PORT_DIR)
-	references="$$(sed -n 's/.*-clock $(PORT_CLOCK) -reference_pin \[get_pins {\([^}]*\)}\].*/\1/p' $(call MODEL_SDC,$(PORT_MODE)) | sort -u) \
-	  $$(awk -F'\t' '$$1 == "reference" && $$2 == "$(PORT_CLOCK)" {print $$3}' $(MODEL_FLAT)/$(PORT_MODE)/$(PORT_CORNER)/sta.tsv)"; \
+	mkdir -p $(MODEL_PORT_DIR)
+	references="$$(sed -n 's/.*-clock $(MODEL_PORT_CLOCK) -reference_pin \[get_pins {\([^}]*\)}\].*/\1/p' $(call MODEL_SDC,$(MODEL_PORT_MODE)) | sort -u) \
+	  $$(awk -F'\t' '$$1 == "reference" && $$2 == "$(MODEL_PORT_CLOCK)" {print $$3}' $(MODEL_FLAT)/$(MODEL_PORT_MODE)/$(MODEL_PORT_CORNER)/sta.tsv)"; \
 	[ $$(echo $$references | wc -w) -eq 2 ] || { echo "model_check_port: expected two reference pins, found: $$references"; exit 1; }; \
-	$(PORT_RUN) > $(PORT_DIR)/driven.log 2>&1 || { tail -5 $(PORT_DIR)/driven.log; exit 1; }; \
-	PORT_RAMPS='$(PORT_RAMPS)' $(PORT_RUN) > $(PORT_DIR)/ramps.log 2>&1 || { tail -5 $(PORT_DIR)/ramps.log; exit 1; }
-	! grep -i '^error' $(PORT_DIR)/driven.log $(PORT_DIR)/ramps.log
-	grep -hE '^===|slack|data arrival|library hold|clock reconvergence|/CLK ' $(PORT_DIR)/driven.log $(PORT_DIR)/ramps.log
+	$(MODEL_PORT_RUN) > $(MODEL_PORT_DIR)/driven.log 2>&1 || { tail -5 $(MODEL_PORT_DIR)/driven.log; exit 1; }; \
+	PORT_RAMPS='$(MODEL_PORT_RAMPS)' $(MODEL_PORT_RUN) > $(MODEL_PORT_DIR)/ramps.log 2>&1 || { tail -5 $(MODEL_PORT_DIR)/ramps.log; exit 1; }
+	! grep -i '^error' $(MODEL_PORT_DIR)/driven.log $(MODEL_PORT_DIR)/ramps.log
+	grep -hE '^===|slack|data arrival|library hold|clock reconvergence|/CLK ' $(MODEL_PORT_DIR)/driven.log $(MODEL_PORT_DIR)/ramps.log

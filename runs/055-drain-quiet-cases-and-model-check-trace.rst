@@ -55,7 +55,7 @@ Both reset cases pass at depths 8 and 10 on release 1.1 and on release 1.0, with
 P4-overrun passes at depth 8 on release 1.1 and fails on release 1.0 with 24 unbacked overruns.
 At depth 10 it fails on release 1.1 with ``ERROR lane 3 was not stepped during a drain``, because no drain shows lane 3 one word at a time for the four cycles that the step waits for, so it is not run there.
 
-With the new cases ``make readpath_review`` passes 104 of 104 runs on the patched RTL and 45 of 104 on release 1.0 (seed 21).
+With the new cases ``make readpath_review`` passes 104 of 104 runs on the patched RTL and 45 of 104 on release 1.0 (seed 21), and the P1 to P4 cases alone 42 of 42 and 15 of 42.
 
 Model check
 -----------

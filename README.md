@@ -32,7 +32,7 @@ Records of each run are in `runs/`.
 | Gray buses at SS and FF | spread 150 ps, end to end 600 ps | worst 132.0 ps and 435.8 ps at SS, 55.8 ps and 202.9 ps at FF (lane 19 read) | 053, `make views` |
 | read throughput | 640 bits per core cycle | 640 | 053, bench run workload |
 | read return | seven stages beyond the offset | every beat in its window | every bench run |
-| review faults P1 to P4 | no overrun, flush or lap alarm inside the tolerance, every rewrite before a pop declared, drains declare only real overruns | 37 of 37 review cases at depths 4 to 10 (11 of 37 on release 1.0) | 047, 048, `make readpath_review` |
+| review faults P1 to P4 | no overrun, flush or lap alarm inside the tolerance, every rewrite before a pop declared, drains declare only real overruns | 42 of 42 runs of the P1 to P4 cases at depths 4 to 10 (15 of 42 on release 1.0), and 104 of 104 with the cases of the fix's review (45 on release 1.0) | 047, 048, 055, `make readpath_review` |
 | elastic buffer depths | even, 4 to 10 | 4, 6, 8 and 10 pass the read-path regression with drifting phases; 6 built | 048, `make readpath` |
 | static IR drop per rail | 3% | 1.01% (VDD and VSS fed on M9) | 053 sign-off |
 | SLVT share | 35% of cells | 8.2% | 053, `make layout_figures` |
@@ -115,7 +115,7 @@ The tools that run each step are listed in `tools/README.rst`.
 | `make model` | the Murphi model checks of the sequencer (outside CI) |
 | `make model-test model-cases` | the reference model's tests and the testbench cases it generates |
 | `make readpath` | the read path alone at depths 4 to 10; `make readpath_trace` traces one lane at depth 4 |
-| `make readpath_review` | the review cases P1 to P4 and F1, F2, F6 and F7 at every depth, on `READPATH_SOURCE=build/eco/src/rtl` or `rtl` |
+| `make readpath_review` | the review cases P1 to P4 and F1, F2, F6, F7 and F8 at their depths, on `READPATH_SOURCE=build/eco/src/rtl` or `rtl`; `make readpath_review_case` and `make readpath_review_quiet_case` show them failing on mutated copies |
 | `make eco_src` | the patched sources of release 1.1 in `build/eco/src` |
 | `make functional_eco eco_final` | the functional ECO of release 1.1 on the release 1.0 routed database, to its GDS (flow variant `eco`) |
 | `make depth_trial` | cell counts at each accepted elastic buffer depth |
@@ -127,6 +127,7 @@ The tools that run each step are listed in `tools/README.rst`.
 | `make routed_checks` | the own checks, the clock report and the model check on the ECO layout, as `make signoff` runs them |
 | `make lane_places` | where each lane receiver's registers lie in a layout |
 | `make model_check` | the func and shift Liberty views against the flat sign-off timing (`make model_check_case` shows it failing) |
+| `make model_check_port` | one input's hold path timed flat, from the driving cell and from ideal ramps, with the reference pins' arrivals, to trace a model check difference (`MODEL_PORT`, `MODEL_PORT_MODE`, `MODEL_PORT_CORNER`) |
 | `make cell_classes` | every cell that the layout adds after synthesis, by class |
 | `make pictures` | the placement picture of this README and the floorplan figure of the specification |
 | `make floorplan_case` | the floorplan check failing on a die wider than the frozen outline |
