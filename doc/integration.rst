@@ -247,7 +247,7 @@ In the ``shift`` views ``scan_en`` has setup and hold arcs against ``ck_scan``, 
 The clock-to-output arcs carry no derate, so chip-level timing must derate the view's instance as it derates its own cells, while the setup and hold arcs already contain the block's 5% derate.
 With the views, the port delays of the stand-alone SDCs count from the view's clock pin plus the late reference arrival that the SDC states for each ``-max`` delay and the early one for each ``-min`` delay.
 ``make model_check`` times the ``func`` and ``shift`` views so against the flat sign-off timing of the same layout.
-With the views of the ECO layout and its sign-off timing (run 053), every port group agreed within the check's tolerance of 5 ps in ``func`` at SS and FF and in ``shift`` at SS.
+With the views of the ECO layout and its sign-off timing (runs 053 and 054), every port group agreed within the check's tolerance of 5 ps in ``func`` at SS and FF and in ``shift`` at SS.
 In ``shift`` at FF the hold of ``lane15_vld`` reads 20.1 ps flat and 25.2 ps in the view, 5.1 ps on the optimistic side, so a chip-level run with the view must keep 5.1 ps of margin on that input (4.96 ps on release 1.0's layout).
 The view's hold table itself reproduces the flat timing of that port driven by an ideal ramp to within 0.05 ps (252.65 ps flat and 252.61 ps in the view at a 40 ps ramp and a 10 ps clock slew, run 055).
 The difference lies outside the table.
@@ -265,7 +265,8 @@ In the release 1.1 ECO layout the worst bus, the read pointer of lane 19, read 1
 What was checked
 ----------------
 
-The whole sign-off run 053 of the ECO configuration passed with 30 checks and recorded its figures, with the frozen comparison against the release 1.0 layout; the run with the release bars from a clean checkout is still to be made. Release 1.0's run 046 passed with 30 checks.
+Release 1.1 was signed off with the release bars from a clean checkout of commit c9c276d in run 054, which rebuilt the release 1.0 layout and the ECO and passed the ECO configuration with 31 checks, among them the frozen comparison against the release 1.0 layout, the comparison of the committed views with rebuilt ones and of the figures with the recorded run 053, and the release 1.0 configuration with 29.
+The own checks passed on the ECO layout except the one model check comparison described above.
 The checks below left parts of the block unchecked, and the figures that rest on the SRAM views are estimates.
 
 =============================== ===========================================================================================

@@ -600,3 +600,5 @@ It fixes the four faults that the design review of the two-word pop found (Desig
      - The read pointer seen from the lane trails the core's, so the lane saw leads above D inside the stall tolerance with no lap (P3).
    * - Interface states that each lane's phase stays within a range shorter than 750 ps, from the training of the offsets to the end of the stream, and changes by less than 100 ps over any ten consecutive rck cycles. The stall tolerance per depth is unchanged.
      - The wait bound of 4 cycles rests on the range, which leaves room for the bit spread and the first synchronizer stage's setup and hold window, and the residency and check margins rest on the rate (Design review, section Review of the release 1.1 fix, rows F1 and F7).
+
+Release 1.1 is commit c9c276d, which passed sign-off with the release bars from a clean checkout (run 054). One comparison of its Liberty views with the layout stays open (Integration, section Hand-off views).

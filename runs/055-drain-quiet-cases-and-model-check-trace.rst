@@ -12,17 +12,17 @@ F8-quiet uses ``DRAIN`` 4, as in the row, and F8-quiet-drain2 uses ``DRAIN`` 2.
 A run passes when an overrun was declared, each subchannel's drain ends and ``ctl_ready`` rises, no beat of the first stream is delivered after the drain, every beat of the next stream is delivered, and the case reached its condition (the last write falls inside the drain, with more than ``DRAIN`` + 1 words held at the last new word).
 That last check was seen to fail with a stall of D + 4, which leaves 4 words held at depths 4 and 6.
 
-=================== ===== ================ ========== ================= =========== ============
-case                depth drain from, to   last write last new word,    ``ctl_ready`` release 1.0
-                                                      words held a lane rose
-=================== ===== ================ ========== ================= =========== ============
-F8-quiet            6     131 to 177       161        163, 8            178         fail
-F8-quiet            8     133 to 179       161        163, 10           180         fail
-F8-quiet            10    135 to 181       161        163, 12           182         fail
-F8-quiet-drain2     6     129 to 173       159        161, 8            174         fail
-F8-quiet-drain2     8     131 to 175       159        161, 10           176         fail
-F8-quiet-drain2     10    133 to 177       159        161, 12           178         fail
-=================== ===== ================ ========== ================= =========== ============
+================= ====== ============ =========== ======================== =================== ============
+case              depth  drain        last write  last new word, words     ``ctl_ready`` rose  release 1.0
+                                                  held per lane
+================= ====== ============ =========== ======================== =================== ============
+F8-quiet          6      131 to 177   161         163, 8                   178                 fail
+F8-quiet          8      133 to 179   161         163, 10                  180                 fail
+F8-quiet          10     135 to 181   161         163, 12                  182                 fail
+F8-quiet-drain2   6      129 to 173   159         161, 8                   174                 fail
+F8-quiet-drain2   8      131 to 175   159         161, 10                  176                 fail
+F8-quiet-drain2   10     133 to 177   159         161, 12                  178                 fail
+================= ====== ============ =========== ======================== =================== ============
 
 All six pass on release 1.1 with seeds 21 to 24, with identical lines, since the case has fixed phases and no wander: 480 beats of the next stream from tag 120, no earlier beat after the drain, no missed or unbacked overrun, no false lap alarm.
 On release 1.0 every run fails with 24 overruns declared without a rewrite behind them (the fault P4), while the F8 checks themselves pass.

@@ -51,4 +51,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 052,2026-12-24,6c7fb7d,rtl,,,,,,,"review cases F1, F2, F6 and F7 of the 1.1 fix (make readpath_review, seed 21, depths 4 to 10): 93 of 93 pass on eco/rtl.patch 3923130 with P1 to P4, 41 of 93 on release 1.0; steps of 99 ps in ten cycles and 740 ps drifts raise no overrun, flush or lap alarm; latest beat 8T + 337 ps after a 740 ps drift; F6 declares no overrun; the reviewer's 450 ps step still delivers rewritten word 49 with no overrun (record 052)"
 051,2026-12-24,6c7fb7d,signoff,,,,,,,"make signoff with --release --record in a fresh clone: both layouts rebuilt byte for byte, views and own checks pass; sign-off refuses --release with --record; the two configurations side by side ran out of memory; the ECO configuration's recorded run failed equivalence on 381 lane receiver registers, from a signature collision in the ECO's cone matching (record 051)"
 053,2026-12-24,de24283,signoff,92.8,0,11.6,0,0,,"whole sign-off run of the ECO configuration with --record: SIGNOFF PASS, 30 checks; frozen 17,428 added, 8,505 removed, none moved; mutants 29 of 30 and 19 of 20; scan shift and four-state check on the ECO netlist pass; model check misses the shift hold of lane15_vld at FF by 0.1 ps (record 053)"
+054,2026-12-24,c9c276d,signoff,92.8,0,11.6,0,0,,"make signoff with --release from a fresh clone: layouts rebuilt equal to run 053's; SIGNOFF PASS for the ECO configuration (31 checks, record compared) and for release 1.0 (29 checks); own checks pass on the ECO layout but for the model check shift hold of lane15_vld at FF (5.1 ps against 5 ps, pending) (record 054)"
 055,2026-12-24,c9c276d,rtl,,,,,,,"read-path cases F8-quiet and F8-quiet-drain2 at depths 6 to 10 pass on release 1.1 and fail on 1.0 (fault P4), a quiet count that waits for new words fails 5 of 6; P4 reset cases pass at depths 8 and 10; make readpath_review 104 of 104 on 1.1, 45 of 104 on 1.0; the model check miss of lane15_vld traced to the hand-off reference pin (1.2 ps) and the lumped 13.4 fF pin (4.0 ps), the view table within 0.05 ps of flat (record 055)"
