@@ -107,6 +107,15 @@ review.F7-window     := +test=6 +geometry=1 +bind_lane=0 +bind=370 +bind_bus=450
 review.F8-quiet        := +test=6 +geometry=1 +burst=120 +gap=12 +stall_from=100 +overrun_stall=6 +cycles=600 +drain=4
 review.F8-quiet-drain2 := +test=6 +geometry=1 +burst=120 +gap=12 +stall_from=100 +overrun_stall=6 +cycles=600 +drain=2
 
+# each reset alone against the second table of Interface, Resets, once with reads returning during the drain and once with
+# none in flight. Bursts of 47 leave every pointer off zero before the idle reset at depths 4 to 10
+review.F4-core-reset      := $(REVIEW_DRAIN) +burst=48 +gap=8 +event=2 +reset_check=1
+review.F4-core-reset/idle := $(REVIEW_DRAIN) +burst=47 +gap=8 +event=2 +reset_check=1 +reset_idle=1
+review.F4-phy-reset       := $(REVIEW_DRAIN) +burst=48 +gap=8 +event=1 +reset_check=1
+review.F4-phy-reset/idle  := $(REVIEW_DRAIN) +burst=47 +gap=8 +event=1 +reset_check=1 +reset_idle=1
+runs.F4-core-reset := F4-core-reset F4-core-reset/idle
+runs.F4-phy-reset := F4-phy-reset F4-phy-reset/idle
+
 depths.P2-stall := $(filter 6 8 10,$(READPATH_DEPTHS))
 # at depth 4 ten ready-low cycles leave 2D words unread in some lanes, which the pointers show as none and the
 # bench counts as missed rewrites, and after a shorter stall the lead test leaves too few words for the quiet count to matter
@@ -116,12 +125,12 @@ depths.F8-quiet-drain2 := $(filter 6 8 10,$(READPATH_DEPTHS))
 depths.P4-overrun := $(filter 4 6 8,$(READPATH_DEPTHS))
 REVIEW_CASES := P1-equal P1-fast P1-slow P2-ready P2-stall P3-drift P3-stall P3-bus600 P4-phy-reset P4-core-reset P4-overrun \
   F1-earlier F1-later F1-step F1-bus0 F1-stall F1-bind150 F1-bind600 F1-bind-skew F2-steady F2-drift F2-range \
-  F6-ready F6-stall F7-window F8-quiet F8-quiet-drain2
+  F6-ready F6-stall F7-window F8-quiet F8-quiet-drain2 F4-core-reset F4-phy-reset
 
 REVIEW_BINS = $(foreach depth,$(READPATH_DEPTHS),$(REVIEW_DIR)/obj$(depth)/readpath)
 
 .PHONY: readpath_review readpath_review_trace readpath_review_case readpath_review_quiet_case readpath_review_outside \
-  readpath_latency_case
+  readpath_latency_case readpath_review_reset_case
 
 $(REVIEW_BINS): $(REVIEW_DIR)/obj%/readpath: tests/readpath/readpath_tb.sv $(REVIEW_RTL)
 	mkdir -p $(REVIEW_DIR)
@@ -129,15 +138,16 @@ $(REVIEW_BINS): $(REVIEW_DIR)/obj%/readpath: tests/readpath/readpath_tb.sv $(REV
 	  $(call lane_drain_port,$(READPATH_SOURCE)/lane_receiver.sv) --top-module readpath_tb \
 	  -Mdir $(REVIEW_DIR)/obj$* -o readpath tests/readpath/readpath_tb.sv $(REVIEW_RTL) > $(REVIEW_DIR)/build$*.log 2>&1
 
-# one line per run; a run without its verdict line fails
+# one line per run; a run without its verdict line fails. A case with runs.CASE makes each of those runs
 readpath_review: $(REVIEW_BINS)
 	@rm -f $(REVIEW_DIR)/results.txt
-	@$(foreach case,$(REVIEW_CASES),$(foreach depth,$(or $(depths.$(case)),$(READPATH_DEPTHS)),$(foreach seed,$(REVIEW_SEEDS),\
-	  log=$(REVIEW_DIR)/$(case).D$(depth).s$(seed).log; \
-	  timeout 120 $(REVIEW_DIR)/obj$(depth)/readpath $(review.$(case)) +seed=$(seed) > $$log 2>&1; \
+	@$(foreach case,$(REVIEW_CASES),$(foreach run,$(or $(runs.$(case)),$(case)),\
+	  $(foreach depth,$(or $(depths.$(case)),$(READPATH_DEPTHS)),$(foreach seed,$(REVIEW_SEEDS),\
+	  log=$(REVIEW_DIR)/$(subst /,.,$(run)).D$(depth).s$(seed).log; \
+	  timeout 120 $(REVIEW_DIR)/obj$(depth)/readpath $(review.$(run)) +seed=$(seed) > $$log 2>&1; \
 	  verdict=$$(grep -E "^READPATH (PASS|FAIL)" $$log | tail -n 1); \
 	  summary=$$(grep -E "^(REVIEW|LATENCY last|WINDOW)" $$log | sed 's/^REVIEW [^:]*: //' | tr '\n' ' '); \
-	  echo "$(case) D=$(depth) seed=$(seed) $${verdict:-READPATH FAIL no verdict} $$summary" | tee -a $(REVIEW_DIR)/results.txt;)))
+	  echo "$(run) D=$(depth) seed=$(seed) $${verdict:-READPATH FAIL no verdict} $$summary" | tee -a $(REVIEW_DIR)/results.txt;))))
 	@echo "source $(READPATH_SOURCE): $$(grep -c 'READPATH PASS' $(REVIEW_DIR)/results.txt) of $$(wc -l < $(REVIEW_DIR)/results.txt) runs pass"
 	@! grep -qv "READPATH PASS" $(REVIEW_DIR)/results.txt
 
@@ -224,3 +234,23 @@ readpath_latency_case: $(REVIEW_DIR)/obj6/readpath
 	  > $(READPATH_DIR)/latency_case.log 2>&1; test $$? -ne 0
 	grep -q "latency .* beyond" $(READPATH_DIR)/review/$(subst /,_,$(LATENCY_CASE_SOURCE))/F2-steady.D6.s$(firstword $(REVIEW_SEEDS)).log
 	@echo "latency case: words eligible a cycle late fail F2-steady on latency"
+
+# the reset check seen to fail: a write pointer that rst_phy_n zeroes must fail both runs of F4-phy-reset at
+# every depth, on the row of the lane write pointer. Neither reset reaches that register in F4-core-reset
+REVIEW_RESET_SOURCE := $(READPATH_DIR)/review_reset/rtl
+REVIEW_RESET_LOGS = $(READPATH_DIR)/review/$(subst /,_,$(REVIEW_RESET_SOURCE))
+readpath_review_reset_case:
+	rm -rf $(REVIEW_RESET_SOURCE)
+	rm -f $(REVIEW_RESET_LOGS)/F4-*.log
+	mkdir -p $(REVIEW_RESET_SOURCE)
+	cp build/eco/src/rtl/*.sv $(REVIEW_RESET_SOURCE)/
+	sed -i -f tests/cases/readpath_phy_reset_zeroes_pointer.sed $(REVIEW_RESET_SOURCE)/lane_receiver.sv
+	! cmp -s build/eco/src/rtl/lane_receiver.sv $(REVIEW_RESET_SOURCE)/lane_receiver.sv
+	$(MAKE) --no-print-directory readpath_review READPATH_SOURCE=$(REVIEW_RESET_SOURCE) REVIEW_SEEDS=$(firstword $(REVIEW_SEEDS)) \
+	  REVIEW_CASES=F4-phy-reset > $(READPATH_DIR)/review_reset.log 2>&1; test $$? -ne 0
+	grep -E "^F4-phy-reset" $(READPATH_DIR)/review_reset.log | cut -d ' ' -f 1-6
+	test $$(grep -cE "^F4-phy-reset(/idle)? D=[0-9]+ seed=[0-9]+ READPATH FAIL" $(READPATH_DIR)/review_reset.log) \
+	  -eq $$(( 2 * $(words $(READPATH_DEPTHS)) ))
+	test $$(grep -l 'reset row "lane write pointer"' $(REVIEW_RESET_LOGS)/F4-phy-reset*.log | wc -l) \
+	  -eq $$(( 2 * $(words $(READPATH_DEPTHS)) ))
+	@echo "reset case: a write pointer that rst_phy_n zeroes fails both runs of F4-phy-reset at every depth on the lane write pointer row"

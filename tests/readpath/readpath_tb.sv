@@ -61,6 +61,8 @@ module readpath_tb;
   int latency_check = 0;   // every beat against the window, grown after a crossing earlier
   int latency_growth = 1;
   int overrun_stall = 0;   // the one stall lasts D + overrun_stall cycles, and its drain must end inside the gap
+  int reset_check = 0;     // the read path's state after the reset of the drain case
+  int reset_idle = 0;      // that reset with no read in flight
 
   logic ck = 0;
   logic [19:0] rck = '0;
@@ -147,6 +149,8 @@ module readpath_tb;
     void'($value$plusargs("latency_check=%d", latency_check));
     void'($value$plusargs("latency_growth=%d", latency_growth));
     void'($value$plusargs("overrun_stall=%d", overrun_stall));
+    void'($value$plusargs("reset_check=%d", reset_check));
+    void'($value$plusargs("reset_idle=%d", reset_idle));
     if (tolerance_stall != 0) begin
       if (burst_stall != 0) burst_stall = DEPTH - 4;
       if (stall_cycles != 0) stall_cycles = DEPTH - 4;
@@ -696,8 +700,19 @@ module readpath_tb;
         stream_start = cycle;
         repeat (event_from) @(posedge ck);
 
-        // start just after a burst is issued, so that its reads return during the drain
-        while (cycle != last_issue_cycle + 1) @(posedge ck);
+        // start just after a burst is issued, so that its reads return during the drain, or once
+        // every read has been delivered
+        if (reset_idle != 0) begin
+          issue_enable = 0;
+          repeat (latency_cycles + burst_beats + 40) @(posedge ck);
+          if (expected[0] != seq_next[0] || expected[1] != seq_next[1]) begin
+            $display("ERROR %0d: reads still in flight before the idle reset, delivered %0d/%0d of %0d/%0d", cycle,
+                     expected[0], expected[1], seq_next[0], seq_next[1]);
+            errors++;
+          end
+        end else begin
+          while (cycle != last_issue_cycle + 1) @(posedge ck);
+        end
         event_cycle = cycle;
         case (drain_event)
           1: phy_reset(12);
@@ -706,6 +721,7 @@ module readpath_tb;
         endcase
         repeat (DEPTH + 6) @(posedge ck);
         wait_ready(drain_value + 400);
+        issue_enable = 1;
         repeat (300) @(posedge ck);
       end
       default: repeat (run_cycles) @(posedge ck);
@@ -1076,6 +1092,355 @@ module readpath_tb;
     end
   end
 
+  // state of the read path after the reset of a drain case alone, as the second table of Interface,
+  // Resets gives it. Pointers are compared as positions from zero, because the design keeps them biased
+  localparam int POINTER_SPAN = 2 * DEPTH;
+  localparam int POINTER_BITS = $clog2(POINTER_SPAN);
+  localparam int POINTER_ZERO = ((1 << POINTER_BITS) - POINTER_SPAN) / 2;
+  localparam real LOW_TIME = 8.0 * T;
+
+  logic [7:0] seen_read [20];
+  logic [7:0] seen_shown [20];
+  logic [7:0] seen_read_gray [20];
+  logic [7:0] seen_write [20];
+  logic [7:0] seen_write_gray [20];
+  logic [7:0] seen_write_core [20];
+  logic [7:0] seen_write_gray_core [20];
+  logic [7:0] seen_write_late [20];
+  logic [7:0] seen_read_lane [20];
+  logic [7:0] seen_read_gray_lane [20];
+
+  for (genvar lane = 0; lane < 20; lane++) begin : g_pointers
+    assign seen_read[lane] = 8'(g_lane[lane].u_lane_receiver.read_pointer);
+    assign seen_shown[lane] = 8'(g_lane[lane].u_lane_receiver.shown_pointer);
+    assign seen_read_gray[lane] = 8'(g_lane[lane].u_lane_receiver.read_gray);
+    assign seen_write[lane] = 8'(g_lane[lane].u_lane_receiver.write_pointer);
+    assign seen_write_gray[lane] = 8'(g_lane[lane].u_lane_receiver.write_gray);
+    assign seen_write_core[lane] = 8'(g_lane[lane].u_lane_receiver.write_pointer_core);
+    assign seen_write_gray_core[lane] = 8'(g_lane[lane].u_lane_receiver.write_gray_core);
+    assign seen_write_late[lane] = 8'(g_lane[lane].u_lane_receiver.write_pointer_late);
+    assign seen_read_lane[lane] = 8'(g_lane[lane].u_lane_receiver.read_pointer_lane);
+    assign seen_read_gray_lane[lane] = 8'(g_lane[lane].u_lane_receiver.read_gray_lane);
+  end
+
+  function automatic int position(logic [7:0] pointer);
+    return int'(pointer) - POINTER_ZERO;
+  endfunction
+
+  function automatic int steps(logic [7:0] ahead, logic [7:0] behind);
+    return (position(ahead) - position(behind) + POINTER_SPAN) % POINTER_SPAN;
+  endfunction
+
+  function automatic logic [7:0] gray(logic [7:0] pointer);
+    return pointer ^ (pointer >> 1);
+  endfunction
+
+  localparam logic [7:0] ZERO_POINTER = 8'(POINTER_ZERO);
+
+  logic event_reset_n;
+  real reset_low_at = -1.0;
+  real reset_high_at = -1.0;
+  int reset_low_cycle = -1;
+  int reset_high_cycle = -1;
+  int writes_off_zero = 0;
+  int reads_off_zero = 0;
+  logic [1:0] sub_writes_off = '0;
+  logic [1:0] sub_reads_off = '0;
+  int zero_at_release = 0;
+  int row_errors = 0;
+  int shown_during_idle = 0;
+
+  logic [7:0] write_before [20];
+  logic [7:0] write_last [20];
+  logic [7:0] write_late_last [20];
+  logic [7:0] read_lane_last [20];
+  logic [7:0] read_last [20];
+  logic [7:0] shown_last [20];
+  logic [7:0] write_core_last [20];
+  int words_in_reset [20];
+  real lane_copies_zero_at [20];
+  real core_copies_zero_at [20];
+  bit copies_late [20];
+  real copies_cycles = -1.0;
+
+  int reset_drain_seen [2] = '{0, 0};
+  int reset_drain_end [2] = '{-1, -1};
+  int brought_up = 0;
+  int lane0_at_drain_end = -1;
+  int edges_after = 0;
+  int ready_edge = -1;
+  logic [19:0] lap_after = '0;
+  int alarm_lead [20];
+  int alarm_write [20];
+  int alarm_read [20];
+
+  assign event_reset_n = drain_event == 1 ? rst_phy_n : rst_core_n;
+
+  function automatic string reset_name();
+    if (drain_event == 1) return "rst_phy_n";
+    return "rst_core_n";
+  endfunction
+
+  task automatic row_error(string row, string text);
+    row_errors++;
+    errors++;
+    if (row_errors <= 12) $display("ERROR %0d: reset row \"%s\" after %s alone: %s", cycle, row, reset_name(), text);
+  endtask
+
+  // a copy that is still off zero after the minimum low time fails, and so does one that leaves zero
+  // again before the reset ends
+  task automatic copies_at_zero(int lane, logic zero, int core_side);
+    real zero_at;
+    string side;
+    zero_at = core_side != 0 ? core_copies_zero_at[lane] : lane_copies_zero_at[lane];
+    side = core_side != 0 ? "core-side" : "lane-side";
+    if (zero && zero_at < 0.0) begin
+      zero_at = $realtime;
+    end else if (!zero && zero_at >= 0.0) begin
+      row_error("lane's copies of both pointers", $sformatf("lane %0d %s copy left zero before the reset ended", lane, side));
+    end else if (!zero && $realtime - reset_low_at > LOW_TIME && !copies_late[lane]) begin
+      copies_late[lane] = 1;
+      row_error("lane's copies of both pointers", $sformatf("lane %0d %s copy off zero %0.1f cycles after the reset asserted",
+                lane, side, ($realtime - reset_low_at) / T));
+    end
+    if (core_side != 0) core_copies_zero_at[lane] = zero_at;
+    else lane_copies_zero_at[lane] = zero_at;
+  endtask
+
+  always @(negedge event_reset_n) begin
+    if (reset_check != 0 && stream_start >= 0 && reset_low_at < 0.0) begin
+      reset_low_at = $realtime;
+      reset_low_cycle = cycle;
+      for (int lane = 0; lane < 20; lane++) begin
+        if (position(seen_write[lane]) != 0) begin
+          writes_off_zero++;
+          sub_writes_off[lane / 10] = 1;
+        end
+        if (position(seen_read[lane]) != 0) begin
+          reads_off_zero++;
+          sub_reads_off[lane / 10] = 1;
+        end
+        write_before[lane] = seen_write[lane];
+        write_last[lane] = seen_write[lane];
+        write_late_last[lane] = seen_write_late[lane];
+        read_lane_last[lane] = seen_read_lane[lane];
+        read_last[lane] = seen_read[lane];
+        shown_last[lane] = seen_shown[lane];
+        write_core_last[lane] = seen_write_core[lane];
+        lane_copies_zero_at[lane] = -1.0;
+        core_copies_zero_at[lane] = -1.0;
+      end
+    end
+  end
+
+  always @(posedge event_reset_n) begin
+    if (reset_low_at >= 0.0 && reset_high_at < 0.0) begin
+      reset_high_at = $realtime;
+      reset_high_cycle = cycle;
+
+      // every pointer and copy at zero when rst_core_n ends
+      if (drain_event == 2) begin
+        for (int lane = 0; lane < 20; lane++) begin
+          logic zero;
+          if (position(seen_read[lane]) != 0 || position(seen_shown[lane]) != 0 || seen_read_gray[lane] != gray(ZERO_POINTER))
+            row_error("core read pointer and shown pointer", $sformatf("lane %0d read %0d shown %0d at the release", lane,
+                      position(seen_read[lane]), position(seen_shown[lane])));
+          if (position(seen_write[lane]) != 0 || seen_write_gray[lane] != gray(ZERO_POINTER))
+            row_error("lane write pointer", $sformatf("lane %0d at %0d at the release", lane, position(seen_write[lane])));
+          zero = position(seen_write_core[lane]) == 0 && position(seen_write_late[lane]) == 0 && position(seen_read_lane[lane]) == 0
+                 && seen_write_gray_core[lane] == gray(ZERO_POINTER) && seen_read_gray_lane[lane] == gray(ZERO_POINTER);
+          if (!zero || lane_copies_zero_at[lane] < 0.0 || core_copies_zero_at[lane] < 0.0)
+            row_error("lane's copies of both pointers", $sformatf("lane %0d write copies %0d and %0d, read copy %0d at the release",
+                      lane, position(seen_write_core[lane]), position(seen_write_late[lane]), position(seen_read_lane[lane])));
+          else zero_at_release++;
+          if (lane_copies_zero_at[lane] >= 0.0 && (lane_copies_zero_at[lane] - reset_low_at) / T > copies_cycles)
+            copies_cycles = (lane_copies_zero_at[lane] - reset_low_at) / T;
+          if (core_copies_zero_at[lane] >= 0.0 && (core_copies_zero_at[lane] - reset_low_at) / T > copies_cycles)
+            copies_cycles = (core_copies_zero_at[lane] - reset_low_at) / T;
+        end
+      end
+    end
+  end
+
+  // lane side, just after each rck edge
+  for (genvar lane = 0; lane < 20; lane++) begin : g_reset_lane
+    logic alarm_last = 0;
+
+    always @(posedge rck[lane]) begin
+      real edge_at;
+      #1;
+      edge_at = $realtime - 1.0;
+      if (reset_check != 0 && reset_low_at >= 0.0 && edge_at > reset_low_at) begin
+        // the lead that set the lap alarm, from the copies of the previous edge
+        if (g_lane[lane].u_lane_receiver.lap_alarm && !alarm_last) begin
+          alarm_lead[lane] = steps(write_late_last[lane], read_lane_last[lane]);
+          alarm_write[lane] = position(write_late_last[lane]);
+          alarm_read[lane] = position(read_lane_last[lane]);
+        end
+        alarm_last = g_lane[lane].u_lane_receiver.lap_alarm;
+        if (drain_event == 2 && reset_high_at < 0.0) begin
+          if (position(seen_write[lane]) != 0 || seen_write_gray[lane] != gray(ZERO_POINTER))
+            row_error("lane write pointer", $sformatf("lane %0d at %0d during the reset", lane, position(seen_write[lane])));
+          copies_at_zero(lane, position(seen_write_late[lane]) == 0 && position(seen_read_lane[lane]) == 0
+                         && seen_read_gray_lane[lane] == gray(ZERO_POINTER), 0);
+        end
+        if (drain_event == 1 && reset_drain_end[lane / 10] < 0) begin
+          int moved;
+          moved = steps(seen_write[lane], write_last[lane]);
+          if (moved > 1)
+            row_error("lane write pointer", $sformatf("lane %0d moved from %0d to %0d in one rck cycle", lane,
+                      position(write_last[lane]), position(seen_write[lane])));
+          if (moved == 1 && (reset_high_at < 0.0 || edge_at < reset_high_at)) begin
+            words_in_reset[lane]++;
+            if (words_in_reset[lane] == 2)
+              row_error("lane write pointer", $sformatf("lane %0d wrote a second word while rst_phy_n was low, %0d to %0d", lane,
+                        position(write_before[lane]), position(seen_write[lane])));
+          end
+          if (steps(seen_write_late[lane], write_late_last[lane]) > 2 || steps(seen_read_lane[lane], read_lane_last[lane]) > 2)
+            row_error("lane's copies of both pointers", $sformatf("lane %0d write copy %0d to %0d, read copy %0d to %0d in one rck cycle",
+                      lane, position(write_late_last[lane]), position(seen_write_late[lane]), position(read_lane_last[lane]),
+                      position(seen_read_lane[lane])));
+        end
+        write_last[lane] = seen_write[lane];
+        write_late_last[lane] = seen_write_late[lane];
+        read_lane_last[lane] = seen_read_lane[lane];
+      end
+    end
+  end
+
+  // core side, late in each cycle
+  always @(posedge ck) begin
+    real edge_at;
+    #300;
+    edge_at = $realtime - 300.0;
+    if (reset_check != 0 && reset_low_at >= 0.0 && edge_at > reset_low_at) begin
+      for (int lane = 0; lane < 20; lane++) begin
+        int sub;
+        sub = lane / 10;
+        if (drain_event == 2 && reset_high_at < 0.0) begin
+          if (position(seen_read[lane]) != 0 || position(seen_shown[lane]) != 0 || seen_read_gray[lane] != gray(ZERO_POINTER))
+            row_error("core read pointer and shown pointer", $sformatf("lane %0d read %0d shown %0d during the reset", lane,
+                      position(seen_read[lane]), position(seen_shown[lane])));
+          copies_at_zero(lane, position(seen_write_core[lane]) == 0 && seen_write_gray_core[lane] == gray(ZERO_POINTER), 1);
+        end
+
+        // kept, the shown pointer one step a cycle while it trails, and the copy of the write pointer following
+        if (drain_event == 1 && reset_drain_end[sub] < 0) begin
+          int shown_moved;
+          shown_moved = steps(seen_shown[lane], shown_last[lane]);
+          if (steps(seen_read[lane], read_last[lane]) > 2)
+            row_error("core read pointer and shown pointer", $sformatf("lane %0d read pointer moved from %0d to %0d in one cycle",
+                      lane, position(read_last[lane]), position(seen_read[lane])));
+          if (shown_moved > 1 || (shown_last[lane] != read_last[lane] && shown_moved != 1))
+            row_error("core read pointer and shown pointer", $sformatf("lane %0d shown pointer moved %0d steps from %0d with the read pointer at %0d",
+                      lane, shown_moved, position(shown_last[lane]), position(read_last[lane])));
+          if (steps(seen_write_core[lane], write_core_last[lane]) > 2)
+            row_error("lane's copies of both pointers", $sformatf("lane %0d core-side write copy moved from %0d to %0d in one cycle",
+                      lane, position(write_core_last[lane]), position(seen_write_core[lane])));
+        end
+        if (reset_idle != 0 && reset_high_at >= 0.0 && edge_at > reset_high_at && reset_drain_end[sub] < 0 && word_valid[lane])
+          shown_during_idle++;
+        read_last[lane] = seen_read[lane];
+        shown_last[lane] = seen_shown[lane];
+        write_core_last[lane] = seen_write_core[lane];
+      end
+
+      // end of each subchannel's drain, with every lane quiet for DRAIN cycles
+      for (int sub = 0; sub < 2; sub++) begin
+        if (drain_active[sub]) reset_drain_seen[sub] = 1;
+        if (reset_drain_seen[sub] != 0 && !drain_active[sub] && reset_drain_end[sub] < 0 && reset_high_at >= 0.0) begin
+          reset_drain_end[sub] = cycle;
+          for (int lane = 10 * sub; lane < 10 * sub + 10; lane++) begin
+            logic equal;
+            logic copies_equal;
+            equal = seen_read[lane] == seen_write[lane] && seen_shown[lane] == seen_write[lane];
+            copies_equal = seen_write_core[lane] == seen_write[lane] && seen_write_late[lane] == seen_write[lane]
+                           && seen_write_gray_core[lane] == seen_write_gray[lane] && seen_read_lane[lane] == seen_shown[lane]
+                           && seen_read_gray_lane[lane] == seen_read_gray[lane];
+            if (equal && copies_equal) brought_up++;
+            if (lane == 0) lane0_at_drain_end = position(seen_write[lane]);
+            if (drain_event == 1 && !equal)
+              row_error("core read pointer and shown pointer", $sformatf("lane %0d read %0d shown %0d at the drain end, lane write pointer %0d",
+                        lane, position(seen_read[lane]), position(seen_shown[lane]), position(seen_write[lane])));
+            if (drain_event == 2 && reset_idle != 0 && (position(seen_write[lane]) != 0 || !equal || !copies_equal))
+              row_error("core read pointer and shown pointer", $sformatf("lane %0d read %0d shown %0d write %0d, not zero at the end of the idle drain",
+                        lane, position(seen_read[lane]), position(seen_shown[lane]), position(seen_write[lane])));
+            if (drain_event == 1 && !copies_equal)
+              row_error("lane's copies of both pointers", $sformatf("lane %0d write copies %0d and %0d of %0d, read copy %0d of %0d at the drain end",
+                        lane, position(seen_write_core[lane]), position(seen_write_late[lane]), position(seen_write[lane]),
+                        position(seen_read_lane[lane]), position(seen_shown[lane])));
+          end
+        end
+      end
+    end
+
+    // edge 0 is the first ck_core edge after the reset pin rises, so the first that samples it high, and
+    // ctl_ready rises at edge N when edge N loads it high
+    if (reset_check != 0 && reset_high_at >= 0.0 && edge_at > reset_high_at) begin
+      if (ready_edge < 0 && ctl_ready) ready_edge = edges_after;
+      edges_after++;
+      for (int lane = 0; lane < 20; lane++) begin
+        if (lane_lap[lane] && !lap_after[lane])
+          row_error("LANE_LAP", $sformatf("lane %0d set %0d cycles after the release, its alarm set by a lead of %0d (write copy %0d, read copy %0d)",
+                    lane, cycle - reset_high_cycle, alarm_lead[lane], alarm_write[lane], alarm_read[lane]));
+      end
+      lap_after |= lane_lap;
+    end
+  end
+
+  task automatic reset_verdict;
+    int ready_expected;
+    int words_most;
+    string traffic;
+    string during;
+    ready_expected = drain_value + (drain_event == 1 ? 4 : 3);
+    words_most = 0;
+    for (int lane = 0; lane < 20; lane++) if (words_in_reset[lane] > words_most) words_most = words_in_reset[lane];
+    if (test != 7 || (drain_event != 1 && drain_event != 2)) begin
+      $display("ERROR the reset check needs test 7 with event 1 or 2");
+      errors++;
+    end
+    if (reset_low_at < 0.0 || reset_high_at < 0.0) begin
+      $display("ERROR the reset was not seen to assert and end");
+      errors++;
+    end
+
+    // the case must move the pointers off zero, or zeroed and held look alike. With reads returning, the
+    // nine later lanes of a subchannel can all sit at a multiple of 2D when the reset asserts
+    if (sub_writes_off != 2'b11 || sub_reads_off != 2'b11) begin
+      $display("ERROR write pointers off zero in subchannels %b and read pointers in %b when the reset asserted, not in both",
+               sub_writes_off, sub_reads_off);
+      errors++;
+    end
+    if (shown_during_idle != 0) begin
+      $display("ERROR %0d lane cycles showed a word during the idle reset", shown_during_idle);
+      errors++;
+    end
+    for (int sub = 0; sub < 2; sub++) begin
+      if (reset_drain_end[sub] < 0) begin
+        $display("ERROR sub %0d: no drain seen to end after the reset", sub);
+        errors++;
+      end
+    end
+    if (ready_edge < 0) begin
+      row_error("ctl_ready with no traffic", "did not rise after the reset");
+    end else if (reset_idle != 0 && ready_edge != ready_expected) begin
+      row_error("ctl_ready with no traffic", $sformatf("rose at edge %0d, not DRAIN + %0d = %0d", ready_edge, ready_expected - drain_value,
+                ready_expected));
+    end else if (ready_edge < ready_expected) begin
+      row_error("ctl_ready with no traffic", $sformatf("rose at edge %0d with reads returning, before the %0d of no traffic",
+                ready_edge, ready_expected));
+    end
+    traffic = "reads returning";
+    if (reset_idle != 0) traffic = "idle";
+    during = $sformatf("all at zero at release on %0d lanes, copies at zero within %0.1f cycles", zero_at_release, copies_cycles);
+    if (drain_event == 1) during = $sformatf("write pointer moved by up to %0d words while low", words_most);
+    $display("REVIEW reset: %s %s, low from cycle %0d to %0d, pointers off zero at assertion write %0d read %0d lanes, %s, drains ended %0d and %0d with pointers and copies equal on %0d lanes (lane 0 at %0d), ctl_ready rose at edge %0d (DRAIN + %0d = %0d), lap after release %0d, row errors %0d",
+             reset_name(), traffic, reset_low_cycle, reset_high_cycle, writes_off_zero, reads_off_zero, during,
+             reset_drain_end[0], reset_drain_end[1], brought_up, lane0_at_drain_end, ready_edge, ready_expected - drain_value,
+             ready_expected, lap_after != '0, row_errors);
+  endtask
+
   task automatic drain_verdict;
     if (overflow_count == 0) begin
       $display("ERROR no overrun beyond the tolerance");
@@ -1142,7 +1507,7 @@ module readpath_tb;
       if (overrun_stall > 0) drain_verdict();
     end
     if (test == 7) begin
-      if (step_cycle < 0) begin
+      if (step_cycle < 0 && reset_idle == 0) begin
         $display("ERROR lane %0d was not stepped during a drain", bind_lane);
         errors++;
       end
@@ -1155,6 +1520,7 @@ module readpath_tb;
         errors++;
       end
     end
+    if (reset_check != 0) reset_verdict();
     $display("REVIEW depth %0d test %0d seed %0d: beats %0d/%0d of %0d/%0d overflow %0d flush %0d rewrites %0d unbacked %0d missed %0d drained %0d delivered %0d lap %0d false_lap %0d step %0d moved %0d",
              DEPTH, test, seed, expected[0], expected[1], seq_next[0], seq_next[1], overflow_count, flush_count,
              true_rewrites, unbacked, missed, drained_rewrites, delivered_rewrites, lap_seen, false_laps, step_cycle, moved_ps);
