@@ -177,7 +177,7 @@ Run 048 ran two earlier versions of the patch and the current one, and run 052 t
      - The sections did not say what each reset alone does to the crossing pointers. Read as leaving the lane's write pointer at 11 through ``rst_core_n`` at depth 6, the lane sees a lead of 11 and sets ``LANE_LAP``, and the core drains 11 stale words, so ``ctl_ready`` rises late.
      - medium
      - Resets in Specification and Interface give the state after each reset alone. ``rst_core_n`` zeroes the lane's write pointer and the core's read and shown pointers, and the lane's copies follow within the minimum low time. ``rst_phy_n`` holds the write pointer while the drain brings the read pointers up to it. ``LANE_LAP`` is clear after either reset, and with no traffic ``ctl_ready`` rises ``DRAIN`` + 3 or ``DRAIN`` + 4 edges after the reset ends. The design cannot reach the case at the left, so no logic was needed.
-     - Read-path cases P4-core-reset and P4-phy-reset show no lap alarm after either reset, at depths 4 and 6 (runs 048 and 052) and 8 and 10 (run 055). No test reads the pointers themselves after a reset alone.
+     - Read-path cases P4-core-reset and P4-phy-reset show no lap alarm after either reset, at depths 4 and 6 (runs 048 and 052) and 8 and 10 (run 055). F4-core-reset and F4-phy-reset check every row of the table in Interface, section Resets, on every lane after each reset alone, with reads returning and with none in flight, and pass at depths 4 to 10 with seeds 21 to 24. Release 1.0 fails them at depth 4 on ``LANE_LAP`` only (run 056). A write pointer that ``rst_phy_n`` zeroes fails them (``make readpath_review_reset_case``).
    * - F5
      - Depth 6, three lanes, 8 ready-low cycles. Lane 1's overrun starts a drain, and the check of lane 0's word, which was rewritten before its pop ahead of the drain, arrives during the drain and is dropped, so ``LANE_OVERFLOW[0]`` stays clear.
      - low

@@ -32,7 +32,7 @@ Records of each run are in `runs/`.
 | Gray buses at SS and FF | spread 150 ps, end to end 600 ps | worst 132.0 ps and 435.8 ps at SS, 55.8 ps and 202.9 ps at FF (lane 19 read) | 054, `make views` |
 | read throughput | 640 bits per core cycle | 640 | 054, bench run workload |
 | read return | seven stages beyond the offset | every beat in its window | every bench run |
-| review faults P1 to P4 | no overrun, flush or lap alarm inside the tolerance, every rewrite before a pop declared, drains declare only real overruns | 42 of 42 runs of the P1 to P4 cases at depths 4 to 10 (15 of 42 on release 1.0), and 104 of 104 with the cases of the fix's review (45 on release 1.0) | 047, 048, 055, `make readpath_review` |
+| review faults P1 to P4 | no overrun, flush or lap alarm inside the tolerance, every rewrite before a pop declared, drains declare only real overruns | 42 of 42 runs of the P1 to P4 cases at depths 4 to 10 (15 of 42 on release 1.0), and 120 of 120 with the cases of the fix's review (57 on release 1.0) | 047, 048, 055, 056, `make readpath_review` |
 | elastic buffer depths | even, 4 to 10 | 4, 6, 8 and 10 pass the read-path regression with drifting phases; 6 built | 048, `make readpath` |
 | static IR drop per rail | 3% | 1.01% (VDD and VSS fed on M9) | 054 sign-off |
 | SLVT share | 35% of cells | 8.2% | 054, `make layout_figures` |
@@ -66,7 +66,7 @@ Open and known weaknesses:
 
 - Mutant 7 still survives: a lane entry gate with its clock inverted writes the entry half a cycle early, which no zero-delay test at the ports can see. Interface now requires rck's duty cycle to be 45% to 55%; at 45% the inverted gate's enable settles only 8.5 ps before the falling edge, so the reasoning that keeps it harmless has a thin margin. The count discard mutant is set aside by the mutant check, and `make discard_proof` proves that it changes no output (outside CI). Survivor 16 of a trial run (the lap alarm's lead with a bit stuck) is caught by a check added to the stalls run, which depends on where lane 15's pointers stand when its burst starts.
 - Hold at FF has 11.6 ps in hand, on scan shift paths between alignment FIFO entries. Chip-level timing may read hold inside the block a few picoseconds worse than the block alone.
-- The review of the fix (Design review, rows F1 to F9) was answered in the documents: a bound on the rate of phase change, a phase range of 750 ps, the latency after an earlier crossing, the state after each reset, the offset range and the drain's quiet cycles. Regression cases cover F1, F2, F6 and F7 (record 052) and F8 at depths 6 to 10 (record 055); F9 is wording only, F3 has no test of the stated edge, and F4 and F5 rest on the P4 cases (records 048, 052 and 055).
+- The review of the fix (Design review, rows F1 to F9) was answered in the documents: a bound on the rate of phase change, a phase range of 750 ps, the latency after an earlier crossing, the state after each reset, the offset range and the drain's quiet cycles. Regression cases cover F1, F2, F6 and F7 (record 052), F4 (the state after each reset alone, record 056) and F8 at depths 6 to 10 (record 055); F9 is wording only, F3 has no test of the stated edge, and F5 rests on the P4 cases (records 048, 052 and 055).
 - Two lanes crossing their sampling points in opposite directions become eligible two cycles apart and set `LANE_SLIP` in normal operation, in release 1.0 as in 1.1 (seen in the model of the fix's argument, outside the faults P1 to P4); it was not changed.
 - A rewrite of a drained word by one or two words may go undeclared; the word is discarded, and Interface states it.
 - The lane receivers' buffer entries, pointers and synchronizers do not sit in the south band that the plan gave them: in the release 1.0 layout, which the ECO keeps, only 936 of the 6,360 lane receiver registers lie in the lowest 10 um and 4,013 lie between 50 and 90 um, beside the deskew stage, so the lane trees reach most of the block's height (`make lane_places`). The floorplan was not changed.
@@ -115,7 +115,7 @@ The tools that run each step are listed in `tools/README.rst`.
 | `make model` | the Murphi model checks of the sequencer (outside CI) |
 | `make model-test model-cases` | the reference model's tests and the testbench cases it generates |
 | `make readpath` | the read path alone at depths 4 to 10; `make readpath_trace` traces one lane at depth 4 |
-| `make readpath_review` | the review cases P1 to P4 and F1, F2, F6, F7 and F8 at their depths, on `READPATH_SOURCE=build/eco/src/rtl` or `rtl`; `make readpath_review_case` and `make readpath_review_quiet_case` show them failing on mutated copies |
+| `make readpath_review` | the review cases P1 to P4 and F1, F2, F4, F6, F7 and F8 at their depths, on `READPATH_SOURCE=build/eco/src/rtl` or `rtl`; `make readpath_review_case`, `make readpath_review_quiet_case` and `make readpath_review_reset_case` show them failing on mutated copies |
 | `make eco_src` | the patched sources of release 1.1 in `build/eco/src` |
 | `make functional_eco eco_final` | the functional ECO of release 1.1 on the release 1.0 routed database, to its GDS (flow variant `eco`) |
 | `make depth_trial` | cell counts at each accepted elastic buffer depth |
