@@ -53,6 +53,10 @@ ECO_HOLD_MARGIN_PS ?= 15
 ECO_SLEW_MARGIN ?= 25
 ECO_ROUTED_SETUP_MARGIN ?= 40
 ECO_ENABLE_BUFFER ?= BUFx4_ASAP7_75t_R
+# ports that get a buffer at their pin: lane15_vld's net runs 64 um from its pin to its input buffer,
+# and its 13.4 fF lumped at the pin put the shift view's hold at FF 5.1 ps above flat timing (run 055)
+ECO_PIN_BUFFERS ?= lane15_vld
+ECO_PIN_BUFFER ?= BUFx2_ASAP7_75t_R
 
 $(ECO_ROUTED): $(ECO_EDITS) $(FLOW_SOURCE)/functional_eco.tcl
 	rm -rf $(ECO_RESULTS)
@@ -62,7 +66,8 @@ $(ECO_ROUTED): $(ECO_EDITS) $(FLOW_SOURCE)/functional_eco.tcl
 	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_SOURCE)/functional_eco.tcl RUN_LOG_NAME_STEM=5_5_functional_eco \
 	  ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_FROZEN_CHAINS=$(ORFS_RESULTS)/scan_chains.txt \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-	  ECO_ROUTED_SETUP_MARGIN=$(ECO_ROUTED_SETUP_MARGIN) ECO_ENABLE_BUFFER=$(ECO_ENABLE_BUFFER) ECO_EXCEPTIONS=$(abspath $(ECO_BUILD))/frozen.toml
+	  ECO_ROUTED_SETUP_MARGIN=$(ECO_ROUTED_SETUP_MARGIN) ECO_ENABLE_BUFFER=$(ECO_ENABLE_BUFFER) \
+	  ECO_PIN_BUFFERS='$(ECO_PIN_BUFFERS)' ECO_PIN_BUFFER=$(ECO_PIN_BUFFER) ECO_EXCEPTIONS=$(abspath $(ECO_BUILD))/frozen.toml
 	touch $@
 
 functional_eco: $(ECO_ROUTED)

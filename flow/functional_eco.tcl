@@ -196,6 +196,36 @@ foreach line $chain_lines {
 close $record
 puts "eco: $stitched scan flops stitched ahead of their siblings"
 
+# each port in ECO_PIN_BUFFERS gets a buffer at its pin that drives the port's old net, so that the
+# port's load in the timing views is one cell input and not a long wire lumped at the pin
+set pinned {}
+foreach port $::env(ECO_PIN_BUFFERS) {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} { error "eco: no port $port" }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} { error "eco: the port $port drives no cell" }
+  set inner [odb::dbNet_create $block "eco_pin_$port"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  set name "eco_pin_buffer_$port"
+  set buffer [eco_create $name $::env(ECO_PIN_BUFFER)]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  touch $net
+  touch $inner
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  dict set pinned $name 1
+  puts "eco: $name at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um drives [llength $loads] pins of $port"
+}
+
 # nets that lost every pin
 set emptied 0
 foreach name [dict keys $touched] {
@@ -218,6 +248,10 @@ foreach inst [$block getInsts] {
 set placed {}
 for {set pass 0} {$pass < 6} {incr pass} {
   foreach inst $new_cells {
+    if {[dict exists $pinned [$inst getName]]} {
+      dict set placed [$inst getName] 1
+      continue
+    }
     set x 0
     set y 0
     set count 0

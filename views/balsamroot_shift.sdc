@@ -30,25 +30,25 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 # arrival of the ck_scan tree at both corners of the routed layout, under these constraints
 # With the Liberty views, count them from the view's ck_scan pin plus the late arrival
 # below for each -max delay and the early arrival for each -min delay.
-# ck_scan at slow: mean 433.4 ps over the registers, reference pin early 402.970 late 462.969 ps
-# ck_scan at fast: mean 297.2 ps over the registers, reference pin early 277.908 late 317.262 ps
+# ck_scan at slow: mean 434.1 ps over the registers, reference pin early 403.713 late 463.689 ps
+# ck_scan at fast: mean 297.7 ps over the registers, reference pin early 278.398 late 317.687 ps
 
-set_input_delay -clock ck_scan -reference_pin [get_pins {u_comparator.g_dq[52].state[3]$_DFF_P_/CLK}] -max 3000 [get_ports scan_in*]
-set_input_delay -clock ck_scan -reference_pin [get_pins {u_comparator.g_dq[52].state[3]$_DFF_P_/CLK}] -min 0 [get_ports scan_in*]
+set_input_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[1][431]$_DFFE_PP_/CLK}] -max 3000 [get_ports scan_in*]
+set_input_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[1][431]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_in*]
 # scan_en reaches only the entry clock gates' test enables here
-set_input_delay -clock ck_scan -reference_pin [get_pins {u_comparator.g_dq[52].state[3]$_DFF_P_/CLK}] -max 3000 [get_ports scan_en]
-set_input_delay -clock ck_scan -reference_pin [get_pins {u_comparator.g_dq[52].state[3]$_DFF_P_/CLK}] -min 0 [get_ports scan_en]
-set_output_delay -clock ck_scan -reference_pin [get_pins {u_comparator.g_dq[52].state[3]$_DFF_P_/CLK}] -max 3000 [get_ports scan_out*]
-set_output_delay -clock ck_scan -reference_pin [get_pins {u_comparator.g_dq[52].state[3]$_DFF_P_/CLK}] -min 0 [get_ports scan_out*]
+set_input_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[1][431]$_DFFE_PP_/CLK}] -max 3000 [get_ports scan_en]
+set_input_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[1][431]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_en]
+set_output_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[1][431]$_DFFE_PP_/CLK}] -max 3000 [get_ports scan_out*]
+set_output_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[1][431]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_out*]
 
 # functional ports toggle with the shift and are held or ignored by the tester; the functional
 # clock ports are deselected by every test clock mux
 set functional_inputs [get_ports {ck_core rck* lane*_dq* lane*_vld ctl_rd_ready ctl_wr_* ctl_cmd_ready ctl_pkt_in_valid ctl_pkt_in_last ctl_pkt_in_data* ctl_pkt_out_ready}]
-set_input_delay -clock ck_scan -reference_pin [get_pins {u_comparator.g_dq[52].state[3]$_DFF_P_/CLK}] -max 3000 $functional_inputs
-set_input_delay -clock ck_scan -reference_pin [get_pins {u_comparator.g_dq[52].state[3]$_DFF_P_/CLK}] -min 0 $functional_inputs
+set_input_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[1][431]$_DFFE_PP_/CLK}] -max 3000 $functional_inputs
+set_input_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[1][431]$_DFFE_PP_/CLK}] -min 0 $functional_inputs
 set functional_outputs [get_ports -filter "direction == output" {ctl_* phy_*}]
-set_output_delay -clock ck_scan -reference_pin [get_pins {u_comparator.g_dq[52].state[3]$_DFF_P_/CLK}] -max 3000 $functional_outputs
-set_output_delay -clock ck_scan -reference_pin [get_pins {u_comparator.g_dq[52].state[3]$_DFF_P_/CLK}] -min 0 $functional_outputs
+set_output_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[1][431]$_DFFE_PP_/CLK}] -max 3000 $functional_outputs
+set_output_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[1][431]$_DFFE_PP_/CLK}] -min 0 $functional_outputs
 
 # asynchronous resets
 set resets [get_ports {rst_core_n rst_phy_n}]
