@@ -208,11 +208,11 @@ Both figures rest on the SRAMs' stated powers and typical-only views, so they ar
 Hold at the fast corner
 -----------------------
 
-Hold at FF has about 12 ps in hand (11.6 ps in shift and 13.3 ps in func in run 053), on scan shift paths between alignment FIFO entries.
+Hold at FF has about 11 ps in hand in run 057.
+In ``func`` the worst is 13.3 ps, on a scan path between alignment FIFO entries of lane 10, inside the block and not in the Liberty views; only a flat chip-level run sees it, and with its own extraction and derates it may read it a few picoseconds worse than the block's sign-off did.
+In ``shift`` the worst is 11.1 ps, from the controller input ``ctl_wr_data[115]`` to its input register, a port path that the shift views carry (the model check reads it 1.7 ps higher in the view).
 Hold at SS has 35 ps.
-These paths are inside the block and are not in the Liberty views.
-Only a flat chip-level run sees them, and with its own extraction and derates it may read them a few picoseconds worse than the block's sign-off did.
-With the block's netlist, SPEF and ``balsamroot_shift.sdc``, a fresh OpenSTA session reads the same worst shift hold at FF as sign-off, 10.0 ps on that path.
+On release 1.0's layout a fresh OpenSTA session with the block's netlist, SPEF and ``balsamroot_shift.sdc`` read the same worst shift hold at FF as sign-off, 10.0 ps; that comparison was not repeated on the release 1.1 layout.
 At the chip level the points to watch are the controller's hold at the block's link inputs, which assumes the controller's tree matches the block's mean ``ck_core`` arrival, the match of each lane's strobe and data wires between the PHY and the block's pins, and the slew of the clocks at the block's pins.
 
 Hand-off views
@@ -247,26 +247,29 @@ In the ``shift`` views ``scan_en`` has setup and hold arcs against ``ck_scan``, 
 The clock-to-output arcs carry no derate, so chip-level timing must derate the view's instance as it derates its own cells, while the setup and hold arcs already contain the block's 5% derate.
 With the views, the port delays of the stand-alone SDCs count from the view's clock pin plus the late reference arrival that the SDC states for each ``-max`` delay and the early one for each ``-min`` delay.
 ``make model_check`` times the ``func`` and ``shift`` views so against the flat sign-off timing of the same layout.
-With the views of the ECO layout and its sign-off timing (runs 053 and 054), every port group agreed within the check's tolerance of 5 ps in ``func`` at SS and FF and in ``shift`` at SS.
-In ``shift`` at FF the hold of ``lane15_vld`` reads 20.1 ps flat and 25.2 ps in the view, 5.1 ps on the optimistic side, so a chip-level run with the view must keep 5.1 ps of margin on that input (4.96 ps on release 1.0's layout).
-The view's hold table itself reproduces the flat timing of that port driven by an ideal ramp to within 0.05 ps (252.65 ps flat and 252.61 ps in the view at a 40 ps ramp and a 10 ps clock slew, run 055).
-The difference lies outside the table.
-The SDC counts the ``ck_scan`` budgets from one register pin for both corners, whose early arrival at FF is 1.2 ps later than that of the pin that sign-off takes at FF (277.9 ps against 276.8 ps).
-The constraints' driving cell sees the view's pins as lumped capacitances, and ``lane15_vld`` has the largest of any lane input (13.4 fF, a long net from the pin to its input buffer), so the wrapper's arrival at the capture register is 3.7 ps later than through the routed net, and 0.3 ps more come from the ``ck_scan`` pin.
-Every lane input reads optimistic in ``shift`` at FF for the same reasons (1.1 ps to 5.1 ps), so a chip-level run that times these ports with the views must keep at least 6 ps of hold margin on them, or time them flat.
+With the views of the ECO layout and its sign-off timing (run 057), every port group agreed within the check's tolerance of 5 ps in ``func`` and ``shift`` at SS and FF.
+The largest difference is 4.3 ps, the hold of ``lane3_dq[4]`` in ``shift`` at FF, on the optimistic side.
+The ECO puts a buffer at the ``lane15_vld`` pin.
+Without it (runs 053 and 054) the hold of ``lane15_vld`` in ``shift`` at FF read 20.1 ps flat and 25.2 ps in the view, 5.1 ps on the optimistic side and over the tolerance.
+The view's hold table itself reproduced the flat timing of that port driven by an ideal ramp to within 0.05 ps (252.65 ps flat and 252.61 ps in the view at a 40 ps ramp and a 10 ps clock slew, run 055), so the difference lay outside the table.
+The SDC counts the ``ck_scan`` budgets from one register pin for both corners, whose early arrival at FF was 1.2 ps later than that of the pin that sign-off takes at FF (277.9 ps against 276.8 ps).
+The constraints' driving cell sees the view's pins as lumped capacitances, and ``lane15_vld`` had the largest of any lane input, 13.4 fF of a 64 um net from the pin to its input buffer, so the wrapper's arrival at the capture register was 3.7 ps later than through the routed net, and 0.3 ps more came from the ``ck_scan`` pin.
+With the buffer at the pin the view's pin load is 0.8 fF, and the port reads 32.7 ps flat and 34.2 ps in the view (run 057).
+Every lane input still reads optimistic in ``shift`` at FF for the same reasons, by 1.4 ps to 4.3 ps, so a chip-level run that times these ports with the views must keep at least 5 ps of hold margin on them, or time them flat.
 OpenSTA passes no rising edge through the kit's clock gate once the gate's test enable is held at 1, because the gate's only rising arc has no condition and a condition beside it is then true.
 A shift SDC that held ``scan_en`` at its port would thus leave every register behind the lane and alignment entry gates without a clock.
 ``balsamroot_shift.sdc`` therefore holds the SE pins of the scan flops at 1 and gives ``scan_en``, which then reaches only the gates' test enables, the budget of ``scan_in``.
 With the Liberty views that case value finds no pin, and the shift views were written under it.
 The views check fails on any register without a clock in either mode (``make views_check_case`` shows it failing on an SDC with ``scan_en`` held at the port).
 The Gray-bus report lists every bus with its arrival spread across bits, which must be at most 150 ps, and its end-to-end delay, which must be at most 600 ps.
-In the release 1.1 ECO layout the worst bus, the read pointer of lane 19, read 132.0 ps of spread and 435.8 ps end to end at SS, and 55.8 ps and 202.9 ps at FF, on the same extraction that sign-off times (release 1.0: 114 ps and 407 ps at SS).
+In the release 1.1 ECO layout the worst bus, the read pointer of lane 19, read 130.3 ps of spread and 433.8 ps end to end at SS, and 54.9 ps and 201.8 ps at FF (run 057), on the same extraction that sign-off times (release 1.0: 114 ps and 407 ps at SS).
 
 What was checked
 ----------------
 
-Release 1.1 was signed off with the release bars from a clean checkout of commit c9c276d in run 054, which rebuilt the release 1.0 layout and the ECO and passed the ECO configuration with 31 checks, among them the frozen comparison against the release 1.0 layout, the comparison of the committed views with rebuilt ones and of the figures with the recorded run 053, and the release 1.0 configuration with 29.
-The own checks passed on the ECO layout except the one model check comparison described above.
+Release 1.1 was first signed off with the release bars from a clean checkout of commit c9c276d in run 054, which rebuilt the release 1.0 layout and the ECO and passed the ECO configuration with 31 checks, among them the frozen comparison against the release 1.0 layout, the comparison of the committed views with rebuilt ones and of the figures with the recorded run 053, and the release 1.0 configuration with 29; one model check comparison missed there.
+The ECO layout with the buffer at the ``lane15_vld`` pin passed the whole sign-off of the ECO configuration in the recorded run 057 with 30 checks, and every own check on it, the model check included.
+The release run of this layout from a clean checkout is recorded in ``runs/`` and named in the README.
 The checks below left parts of the block unchecked, and the figures that rest on the SRAM views are estimates.
 
 =============================== ===========================================================================================

@@ -600,5 +600,7 @@ It fixes the four faults that the design review of the two-word pop found (Desig
      - The read pointer seen from the lane trails the core's, so the lane saw leads above D inside the stall tolerance with no lap (P3).
    * - Interface states that each lane's phase stays within a range shorter than 750 ps, from the training of the offsets to the end of the stream, and changes by less than 100 ps over any ten consecutive rck cycles. The stall tolerance per depth is unchanged.
      - The wait bound of 4 cycles rests on the range, which leaves room for the bit spread and the first synchronizer stage's setup and hold window, and the residency and check margins rest on the rate (Design review, section Review of the release 1.1 fix, rows F1 and F7).
+   * - The ECO puts a buffer at the ``lane15_vld`` pin, ahead of the port's input buffer (layout only; the LEF is unchanged).
+     - The port's net ran 64 um from its pin to its input buffer, so the Liberty views carried 13.4 fF lumped at the pin, and the hold of ``lane15_vld`` in ``shift`` at FF read 5.1 ps more in the view than in the flat layout, over the model check's 5 ps. With the buffer the pin's load is 0.8 fF and the difference 1.5 ps (Integration, section Hand-off views).
 
-Release 1.1 is commit c9c276d, which passed sign-off with the release bars from a clean checkout (run 054). One comparison of its Liberty views with the layout stays open (Integration, section Hand-off views).
+Release 1.1 was first built at commit c9c276d, which passed sign-off with the release bars from a clean checkout (run 054) with one comparison of its Liberty views with the layout over the model check's tolerance. The buffer at the ``lane15_vld`` pin closes it (run 057). The README names the release commit and its release run.
