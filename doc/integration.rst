@@ -212,7 +212,7 @@ Hold at FF has about 11 ps in hand in run 057.
 In ``func`` the worst is 13.3 ps, on a scan path between alignment FIFO entries of lane 10, inside the block and not in the Liberty views; only a flat chip-level run sees it, and with its own extraction and derates it may read it a few picoseconds worse than the block's sign-off did.
 In ``shift`` the worst is 11.1 ps, from the controller input ``ctl_wr_data[115]`` to its input register, a port path that the shift views carry (the model check reads it 1.7 ps higher in the view).
 Hold at SS has 35 ps.
-On release 1.0's layout a fresh OpenSTA session with the block's netlist, SPEF and ``balsamroot_shift.sdc`` read the same worst shift hold at FF as sign-off, 10.0 ps; that comparison was not repeated on the release 1.1 layout.
+On release 1.0's layout a fresh OpenSTA session with the block's netlist, SPEF and ``balsamroot_shift.sdc`` read the same worst shift hold at FF as sign-off, 10.0 ps. On the release 1.1 layout (run 058) it read the same endpoint 1.5 ps higher, 12.6 ps, because the stand-alone SDC counts the port delays from one reference pin for both corners, which arrives 1.5 ps later at FF than the reference that sign-off resolves at that corner; a chip-level run with that SDC should allow for it.
 At the chip level the points to watch are the controller's hold at the block's link inputs, which assumes the controller's tree matches the block's mean ``ck_core`` arrival, the match of each lane's strobe and data wires between the PHY and the block's pins, and the slew of the clocks at the block's pins.
 
 Hand-off views
@@ -269,7 +269,7 @@ What was checked
 
 Release 1.1 was first signed off with the release bars from a clean checkout of commit c9c276d in run 054, which rebuilt the release 1.0 layout and the ECO and passed the ECO configuration with 31 checks, among them the frozen comparison against the release 1.0 layout, the comparison of the committed views with rebuilt ones and of the figures with the recorded run 053, and the release 1.0 configuration with 29; one model check comparison missed there.
 The ECO layout with the buffer at the ``lane15_vld`` pin passed the whole sign-off of the ECO configuration in the recorded run 057 with 30 checks, and every own check on it, the model check included.
-The release run of this layout from a clean checkout is recorded in ``runs/`` and named in the README.
+The release run of this layout, run 058 from a clean checkout of commit 294814d, passed both configurations with the release bars (the ECO configuration with 31 checks, its figures equal to run 057's record, and the release 1.0 configuration with 29) and every own check; 294814d is release 1.1.
 The checks below left parts of the block unchecked, and the figures that rest on the SRAM views are estimates.
 
 =============================== ===========================================================================================

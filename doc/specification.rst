@@ -603,4 +603,4 @@ It fixes the four faults that the design review of the two-word pop found (Desig
    * - The ECO puts a buffer at the ``lane15_vld`` pin, ahead of the port's input buffer (layout only; the LEF is unchanged).
      - The port's net ran 64 um from its pin to its input buffer, so the Liberty views carried 13.4 fF lumped at the pin, and the hold of ``lane15_vld`` in ``shift`` at FF read 5.1 ps more in the view than in the flat layout, over the model check's 5 ps. With the buffer the pin's load is 0.8 fF and the difference 1.5 ps (Integration, section Hand-off views).
 
-Release 1.1 was first built at commit c9c276d, which passed sign-off with the release bars from a clean checkout (run 054) with one comparison of its Liberty views with the layout over the model check's tolerance. The buffer at the ``lane15_vld`` pin closes it (run 057). The README names the release commit and its release run.
+Release 1.1 was first built at commit c9c276d, which passed sign-off with the release bars from a clean checkout (run 054) with one comparison of its Liberty views with the layout over the model check's tolerance. The buffer at the ``lane15_vld`` pin closes it (run 057). Release 1.1 is commit 294814d, signed off with the release bars from a clean checkout in run 058.

@@ -55,3 +55,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 055,2026-12-24,c9c276d,rtl,,,,,,,"read-path cases F8-quiet and F8-quiet-drain2 at depths 6 to 10 pass on release 1.1 and fail on 1.0 (fault P4), a quiet count that waits for new words fails 5 of 6; P4 reset cases pass at depths 8 and 10; make readpath_review 104 of 104 on 1.1, 45 of 104 on 1.0; the model check miss of lane15_vld traced to the hand-off reference pin (1.2 ps) and the lumped 13.4 fF pin (4.0 ps), the view table within 0.05 ps of flat (record 055)"
 056,2026-12-24,1811779,rtl,,,,,,,"read-path cases F4-core-reset and F4-phy-reset check every row of the reset table of Interface after each reset alone, with and without reads returning: 64 of 64 pass on release 1.1 at depths 4 to 10, 48 of 64 on 1.0 (LANE_LAP at depth 4); a write pointer that rst_phy_n zeroes fails them; make readpath_review 120 of 120 (record 056)"
 057,2026-12-25,453ad92,signoff,95.2,0,11.1,0,0,,"a buffer at the lane15_vld pin in the functional ECO (view pin load 13.4 to 0.8 fF): whole sign-off of the ECO configuration with --record: SIGNOFF PASS, 30 checks; frozen 17,510 added, 8,505 removed, none moved, 37,557 nets rerouted; own checks pass, the model check within 4.3 ps everywhere (record 057)"
+058,2026-12-25,294814d,signoff,95.2,0,11.1,0,0,,"release run of 1.1: make signoff with --release from a fresh clone on an empty machine, 2 h 24 min, 16.4 GB: SIGNOFF PASS for the ECO configuration (31 checks, record of run 057 and committed views compared) and for release 1.0 (29 checks); every own check passes on the ECO layout, the model check within 4.3 ps; a fresh timer with the hand-off shift SDC reads 12.6 ps of shift hold at FF against sign-off's 11.1 ps (record 058)"

@@ -9,7 +9,7 @@ It is one flat block on ASAP7 at 1.05 GHz, with about 118,000 placed cells besid
 
 The picture shows the placement of the release 1.1 ECO layout (run 057), drawn from its routed DEF by `flow/layout_pictures.py` (`make pictures`).
 
-**Release 1.1: the ECO layout with a buffer at the `lane15_vld` pin, signed off by the recorded run 057; the release run from a clean checkout of this commit follows.** Release 1.1 is a functional ECO of release 1.0 on its routed database. Its first release run (run 054, commit c9c276d) gave SIGNOFF PASS for both configurations, but the model check missed by 0.1 ps on the shift hold of `lane15_vld` at FF, from the 13.4 fF of that port's long net lumped at its pin in the Liberty views (record 055). The ECO now puts a buffer at that pin (record 057): the recorded run 057 of the ECO configuration gave `SIGNOFF PASS balsamroot_eco: 30 passed`, and every own check passed on its layout, the model check within 4.3 ps everywhere.
+**Release 1.1 is commit 294814d: SIGNOFF PASS for both configurations with the release bars from a clean checkout (run 058), and every own check passes on the ECO layout.** Later commits only record that run. Release 1.1 is a functional ECO of release 1.0 on its routed database. Its first release run (run 054, commit c9c276d) gave SIGNOFF PASS for both configurations, but the model check missed by 0.1 ps on the shift hold of `lane15_vld` at FF, from the 13.4 fF of that port's long net lumped at its pin in the Liberty views (record 055). The ECO now puts a buffer at that pin (record 057). Run 058 rebuilt the release 1.0 layout and the ECO from a clean checkout of 294814d on a machine with no earlier build, gave `SIGNOFF PASS balsamroot_eco: 31 passed` (its figures equal to the record of run 057) and `SIGNOFF PASS balsamroot: 29 passed`, and every own check passed on the ECO layout, the model check within 4.3 ps everywhere.
 Release 1.0 is commit ac39aa8 (run 046).
 
 Release 1.1 fixes four faults that a design review of the two-word pop found after release 1.0 (Design review, section Review of the two-word pop): an overrun check with no margin at the stated stall tolerance, a wait of 4 cycles that independent drift of several lanes gives, a lap alarm set with no lap, and drains that declared overruns that did not happen.
@@ -19,7 +19,7 @@ The stall tolerance per depth is unchanged, two ready-low cycles at depth 6.
 
 ## Targets and results
 
-Figures from the recorded run 057 on the ECO layout (whole sign-off run at SS 0.63 V 100 C, TT and FF with extracted parasitics), unless the row names another source.
+Figures from the recorded run 057 on the ECO layout (whole sign-off run at SS 0.63 V 100 C, TT and FF with extracted parasitics), unless the row names another source; the release run 058 rebuilt that layout from a clean checkout of 294814d and read the same figures.
 Records of each run are in `runs/`.
 
 | target | specification | measured | run |
@@ -53,7 +53,7 @@ The clock report reads late arrivals with the constraints' 5% late derate.
 
 ## Closed and open
 
-Run 057 signed off the ECO configuration with 30 checks and recorded its figures in `runs/signoff.csv`; run 054 signed off both configurations with the release bars from a clean checkout of c9c276d, before the pin buffer, and the release 1.0 configuration with 29 checks against the record of run 045.
+Run 058 signed off both configurations with the release bars from a clean checkout of the release commit 294814d: the ECO configuration with 31 checks against the record that run 057 wrote in `runs/signoff.csv`, and the release 1.0 configuration with 29 checks against the record of run 045.
 `signoff/pending` is empty.
 Sign-off's own notes on what it left out: DRC on a sample of windows, LVS by metal tracing without device extraction, equivalence and gate simulation in func only, and the SRAMs as black boxes with typical-only timing.
 
@@ -71,7 +71,7 @@ Open and known weaknesses:
 - A rewrite of a drained word by one or two words may go undeclared; the word is discarded, and Interface states it.
 - The lane receivers' buffer entries, pointers and synchronizers do not sit in the south band that the plan gave them: in the release 1.0 layout, which the ECO keeps, only 936 of the 6,360 lane receiver registers lie in the lowest 10 um and 4,013 lie between 50 and 90 um, beside the deskew stage, so the lane trees reach most of the block's height (`make lane_places`). The floorplan was not changed.
 - The ECO is larger than the RTL change: every cone whose function changed is copied, which includes the entry multiplexers of the four existing alignment entries, whose select changed, so 8,505 layout gates were removed and 17,510 cells added. Its exception list for sign-off's frozen check is written by the ECO itself, and the check confirms that no other held cell moved, changed or lost a clock connection.
-- The Liberty views read lane inputs optimistic on hold in `shift` at FF by 1.4 to 4.3 ps (`lane3_dq[4]`), inside the model check's 5 ps, because the constraints' driving cell sees a lumped pin capacitance where the layout has a routed net, and the hand-off SDC counts from one reference pin for both corners. The integration notes ask for 5 ps of hold margin on lane inputs timed with the views. Only `lane15_vld`, whose difference was over the tolerance, got a buffer at its pin.
+- The Liberty views read lane inputs optimistic on hold in `shift` at FF by 1.4 to 4.3 ps (`lane3_dq[4]`), inside the model check's 5 ps, because the constraints' driving cell sees a lumped pin capacitance where the layout has a routed net, and the hand-off SDC counts from one reference pin for both corners. The integration notes ask for 5 ps of hold margin on lane inputs timed with the views. Only `lane15_vld`, whose difference was over the tolerance, got a buffer at its pin. For the same reason a fresh timer session with the hand-off shift SDC reads the block's worst shift hold at FF, at `ctl_wr_data[115]`, 1.5 ps higher than sign-off (12.6 ps against 11.1 ps, record 058).
 - The equivalence proof of CI covers the placed netlist of release 1.0; sign-off's equivalence check proves the ECO netlist against the patched synthesis. Both cover func mode only.
 - The refresh deadline holds only if the controller accepts commands within its stated bound.
 - The testbench checks the `phy_dly` pulses of delay-write packets only in its directed delay-write case, and elsewhere only the pulses of sweep steps. Its controller model's repeat of a delay write shares the request queue with the test through a simple lock.
@@ -110,7 +110,7 @@ The tools that run each step are listed in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run` on every landing: lock, and design, bench, mutants and coverage of the patched design; synthesis through placement of release 1.0; the floorplan check; the equivalence proof of the placed netlist; the early sign-off on the placed DEF (960 s in a fresh clone with an empty HOME at commit 4143411) |
+| `make ci` | the test command, run by `.ci/run` on every landing: lock, and design, bench, mutants and coverage of the patched design; synthesis through placement of release 1.0; the floorplan check; the equivalence proof of the placed netlist; the early sign-off on the placed DEF (860 s in a fresh clone with an empty HOME at commit 294814d, record 058) |
 | `make -f tb/bench.mk bench` | the twelve testbench runs in Verilator (`make -f tools/sim.mk sim` in the four-state simulator) |
 | `make model` | the Murphi model checks of the sequencer (outside CI) |
 | `make model-test model-cases` | the reference model's tests and the testbench cases it generates |
