@@ -3,7 +3,6 @@
 SHELL := /bin/bash
 SIGNOFF ?= signoff
 CONFIG := signoff/balsamroot.toml
-ECO_CONFIG := signoff/balsamroot_eco.toml
 
 # unchanged sources keep the dates they had, so that a fresh checkout restarts no stage
 $(shell python3 flow/content_dates.py build/content_dates.json >&2)
@@ -21,7 +20,6 @@ include tests/formal/formal.mk
 include flow/cell_classes.mk
 include flow/pictures.mk
 include flow/lane_places.mk
-include eco/eco.mk
 
 .PHONY: all ci ci-function ci-early ci-floorplan floorplan_case signoff routed_checks lock depth_trial
 
@@ -30,12 +28,12 @@ all: place
 lock:
 	$(SIGNOFF) lock
 
-# the checks that CI runs at every landing: the lock, the function checks of the patched design,
-# and the frozen design's flow through global placement
+# the checks that CI runs at every landing: the lock, the function checks, and the flow through
+# global placement
 ci: ci-function place ci-floorplan equiv ci-early
 
-ci-function: eco_src
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/ci/function
+ci-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/ci/function
 
 ci-floorplan: place
 	python3 flow/check_floorplan.py $(FLOW_BUILD)/$(FLOW_TOP)_placed.def flow/config.mk $(FLOW_BUILD)/floorplan/outline.mk
@@ -50,32 +48,30 @@ floorplan_case: place
 ci-early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/$(FLOW_TOP)_placed.def --out build/ci/early
 
-# both releases' layouts, the views of release 1.1, the whole sign-off run of each configuration
-# one after the other, then the project's own checks on the ECO layout; each runs even when one
-# before it fails. Two sign-off runs side by side ran out of the machine's 47 GB (run 051).
+# the layout, the views, the whole sign-off run, then the project's own checks on the final layout;
+# each runs even when one before it fails
 SIGNOFF_OUT ?= build/signoff/full
-ECO_SIGNOFF_OUT ?= build/signoff/eco
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 12
-signoff: final eco_final
+signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory -j 4 views || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k routed_checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a sign-off run or an own check failed"; fi; \
 	exit $$status
 
-# the own checks on the ECO layout, with the views' extraction, which is the one that sign-off times
+# the own checks on the final layout, with the views' extraction, which is the one that sign-off times
 # (the four-state run takes the cell models that the scan run builds from Liberty)
-ROUTED_CHECKS := LAYOUT_DEF=$(ECO_FINAL_DEF) LAYOUT_SPEF=$(VIEW_SPEF) LAYOUT_NETLIST=$(ECO_RESULTS)/6_final.v \
-  SCAN_STITCHING=$(ECO_RESULTS)/scan_chains.txt \
-  XCHECK_RTL="$(ECO_RESULTS)/6_final.v build/own_checks/scan_shift/cells.v $(wildcard tb/models/fakeram*.sv tb/models/ICG*.sv)"
+ROUTED_CHECKS := LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(VIEW_SPEF) LAYOUT_NETLIST=$(ORFS_RESULTS)/6_final.v \
+  SCAN_STITCHING=$(ORFS_RESULTS)/scan_chains.txt \
+  XCHECK_RTL="$(ORFS_RESULTS)/6_final.v build/own_checks/scan_shift/cells.v $(wildcard tb/models/fakeram*.sv tb/models/ICG*.sv)"
 routed_checks:
 	@status=0; \
-	$(MAKE) --no-print-directory -k eco_clock_report gray_bus scan_shift xcheck $(ROUTED_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory layout_figures LAYOUT_DEF=$(ECO_FINAL_DEF) || status=1; \
-	$(MAKE) --no-print-directory model_check MODEL_FLAT=$(abspath $(ECO_SIGNOFF_OUT))/timing || status=1; \
+	$(MAKE) --no-print-directory -k clock_report gray_bus scan_shift xcheck $(ROUTED_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory layout_figures LAYOUT_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory lane_places || status=1; \
+	$(MAKE) --no-print-directory model_check MODEL_FLAT=$(abspath $(SIGNOFF_OUT))/timing || status=1; \
 	exit $$status
 
 # cell counts of the whole block at each accepted elastic buffer depth, from which the depth was chosen

@@ -2,7 +2,7 @@
 # make -f flow/pictures.mk pictures PICTURES_DEF=.../6_final.def
 
 PICTURES_SOURCE := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-PICTURES_DEF ?= build/flow/results/asap7/balsamroot/eco/6_final.def
+PICTURES_DEF ?= build/flow/results/asap7/balsamroot/base/6_final.def
 PICTURES_PYTHON ?= python3
 PICTURES_SCRIPTS := $(PICTURES_SOURCE)/flow/layout_pictures.py $(PICTURES_SOURCE)/flow/floorplan.py
 

@@ -1,8 +1,8 @@
-# hand-off views of the final layout, the ECO of release 1.1 unless another flow variant is named
-VIEW_VARIANT ?= eco
-VIEW_DIR ?= build/$(VIEW_VARIANT)/views
-VIEW_RESULTS := $(ORFS_WORK)/results/asap7/$(FLOW_TOP)/$(VIEW_VARIANT)
-VIEW_DONE := build/$(VIEW_VARIANT)/final.done
+# hand-off views of the final layout
+VIEW_VARIANT := base
+VIEW_DIR ?= build/views
+VIEW_RESULTS := $(ORFS_RESULTS)
+VIEW_DONE := $(FINAL_DONE)
 VIEW_LAYOUT := $(VIEW_RESULTS)/6_final.def
 VIEW_MODES := func shift
 VIEW_CORNERS := slow fast

@@ -9,7 +9,7 @@ gds = "build/flow/results/asap7/balsamroot/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/rck_duty.sdc"]
 
 [[mode]]
 name = "shift"
@@ -86,3 +86,32 @@ reason = "scan_mode holds every reset synchronizer released, so the resets reach
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the next"
+
+# hand-off views, built by make views from the routed layout
+[[rebuilt]]
+committed = "views/balsamroot.lef"
+built = "build/views/balsamroot.lef"
+
+[[rebuilt]]
+committed = "views/balsamroot_func_slow.lib"
+built = "build/views/balsamroot_func_slow.lib"
+
+[[rebuilt]]
+committed = "views/balsamroot_func_fast.lib"
+built = "build/views/balsamroot_func_fast.lib"
+
+[[rebuilt]]
+committed = "views/balsamroot_shift_slow.lib"
+built = "build/views/balsamroot_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/balsamroot_shift_fast.lib"
+built = "build/views/balsamroot_shift_fast.lib"
+
+[[rebuilt]]
+committed = "views/balsamroot_func.sdc"
+built = "build/views/balsamroot_func.sdc"
+
+[[rebuilt]]
+committed = "views/balsamroot_shift.sdc"
+built = "build/views/balsamroot_shift.sdc"

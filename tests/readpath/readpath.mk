@@ -35,7 +35,7 @@ readpath_trace: tests/readpath/readpath_tb.sv tests/readpath/trace_body.svh $(RE
 	$(READPATH_DIR)/trace4/readpath $(TRACE_ARGS) +cycles=6000 | grep -E "TRACE|OVERFLOW|READPATH" | head -n 60
 
 # review cases of the two-word pop, every case at every depth that it names, against one source folder:
-# make readpath_review READPATH_SOURCE=build/eco/src/rtl
+# make readpath_review READPATH_SOURCE=rtl
 READPATH_SOURCE ?= rtl
 REVIEW_DIR = $(READPATH_DIR)/review/$(subst /,_,$(READPATH_SOURCE))
 REVIEW_RTL = tests/readpath/sync_cell_delay.sv $(addprefix $(READPATH_SOURCE)/,reset_sync.sv clock_gate.sv lane_receiver.sv deskew.sv) \
@@ -195,10 +195,10 @@ readpath_review_quiet_case:
 	rm -rf $(REVIEW_QUIET_SOURCE)
 	rm -f $(REVIEW_QUIET_LOGS)/F8-quiet*.log
 	mkdir -p $(REVIEW_QUIET_SOURCE)
-	cp build/eco/src/rtl/*.sv $(REVIEW_QUIET_SOURCE)/
+	cp rtl/*.sv $(REVIEW_QUIET_SOURCE)/
 	sed -i -f tests/cases/readpath_drain_ends_early.sed $(REVIEW_QUIET_SOURCE)/deskew.sv $(REVIEW_QUIET_SOURCE)/lane_receiver.sv
-	! cmp -s build/eco/src/rtl/deskew.sv $(REVIEW_QUIET_SOURCE)/deskew.sv
-	! cmp -s build/eco/src/rtl/lane_receiver.sv $(REVIEW_QUIET_SOURCE)/lane_receiver.sv
+	! cmp -s rtl/deskew.sv $(REVIEW_QUIET_SOURCE)/deskew.sv
+	! cmp -s rtl/lane_receiver.sv $(REVIEW_QUIET_SOURCE)/lane_receiver.sv
 	$(MAKE) --no-print-directory readpath_review READPATH_SOURCE=$(REVIEW_QUIET_SOURCE) READPATH_DEPTHS="6 8 10" \
 	  REVIEW_SEEDS=$(firstword $(REVIEW_SEEDS)) REVIEW_CASES="F8-quiet F8-quiet-drain2" > $(READPATH_DIR)/review_quiet.log 2>&1; \
 	  test $$? -ne 0
@@ -243,9 +243,9 @@ readpath_review_reset_case:
 	rm -rf $(REVIEW_RESET_SOURCE)
 	rm -f $(REVIEW_RESET_LOGS)/F4-*.log
 	mkdir -p $(REVIEW_RESET_SOURCE)
-	cp build/eco/src/rtl/*.sv $(REVIEW_RESET_SOURCE)/
+	cp rtl/*.sv $(REVIEW_RESET_SOURCE)/
 	sed -i -f tests/cases/readpath_phy_reset_zeroes_pointer.sed $(REVIEW_RESET_SOURCE)/lane_receiver.sv
-	! cmp -s build/eco/src/rtl/lane_receiver.sv $(REVIEW_RESET_SOURCE)/lane_receiver.sv
+	! cmp -s rtl/lane_receiver.sv $(REVIEW_RESET_SOURCE)/lane_receiver.sv
 	$(MAKE) --no-print-directory readpath_review READPATH_SOURCE=$(REVIEW_RESET_SOURCE) REVIEW_SEEDS=$(firstword $(REVIEW_SEEDS)) \
 	  REVIEW_CASES=F4-phy-reset > $(READPATH_DIR)/review_reset.log 2>&1; test $$? -ne 0
 	grep -E "^F4-phy-reset" $(READPATH_DIR)/review_reset.log | cut -d ' ' -f 1-6
