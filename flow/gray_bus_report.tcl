@@ -47,10 +47,12 @@ if {$spef ne ""} {
   read_spef $spef
   set_propagated_clock [all_clocks]
   set parasitics "extracted ($spef), clocks propagated"
+  set clocks propagated
 } else {
   source $platform/setRC.tcl
   estimate_parasitics -placement
   set parasitics "estimated from placement (no SPEF), clocks ideal"
+  set clocks ideal
 }
 
 # The func constraints false-path hold across the crossings, which leaves no early arrival to
@@ -93,6 +95,27 @@ proc bit_delays {from to min_max} {
   return [lsort -unique $delays]
 }
 
+# late and early rise of the clock at a register clock pin, 0 with ideal clocks
+proc clock_arrival {pin propagated} {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    error "gray buses: [get_full_name $pin] has [llength $clocks] clocks, not one"
+  }
+  if {!$propagated} { return [get_name [lindex $clocks 0]]:0.00:0.00 }
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  set fall [get_property $pin arrival_min_fall]
+  foreach value [list $late $early $fall] {
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+      error "gray buses: no clock arrival at [get_full_name $pin]"
+    }
+  }
+  # A pin below an odd number of inverters rises on the clock's falling edge, and its rise arrival
+  # would then carry half a period. Such a tree is not expected here, so it stops the run.
+  if {$late >= $fall} { error "gray buses: [get_full_name $pin] rises on the falling edge of its clock" }
+  return [format %s:%.2f:%.2f [get_name [lindex $clocks 0]] $late $early]
+}
+
 set buses {
   write {^g_lane\[(\d+)\]\.u_lane_receiver\.write_gray\[(\d+)\]} *u_lane_receiver.write_gray*
         {^g_lane\[(\d+)\]\.u_lane_receiver\.u_write_sync\.stage1\[(\d+)\]} *u_lane_receiver.u_write_sync.stage1*
@@ -103,7 +126,9 @@ set buses {
 set out [open $out_file w]
 puts $out "corner\t$corner"
 puts $out "parasitics\t$parasitics"
+puts $out "clocks\t$clocks"
 puts $out "design\t[expr {$def_file ne "" ? $def_file : $netlist}]"
+puts $out "# bit lines: lane, bus, bit, register, first stage, late and early arrivals, launch and capture clock as clock:late:early"
 foreach {bus source_expression source_pattern sink_expression sink_pattern} $buses {
   set sources [bits_of $source_pattern $source_expression]
   set sinks [bits_of $sink_pattern $sink_expression]
@@ -124,8 +149,10 @@ foreach {bus source_expression source_pattern sink_expression sink_pattern} $bus
       if {![llength $late] || ![llength $early]} {
         error "gray buses: no path from [get_full_name $from] to [get_full_name $to]"
       }
+      set launch_clock [clock_arrival $from [expr {$clocks eq "propagated"}]]
+      set capture_clock [clock_arrival [pin_of $sink CLK] [expr {$clocks eq "propagated"}]]
       puts $out [join [list bit $lane $bus $bit [get_full_name $source] [get_full_name $sink] \
-        [join $late ,] [join $early ,]] "\t"]
+        [join $late ,] [join $early ,] $launch_clock $capture_clock] "\t"]
     }
   }
   foreach lane [dict keys $sinks] {
