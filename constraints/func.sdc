@@ -81,3 +81,13 @@ set scan_inputs [get_ports scan_in*]
 set_max_delay 600 -ignore_clock_latency -from $scan_inputs
 # an asynchronous input has no hold relation to any clock
 set_false_path -hold -from $scan_inputs
+
+# scan inputs
+set scan_flops [get_cells -quiet -filter "ref_name =~ SDF*" *]
+if {[llength $scan_flops]} {
+  # The kit's scan flops check hold at SI also without the condition on SE, but with scan_en held
+  # at 0 in this mode SI is never captured, so its hold check is dropped here. The RTL top asserts
+  # in every simulation that scan_en is 0 at each ck_core edge while scan_mode is 0. Synthesis
+  # reads this file before the flops are swapped for their scan twins, when the list is empty.
+  set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == SI"]
+}

@@ -44,3 +44,9 @@ set resets [get_ports {rst_core_n rst_phy_n}]
 set_false_path -hold -from $resets
 # the reset synchronizers still assert asynchronously in this mode, under the same bound as in function
 set_max_delay 600 -ignore_clock_latency -from $resets
+
+# scan flop data inputs
+# The kit's scan flops check hold at D also without the condition on SE, but scan_en is 1 through
+# shift and D is never captured, so its hold check is dropped in this mode. SI stays timed. The
+# scan shift bench asserts that scan_en is 1 at every shift edge.
+set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == D"]

@@ -51,6 +51,8 @@ Lanes 0 to 9 and DQ 0 to 39 form subchannel A, lanes 10 to 19 and DQ 40 to 79 su
 
 In normal operation ``scan_mode`` and ``scan_en`` are low.
 With ``scan_mode`` high every register is clocked by ck_scan and every reset synchronizer is held released.
+The tester and the SoC must hold ``scan_en`` at 0 whenever ``scan_mode`` is 0, and at 1 throughout a shift.
+The block's timing relies on both, because hold is not checked at the scan flops' scan inputs in ``func`` nor at their functional inputs in ``shift``.
 
 Clocks
 ------

@@ -1,16 +1,18 @@
 #!/bin/bash
 set -euo pipefail
 
-usage="usage: run_scan.sh (--netlist FILE | --def FILE) [--stitching FILE] --work DIR"
+usage="usage: run_scan.sh (--netlist FILE | --def FILE) [--stitching FILE] [--plusarg ARG]... --work DIR"
 netlist=""
 def_file=""
 stitching=""
+plusargs=()
 work=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) netlist="$2"; shift 2 ;;
     --def) def_file="$2"; shift 2 ;;
     --stitching) stitching="$2"; shift 2 ;;
+    --plusarg) plusargs+=("$2"); shift 2 ;;
     --work) work="$2"; shift 2 ;;
     *) echo "$usage" >&2; exit 2 ;;
   esac
@@ -65,7 +67,7 @@ timeout 1800 verilator --binary --timing -j "$threads" --threads 1 -Wno-fatal -W
   "$here/scan_tb.sv" "$netlist" "$work/cells.v" "$work/empty_cells.v" $macros > "$work/build.log" 2>&1 \
   || fail "the bench does not build, see $work/build.log"
 status=0
-timeout 600 "$work/obj/Vscan_tb" +verilator+rand+reset+2 +verilator+seed+7 > "$work/scan.log" 2>&1 || status=$?
+timeout 600 "$work/obj/Vscan_tb" +verilator+rand+reset+2 +verilator+seed+7 "${plusargs[@]}" > "$work/scan.log" 2>&1 || status=$?
 grep -E '^chain|^SCAN' "$work/scan.log" || true
 if [ $status -ne 0 ] || ! grep -q '^SCAN PASS' "$work/scan.log" || grep -q '^SCAN FAIL' "$work/scan.log"; then
   fail "shift through the chains of $netlist (exit $status), see $work/scan.log"

@@ -69,6 +69,14 @@ module scan_tb;
 
   balsamroot dut (.*);
 
+  // the shift constraints time no hold at the scan flops' D pins, which is safe only while scan_en is
+  // high at every shift edge (+scan_en_drop=N lowers it for shift N, to see this check fail)
+  bit shifting = 1'b0;
+  int enable_drop = -1;
+
+  shift_enable: assert property (@(posedge ck_scan) shifting |-> scan_en)
+    else $error("scan_en low at a shift edge");
+
   // one pseudo-random stream per chain, so that a swapped, short or long chain shows
   logic [15:0] pattern [SHIFTS];
   logic [31:0] state = 32'h1f2e3d4c;
@@ -92,10 +100,14 @@ module scan_tb;
       first_miss[chain] = -1;
     end
 
+    void'($value$plusargs("scan_en_drop=%d", enable_drop));
+
     // scan_in changes with ck_scan low, and scan_out is read just before the next rising edge
     #20;
+    shifting = 1'b1;
     for (int shift = 0; shift < SHIFTS; shift++) begin
       scan_in = pattern[shift];
+      scan_en = (shift != enable_drop);
       #5 ck_scan = 1'b1;
       #4;
       for (int chain = 0; chain < CHAINS; chain++) begin
@@ -111,6 +123,7 @@ module scan_tb;
       end
       #1 ck_scan = 1'b0;
     end
+    shifting = 1'b0;
 
     begin
       int failed;
