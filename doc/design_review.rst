@@ -203,3 +203,70 @@ Run 048 ran two earlier versions of the patch and the current one, and run 052 t
      - low
      - Interface names the ``LANE_ARRIVAL`` value measured with every offset at zero, and the spread at the training of the offsets, or at the start of the stream when the offsets are zero.
      - Wording only, no test needed.
+
+Review of the release 1.2 floorplan
+-----------------------------------
+
+Release 1.2 lays out the function of release 1.1 again on a floorplan that gives each lane a region of the south band and builds the lane trees by script (Specification, sections Floorplan and Clock structure).
+The plan was reviewed before the layout by one reviewer with the requirements and those sections only, who worked cases through them with the kit's Liberty at SS and FF and small timer models of a lane tree, an entry gate and a buffered wire.
+The reviewer found the faults G1 to G10, and the cases that held up were the band's area (52% per lane region) and pins (five M5 tracks per pin), the Gray buses with both ends in a region (about 100 to 125 ps end to end at SS), hold at the captures at FF, the release loop, the write and read data paths, the lockup latches in shift and the band's current density.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The plan estimated the ck_core insertion at about 360 ps against the 350 ps cap and gave no remedy. With every tap padded to within 20 ps of the latest, the mean sits near the maximum, and a mux of 35 to 40 ps, 305 um of spine at 0.52 to 0.8 ps/um and three tree levels below a tap give 290 to 400 ps.
+     - high
+     - Clock structure now gives the expected figure from release 1.1's routed trunk (318 ps insertion, 68 ps skew at SS, run 057), which the new floorplan keeps, and the clock report of every layout holds the tree to 350 ps and 80 ps.
+     - ``make clock_report`` in ``make signoff`` on the final layout
+   * - G2
+     - The insertion bound took a capture register's hold time as at most 6 ps. The kit's SDFHx1 needs 16.9 ps of hold at SS at a 61 ps clock slew and 12.0 ps at 43 ps, so with the port buffer's 27.2 ps the bound is 145.7 ps, and at the plan's 150 ps a capture misses hold by 4.5 ps. Timing budgets said 130 ps and Clock structure 150 ps.
+     - medium
+     - The leaves are BUFx6f with at most 24 registers, which keeps the clock slew under about 45 ps, the bound is recomputed with the Liberty hold at that slew to 148 ps, and every lane tree is held to 145 ps at its latest pin. Both sections give the one figure.
+     - the clock report's lane trees at SS, and sign-off's hold at SS and FF with no hold buffer at a capture (``make cell_classes``)
+   * - G3
+     - The Gray-bus figures are taken from the launch register's clock pin, so they leave out the skew between the leaves of the pointer bank and of the first stages. With a bank split over two lane leaves and the first stages over two core leaves, a bus reported at 150 ps can sample bits up to about 310 ps apart, more than the phase range allows.
+     - medium
+     - The Gray-bus report also gives each bus's spread with the launch and capture clock arrivals of every bit included, and holds it to 150 ps as well.
+     - ``make gray_bus`` and the report of ``make views`` at SS and FF; ``make gray_bus_skew_case`` shows the new figure failing
+   * - G4
+     - A buffered M4 or M5 wire was taken as 0.5 ps/um at SS. Chains with a buffer every 40 to 50 um give 0.78 to 1.05 ps/um on M4 and 0.82 on M6, and M5 runs north and south. The ``ctl_rd_ready`` tree then needs 458 to 544 ps against its 430 ps input budget unless it runs on M6 with strong repeaters.
+     - risk
+     - Paths across the strip now take 0.8 to 1.0 ps/um on M4 and M6, which leaves the release loop more than 200 ps of slack, and the ``ctl_rd_ready`` tree's slack is read at each placement. The router chooses the layers.
+     - sign-off's setup slack at SS on the final layout
+   * - G5
+     - About 750 ps of logic and wire per core cycle assumed 50 ps for clock-to-output and setup, where a scan flop takes about 80 ps and 20 to 40 ps at SS.
+     - low
+     - Timing budgets give about 690 ps.
+     - wording; sign-off's setup slack
+   * - G6
+     - "A gate is about as slow as a leaf buffer" holds only for ICGx3 or larger at 32 registers. An ICGx1 arrives 97 ps after a leaf, over the 80 ps skew cap, and its registers miss hold from the captures by 56 ps at SS.
+     - low
+     - Clock structure names ICGx4 for the entry gates, which the clock-tree hook has always swapped in, at 19 ps after a leaf.
+     - the clock report's lane skew at SS
+   * - G7
+     - The plan gave ck_scan no skew bound at the 20 lane muxes. Over the 610 um band their arrivals can spread by 150 to 300 ps at SS, more than the lateness that once failed shift hold at a chain head.
+     - risk
+     - The scan clock reaches the lane muxes through a balanced fishbone of one buffer per half and one per lane pair, from the middle of the band, and sign-off times shift hold and the scan ports' budgets at SS and FF on every chain head.
+     - sign-off's shift hold and port budgets at SS and FF
+   * - G8
+     - Lanes 4\ *k* + 3 lie under a table wider than their column, so their alignment FIFOs must go 7 to 37 um sideways into the table's channel, which they share with lane 4\ *k* + 2 and the edge finder. One place put stage 6 in the lane's column and another in the subchannel's centre.
+     - low
+     - Paths across the strip names the channel that each lane shares and the sideways run of lane 4\ *k* + 3, and stage 6 is centred in the subchannel's half.
+     - the global route's congestion report (no gcell over capacity) and the layout picture
+   * - G9
+     - The regions were given as 30.53 um wide at a 30.51 um pitch, so neighbours overlapped by 0.02 um and region 19 ended past the core.
+     - low
+     - The text gave the die's lane width; the script builds the regions on the core's lane column of 30.51 um, which tile the band, and the text now says so.
+     - the floorplan check's region test
+   * - G10
+     - Layers and power gave no strap widths or pitches and no drop estimate, so the 3% limit could not be checked from the plan.
+     - low
+     - Layers and power gives the grid's widths and pitches and an estimate for the densest region, the south band.
+     - sign-off's static IR drop on the final layout

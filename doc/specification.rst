@@ -221,16 +221,13 @@ A word passes seven register stages between the lane pins and the controller edg
 stage  clock    register                                        place
 ====== ======== =============================================== ==================================
 1      rck\ *i* capture of ``lane``\ *i*\ ``_dq`` and ``_vld``  south band, at the lane's pins
-2      rck\ *i* buffer entry and Gray write pointer             middle band, mostly 50 to 90 um
-3, 4   ck_core  write-pointer synchronizer                      middle band, mostly 50 to 90 um
-5      ck_core  pop into the lane's alignment FIFO              middle band, mostly 50 to 90 um
+2      rck\ *i* buffer entry and Gray write pointer             south band, in the lane's region
+3, 4   ck_core  write-pointer synchronizer                      south band, in the lane's region
+5      ck_core  pop into the lane's alignment FIFO              channel above the lane's region
 offset ck_core  0 to 4 cycles in the six-entry alignment FIFO    channel
 6      ck_core  subchannel release                              channel, centred in the subchannel
 7      ck_core  ``ctl_rd_data`` output register and skid buffer north side, above the lane
 ====== ======== =============================================== ==================================
-
-Heights are given above the die's south edge in the release 1.0 layout.
-Stages 2 to 5 were planned in the south band, but the placer put them in the middle band above their lane, with nearly a third of their registers more than half a lane column from the lane's ``rck`` pin (section Floorplan).
 
 Only valid words are written.
 The writer never stalls and never tests for a full buffer, because the PHY cannot stall.
@@ -394,18 +391,18 @@ The controller and PHY ports are timed against the mean arrival of the ck_core t
 ========================= ===================================== ==========================================
 interface                 budget at SS                          placement
 ========================= ===================================== ==========================================
-lane inputs               capture insertion about 130 ps + wire capture registers at the lane pins
+lane inputs               capture insertion under 145 ps         capture registers at the lane pins
 PHY outputs               about 480 ps clock to pin             output registers (planned at the south pins)
 controller links          about 430 ps each way                 link registers at the north pins
 Gray pointer buses        under 100 ps (planned)                synchronizers within 20 um of their source
 other crossings           600 ps                                reset buffered along the south band
-core register to register about 750 ps of logic and wire        long paths registered at both ends
+core register to register about 690 ps of logic and wire        long paths registered at both ends
 ========================= ===================================== ==========================================
 
 Lane inputs
   Lane data is valid from 150 to 400 ps after its rck edge at the pins and is captured at the next rck edge, so setup has about 500 ps to spare.
   Hold binds, because the next word may change 150 ps after the capturing edge while the capture clock arrives one tree insertion later.
-  Insertion to the capture registers must stay below 150 ps less the 10 ps hold uncertainty and the register's hold time, plus the input wire's delay, which is about 130 ps plus the wire.
+  Insertion to the capture registers must stay below 150 ps less the 10 ps hold uncertainty and the register's hold time, plus the delay of the port's input buffer, which is about 145 ps at SS (section Clock structure).
   The capture registers therefore sit at their pins on a shallow lane tree that includes the test clock mux.
 
 PHY outputs
@@ -430,7 +427,7 @@ Other crossings
 
 Core paths
   The period of 952 ps less 30 ps of uncertainty, up to 80 ps of skew and about 40 ps of derate leaves about 800 ps between register pins.
-  After clock-to-output and setup, about 750 ps remain for logic and wire, roughly 15 to 20 gate levels at SS.
+  A scan flop's clock-to-output of about 80 ps and setup of 20 to 40 ps at SS leave about 690 ps for logic and wire, roughly 15 to 18 gate levels.
   Paths through the SRAMs take a 10% derate because their views are typical only.
   The subchannel release (ten lanes across half the strip), the stall broadcast and the ``ctl_rd_ready`` tree are the longest planned paths, are registered at each end, and are the first to be read at placement.
   SLVT cells are held to at most 35% of all cells.
@@ -454,43 +451,81 @@ The floorplan takes that outline as given, so a later RTL change moves the utili
 ========== ================== ====================================================================
 band       height             contents
 ========== ================== ====================================================================
-south      about 11 um        20 lane columns of 30 um in lane order with the lane pins and most
-                              of the capture registers
-middle     84 um              five slices of four lanes, each with two error maps, one edge table
-                              and their logic in channels between them
+south      11.07 um, 41 rows  20 lane regions of 30.53 um in lane order, each with its lane's pins,
+                              lane receiver, write-path output registers and pattern LFSRs
+middle     84 um and halos    five slices of four lanes, each with two error maps, one edge table
+                              and their logic in channels between them, the alignment FIFOs at
+                              the channels' south ends
 north side within the middle  ``ctl_rd_data`` registers and skid buffer, write-path input
            band               registers, sequencer and packet port at the middle, in the north
                               ends of the channels and above the edge tables
 ========== ================== ====================================================================
 
 Lane 0 is at the west end, so subchannel A takes the west half and subchannel B the east half.
-Slice *k* lies over lanes 4\ *k* to 4\ *k* + 3, is 120 um wide and holds maps 2\ *k* and 2\ *k* + 1 and table *k*, which cover those lanes.
+Slice *k* lies over lanes 4\ *k* to 4\ *k* + 3, is 122 um wide and holds maps 2\ *k* and 2\ *k* + 1 and table *k*, which cover those lanes.
 The two maps are a mirrored pair facing a shared channel that holds the comparator counters of their 16 DQ.
 The table faces the edge finder's channel.
-The three macros take 66.7 um of the slice's width, which leaves about 53 um for halos and channels.
+The three macros take 66.7 um of the slice's width, which leaves about 55 um for halos and channels.
 The tables sit at the south of the middle band and leave about 37 um above each for north-side registers.
-Offset, eligibility and release registers use the remaining channel space, with each subchannel's release centred in its half.
 
-The floorplan gives the lane receivers no region of their own, and the placer put most of their registers in the middle band, where the deskew stage's registers also lie.
-The table gives the lane receiver registers of the release 1.0 final DEF by height above the die's south edge (``make lane_places``, on the layout of run 044 as run 046 rebuilt it).
-The south band runs from 2.2 to 13.2 um, and the macros start at 15.4 um.
+South band
+~~~~~~~~~~
 
-============== ====== ======= ========= ========= ======== ==================
-registers      count  < 10 um 10-50 um  50-90 um  > 90 um  off their column
-============== ====== ======= ========= ========= ======== ==================
-capture        660    445     100       115       0        41
-buffer entries 3,840  483     796       2,561     0        1,086
-pointers       980    8       199       732       41       517
-synchronizers  440    0       89        303       48       232
-overrun, lap   440    0       86        302       52       267
-all            6,360  936     1,270     4,013     141      2,143
-============== ====== ======= ========= ========= ======== ==================
+The south band holds every register that a lane clock drives, so that each lane tree stays inside its lane's column, and the registers that drive the PHY.
+Each lane's share, after the scan flops are swapped in, is taken from the synthesized netlist of release 1.1:
 
-A register is off its column when it lies more than half a lane column (15.3 um) from its lane's ``rck`` pin in x.
-The capture registers of every lane but lanes 2, 7 and 18 are mostly in the lowest 10 um, and the buffer entries of lanes 8, 9 and 12 are there too.
-The entries of the other lanes lie between 10 and 90 um, more than three quarters of them above 50 um, and the pointers and synchronizers of lane 0 lie along the north side, above 90 um.
-Each lane tree therefore spans most of the block's height, while its insertion and skew stay within their targets.
-The write-path output registers and the pattern LFSRs, which the plan put in the south band, also lie in the middle band and along the north side, 4 of 642 and none of 640 in the lowest 10 um.
+=========================================================== ========
+cells of one lane column                                    um2
+=========================================================== ========
+lane receiver (318 registers: capture, entries, pointers,   141
+synchronizers at both ends of the Gray buses, overrun check
+and lap alarm)
+32 write-path output registers                              12
+four pattern LFSRs (32 registers)                           12
+66 port buffers                                             5
+lane tree (root, three leaf buffers, the entry gates' drive) 1
+32 pattern multiplexers ahead of the output registers       4
+total                                                       175
+=========================================================== ========
+
+The region's members come to 164 um2 in every lane (the placer's own figure).
+A density of 55% leaves the rest of the column to the 66 pins' access and to the tap cells, and needs 318 um2, or 10.4 um of a 30.51 um column.
+The band is therefore 41 rows high, 11.07 um, which puts it at 52% and keeps the outline: with the 84 um maps and their 2.16 um halos the north side keeps 7.3 um.
+The alignment FIFOs cannot join the band, because their 195 um2 per lane would raise it to about 22 um, which the frozen die cannot give.
+
+The south edge carries 66 pins per lane column (the lane's rck, valid and 32 data inputs and its 32 ``phy_wr_data`` outputs), spread over the middle 16 um of the column on M5.
+That is one pin every 0.24 um, or five M5 tracks per pin, so the band is set by area and not by its pins.
+
+Lane regions
+~~~~~~~~~~~~
+
+Each lane has a region of the south band over its own pin group, one lane column of 30.51 um wide and 11.07 um high, from x = 2.16 + 30.51\ *i* um, so that the regions tile the band.
+The lane receiver, the 32 write-path output registers of the lane's bits and the four LFSRs of its DQ are members and must lie inside it, and other cells may use the space that they leave.
+The layout's floorplan check holds the placed design to these regions.
+
+Paths across the strip
+~~~~~~~~~~~~~~~~~~~~~~
+
+A word leaves the band at stage 5, the pop into its lane's alignment FIFO, which the placer puts in the channel nearest the lane's region.
+Lanes 4\ *k* and 4\ *k* + 1 share the channel between the two maps of slice *k* with the slice's 16 counters.
+Lanes 4\ *k* + 2 and 4\ *k* + 3 share the channel between the east map and the table with the edge finder's logic, and lane 4\ *k* + 3, whose column lies under the table, reaches it sideways along the band and the halo, 7 to 37 um.
+The 32 bits of a lane then run north: the release register and the skid buffer in the channels and the ``ctl_rd_data`` register at the north edge, under the lane's pins.
+Write data runs the other way, from the ``ctl_wr_data`` registers at the north edge through the pattern multiplexer to the output registers in the band, about 100 um.
+
+The longest path across the strip is a subchannel's release.
+``all_eligible`` is registered once per subchannel, broadcast to the ten lanes of the subchannel's half, and each lane's eligibility for the next cycle returns to a ten-input AND ahead of that register.
+The farthest lane of a half lies about 150 um from its centre, so the loop covers about 300 um of wire.
+East and west the signals run on M4, and on M6 over the macros, since M5 and M7 run north and south.
+At SS a buffered M4 or M6 wire costs 0.8 to 1.0 ps/um with a buffer every 40 to 50 um, 240 to 300 ps here, and the AND, the eligibility logic, clock-to-output and setup take about 250 ps more.
+With the 5% derate the loop takes 510 to 590 ps of the 800 ps between register pins, so it keeps more than 200 ps of slack.
+The ``ctl_rd_ready`` tree along the north side has the same wire rate and must reach the 640 output registers within its 430 ps input budget, so its slack at SS is read first at each placement.
+
+Counters, edge finder and macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The comparator's 80 counters are written to the error maps once per delay step, 128 bits per map, so each map pair's 16 counters sit in the channel between the two maps, beside both pin edges.
+The edge finder reads both maps of its slice and writes its table, so its registers sit in the channel between the east map and the table.
+Neither has a region: the placer puts them there from their connections to the macros' pins, and the layout pictures show it.
 
 Macros
 ~~~~~~
@@ -526,20 +561,54 @@ The grid has rails on M1 and M2, straps on M5 to M7 and straps on M8 and M9, wit
 A macro grid connects the SRAMs' M4 supply pins.
 Static IR drop must stay within 3% per rail, analyzed with 4 mW per map and 3 mW per table, 55 mW for the macros in all, and with cell activity from the testbench's workload run.
 
+============ ========= ========= =========
+layer        width um  pitch um  direction
+============ ========= ========= =========
+M1, M2 rails 0.018     0.54      along rows
+M5           0.12      5.4       north-south
+M6           0.288     5.4       east-west
+M7           0.544     10.8      north-south
+M8, M9       1.6       21.6      alternating
+============ ========= ========= =========
+
+The densest region is the south band, where every lane register toggles at the full rate on its own clock.
+A lane column is estimated to draw about 0.66 mW at TT at the full rate, about 2 uW/um2, which is below a map's 2.85 uW/um2 and about a table's 1.9.
+Between two M5 straps 5.4 um apart the M1 and M2 rails drop well under 1 mV, and the via stacks under 1 mV, against the 18.9 mV that 3% of 0.63 V allows, so the grid needs no change for the band.
+
 Clock structure
 ---------------
 
 The ck_core tree is designed rather than left to the tree builder.
 Its root is the test clock mux beside the ck_core pin at the middle of the north edge.
-A balanced spine runs east and west along the strip on M6 and M7 with double-width rules and has one tap per lane pair, ten in all.
-Below each tap the tree builder balances the registers and macro clock pins of that pair's two columns.
-The SRAM clock pins are not given a separate macro tree but hang on their column's register tree.
-The insertion over the strip is estimated at about 360 ps against the 350 ps cap, so the trunk is tried on the first placed design.
+A balanced spine runs east and west along the strip at 66 um on M6 and M7 with double-width rules and has one tap per lane pair, ten in all.
+Below each tap the tree builder balances the registers and macro clock pins of that pair's two columns, down to the core-side synchronizers in the south band, 53 to 64 um below the taps, and up to the north edge, 40 um above them.
+Taps that come out early are padded with delay buffers to within 20 ps of the latest.
+The trunk is that of release 1.1, whose routed layout read 318 ps of insertion and 68 ps of skew at SS (run 057), so about 320 to 340 ps is expected with the core-side registers of the lanes in the band.
 
-Each lane tree is built alone from its pin and mux and kept shallow for capture hold.
-It is not held to the lane's 30 um column.
-In the release 1.0 layout the registers on the lane trees lie up to 106 um above the south edge and up to 166 um from their lane's ``rck`` pin in x, and 1,450 of the 5,140 lie more than half a column from it, while the trees stay within 177 to 254 ps of insertion and 5 to 17 ps of skew at SS (run 046).
+Two groups of pins take the core clock earlier than the mean register, within the 80 ps skew:
+
+- The SRAM clock pins need about 50 ps of hold at every input in the macros' views, so each hangs on the net of its column's tree from which it arrives about 20 ps before the mean register.
+- The ``ctl_wr_data`` and ``ctl_wr_valid`` registers capture inputs whose minimum input delay is 0 from the mean arrival, so each leaf of them gets a buffer of its own on the net from which they arrive about 15 ps before the mean.
+
+Sign-off holds every register on a port path to within 47.6 ps of the mean arrival of those registers, so the second group must stay within that window.
+
+Each lane tree is designed too, and kept inside its lane's region.
+The test clock mux stands at the ``rck`` pin in the first row, with no buffer ahead of it.
+A root buffer beside it drives the six entry clock gates directly and three or four leaf buffers, each placed at the centre of a group of at most 24 of the lane's other registers, taken in order along the column.
+Every lane register is therefore two cells behind the mux.
+
+The insertion bound follows from hold at the capture registers in func at SS.
+Lane data may change 150 ps after the rck edge at the pin, and reaches a capture register through the port's input buffer (BUFx2, at least 28.6 ps at SS from the driving cell's ramp), with the 5% early derate.
+The capture clock arrives after the tree's insertion *L*, with the 5% late derate, and the register needs the 10 ps hold uncertainty and its hold time, which the kit's Liberty gives for SDFHx1 at SS as 12.0 ps at a clock slew of 43 ps and 16.9 ps at 61 ps.
+The leaf buffers are therefore BUFx6f with at most 24 registers each, which keeps the capture clock's slew under about 45 ps.
+So 150 + 0.95 x 28.6 - 12 - 10 >= 1.05 *L*, and *L* must stay below 148 ps.
+Every lane tree is held to an insertion of 145 ps at SS at its latest pin, so that no capture needs a delay cell.
+At FF the insertion is about half the slow one while the 150 ps stays, so FF adds no tighter bound.
+The entry clock gates are ICGx4, the smallest that drives 32 registers within about 20 ps of a leaf buffer's delay, and each gate's registers take no buffer of their own.
+
 The ck_scan tree runs from the west pin along the south band to the 20 lane muxes and up to the ck_core mux.
+In shift the lane trees are about 200 ps shallower than the core tree, so the lane muxes get ck_scan through extra delay stages in the middle of the band, which keeps the arrivals at the chains' ends within the scan ports' budget.
+Every chain passes between a lane region and the core through a lockup latch, which takes half a scan period of skew.
 
 Scan
 ----
@@ -604,3 +673,21 @@ It fixes the four faults that the design review of the two-word pop found (Desig
      - The port's net ran 64 um from its pin to its input buffer, so the Liberty views carried 13.4 fF lumped at the pin, and the hold of ``lane15_vld`` in ``shift`` at FF read 5.1 ps more in the view than in the flat layout, over the model check's 5 ps. With the buffer the pin's load is 0.8 fF and the difference 1.5 ps (Integration, section Hand-off views).
 
 Release 1.1 was first built at commit c9c276d, which passed sign-off with the release bars from a clean checkout (run 054) with one comparison of its Liberty views with the layout over the model check's tolerance. The buffer at the ``lane15_vld`` pin closes it (run 057). Release 1.1 is commit 294814d, signed off with the release bars from a clean checkout in run 058.
+
+Release 1.2 lays out release 1.1's function again on the floorplan of section Floorplan, with the same outline and pins.
+Its RTL is release 1.1's, with the patch folded in and one assertion added at the top, and the testbench is release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - change
+     - reason
+   * - Each lane has a region of the south band that holds its lane receiver, write-path output registers and pattern LFSRs (section Lane regions).
+     - The release 1.0 floorplan gave the lane receivers no region, so each lane tree spanned most of the block's height and every lane input carried hold buffers.
+   * - The lane trees are designed by the clock-tree hook, two cells behind the mux, and held to 145 ps of insertion at SS (section Clock structure).
+     - A capture register then meets hold in func with no delay cell.
+   * - Hold is not checked at the scan flops' D pins in shift nor at their SI pins in func, and ``scan_en`` is asserted at 1 through shift and at 0 in func (Interface, section Ports).
+     - The kit's scan flops check hold on both pins without the condition on SE, although the pin is not captured in that mode, which took about 7,300 hold buffers (record 040).
+   * - The SRAM clock pins and the registers that capture controller inputs take the core clock earlier than the mean register, and the reset inputs and ``scan_en`` get designed trees.
+     - Hold at the SRAM inputs and at the controller inputs, and the slew repair of long nets, took the next largest shares of the cells that the layout added.
