@@ -21,7 +21,7 @@ include flow/cell_classes.mk
 include flow/pictures.mk
 include flow/lane_places.mk
 
-.PHONY: all ci ci-function ci-early ci-floorplan floorplan_case signoff routed_checks lock depth_trial
+.PHONY: all ci ci-function ci-early ci-floorplan floorplan_case floorplan_region_case signoff routed_checks lock depth_trial
 
 all: place
 
@@ -44,6 +44,16 @@ floorplan_case: place
 	sed -f tests/cases/floorplan_wide_die.sed $(FLOW_BUILD)/$(FLOW_TOP)_placed.def > build/cases/floorplan_wide_die.def
 	! grep -q '^DIEAREA ( 0 0 ) ( 614520 ' build/cases/floorplan_wide_die.def
 	! python3 flow/check_floorplan.py build/cases/floorplan_wide_die.def flow/config.mk $(FLOW_BUILD)/floorplan/outline.mk
+
+# the floorplan check must fail on the placed design with one capture register of lane 7 moved into
+# lane 8's column of the band
+floorplan_region_case: place
+	mkdir -p build/cases
+	sed -f tests/cases/floorplan_lane_register_out.sed $(FLOW_BUILD)/$(FLOW_TOP)_placed.def > build/cases/floorplan_lane_register_out.def
+	grep -q 'u_lane_receiver.capture_valid$$_DFF_P_ .* PLACED ( 250020 ' build/cases/floorplan_lane_register_out.def
+	! python3 flow/check_floorplan.py build/cases/floorplan_lane_register_out.def flow/config.mk $(FLOW_BUILD)/floorplan/outline.mk > build/cases/floorplan_lane_register_out.log
+	cat build/cases/floorplan_lane_register_out.log
+	grep -q "1 lane cells outside their lane's region, such as g_lane\[7\]" build/cases/floorplan_lane_register_out.log
 
 ci-early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/$(FLOW_TOP)_placed.def --out build/ci/early

@@ -38,6 +38,8 @@ CLOCK_ROOTS = [
     (re.compile(r"^trunk_delay_\d+_\d+$"), "ck_core", "tap delay"),
     (re.compile(r"^rck(\d+)_port$"), "rck{}", "pin buffer"),
     (re.compile(r"^lane_root_(\d+)$"), "rck{}", "root"),
+    (re.compile(r"^lane_leaf_(\d+)_\d+$"), "rck{}", "leaf"),
+    (re.compile(r"^early_leaf_\d+$"), "ck_core", "controller input leaf"),
     (re.compile(r"^scan_(head|core_\d+|centre|north|lane_delay_\d+|half_\d+|pair_\d+)$"), "ck_scan", "designed tree"),
 ]
 
@@ -265,6 +267,12 @@ def classify(name, master, stage, layout, hold_mode):
 
     if re.fullmatch(r"(input|output)\d+", name) and REPEATER.match(master) and step == "placement":
         return ("port buffers", f"{name.rstrip('0123456789')} ports", step), 1, set()
+
+    # the designed distributions of the reset inputs and of scan_en, built after placement
+    if re.fullmatch(r"(rst_core_n|rst_phy_n)_(root|spine_\d+)", name) and REPEATER.match(master):
+        return ("reset and scan enable trees", f"{name.split('_')[0]}_{name.split('_')[1]}_{name.split('_')[2]}", step), 1, set()
+    if re.fullmatch(r"scan_en_(root|spine_\d+|branch_\d+_\d+|leaf_\d+_\d+)", name) and REPEATER.match(master):
+        return ("reset and scan enable trees", "scan_en", step), 1, set()
 
     if re.fullmatch(r"load_slew\d+", name) and REPEATER.match(master):
         return ("slew and capacitance repair", "buffers", step), 1, set()

@@ -5,7 +5,7 @@ import re
 import sys
 from pathlib import Path
 
-from floorplan import (CELL_LEFS, FROZEN_DIE, HALO, LANES, UTILIZATION, lef_sizes)
+from floorplan import (CELL_LEFS, FROZEN_DIE, HALO, LANES, SOUTH_BAND, UTILIZATION, lef_sizes)
 
 UTILIZATION_BAND = (UTILIZATION - 0.02, UTILIZATION + 0.10)
 CHAINS = 16
@@ -13,6 +13,20 @@ MACRO_ORIENTS = {"N", "FN"}
 MIN_CHANNEL = 10.0
 PIN_LAYERS = {"M4", "M5"}
 ROUTING_LAYERS = ("M2", "M7")
+
+
+def lane_of(name):
+    """The lane whose region must hold an instance, or None."""
+    match = re.match(r"g_lane\[(\d+)\]\.u_lane_receiver\.", name)
+    if match:
+        return int(match.group(1))
+    match = re.match(r"u_write_path\.phy_wr_data\[(\d+)\]", name)
+    if match:
+        return int(match.group(1)) // 32
+    match = re.match(r"u_pattern_generator\.g_dq\[(\d+)\]\.", name)
+    if match:
+        return int(match.group(1)) // 4
+    return None
 
 
 def read_def(path):
@@ -169,8 +183,27 @@ def check(def_path, settings, sizes, supplies):
         if gap < MIN_CHANNEL:
             misses.append(f"pins of {name} face a channel of {gap:.1f} um")
 
-    # pins by edge and lane column
+    # lane regions: each lane's column of the south band holds its lane receiver, its write-path
+    # output registers and its pattern LFSRs
     column = (core[2] - core[0]) / LANES
+    members = 0
+    outside = []
+    for name, (master, x, y, orient) in components.items():
+        lane = lane_of(name) if master else None
+        if lane is None:
+            continue
+        members += 1
+        width = sizes.get(master, 0.0) / 0.27
+        left = core[0] + lane * column
+        if not (left - 0.001 <= x and x + width <= left + column + 0.001
+                and core[1] - 0.001 <= y and y + 0.27 <= core[1] + SOUTH_BAND + 0.001):
+            outside.append(f"{name} at ({x:.2f}, {y:.2f})")
+    if outside:
+        misses.append(f"{len(outside)} lane cells outside their lane's region, such as {outside[0]}")
+    if members == 0:
+        misses.append("no lane receiver, write-path output or pattern cells found")
+
+    # pins by edge and lane column
     for name, (layer, x, y) in pins.items():
         if x is None:
             misses.append(f"pin {name} unplaced")
@@ -270,7 +303,7 @@ def check(def_path, settings, sizes, supplies):
         if float(settings.get(name, 0)) < HALO:
             misses.append(f"{name} below {HALO} um")
 
-    summary = (f"utilization {utilization:.1%}, {len(macros)} macros, {len(pins)} pins, "
+    summary = (f"utilization {utilization:.1%}, {len(macros)} macros, {members} lane cells in their regions, {len(pins)} pins, "
                f"{chains} chains over {len(stitched & scan_flops)} scan flops and {latches} lockup latches")
     return misses, summary
 

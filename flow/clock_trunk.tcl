@@ -73,7 +73,8 @@ proc gated_nets {net} {
   return $found
 }
 
-# a buffer at each lane clock pin, ahead of its test clock mux
+# Each test clock mux stands at its pin, where a buffer would only add its 20 ps to the tree
+# (run 030 for ck_core). A lane capture meets hold with no delay cell only on a shallow tree.
 set trunk_cells {}
 set port_nets {}
 set ports {ck_core}
@@ -81,36 +82,16 @@ for {set lane 0} {$lane < 20} {incr lane} {
   lappend ports rck$lane
 }
 foreach port $ports {
-  set bterm [$block findBTerm $port]
-  set net [$bterm getNet]
-  # the core test clock mux stands at the north pin, where a buffer would only add its 20 ps
-  # to the core insertion (run 030)
-  if {$port eq "ck_core"} {
-    lappend port_nets $net
-    continue
-  }
-  set readers [input_iterms $net]
-  set pin [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  if {[$pin yMin] >= [$core yMax]} {
-    set y [expr {[$core yMax] - [ord::microns_to_dbu 1.5]}]
-  } else {
-    set y [$core yMin]
-  }
-  set buffer [make_buffer ${port}_port BUFx4_ASAP7_75t_SL $x $y]
-  foreach iterm $readers { $iterm disconnect }
-  [$buffer findITerm A] connect $net
-  foreach iterm $readers { $iterm connect [output_net $buffer] }
-  lappend trunk_cells $buffer
-  lappend port_nets [output_net $buffer]
+  lappend port_nets [[$block findBTerm $port] getNet]
 }
 
 # each clock gate drives its 32 registers, which ICGx1 does only through a buffer of the tree
-# the core gates (deskew entries) lie on the deepest taps, so they take the fast flavour
+# the core gates (deskew entries) lie on the deepest taps, and the lane gates set each lane tree's
+# insertion, so both take the fast flavour
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^ICGx1_ASAP7_75t_(\w+)$} $master -> flavor]} continue
-  if {[string match u_deskew.* [$inst getName]]} {
+  if {[string match u_deskew.* [$inst getName]] || [string match g_lane* [$inst getName]]} {
     $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
   } else {
     $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_$flavor]
@@ -124,12 +105,14 @@ set tap_master BUFx12f_ASAP7_75t_SL
 set core_root [clock_root ck_core]
 set core_sinks [input_iterms $core_root]
 
-# the core test clock mux is on the path to every core register, and the fast flavour takes about 12 ps off it
-foreach iterm [$core_root getITerms] {
-  if {![$iterm isOutputSignal]} continue
-  set mux [$iterm getInst]
-  regsub {_[A-Z]+$} [[$mux getMaster] getName] _SL fast_master
-  $mux swapMaster [$db findMaster $fast_master]
+# each test clock mux is on the path to every register of its clock, and the fast flavour takes about 12 ps off it
+foreach port $ports {
+  foreach iterm [[clock_root $port] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set mux [$iterm getInst]
+    regsub {_[A-Z]+$} [[$mux getMaster] getName] _SL fast_master
+    $mux swapMaster [$db findMaster $fast_master]
+  }
 }
 set middle [expr {$left + $width / 2}]
 set root [make_buffer trunk_root $buffer_master $middle [expr {[$core yMax] - [ord::microns_to_dbu 3.0]}]]
@@ -161,8 +144,13 @@ foreach iterm $core_sinks {
   $iterm connect [lindex $taps $pair]
 }
 
-# lane trees, each from a root buffer at its own pin
+# Lane trees, designed here and not by the tree builder: a root buffer at the pin, the entry clock
+# gates on the root, and the other registers in groups along the column, each on a leaf buffer at
+# its centre. Two stages from the mux keep a capture's clock early enough for hold with no delay
+# cell, and a gate is about as slow as a leaf buffer, so its 32 registers stay level with the rest.
 set lane_nets {}
+set lane_gated {}
+set leaf_size $::env(LANE_LEAF_SIZE)
 for {set lane 0} {$lane < 20} {incr lane} {
   set lane_root [clock_root rck$lane]
   set pin [[lindex [[$block findBTerm rck$lane] getBPins] 0] getBBox]
@@ -170,15 +158,48 @@ for {set lane 0} {$lane < 20} {incr lane} {
   set sinks [input_iterms $lane_root]
   foreach iterm $sinks { $iterm disconnect }
   set lane_net [drive $buffer $lane_root]
-  foreach iterm $sinks { $iterm connect $lane_net }
-  lappend lane_nets $lane_net
   lappend trunk_cells $buffer
+  lappend lane_nets $lane_net
+
+  set flops {}
+  foreach iterm $sinks {
+    if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
+      $iterm connect $lane_net
+      lappend lane_gated {*}[gated_nets $lane_net]
+    } else {
+      lappend flops [list [lindex [centre $iterm] 0] $iterm]
+    }
+  }
+  set flops [lsort -integer -index 0 $flops]
+  set groups [expr {([llength $flops] + $leaf_size - 1) / $leaf_size}]
+  set size [expr {([llength $flops] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $flops [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set x 0
+    set y 0
+    foreach member $members {
+      lassign [centre [lindex $member 1]] member_x member_y
+      incr x $member_x
+      incr y $member_y
+    }
+    set count [llength $members]
+    set leaf [make_buffer lane_leaf_${lane}_$group $::env(LANE_LEAF_MASTER) [expr {$x / $count}] [expr {$y / $count}]]
+    set leaf_net [drive $leaf $lane_net]
+    foreach member $members { [lindex $member 1] connect $leaf_net }
+    lappend trunk_cells $leaf
+    lappend lane_nets $leaf_net
+    [$block findGroup lane$lane] addInst $leaf
+  }
+  [$block findGroup lane$lane] addInst $buffer
 }
+set lane_gated [lsort -unique $lane_gated]
 
 # scan clock tree to the 21 test clock muxes
 source $::env(FLOW_DIR)/scan_clock.tcl
 
 # the trunk is placed and kept; the tree builder works below the taps and lane roots
+source $::env(FLOW_DIR)/lane_groups.tcl
+adopt_lane_cells
 detailed_placement
 foreach cell $trunk_cells {
   $cell setPlacementStatus FIRM
@@ -200,14 +221,14 @@ if {[info exists ::env(CLOCK_TRUNK_ROUTING_TCL)]} {
 # builds the tap and lane trees over them. Built in one call, the gated trees were not balanced
 # against the rest; built before, they count as time behind each gate.
 set gated {}
-foreach net [concat $taps $lane_nets] {
+foreach net $taps {
   lappend gated {*}[gated_nets $net]
 }
 set tree_args [list -buf_list $::env(CTS_BUF_LIST) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none]
 if {[llength $gated]} {
   clock_tree_synthesis -clk_nets [lmap net [lreverse $gated] { $net getName }] {*}$tree_args
 }
-set tree_nets [concat $taps $lane_nets]
+set tree_nets $taps
 set ::env(CTS_ARGS) [concat [list -clk_nets [lmap net $tree_nets { $net getName }]] $tree_args]
 puts "clock trunk: [llength $core_sinks] core sinks on [llength $taps] taps, [llength $::sram_clock_pins] SRAM clock pins held back,\
   [llength $gated] gated trees built first"

@@ -30,7 +30,7 @@ export FLOORPLAN_PLAN = $(FLOW_BUILD)/floorplan/plan.tcl
 include $(FLOW_BUILD)/floorplan/outline.mk
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export POST_TAPCELL_TCL = $(FLOW_DIR)/clock_muxes.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
@@ -38,6 +38,9 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/channel_mouths.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/channel_mouths_release.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pre_detail_place.tcl
 export PLACE_DENSITY = 0.62
 export SKIP_REPORT_METRICS = 1
 
@@ -52,6 +55,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TRUNK_Y = 66
 export CLOCK_TRUNK_ROUTING_TCL = $(PROJECT_ROOT)/tools/trunk_routing.tcl
 export CTS_MAX_SKEW = 40
+# a lane tree's leaf buffer drives at most this many registers of its column
+export LANE_LEAF_SIZE = 24
+export LANE_LEAF_MASTER = BUFx6f_ASAP7_75t_SL
+# controller input registers and SRAM clock pins arrive this much before the mean register, in ps
+export CONTROLLER_INPUT_ADVANCE = 15
+export SRAM_CLOCK_ADVANCE = 20
+# one BUFx6f leaf buffer of a register group at the slow corner, in ps
+export CLOCK_LEAF_STEP = 20
 # In shift the core registers got ck_scan 110 ps (FF) after the lane registers with one stage;
 # five stages of about 25 ps bring them level.
 export SCAN_LANE_DELAY = 5
@@ -70,7 +81,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 # repair_design leaves room for the wires that extraction finds longer than the estimate
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 
 # detailed route
 # the kit has no antenna rules

@@ -1,3 +1,4 @@
+source $::env(FLOW_DIR)/lane_groups.tcl
 set block [ord::get_db_block]
 
 proc driver_inst {net} {
@@ -41,7 +42,7 @@ foreach net [$block getNets] {
   lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# each SRAM clock pin joins the register tree in its column, beside its nearest leaf
+# each SRAM clock pin joins the register tree in its column, at its nearest leaf for now
 foreach iterm $::sram_clock_pins {
   lassign [pin_centre $iterm] x y
   set best {}
@@ -51,18 +52,79 @@ foreach iterm $::sram_clock_pins {
     if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
   }
   if {$best eq ""} { error "clock trees: no register leaf for [[$iterm getInst] getName]" }
+  $iterm connect [lindex $best 0]
+}
 
-  # one level above the leaf: the SRAM inputs need about 50 ps of hold, and an earlier clock
-  # there spares most of the buffers that would crowd its pin edge
-  set net [lindex $best 0]
-  set parent [[[driver_inst $net] findITerm A] getNet]
-  if {[tap_above $parent] ne "" && ![string match trunk_tap_* [$parent getName]]} {
-    set net $parent
+# registers whose data input a controller input port reaches through buffers alone
+proc input_registers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![string match ctl_* [$bterm getName]]} continue
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+          lappend nets [[$inst findITerm Y] getNet]
+        } elseif {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL" && [[$iterm getMTerm] getName] eq "D"} {
+          lappend found [$inst findITerm CLK]
+        }
+      }
+    }
   }
-  lset best 0 $net
-  $iterm connect $net
-  puts [format "clock trees: [[$iterm getInst] getName] on [[lindex $best 0] getName], %.1f um from its driver" \
-    [ord::dbu_to_microns [lindex $best 1]]]
+  return [lsort -unique $found]
+}
+
+proc net_arrival {net} {
+  get_property [get_pins "[[driver_inst $net] getName]/Y"] arrival_max_rise
+}
+
+# Moves clock pins up their tree, a leaf at a time, to the net from which they arrive nearest the
+# target. With a buffer of their own their arrival is one buffer step later.
+proc hang_early {pins target step prefix} {
+  set block [ord::get_db_block]
+  set by_leaf {}
+  foreach pin $pins {
+    dict lappend by_leaf [[$pin getNet] getName] $pin
+  }
+  set moved 0
+  dict for {leaf_name group} $by_leaf {
+    set net [$block findNet $leaf_name]
+    set chosen NULL
+    set error [expr {abs([net_arrival $net] - $target)}]
+    while {![string match trunk_tap_*_clock [$net getName]]} {
+      set driver [driver_inst $net]
+      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+      set net [[$driver findITerm A] getNet]
+      set arrival [expr {[net_arrival $net] + $step}]
+      if {abs($arrival - $target) < $error} {
+        set chosen $net
+        set error [expr {abs($arrival - $target)}]
+      }
+      if {$arrival < $target} break
+    }
+    if {$chosen eq "NULL"} continue
+    if {$step > 0} {
+      lassign [pin_centre [lindex $group 0]] x y
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(LANE_LEAF_MASTER)] ${prefix}_$moved]
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${prefix}_${moved}_clock]
+      $output setSigType CLOCK
+      [$buffer findITerm Y] connect $output
+      [$buffer findITerm A] connect $chosen
+      set chosen $output
+    }
+    foreach pin $group {
+      $pin disconnect
+      $pin connect $chosen
+    }
+    incr moved
+  }
+  return $moved
 }
 
 # The tap trees are built one at a time, and the taps with clock gates come out deepest. Each
@@ -115,6 +177,25 @@ dict for {pair late} $depth {
   }
   puts [format "clock trees: tap %d ends at %.1f ps, %d delay buffers" $pair $late $count]
 }
+adopt_lane_cells
+detailed_placement
+
+# The SRAM inputs need about 50 ps of hold, and the registers that capture controller inputs
+# hold against a minimum input delay of 0 from the tree's mean arrival. Both take their clock
+# earlier than the mean, by SRAM_CLOCK_ADVANCE and CONTROLLER_INPUT_ADVANCE, which spares most of
+# their hold buffers and stays inside the tree's skew. The taps are level by now.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_arrivals [lmap pin [all_registers -clock ck_core -clock_pins] { get_property $pin arrival_max_rise }]
+set mean_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+set moved [hang_early $::sram_clock_pins [expr {$mean_arrival - $::env(SRAM_CLOCK_ADVANCE)}] 0 sram_leaf]
+puts [format "clock trees: %d of %d SRAM clock pins moved up their tree, mean register arrival %.1f ps" \
+  $moved [llength $::sram_clock_pins] $mean_arrival]
+set input_pins [input_registers]
+set moved [hang_early $input_pins [expr {$mean_arrival - $::env(CONTROLLER_INPUT_ADVANCE)}] $::env(CLOCK_LEAF_STEP) early_leaf]
+puts "clock trees: [llength $input_pins] controller input registers, $moved leaves of them on early buffers"
+
+adopt_lane_cells
 detailed_placement
 
 # port budgets count from the tree's mean arrival, so the constraints are read again
@@ -127,6 +208,7 @@ set ::env(CLOCK_ARRIVALS) $::env(REPORTS_DIR)/cts_clock_arrivals.csv
 source $::env(FLOW_DIR)/clock_report.tcl
 
 repair_timing_helper
+adopt_lane_cells
 detailed_placement
 
 # Shift hold is repaired from the sign-off constraints, since the flow's own hold scan_en and
@@ -170,6 +252,7 @@ if {$shift_hold < -300} {
   error "shift mode: hold $shift_hold ps is far beyond the scan paths' own misses"
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+adopt_lane_cells
 detailed_placement
 estimate_parasitics -placement
 puts [format "shift mode: hold %.1f ps after its repair" [expr {[sta::worst_slack_cmd min] * 1e12}]]

@@ -78,7 +78,10 @@ dict for {name buffers} $count {
   incr index
 }
 
-# only the new buffers and the resized drivers move in legalization
+# only the new buffers and the resized drivers move in legalization, each new buffer of a lane in
+# its lane's group
+source $::env(FLOW_DIR)/lane_groups.tcl
+adopt_lane_cells
 set locked {}
 foreach inst [$block getInsts] {
   if {![string match eco_hold_* [$inst getName]] && ![dict exists $resized [$inst getName]]

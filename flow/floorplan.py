@@ -25,6 +25,11 @@ LANES = 20
 SLICES = 5
 LANES_PER_SLICE = LANES // SLICES
 
+# the channels' south ends, where each lane's data leaves the band northward, take cells at this
+# density at most in global placement, over this height above the macros' lower edge
+MOUTH_HEIGHT = 12.0
+MOUTH_DENSITY = 40
+
 # pins of one lane stay within this distance of its column's centre
 LANE_PIN_REACH = 8.0
 EDGE_LAYER = "M5"
@@ -175,10 +180,24 @@ def plan(ports, masters, sizes):
     if unknown or left_out or len(names) != len(set(names)):
         raise SystemExit(f"floorplan: pins unknown {unknown[:5]}, left out {left_out[:5]}")
 
+    # each lane's region: its column of the south band, above its own pin group
+    regions = []
+    for lane in range(LANES):
+        left = core[0] + lane * column
+        regions.append((f"lane{lane}", left, core[1], left + column, core[1] + SOUTH_BAND))
+
+    # channel mouths: the gaps between neighbouring macros, above the south band
+    spans = sorted((x, x + (MAP_WIDTH if master.startswith("fakeram_") else TABLE_WIDTH))
+                   for master, _, _, _, x, _ in macros)
+    mouths = []
+    for (_, left_end), (right_start, _) in zip(spans, spans[1:]):
+        if right_start - left_end > 2 * HALO:
+            mouths.append((left_end + HALO, macro_y, right_start - HALO, macro_y + MOUTH_HEIGHT))
+
     return {
         "die": die, "core": core, "height": height, "width": width,
         "cell_area": cell_area, "macro_area": macro_area,
-        "macros": macros, "pins": placed,
+        "macros": macros, "pins": placed, "regions": regions, "mouths": mouths,
     }
 
 
@@ -200,6 +219,15 @@ def write(result, out):
     lines.append("set floorplan_macros {")
     for master, group, index, orient, x, y in result["macros"]:
         lines.append(f"  {{{master} {group} {index} {orient} {x:.3f} {y:.3f}}}")
+    lines.append("}")
+    lines.append("set floorplan_regions {")
+    for name, left, bottom, right, top in result["regions"]:
+        lines.append(f"  {{{name} {left:.3f} {bottom:.3f} {right:.3f} {top:.3f}}}")
+    lines.append("}")
+    lines.append(f"set floorplan_mouth_density {MOUTH_DENSITY}")
+    lines.append("set floorplan_mouths {")
+    for left, bottom, right, top in result["mouths"]:
+        lines.append(f"  {{{left:.3f} {bottom:.3f} {right:.3f} {top:.3f}}}")
     lines.append("}")
     lines.append("set floorplan_pins {")
     for edge, layer, name, place in result["pins"]:

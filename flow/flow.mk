@@ -13,7 +13,7 @@ FLOW_SDC := $(PROJECT)/constraints/func.sdc
 
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 PLAN := $(FLOW_BUILD)/floorplan/plan.tcl
-FLOW_HOOKS := $(addprefix $(FLOW_SOURCE)/,pins.tcl macros.tcl scan_swap.tcl clock_muxes.tcl pdn.tcl scan_stitch.tcl)
+FLOW_HOOKS := $(addprefix $(FLOW_SOURCE)/,pins.tcl macros.tcl post_floorplan.tcl scan_swap.tcl regions.tcl clock_muxes.tcl pdn.tcl scan_stitch.tcl channel_mouths.tcl channel_mouths_release.tcl lane_groups.tcl pre_detail_place.tcl)
 
 # each stage restarts when its own group of settings in config.mk changes
 SETTINGS := $(FLOW_BUILD)/settings
@@ -77,7 +77,7 @@ check_floorplan: place
 	python3 $(FLOW_SOURCE)/check_floorplan.py $(FLOW_BUILD)/$(FLOW_TOP)_placed.def $(FLOW_SOURCE)/config.mk $(FLOW_BUILD)/floorplan/outline.mk
 
 # clock trees and their repair; a changed hook starts the stage afresh
-CTS_HOOKS := $(addprefix $(FLOW_SOURCE)/,clock_trunk.tcl scan_clock.tcl cts_repair.tcl clock_report.tcl) \
+CTS_HOOKS := $(addprefix $(FLOW_SOURCE)/,clock_trunk.tcl scan_clock.tcl cts_repair.tcl clock_report.tcl lane_groups.tcl) \
   $(PROJECT)/tools/trunk_routing.tcl $(PROJECT)/tools/shift_lane_ends.tcl $(PROJECT)/constraints/shift.sdc $(SETTINGS)/cts.mk
 CTS_DONE := $(FLOW_BUILD)/cts.done
 
@@ -95,7 +95,7 @@ cts: place $(CTS_DONE)
 	python3 $(FLOW_SOURCE)/clock_report.py $(ORFS_REPORTS)/cts_clock_arrivals.csv
 
 # global route with its repair, then detailed route only on a route without overflow
-ROUTE_HOOKS := $(FLOW_SOURCE)/grt_layers.tcl $(FLOW_SOURCE)/grt_repair.tcl $(SETTINGS)/route.mk
+ROUTE_HOOKS := $(FLOW_SOURCE)/grt_layers.tcl $(FLOW_SOURCE)/grt_repair.tcl $(FLOW_SOURCE)/lane_groups.tcl $(SETTINGS)/route.mk
 GRT_DONE := $(FLOW_BUILD)/grt.done
 ROUTE_DONE := $(FLOW_BUILD)/route.done
 
@@ -115,7 +115,7 @@ route: place $(ROUTE_DONE)
 # hold ECO on the routed layout, judged at each corner before and after by OpenROAD from a DEF
 ECO_DIR := $(FLOW_BUILD)/eco
 ECO_DONE := $(FLOW_BUILD)/eco.done
-ECO_HOOKS := $(addprefix $(FLOW_SOURCE)/,eco.tcl eco_judge.tcl via_resistance.tcl) $(SETTINGS)/eco.mk
+ECO_HOOKS := $(addprefix $(FLOW_SOURCE)/,eco.tcl eco_judge.tcl via_resistance.tcl lane_groups.tcl) $(SETTINGS)/eco.mk
 ECO_JUDGE = $(ORFS) run OPENROAD_EXE=$(ECO_TIMER) RUN_SCRIPT=$(FLOW_SOURCE)/eco_judge.tcl \
   RUN_LOG_NAME_STEM=5_4_eco_judge_$(1)_$(2) ECO_JUDGE_CORNER=$(2) ECO_JUDGE_DEF=$(ECO_DIR)/$(1).def \
   ECO_JUDGE_OUT=$(ECO_DIR)/$(1)_$(2).txt ECO_JUDGE_SLEW_OUT=$(ECO_DIR)/$(1)_$(2)_slew.txt $(3)

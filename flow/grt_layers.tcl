@@ -1,6 +1,8 @@
-# The platform holds back a quarter of every layer. Mean usage is about 18%, and the last gcells
-# over capacity are on the horizontal layers of the south band, where the packet port's readout
-# runs along the strip; such layouts routed in detail without a violation, so the reserve is a
-# tenth above M4 and a twentieth on M2 to M4.
-set_global_routing_layer_adjustment M2-M7 0.10
-set_global_routing_layer_adjustment M2-M4 0.05
+# The platform holds back a quarter of every layer. Mean usage is about 24%, and the last gcells
+# over capacity lay at the macros' pin edges just above the south band, where the lanes' data
+# leaves the band for the channels, one track over on M3 to M7; such layouts routed in detail
+# without a violation, so the reserve is a twentieth. M6 is the only east-west layer over the
+# macros, and its last three gcells over capacity sat at the maps' and tables' edges, so it keeps
+# every track.
+set_global_routing_layer_adjustment M2-M7 0.05
+set_global_routing_layer_adjustment M6 0.0

@@ -4,6 +4,8 @@
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+source $::env(FLOW_DIR)/lane_groups.tcl
+adopt_lane_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
 # The incremental updates route only the repaired nets around the others, and left one gcell over

@@ -87,6 +87,18 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the next"
 
+# Release 1.2 recovers at their causes the cells that the layout added (Specification, section
+# Release notes): hold exceptions at the scan flops' unsampled pins, lane trees that meet capture
+# hold with no delay cell, and designed reset trees. Cell area and power must stay below release
+# 1.1's 18,090.6 um2 and 170.0 mW (run 057).
+[[goal]]
+figure = "cell_area_um2"
+max = 17700
+
+[[goal]]
+figure = "power_mw"
+max = 168
+
 # hand-off views, built by make views from the routed layout
 [[rebuilt]]
 committed = "views/balsamroot.lef"

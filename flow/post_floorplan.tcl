@@ -1,0 +1,2 @@
+source $::env(FLOW_DIR)/scan_swap.tcl
+source $::env(FLOW_DIR)/regions.tcl
