@@ -29,11 +29,16 @@ set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$scan_outside -max 3000 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 
-# functional ports toggle with the shift and are held or ignored by the tester; the functional
-# clock ports are deselected by every test clock mux
-set functional_inputs [get_ports {ck_core rck* lane*_dq* lane*_vld ctl_rd_ready ctl_wr_* ctl_cmd_ready ctl_pkt_in_valid ctl_pkt_in_last ctl_pkt_in_data* ctl_pkt_out_ready}]
-set_input_delay {*}$scan_outside -max 3000 $functional_inputs
-set_input_delay {*}$scan_outside -min 0 $functional_inputs
+# functional ports; the functional clock ports are deselected by every test clock mux
+set functional_clocks [get_ports {ck_core rck*}]
+set_input_delay {*}$scan_outside -max 3000 $functional_clocks
+set_input_delay {*}$scan_outside -min 0 $functional_clocks
+# The tester holds the functional inputs through shift, and with scan_en at 1 no register captures
+# them, so they are asynchronous here, under the bound that every asynchronous input keeps.
+set functional_inputs [get_ports {lane*_dq* lane*_vld ctl_rd_ready ctl_wr_* ctl_cmd_ready ctl_pkt_in_valid ctl_pkt_in_last ctl_pkt_in_data* ctl_pkt_out_ready}]
+set_max_delay 600 -ignore_clock_latency -from $functional_inputs
+# an asynchronous input has no hold relation to the scan clock
+set_false_path -hold -from $functional_inputs
 set functional_outputs [get_ports -filter "direction == output" {ctl_* phy_*}]
 set_output_delay {*}$scan_outside -max 3000 $functional_outputs
 set_output_delay {*}$scan_outside -min 0 $functional_outputs
