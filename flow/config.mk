@@ -41,6 +41,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/channel_mouths.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/channel_mouths_release.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pre_detail_place.tcl
+# scan_en waits on its port net through global placement, and its tree is built on the result
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl
 export PLACE_DENSITY = 0.62
 export SKIP_REPORT_METRICS = 1
 

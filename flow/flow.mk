@@ -13,7 +13,7 @@ FLOW_SDC := $(PROJECT)/constraints/func.sdc
 
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 PLAN := $(FLOW_BUILD)/floorplan/plan.tcl
-FLOW_HOOKS := $(addprefix $(FLOW_SOURCE)/,pins.tcl macros.tcl post_floorplan.tcl scan_swap.tcl regions.tcl clock_muxes.tcl pdn.tcl scan_stitch.tcl channel_mouths.tcl channel_mouths_release.tcl lane_groups.tcl pre_detail_place.tcl)
+FLOW_HOOKS := $(addprefix $(FLOW_SOURCE)/,pins.tcl macros.tcl post_floorplan.tcl scan_swap.tcl regions.tcl clock_muxes.tcl pdn.tcl scan_stitch.tcl channel_mouths.tcl channel_mouths_release.tcl lane_groups.tcl pre_detail_place.tcl scan_enable_net.tcl scan_enable_tree.tcl)
 
 # each stage restarts when its own group of settings in config.mk changes
 SETTINGS := $(FLOW_BUILD)/settings

@@ -210,3 +210,5 @@ puts "scan: $total flops in $chain_count chains, $latches lockup latches"
 
 # the lockup latches are new instances, which the grid's connection rules have not yet reached
 global_connect
+
+source $::env(FLOW_DIR)/scan_enable_net.tcl
