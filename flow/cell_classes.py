@@ -294,6 +294,11 @@ def classify(name, master, stage, layout, hold_mode):
     if re.fullmatch(r"scan_lockup_\d+_\d+", name) and LOCKUP.match(master):
         return ("scan lockup latches", "lockup latches", step), 1, set()
 
+    # the twin of each lane entry gate, which drives half of the entry's registers
+    twin = re.fullmatch(r"lane_gate_(\d+)_\d+", name)
+    if twin and step == "clock trees" and SEQUENTIAL.match(master):
+        return ("clock trees", f"rck{twin.group(1)}", "entry gate twin"), 1, set()
+
     if step == "clock trees" and REPEATER.match(master):
         part = None
         for pattern, _tree, label in CLOCK_ROOTS:

@@ -23,6 +23,9 @@ def lane_of(name):
     match = re.match(r"u_write_path\.phy_wr_data\[(\d+)\]", name)
     if match:
         return int(match.group(1)) // 32
+    match = re.match(r"u_write_path\.phy_wr_valid\[(\d+)\]", name)
+    if match:
+        return 9 + int(match.group(1))
     match = re.match(r"u_pattern_generator\.g_dq\[(\d+)\]\.", name)
     if match:
         return int(match.group(1)) // 4

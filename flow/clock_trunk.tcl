@@ -147,9 +147,8 @@ foreach iterm $core_sinks {
 # Lane trees, designed here and not by the tree builder: a root buffer at the pin, the entry clock
 # gates on the root, and the other registers in groups along the column, each on a leaf buffer at
 # its centre. Two stages from the mux keep a capture's clock early enough for hold with no delay
-# cell, and a gate is about as slow as a leaf buffer, so its 32 registers stay level with the rest.
+# cell.
 set lane_nets {}
-set lane_gated {}
 set leaf_size $::env(LANE_LEAF_SIZE)
 for {set lane 0} {$lane < 20} {incr lane} {
   set lane_root [clock_root rck$lane]
@@ -161,12 +160,50 @@ for {set lane 0} {$lane < 20} {incr lane} {
   lappend trunk_cells $buffer
   lappend lane_nets $lane_net
 
+  # Driven straight from its gate, an entry's 32 registers read up to 77 ps of clock slew at TT,
+  # against sign-off's 60 ps (run 060), and a buffer below the gate made them later than the
+  # captures that feed them, which took about 2,300 hold buffers (run 061). So each gate gets a
+  # twin on the same enables, and each drives the half of the registers on its side.
   set flops {}
+  set twins 0
   foreach iterm $sinks {
-    if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
+    set gate [$iterm getInst]
+    if {[$gate findITerm GCLK] ne "NULL"} {
       $iterm connect $lane_net
-      lappend lane_gated {*}[gated_nets $lane_net]
+      set gated_net [[$gate findITerm GCLK] getNet]
+      set loads [lsort -integer -index 0 [lmap load [input_iterms $gated_net] { list [lindex [centre $load] 0] $load }]]
+      set half [lrange $loads [expr {[llength $loads] / 2}] end]
+      set twin [odb::dbInst_create $block [$gate getMaster] lane_gate_${lane}_$twins]
+      # the scan_en tree's nets are held from repairs, so one is opened for the twin's test enable
+      foreach pin {CLK ENA SE} {
+        set net [[$gate findITerm $pin] getNet]
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        [$twin findITerm $pin] connect $net
+        $net setDoNotTouch $held
+      }
+      set twin_net [odb::dbNet_create $block lane_gate_${lane}_${twins}_clock]
+      $twin_net setSigType CLOCK
+      [$twin findITerm GCLK] connect $twin_net
+      set x 0
+      set y 0
+      foreach load $half {
+        lassign [centre [lindex $load 1]] load_x load_y
+        incr x $load_x
+        incr y $load_y
+        [lindex $load 1] disconnect
+        [lindex $load 1] connect $twin_net
+      }
+      $twin setLocation [expr {$x / [llength $half]}] [expr {$y / [llength $half]}]
+      $twin setPlacementStatus PLACED
+      [$block findGroup lane$lane] addInst $twin
+      lappend trunk_cells $twin
+      incr twins
     } else {
+      # a lockup latch that ends the lane's chain segment stays in the band beside its leaf
+      if {[string match DLL* [[[$iterm getInst] getMaster] getName]]} {
+        [$block findGroup lane$lane] addInst [$iterm getInst]
+      }
       lappend flops [list [lindex [centre $iterm] 0] $iterm]
     }
   }
@@ -192,7 +229,6 @@ for {set lane 0} {$lane < 20} {incr lane} {
   }
   [$block findGroup lane$lane] addInst $buffer
 }
-set lane_gated [lsort -unique $lane_gated]
 
 # scan clock tree to the 21 test clock muxes
 source $::env(FLOW_DIR)/scan_clock.tcl

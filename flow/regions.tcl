@@ -19,6 +19,9 @@ foreach inst [$block getInsts] {
   if {[regexp {^g_lane\[(\d+)\]\.u_lane_receiver\.} $name -> lane]} {
   } elseif {[regexp {^u_write_path\.phy_wr_data\[(\d+)\]} $name -> bit]} {
     set lane [expr {$bit / 32}]
+  } elseif {[regexp {^u_write_path\.phy_wr_valid\[(\d+)\]} $name -> subchannel]} {
+    # each subchannel's valid beside its pin at the middle of the south edge
+    set lane [expr {9 + $subchannel}]
   } elseif {[regexp {^u_pattern_generator\.g_dq\[(\d+)\]\.} $name -> dq]} {
     set lane [expr {$dq / 4}]
   } elseif {[regexp {^g_lane_clock\[(\d+)\]\.} $name -> lane]} {
