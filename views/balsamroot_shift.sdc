@@ -30,25 +30,30 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 # arrival of the ck_scan tree at both corners of the routed layout, under these constraints
 # With the Liberty views, count them from the view's ck_scan pin plus the late arrival
 # below for each -max delay and the early arrival for each -min delay.
-# ck_scan at slow: mean 434.1 ps over the registers, reference pin early 403.713 late 463.689 ps
-# ck_scan at fast: mean 297.7 ps over the registers, reference pin early 278.398 late 317.687 ps
+# ck_scan at slow: mean 469.9 ps over the registers, reference pin early 435.446 late 502.130 ps
+# ck_scan at fast: mean 321.9 ps over the registers, reference pin early 301.325 late 344.610 ps
 
-set_input_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[1][431]$_DFFE_PP_/CLK}] -max 3000 [get_ports scan_in*]
-set_input_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[1][431]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_in*]
+set_input_delay -clock ck_scan -reference_pin [get_pins {u_edge_finder.g_dq[27].best_left[0]$_DFFE_PP_/CLK}] -max 3000 [get_ports scan_in*]
+set_input_delay -clock ck_scan -reference_pin [get_pins {u_edge_finder.g_dq[27].best_left[0]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_in*]
 # scan_en reaches only the entry clock gates' test enables here
-set_input_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[1][431]$_DFFE_PP_/CLK}] -max 3000 [get_ports scan_en]
-set_input_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[1][431]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_en]
-set_output_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[1][431]$_DFFE_PP_/CLK}] -max 3000 [get_ports scan_out*]
-set_output_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[1][431]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_out*]
+set_input_delay -clock ck_scan -reference_pin [get_pins {u_edge_finder.g_dq[27].best_left[0]$_DFFE_PP_/CLK}] -max 3000 [get_ports scan_en]
+set_input_delay -clock ck_scan -reference_pin [get_pins {u_edge_finder.g_dq[27].best_left[0]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_en]
+set_output_delay -clock ck_scan -reference_pin [get_pins {u_edge_finder.g_dq[27].best_left[0]$_DFFE_PP_/CLK}] -max 3000 [get_ports scan_out*]
+set_output_delay -clock ck_scan -reference_pin [get_pins {u_edge_finder.g_dq[27].best_left[0]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_out*]
 
-# functional ports toggle with the shift and are held or ignored by the tester; the functional
-# clock ports are deselected by every test clock mux
-set functional_inputs [get_ports {ck_core rck* lane*_dq* lane*_vld ctl_rd_ready ctl_wr_* ctl_cmd_ready ctl_pkt_in_valid ctl_pkt_in_last ctl_pkt_in_data* ctl_pkt_out_ready}]
-set_input_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[1][431]$_DFFE_PP_/CLK}] -max 3000 $functional_inputs
-set_input_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[1][431]$_DFFE_PP_/CLK}] -min 0 $functional_inputs
+# functional ports; the functional clock ports are deselected by every test clock mux
+set functional_clocks [get_ports {ck_core rck*}]
+set_input_delay -clock ck_scan -reference_pin [get_pins {u_edge_finder.g_dq[27].best_left[0]$_DFFE_PP_/CLK}] -max 3000 $functional_clocks
+set_input_delay -clock ck_scan -reference_pin [get_pins {u_edge_finder.g_dq[27].best_left[0]$_DFFE_PP_/CLK}] -min 0 $functional_clocks
+# The tester holds the functional inputs through shift, and with scan_en at 1 no register captures
+# them, so they are asynchronous here, under the bound that every asynchronous input keeps.
+set functional_inputs [get_ports {lane*_dq* lane*_vld ctl_rd_ready ctl_wr_* ctl_cmd_ready ctl_pkt_in_valid ctl_pkt_in_last ctl_pkt_in_data* ctl_pkt_out_ready}]
+set_max_delay 600 -ignore_clock_latency -from $functional_inputs
+# an asynchronous input has no hold relation to the scan clock
+set_false_path -hold -from $functional_inputs
 set functional_outputs [get_ports -filter "direction == output" {ctl_* phy_*}]
-set_output_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[1][431]$_DFFE_PP_/CLK}] -max 3000 $functional_outputs
-set_output_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[1][431]$_DFFE_PP_/CLK}] -min 0 $functional_outputs
+set_output_delay -clock ck_scan -reference_pin [get_pins {u_edge_finder.g_dq[27].best_left[0]$_DFFE_PP_/CLK}] -max 3000 $functional_outputs
+set_output_delay -clock ck_scan -reference_pin [get_pins {u_edge_finder.g_dq[27].best_left[0]$_DFFE_PP_/CLK}] -min 0 $functional_outputs
 
 # asynchronous resets
 set resets [get_ports {rst_core_n rst_phy_n}]
@@ -56,6 +61,12 @@ set resets [get_ports {rst_core_n rst_phy_n}]
 set_false_path -hold -from $resets
 # the reset synchronizers still assert asynchronously in this mode, under the same bound as in function
 set_max_delay 600 -ignore_clock_latency -from $resets
+
+# scan flop data inputs
+# The kit's scan flops check hold at D also without the condition on SE, but scan_en is 1 through
+# shift and D is never captured, so its hold check is dropped in this mode. SI stays timed. The
+# scan shift bench asserts that scan_en is 1 at every shift edge.
+set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == D"]
 
 # clock trees of the routed block
 set_propagated_clock [all_clocks]
