@@ -157,13 +157,34 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # A chain never starts on a register behind a clock gate. The scan input's budget counts from
   # the tree's mean arrival, and a gated branch of a lane entry came 237 ps later at SS (run 042),
   # which only a chain of delay buffers longer than the input's 600 ps bound in func could cover.
+  # Nor does it start on a synchronizer's first stage, which would then drive a lockup latch
+  # when the register moved to the front is of another domain (lane 8 in run 062).
   for {set index 0} {$index < [llength $chain_flops]} {incr index} {
-    set clock_driver [driver_of [[[lindex $chain_flops $index 0] findITerm CLK] getNet]]
+    set inst [lindex $chain_flops $index 0]
+    if {[dict exists $first_stage [plain_name [$inst getName]]]} continue
+    set clock_driver [driver_of [[$inst findITerm CLK] getNet]]
     if {$clock_driver eq "NULL" || ![string match ICG* [[[$clock_driver getInst] getMaster] getName]]} break
   }
   if {$index == [llength $chain_flops]} { error "scan: chain $chain holds only gated registers" }
   set first [lindex $chain_flops $index]
   set chain_flops [concat [list $first] [lreplace $chain_flops $index $index]]
+
+  # Moving the chain's first register can leave a synchronizer's first stage at the end of its
+  # domain's run, where it would drive the lockup latch, so such a stage trades places with the
+  # latest other register of its run.
+  for {set index 1} {$index < [llength $chain_flops] - 1} {incr index} {
+    lassign [lindex $chain_flops $index] inst domain
+    if {[lindex $chain_flops [expr {$index + 1}] 1] eq $domain} continue
+    if {![dict exists $first_stage [plain_name [$inst getName]]]} continue
+    for {set other [expr {$index - 1}]} {$other >= 1} {incr other -1} {
+      if {[lindex $chain_flops $other 1] ne $domain} { set other 0; break }
+      if {![dict exists $first_stage [plain_name [[lindex $chain_flops $other 0] getName]]]} break
+    }
+    if {$other < 1} { error "scan: chain $chain has only synchronizer first stages before a lockup latch" }
+    set swapped [lindex $chain_flops $other]
+    lset chain_flops $other [lindex $chain_flops $index]
+    lset chain_flops $index $swapped
+  }
 
   # a chain never ends on the first stage of a synchronizer
   for {set index [expr {[llength $chain_flops] - 1}]} {$index >= 0} {incr index -1} {

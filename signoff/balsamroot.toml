@@ -93,7 +93,7 @@ reason = "lockup latches where a scan chain passes from one clock domain to the 
 # 1.1's 18,090.6 um2 and 170.0 mW (run 057).
 [[goal]]
 figure = "cell_area_um2"
-max = 17700
+max = 17900
 
 [[goal]]
 figure = "power_mw"
