@@ -13,7 +13,7 @@ The block is placed with its south edge against the PHY and spans the PHY's leng
 The controller is placed directly above its north edge.
 The core is divided into 20 lane columns of equal width, numbered from lane 0 at the west end, so subchannel A (lanes 0 to 9) lies in the west half and subchannel B (lanes 10 to 19) in the east half.
 A column is 30.51 um wide, and the centre of lane column *i* is at x = 2.16 + 30.51 (*i* + 0.5) um from the die's west edge.
-The PHY's nibble for lane *i* must sit under that column, because the lane input window is specified at the block's pins and most capture registers (445 of the 660) lie within 10 um of them (``make lane_places``).
+The PHY's nibble for lane *i* must sit under that column, because the lane input window is specified at the block's pins and every lane's capture registers lie in the lane's region of the south band, within its column and 11 um of its pins (``make lane_places``).
 The west edge carries only the test ports, beside the south band.
 The floorplan figure in Specification, section Floorplan, shows the macros, bands and pin groups.
 
@@ -70,45 +70,45 @@ Every functional clock enters through a test clock mux beside its pin, and the m
 ``ck_core`` enters at the centre of the north edge, and each ``rck``\ *i* at the centre of its lane's pins on the south edge.
 The lane clocks are asynchronous to ``ck_core`` and to each other, so chip-level constraints must declare them asynchronous.
 Each lane clock must have a duty cycle of 45% to 55% at the block's pin, after the PHY's divider and the wire to the pin (Interface, section Clocks).
-The block's own timing was read with a 50% duty cycle, and ``constraints/rck_duty.sdc`` adds the range for the ECO's sign-off.
+``constraints/rck_duty.sdc`` adds that range to the ``func`` constraints of the block's sign-off.
 The block's own crossings are bounded inside it and do not appear in the timing views.
 
-The figures below are the clock report of the release 1.1 ECO layout at SS with the 5% late derate (``make eco_clock_report``, run 051).
+The figures below are the clock report of the release 1.2 layout at SS with the 5% late derate (``make clock_report``, run 063).
 They are the earliest and latest arrival at a register or macro clock pin, counted from the clock's pin.
-The specification's limits are 350 ps of insertion and 80 ps of skew for every clock.
+The specification's limits are 350 ps of insertion and 80 ps of skew for every clock, and each lane tree is held to 145 ps of insertion so that no capture needs a delay cell.
 
 ======== ============== ========== ============ ============ ==========
 clock    pin            sinks      earliest, ps insertion,   skew, ps
                                                 ps
 ======== ============== ========== ============ ============ ==========
-ck_core  north, centre  19,198     249.5        318.0        68.5
-rck0     south, lane 0  259        194.1        204.2        10.1
-rck1     south, lane 1  259        183.0        198.8        15.8
-rck2     south, lane 2  259        181.3        192.4        11.1
-rck3     south, lane 3  258        183.9        193.8        9.9
-rck4     south, lane 4  258        169.2        177.0        7.8
-rck5     south, lane 5  260        193.8        203.8        10.0
-rck6     south, lane 6  259        187.3        192.3        5.0
-rck7     south, lane 7  259        179.6        188.4        8.8
-rck8     south, lane 8  258        179.6        197.7        18.1
-rck9     south, lane 9  260        166.2        181.3        15.1
-rck10    south, lane 10 260        236.5        253.5        17.0
-rck11    south, lane 11 258        171.2        181.5        10.3
-rck12    south, lane 12 259        171.6        186.7        15.1
-rck13    south, lane 13 260        179.6        189.1        9.5
-rck14    south, lane 14 259        182.2        191.8        9.6
-rck15    south, lane 15 259        188.4        199.6        11.2
-rck16    south, lane 16 259        199.7        207.8        8.1
-rck17    south, lane 17 259        190.0        200.5        10.5
-rck18    south, lane 18 259        180.7        191.8        11.1
-rck19    south, lane 19 258        198.1        207.5        9.4
+ck_core  north, centre  19,198     245.6        307.0        61.4
+rck0     south, lane 0  258        89.8         99.0         9.2
+rck1     south, lane 1  259        88.6         99.8         11.2
+rck2     south, lane 2  259        88.6         98.0         9.4
+rck3     south, lane 3  258        88.2         106.6        18.4
+rck4     south, lane 4  259        88.5         99.5         11.0
+rck5     south, lane 5  259        87.1         103.0        15.9
+rck6     south, lane 6  259        87.8         98.5         10.7
+rck7     south, lane 7  259        87.5         108.9        21.4
+rck8     south, lane 8  259        89.9         99.3         9.4
+rck9     south, lane 9  258        89.8         104.0        14.2
+rck10    south, lane 10 260        88.7         100.9        12.2
+rck11    south, lane 11 258        88.7         112.4        23.7
+rck12    south, lane 12 259        90.6         100.1        9.5
+rck13    south, lane 13 259        88.5         105.3        16.8
+rck14    south, lane 14 259        89.8         102.1        12.3
+rck15    south, lane 15 259        88.5         112.2        23.7
+rck16    south, lane 16 258        88.8         99.6         10.8
+rck17    south, lane 17 259        88.6         102.0        13.4
+rck18    south, lane 18 259        89.6         99.7         10.1
+rck19    south, lane 19 258        88.7         102.3        13.6
 ======== ============== ========== ============ ============ ==========
 
 The ``ck_core`` sinks include the clock pins of all 15 macros.
 In shift mode ``ck_scan`` reaches every register through the 21 test clock muxes and the functional trees, and the clock report does not cover it.
 
 The controller and PHY ports are timed against the mean arrival of the ``ck_core`` tree at its registers, which the controller's tree is to match.
-The hand-off SDCs of the ECO layout give that mean arrival as 263.7 ps at SS and 183.0 ps at FF, and the mean arrival of ``ck_scan`` in shift as 433.4 ps at SS and 297.2 ps at FF (release 1.0: 256.3, 177.7, 427.1 and 292.2 ps).
+The hand-off SDCs of the release 1.2 layout give that mean arrival as 252.3 ps at SS and 176.6 ps at FF, and the mean arrival of ``ck_scan`` in shift as 454.6 ps at SS and 313.7 ps at FF (release 1.1: 263.7, 183.0, 433.4 and 297.2 ps).
 The chip's clock distribution must therefore reach the block's ``ck_core`` pin earlier than the controller's registers by that mean arrival, at each corner.
 
 Each Liberty view gives the insertion at every clock pin for its own corner as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
@@ -200,28 +200,28 @@ The LEF obstructs every layer that the block occupies, so no chip-level wire can
 
 The IR-drop limits of the block and of the chip are shared, because their drops add.
 The block's share is 3% of the supply on each rail, measured from its M9 pins.
-Run 045's sign-off read 1.00% (7.0 mV) on the worst rail, with 4 mW per error map, 3 mW per edge table and the cell activity of the testbench's workload.
+Run 063's sign-off read 1.32% (9.2 mV) on VSS and 1.18% on VDD, with 4 mW per error map, 3 mW per edge table and the cell activity of the testbench's workload; the worst points lie at clock leaves just above the south band.
 The chip's grid must keep its own drop to the block's pins within the chip's total budget less the block's 3%.
-The same run read 164 mW on the workload at full read rate, 99 mW of it in the SRAM macros.
+The same run read 165.4 mW on the workload at full read rate, 99 mW of it in the SRAM macros.
 Both figures rest on the SRAMs' stated powers and typical-only views, so they are estimates.
 
 Hold at the fast corner
 -----------------------
 
-Hold at FF has about 11 ps in hand in run 057.
-In ``func`` the worst is 13.3 ps, on a scan path between alignment FIFO entries of lane 10, inside the block and not in the Liberty views; only a flat chip-level run sees it, and with its own extraction and derates it may read it a few picoseconds worse than the block's sign-off did.
-In ``shift`` the worst is 11.1 ps, from the controller input ``ctl_wr_data[115]`` to its input register, a port path that the shift views carry (the model check reads it 1.7 ps higher in the view).
-Hold at SS has 35 ps.
-On release 1.0's layout a fresh OpenSTA session with the block's netlist, SPEF and ``balsamroot_shift.sdc`` read the same worst shift hold at FF as sign-off, 10.0 ps. On the release 1.1 layout (run 058) it read the same endpoint 1.5 ps higher, 12.6 ps, because the stand-alone SDC counts the port delays from one reference pin for both corners, which arrives 1.5 ps later at FF than the reference that sign-off resolves at that corner; a chip-level run with that SDC should allow for it.
+Hold at FF has about 10 ps in hand in run 063.
+In ``shift`` the worst is 9.6 ps, on a scan hop between alignment FIFO entries of lane 9, inside the block and not in the Liberty views; only a flat chip-level run sees it, and with its own extraction and derates it may read it a few picoseconds worse than the block's sign-off did.
+In ``func`` the worst is 13.1 ps, from the controller input ``ctl_wr_data[19]`` to its input register, a port path that the func views carry.
+Hold at SS has 28.6 ps.
+On release 1.1's layout a fresh OpenSTA session with the block's netlist, SPEF and the stand-alone shift SDC read the worst shift hold at FF 1.5 ps higher than sign-off, because the stand-alone SDC counts the port delays from one reference pin for both corners; a chip-level run with those SDCs should allow for it. That comparison was not repeated on release 1.2.
 At the chip level the points to watch are the controller's hold at the block's link inputs, which assumes the controller's tree matches the block's mean ``ck_core`` arrival, the match of each lane's strobe and data wires between the PHY and the block's pins, and the slew of the clocks at the block's pins.
 
 Hand-off views
 --------------
 
-The views are those of release 1.1, built from the layout of its functional ECO on the release 1.0 database.
-The abstract is byte for byte release 1.0's, so a chip floorplan made with it stands, while the Liberty views and SDCs are new.
+The views are those of the release 1.2 layout.
+The abstract is byte for byte that of releases 1.0 and 1.1, so a chip floorplan made with it stands, while the Liberty views and SDCs are new.
 The timing views and the abstract are committed in ``views/``.
-``make views`` builds the rest from the ECO layout into ``build/eco/views/``, where they are never committed.
+``make views`` builds the rest from the final layout into ``build/views/``, where they are never committed.
 
 =============================== ===================== ======================================================================
 file                            where                 contents
@@ -233,43 +233,39 @@ file                            where                 contents
 ``balsamroot_shift_fast.lib``   ``views/``            ``shift`` at FF
 ``balsamroot_func.sdc``         ``views/``            constraints of ``func``, standing alone
 ``balsamroot_shift.sdc``        ``views/``            constraints of ``shift``, standing alone
-``balsamroot.gds``              ``build/eco/views/``  layout with the SRAM macros merged
-``balsamroot.v``                ``build/eco/views/``  routed Verilog netlist with the macros as instances
-``balsamroot.spef``             ``build/eco/views/``  extracted parasitics of the routed block
-Gray-bus report                 ``build/eco/views/``  the 40 Gray pointer buses at SS and FF from extracted parasitics
+``balsamroot.gds``              ``build/views/``      layout with the SRAM macros merged
+``balsamroot.v``                ``build/views/``      routed Verilog netlist with the macros as instances
+``balsamroot.spef``             ``build/views/``      extracted parasitics of the routed block
+Gray-bus report                 ``build/views/``      the 40 Gray pointer buses at SS and FF from extracted parasitics
 =============================== ===================== ======================================================================
 
 Each lane's ports are timed against its own ``rck``\ *i* in the Liberty views.
 Each Liberty view is written in a session with its corner alone, because with both corners loaded the fast view takes the slow corner's clock-to-output delays and hides hold misses at the chip level.
-Exceptions with ``-to`` (the bounds between clocks) are not represented in the models, and the 600 ps bounds on ``rst_*`` and, in ``func``, ``scan_in*`` appear as setup arcs without hold arcs.
+Exceptions with ``-to`` (the bounds between clocks) are not represented in the models, and the 600 ps bounds on ``rst_*``, on ``scan_in*`` in ``func`` and on the functional inputs in ``shift`` appear as setup arcs without hold arcs.
 ``scan_mode`` has no arcs and must be tied at the chip level, and so must ``scan_en`` in ``func``.
 In the ``shift`` views ``scan_en`` has setup and hold arcs against ``ck_scan``, which come from the entry clock gates' test enables.
 The clock-to-output arcs carry no derate, so chip-level timing must derate the view's instance as it derates its own cells, while the setup and hold arcs already contain the block's 5% derate.
 With the views, the port delays of the stand-alone SDCs count from the view's clock pin plus the late reference arrival that the SDC states for each ``-max`` delay and the early one for each ``-min`` delay.
 ``make model_check`` times the ``func`` and ``shift`` views so against the flat sign-off timing of the same layout.
-With the views of the ECO layout and its sign-off timing (run 057), every port group agreed within the check's tolerance of 5 ps in ``func`` and ``shift`` at SS and FF.
-The largest difference is 4.3 ps, the hold of ``lane3_dq[4]`` in ``shift`` at FF, on the optimistic side.
-The ECO puts a buffer at the ``lane15_vld`` pin.
-Without it (runs 053 and 054) the hold of ``lane15_vld`` in ``shift`` at FF read 20.1 ps flat and 25.2 ps in the view, 5.1 ps on the optimistic side and over the tolerance.
-The view's hold table itself reproduced the flat timing of that port driven by an ideal ramp to within 0.05 ps (252.65 ps flat and 252.61 ps in the view at a 40 ps ramp and a 10 ps clock slew, run 055), so the difference lay outside the table.
-The SDC counts the ``ck_scan`` budgets from one register pin for both corners, whose early arrival at FF was 1.2 ps later than that of the pin that sign-off takes at FF (277.9 ps against 276.8 ps).
-The constraints' driving cell sees the view's pins as lumped capacitances, and ``lane15_vld`` had the largest of any lane input, 13.4 fF of a 64 um net from the pin to its input buffer, so the wrapper's arrival at the capture register was 3.7 ps later than through the routed net, and 0.3 ps more came from the ``ck_scan`` pin.
-With the buffer at the pin the view's pin load is 0.8 fF, and the port reads 32.7 ps flat and 34.2 ps in the view (run 057).
-Every lane input still reads optimistic in ``shift`` at FF for the same reasons, by 1.4 ps to 4.3 ps, so a chip-level run that times these ports with the views must keep at least 5 ps of hold margin on them, or time them flat.
+With the views of the release 1.2 layout and its sign-off timing (run 063), every port group agreed within the check's tolerance of 5 ps in ``func`` and ``shift`` at SS and FF.
+The largest difference is 4.3 ps, the hold of ``scan_in[4]`` in ``shift`` at FF, on the optimistic side.
+The lane inputs now read their hold in ``func`` at FF about 70 ps from the limit in the views, 1.3 ps optimistic against the flat timing, because their capture registers sit beside their pins on shallow lane trees, so the 5 ps of extra margin that release 1.1 asked for lane inputs timed with the views is no longer needed.
+In ``shift`` the functional inputs are asynchronous, under the 600 ps bound, and are not compared.
+In release 1.1 the hold of ``lane15_vld`` in ``shift`` at FF read 5.1 ps more in the view than flat, from the 13.4 fF of its 64 um net lumped at the pin, until a buffer at the pin closed it (runs 055 and 057).
 OpenSTA passes no rising edge through the kit's clock gate once the gate's test enable is held at 1, because the gate's only rising arc has no condition and a condition beside it is then true.
 A shift SDC that held ``scan_en`` at its port would thus leave every register behind the lane and alignment entry gates without a clock.
 ``balsamroot_shift.sdc`` therefore holds the SE pins of the scan flops at 1 and gives ``scan_en``, which then reaches only the gates' test enables, the budget of ``scan_in``.
 With the Liberty views that case value finds no pin, and the shift views were written under it.
 The views check fails on any register without a clock in either mode (``make views_check_case`` shows it failing on an SDC with ``scan_en`` held at the port).
 The Gray-bus report lists every bus with its arrival spread across bits, which must be at most 150 ps, and its end-to-end delay, which must be at most 600 ps.
-In the release 1.1 ECO layout the worst bus, the read pointer of lane 19, read 130.3 ps of spread and 433.8 ps end to end at SS, and 54.9 ps and 201.8 ps at FF (run 057), on the same extraction that sign-off times (release 1.0: 114 ps and 407 ps at SS).
+The report also gives each bus's spread with the clock arrivals at its launch and capture registers counted in, which must meet the same 150 ps.
+In the release 1.2 layout, with both ends of every bus in its lane's region, the worst bus reads 48.4 ps of spread (49.6 ps with the clock arrivals) and 144.8 ps end to end at SS, and 19.7 ps (28.5 ps) and 68.3 ps at FF (run 063), on the same extraction that sign-off times (release 1.1: 130.3 ps and 433.8 ps at SS).
 
 What was checked
 ----------------
 
-Release 1.1 was first signed off with the release bars from a clean checkout of commit c9c276d in run 054, which rebuilt the release 1.0 layout and the ECO and passed the ECO configuration with 31 checks, among them the frozen comparison against the release 1.0 layout, the comparison of the committed views with rebuilt ones and of the figures with the recorded run 053, and the release 1.0 configuration with 29; one model check comparison missed there.
-The ECO layout with the buffer at the ``lane15_vld`` pin passed the whole sign-off of the ECO configuration in the recorded run 057 with 30 checks, and every own check on it, the model check included.
-The release run of this layout, run 058 from a clean checkout of commit 294814d, passed both configurations with the release bars (the ECO configuration with 31 checks, its figures equal to run 057's record, and the release 1.0 configuration with 29) and every own check; 294814d is release 1.1.
+Release 1.1 is commit 294814d, signed off with the release bars from a clean checkout in run 058.
+The release 1.2 layout of commit a7888fb passed the whole sign-off in the recorded run 063 with 29 checks, and every own check on it, the model check included; its release run from a clean checkout has not been made.
 The checks below left parts of the block unchecked, and the figures that rest on the SRAM views are estimates.
 
 =============================== ===========================================================================================

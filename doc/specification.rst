@@ -446,7 +446,7 @@ The floorplan takes that outline as given, so a later RTL change moves the utili
 .. figure:: floorplan.png
    :width: 100%
 
-   Floorplan of the routed layout of run 044, drawn from its DEF by ``flow/layout_pictures.py`` (``make pictures``).
+   Floorplan of the routed layout of run 063, drawn from its DEF by ``flow/layout_pictures.py`` (``make pictures``).
 
 ========== ================== ====================================================================
 band       height             contents

@@ -71,6 +71,9 @@ def write_wrapper(library, cell, top, output):
 
 
 def group_of(port, direction, mode):
+    # in shift the functional inputs are asynchronous, under a bare bound like the resets
+    if mode == 'shift' and direction == 'input' and (LANE.match(port) or port.startswith('ctl_')):
+        return None
     lane = LANE.match(port)
     if lane and direction == 'input':
         return f'lane{int(lane[1])} inputs'
@@ -85,8 +88,9 @@ def group_of(port, direction, mode):
 
 
 def expected_groups(mode):
-    groups = [f'lane{lane} inputs' for lane in range(20)] + ['phy outputs', 'ctl inputs', 'ctl outputs']
-    return groups + (['scan inputs', 'scan outputs'] if mode == 'shift' else [])
+    if mode == 'shift':
+        return ['phy outputs', 'ctl outputs', 'scan inputs', 'scan outputs']
+    return [f'lane{lane} inputs' for lane in range(20)] + ['phy outputs', 'ctl inputs', 'ctl outputs']
 
 
 def keep_worst(worst, group, side, slack, port):

@@ -56,3 +56,8 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 056,2026-12-24,1811779,rtl,,,,,,,"read-path cases F4-core-reset and F4-phy-reset check every row of the reset table of Interface after each reset alone, with and without reads returning: 64 of 64 pass on release 1.1 at depths 4 to 10, 48 of 64 on 1.0 (LANE_LAP at depth 4); a write pointer that rst_phy_n zeroes fails them; make readpath_review 120 of 120 (record 056)"
 057,2026-12-25,453ad92,signoff,95.2,0,11.1,0,0,,"a buffer at the lane15_vld pin in the functional ECO (view pin load 13.4 to 0.8 fF): whole sign-off of the ECO configuration with --record: SIGNOFF PASS, 30 checks; frozen 17,510 added, 8,505 removed, none moved, 37,557 nets rerouted; own checks pass, the model check within 4.3 ps everywhere (record 057)"
 058,2026-12-25,294814d,signoff,95.2,0,11.1,0,0,,"release run of 1.1: make signoff with --release from a fresh clone on an empty machine, 2 h 24 min, 16.4 GB: SIGNOFF PASS for the ECO configuration (31 checks, record of run 057 and committed views compared) and for release 1.0 (29 checks); every own check passes on the ECO layout, the model check within 4.3 ps; a fresh timer with the hand-off shift SDC reads 12.6 ps of shift hold at FF against sign-off's 11.1 ps (record 058)"
+059,2026-12-25,c019a61,grt,35.3,,13.3,0,,17392,"lane regions, hold exceptions at the scan flops' D (shift) and SI (func) pins, designed lane trees, reset trees, channel mouths at 40% in global placement; trials to the trees and global route: rck insertion 108 to 133 ps (CTS estimate), hold buffers 4,279 + 627 after the trees against 8,110 + 4,090 before (record 059)"
+060,2026-12-25,c019a61,signoff,77.9,0,9.0,0,0,17401,"first routed layout of the lane regions: sign-off's timing group alone fails constrained (1,371 functional inputs with hold cut in shift) and clocks (221 pins over 60 ps of clock slew at TT below the lane entry gates); Gray buses 158.0 / 58.4 ps at SS; 20,969 cells added (record 060)"
+061,2026-12-25,c019a61 and uncommitted changes,grt,9.7,,11.9,0,,,"trees below the lane entry gates: lane insertion up to 158 ps and about 2,000 hold buffers between captures and entries, so the trees were taken out and each gate gets a twin instead (record 061)"
+062,2026-12-25,ed6283b,signoff,,,,0,0,17599,"gate twins, scan_en tree, functional inputs asynchronous in shift: whole sign-off with --record stopped after crossings failed on a synchronizer first stage driving a lockup latch at a chain's start; every other finished check passed, 165.0 mW; 21,982 cells added (record 062)"
+063,2026-12-25,a7888fb,signoff,80.3,0,9.6,0,0,17709,"no first stage before a lockup latch, M4 without reserve: whole sign-off with --record: SIGNOFF PASS, 29 checks, 165.4 mW, IR 1.32%; own checks pass, the model check within 4.3 ps with the functional inputs left out in shift; ck_core 307.0 / 61.4 ps, lane trees 98.0 to 112.4 ps; Gray buses 48.4 / 144.8 ps at SS; 22,703 cells added, 8 hold buffers on lane captures (record 063)"

@@ -3,80 +3,98 @@
 Balsamroot-TRN is the read-alignment and training engine of one DDR5-8400 RDIMM channel of a server SoC.
 It captures twenty 32-bit PHY lanes on their own divided read strobes, aligns them per 40-bit subchannel and returns 640 bits per 952 ps core cycle to the memory controller.
 For training it drives per-DQ LFSR patterns into the write path, counts errors per DQ bit at each write-delay step in ten 256x128 error maps, reduces each delay sweep to pass-window edges in five 64x256 edge tables, and steps delay, Vref and DFE while issuing the reads, writes and refreshes that training needs.
-It is one flat block on ASAP7 at 1.05 GHz, with about 118,000 placed cells besides taps and fill, and 15 SRAM macros.
+It is one flat block on ASAP7 at 1.05 GHz, with about 109,000 placed cells besides taps and fill, and 15 SRAM macros.
 
-![Placement of the routed layout: cells by unit, the 15 macros, the south band's 20 lane columns and the pin groups](doc/layout_placement.png)
+![Placement of the routed layout: cells by unit, the 15 macros, the 20 lane regions of the south band and the pin groups](doc/layout_placement.png)
 
-The picture shows the placement of the release 1.1 ECO layout (run 057), drawn from its routed DEF by `flow/layout_pictures.py` (`make pictures`).
+The picture shows the placement of the release 1.2 layout (run 063), drawn from its routed DEF by `flow/layout_pictures.py` (`make pictures`).
 
-**Release 1.1 is commit 294814d: SIGNOFF PASS for both configurations with the release bars from a clean checkout (run 058), and every own check passes on the ECO layout.** Later commits only record that run. Release 1.1 is a functional ECO of release 1.0 on its routed database. Its first release run (run 054, commit c9c276d) gave SIGNOFF PASS for both configurations, but the model check missed by 0.1 ps on the shift hold of `lane15_vld` at FF, from the 13.4 fF of that port's long net lumped at its pin in the Liberty views (record 055). The ECO now puts a buffer at that pin (record 057). Run 058 rebuilt the release 1.0 layout and the ECO from a clean checkout of 294814d on a machine with no earlier build, gave `SIGNOFF PASS balsamroot_eco: 31 passed` (its figures equal to the record of run 057) and `SIGNOFF PASS balsamroot: 29 passed`, and every own check passed on the ECO layout, the model check within 4.3 ps everywhere.
-Release 1.0 is commit ac39aa8 (run 046).
+**Release 1.2 is in progress: the layout of commit a7888fb passed the whole sign-off with the record written (run 063), and the release run from a clean checkout has not been made.** Release 1.2 lays out release 1.1's function again, in the same outline and with the same pins, on a floorplan that keeps each lane against the PHY edge: each lane's receiver, write-path output registers and pattern LFSRs lie in a region of the south band above its own pins, each lane tree is built by script two cells behind its mux, and the cells that the layout adds were taken at their causes (Specification, sections Floorplan, Clock structure and Release notes; records 059 to 063).
+Two targets of the release are still missed and stand in `signoff/pending`: the layout adds 22,703 cells against the 16,000 asked, and 8 hold buffers sit on lane capture inputs.
 
-Release 1.1 fixes four faults that a design review of the two-word pop found after release 1.0 (Design review, section Review of the two-word pop): an overrun check with no margin at the stated stall tolerance, a wait of 4 cycles that independent drift of several lanes gives, a lap alarm set with no lap, and drains that declared overruns that did not happen.
-The fix, a patch in `eco/` to the frozen RTL, gives each lane's alignment FIFO six entries instead of four, sets the lap alarm only at a lead above D + 4, and leaves pops made during a drain out of the check three cycles after a pop.
-It changes Interface in four places: each lane's phase must stay within a range shorter than 750 ps and change by less than 100 ps in ten rck cycles within a stream, `LANE_LAP` is set only at the leads that Interface lists per depth (never at depth 4), a rewrite of a drained word by one or two words may go undeclared (the word is discarded), and each rck needs a duty cycle of 45% to 55%.
-The stall tolerance per depth is unchanged, two ready-low cycles at depth 6.
+Release 1.1 is commit 294814d (run 058) and release 1.0 is commit ac39aa8 (run 046); each is rebuilt and signed off with `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of its commit.
+Release 1.1 fixed four faults that a design review of the two-word pop found after release 1.0 (Design review, section Review of the two-word pop), as a functional ECO; its RTL and testbench changes are now folded into `rtl/` and `tb/`.
 
 ## Targets and results
 
-Figures from the recorded run 057 on the ECO layout (whole sign-off run at SS 0.63 V 100 C, TT and FF with extracted parasitics), unless the row names another source; the release run 058 rebuilt that layout from a clean checkout of 294814d and read the same figures.
+Figures from the recorded run 063 on the layout of commit a7888fb (whole sign-off run at SS 0.63 V 100 C, TT and FF with extracted parasitics), unless the row names another source.
 Records of each run are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ck_core period at SS, func | 952 ps | setup slack +95.2 ps (TT +189, FF +240) | 057 sign-off |
-| hold, func | 0 ps at SS and FF | +35.7 ps at SS, +13.3 ps at FF | 057 sign-off |
-| hold, shift | 0 ps | +35.7 ps at SS, +11.1 ps at FF | 057 sign-off |
-| ck_core tree at SS | skew 80 ps, insertion 350 ps | skew 67.9 ps, insertion 318.1 ps (1.0: 61.5 and 307.1) | 057, `make eco_clock_report` |
-| rck0 to rck19 trees at SS | skew 80 ps, insertion 350 ps | skew 5.1 to 17.2 ps, insertion 177.0 to 253.7 ps | 057, `make eco_clock_report` |
-| Gray buses at SS and FF | spread 150 ps, end to end 600 ps | worst 130.3 ps and 433.8 ps at SS, 54.9 ps and 201.8 ps at FF (lane 19 read) | 057, `make views` |
-| read throughput | 640 bits per core cycle | 640 | 057, bench run workload |
+| ck_core period at SS, func | 952 ps | setup slack +80.3 ps | 063 sign-off |
+| hold, func | 0 ps at SS and FF | +44.1 ps at SS, +13.1 ps at FF | 063 sign-off |
+| hold, shift | 0 ps | +28.6 ps at SS, +9.6 ps at FF | 063 sign-off |
+| ck_core tree at SS | skew 80 ps, insertion 350 ps | skew 61.4 ps, insertion 307.0 ps | 063, `make clock_report` |
+| rck0 to rck19 trees at SS | skew 80 ps, insertion 350 ps; 145 ps so that a capture needs no delay cell | skew 9.2 to 23.7 ps, insertion 98.0 to 112.4 ps | 063, `make clock_report` |
+| lane regions | every lane receiver register in its lane's region, write-path output registers in the band | 6,360 of 6,360 and 642 of 642 | 063, `make lane_places` and the floorplan check |
+| hold buffers at lane captures, func | none | 8 (on the global routes); **missed** | 063, `make cell_classes` |
+| Gray buses at SS and FF | spread 150 ps, end to end 600 ps | worst 48.4 ps spread (49.6 ps with the clock arrivals) and 144.8 ps end to end at SS and 19.7 ps (28.5 ps) and 68.3 ps at FF | 063, `make views` |
+| cells added by the layout | at most 16,000 | 22,703; **missed** | 063, `make cell_classes` |
+| cell area | below release 1.1's 18,090.6 um2 (goal 17,700) | 17,709 um2 | 063 sign-off |
+| power on the workload | below release 1.1's 170.0 mW (goal 168) | 165.4 mW, about 99 mW of it the SRAM figures that the limits give | 063 sign-off |
+| read throughput | 640 bits per core cycle | 640 | 063, bench run workload |
 | read return | seven stages beyond the offset | every beat in its window | every bench run |
-| review faults P1 to P4 | no overrun, flush or lap alarm inside the tolerance, every rewrite before a pop declared, drains declare only real overruns | 42 of 42 runs of the P1 to P4 cases at depths 4 to 10 (15 of 42 on release 1.0), and 120 of 120 with the cases of the fix's review (57 on release 1.0) | 047, 048, 055, 056, `make readpath_review` |
+| review faults P1 to P4 | no overrun, flush or lap alarm inside the tolerance, every rewrite before a pop declared, drains declare only real overruns | 120 of 120 runs of the review cases at depths 4 to 10 on release 1.1's RTL | 056, `make readpath_review` |
 | elastic buffer depths | even, 4 to 10 | 4, 6, 8 and 10 pass the read-path regression with drifting phases; 6 built | 048, `make readpath` |
-| static IR drop per rail | 3% | 1.01% (VDD and VSS fed on M9) | 057 sign-off |
-| SLVT share | 35% of cells | 8.1% | 057, `make layout_figures` |
-| outline | frozen at RTL freeze: die at most 68,200 um2 | 614.52 x 110.97 um (68,193 um2, 5.5:1), unchanged by the ECO | 057 sign-off |
-| instances | about 50,000 (estimate) | 86,505 synthesized for 1.1 (82,155 for 1.0), sign-off's count; 118,533 placed | 057, `make layout_figures` |
-| ECO disturbance | no held cell moved or resized; cells added, removed and nets rerouted within the goals from the patch's size | 17,510 cells added (goal 17,800), 8,505 removed (goal 8,600), none moved or resized, 37,557 nets rerouted (goal 40,000) | 057 sign-off (frozen) |
-| signal layers | M1 to M7, power on M8 and M9 | met (routing check) | 057 sign-off |
-| DRC, LVS | kit deck, no error | 0 router violations; DRC and LVS pass | 057 sign-off |
-| coverage | 90% of lines and branches | 99.1% of lines, 97.3% of branches | 057 sign-off |
-| mutants | | 29 of 30 and 19 of 20 caught | 057 sign-off |
-| scan shift, 16 chains | every chain shifts, reset synchronizers left out | 24,239 flops and 39 lockup latches, 0 mismatches on the ECO netlist; on no chain only the 84 reset synchronizer stages | 057, `make scan_shift` |
-| Liberty views against the layout | | func and shift within 5 ps at SS and FF, worst 4.3 ps (hold of `lane3_dq[4]`, shift at FF); `lane15_vld` 1.5 ps (5.1 ps in run 054, before its pin buffer) | 057, `make model_check` |
-| power on the workload | | 170 mW, about 99 mW of it the SRAM figures that the limits give | 057 sign-off |
+| static IR drop per rail | 3% | 1.32% (VDD and VSS fed on M9) | 063 sign-off |
+| SLVT share | 35% of cells | 7.1% | 063, `make layout_figures` |
+| outline and pins | frozen: die at most 68,200 um2; every pin's place, layer and order as release 1.1 | 614.52 x 110.97 um; the LEF byte for byte release 1.1's | 063 sign-off, `views/` |
+| instances | about 50,000 (estimate) | 86,505 synthesized, sign-off's count; 109,208 placed | 063, `make layout_figures` |
+| signal layers | M1 to M7, power on M8 and M9 | met (routing check) | 063 sign-off |
+| DRC, LVS | kit deck, no error | 0 router violations; DRC and LVS pass | 063 sign-off |
+| coverage | 90% of lines and branches | 99.1% of lines, 97.3% of branches | 063 sign-off |
+| mutants | | 29 of 30 and 19 of 20 caught | 063 sign-off |
+| scan shift, 16 chains | every chain shifts, reset synchronizers left out | 24,239 flops and 35 lockup latches, 0 mismatches; `scan_en` asserted at 1 at every shift edge | 063, `make scan_shift` |
+| Liberty views against the layout | | func and shift within 5 ps at SS and FF, worst 4.3 ps (hold of `scan_in[4]`, shift at FF); lane inputs 1.3 ps at most | 063, `make model_check` |
 
 Power and IR drop rest on the SRAMs' stated powers and typical-only timing views, so they are estimates.
-The Gray-bus report and the hand-off views are taken from OpenROAD's extraction of the final DEF, the extraction that sign-off times.
+The Gray-bus report and the hand-off views are taken from OpenROAD's extraction of the final DEF, the extraction that sign-off times, and the Gray-bus spread is also given with the clock arrivals of each bit's registers.
 The clock report reads late arrivals with the constraints' 5% late derate.
+
+Release 1.2 against release 1.1:
+
+| figure | release 1.1 (run 057) | release 1.2 (run 063) |
+|---|---|---|
+| cells added by the layout | 32,028 | 22,703 |
+| hold buffers, func / shift | 9,793 / 4,701 (run 044, record 040) | 5,660 / 748 |
+| slew and capacitance repair | 6,536 (run 044) | 9,678 |
+| setup repair | 2,033 (run 044) | 3,562 |
+| port buffers | 2,826 | 2,825 |
+| designed reset and scan_en trees | none | 677 |
+| cell area | 18,090.6 um2 | 17,709 um2 |
+| power | 170.0 mW | 165.4 mW |
+| wire length | 1,247,120 um | 1,354,100 um |
+| rck insertion at SS | 177.0 to 253.7 ps | 98.0 to 112.4 ps |
+| Gray buses, worst at SS | 130.3 ps spread, 433.8 ps end to end | 48.4 ps spread (49.6 ps with the clock arrivals) and 144.8 ps end to end |
+| setup slack at SS | +95.2 ps | +80.3 ps |
+| hold slack at FF | +11.1 ps | +9.6 ps |
 
 ## Closed and open
 
-Run 058 signed off both configurations with the release bars from a clean checkout of the release commit 294814d: the ECO configuration with 31 checks against the record that run 057 wrote in `runs/signoff.csv`, and the release 1.0 configuration with 29 checks against the record of run 045.
-`signoff/pending` is empty.
+Run 063, the whole sign-off run of the layout of commit a7888fb with `--record` and `-j 10`, gave `SIGNOFF PASS balsamroot: 29 passed` in 57 minutes and wrote `runs/signoff.csv`; every own check passed on that layout (clock report, Gray buses at SS and FF, scan shift through 16 chains, four-state check, layout figures, lane places, floorplan check, model check in func and shift at SS and FF).
+The release run from a clean checkout with `--release` has not been made for release 1.2, so release 1.2 is not released.
+`signoff/pending` holds two rows of the project's own targets: the cells that the layout adds and the hold buffers at lane captures.
 Sign-off's own notes on what it left out: DRC on a sample of windows, LVS by metal tracing without device extraction, equivalence and gate simulation in func only, and the SRAMs as black boxes with typical-only timing.
 
-Closed: the RTL and its twelve-run testbench at full size, with coverage and mutants passing in sign-off; the read path at every accepted depth, with the review faults P1 to P4 reproduced on release 1.0 and passing on 1.1; the Murphi model checks of the sequencer; func and shift timing at every corner on both layouts; the functional ECO as a scripted stage on the release 1.0 routed database (`make functional_eco eco_final`), compared with that database by sign-off's frozen check; the clock trees against the project's clock report; routing, DRC, LVS, grid, IR drop, power, equivalence and gate simulation in sign-off; the Gray-bus report at SS and FF; the scan shift through all 16 chains of the ECO netlist; the four-state reset check on the ECO netlist; the hand-off views of release 1.1, with the LEF equal to release 1.0's, read back in fresh timer sessions with no register unclocked in either mode (`make views_check`), held equal to the committed ones by sign-off, and the func and shift views judged against the flat timing (`make model_check`); in CI, the function checks of the patched design, the equivalence proof of the placed netlist, the early sign-off and the floorplan check.
-`make signoff` builds the release 1.0 layout and the ECO from a clean checkout, builds the views, runs the whole sign-off of both configurations and then the own checks on the ECO layout.
+Closed in release 1.2 so far: the floorplan and clocking plan in the specification with its independent review (Design review, section Review of the release 1.2 floorplan, rows G1 to G10); the lane regions, held by the floorplan check in CI (`make floorplan_region_case` shows it failing); the designed lane trees, reset trees and `scan_en` tree; hold exceptions at the scan flops' unsampled D and SI pins with the assertions they rest on (`make scan_shift_enable_case` and `make func_scan_enable_case` show them failing); the Gray-bus report with clock skew (`make gray_bus_skew_case`); the views of the new layout, read back; the whole sign-off run with the record written.
+Closed since release 1.0 and kept: the RTL and its twelve-run testbench at full size with coverage and mutants in sign-off; the read path at every accepted depth and the review cases P1 to P4 and F1 to F9; the Murphi model checks of the sequencer; equivalence and gate simulation in sign-off; the four-state reset check; in CI, the function checks, the equivalence proof of the placed netlist, the early sign-off and the floorplan check.
 The block is one flat level, so there is no hierarchy to time flat.
-The specification's limits are used as locked in both configurations; the test ports and the shift mode, for which it gives no budget, get their own in the configurations.
+The specification's limits are used as locked; the test ports and the shift mode, for which it gives no budget, get their own in the configuration.
 
 Open and known weaknesses:
 
-- Mutant 7 still survives: a lane entry gate with its clock inverted writes the entry half a cycle early, which no zero-delay test at the ports can see. Interface now requires rck's duty cycle to be 45% to 55%; at 45% the inverted gate's enable settles only 8.5 ps before the falling edge, so the reasoning that keeps it harmless has a thin margin. The count discard mutant is set aside by the mutant check, and `make discard_proof` proves that it changes no output (outside CI). Survivor 16 of a trial run (the lap alarm's lead with a bit stuck) is caught by a check added to the stalls run, which depends on where lane 15's pointers stand when its burst starts.
-- Hold at FF has 11.1 ps in hand in shift, at the controller input `ctl_wr_data[115]`, and 13.3 ps in func. Chip-level timing may read hold inside the block a few picoseconds worse than the block alone.
-- The review of the fix (Design review, rows F1 to F9) was answered in the documents: a bound on the rate of phase change, a phase range of 750 ps, the latency after an earlier crossing, the state after each reset, the offset range and the drain's quiet cycles. Regression cases cover F1, F2, F6 and F7 (record 052), F4 (the state after each reset alone, record 056) and F8 at depths 6 to 10 (record 055); F9 is wording only, F3 has no test of the stated edge, and F5 rests on the P4 cases (records 048, 052 and 055).
-- Two lanes crossing their sampling points in opposite directions become eligible two cycles apart and set `LANE_SLIP` in normal operation, in release 1.0 as in 1.1 (seen in the model of the fix's argument, outside the faults P1 to P4); it was not changed.
+- The layout adds 22,703 cells to the 86,505 synthesized, against a target of 16,000 (release 1.1: 32,028). Most of the rest is the slew repair of timing-driven placement (9,311, of which the packet port's 1,280-bit readout and the macros' outputs take most), setup repair (3,562), hold at the SRAM inputs (3,274, whose clocks the 80 ps skew of the core tree lets advance only about 15 ps against the 50 ps of hold that the SRAM views ask), port buffers at every port, which sign-off asks (2,825), and hold at the controller write-data inputs (2,039). Three layouts of the same flow added 20,969, 21,982 and 22,703 cells (records 060, 062 and 063). `signoff/pending` holds the miss.
+- Eight hold buffers sit on lane capture inputs (lanes 5, 8, 11, 13 and 14), added by the hold repair on the global routes, although sign-off's timing reads about 87 ps of hold there without them at FF; the cause is not traced, and `signoff/pending` holds the miss.
+- Setup at SS has +80.3 ps against release 1.1's +95.2 ps; the worst path is the packet port's readout across the strip, from a read buffer register to the packet output register. Hold at FF has +9.6 ps against 11.1 ps, on a scan hop between alignment FIFO entries of lane 9 in shift, set by the flow's 10 ps hold margin; in func it is +13.1 ps at a controller write-data input. The wire length grew from 1,247,120 um to 1,354,100 um, since each lane's data now crosses from the band to the channels.
+- The SRAM clock pins and the controller input registers are moved against the mean arrival of all core registers, not against the registers that drive the SRAMs, so the SRAM clocks' advance varies from layout to layout (7 to 16 ps before the comparator's registers, records 060 and 061).
+- The func assertion on `scan_en` samples it at ck_core edges only, and both assertions check only the benches' own stimulus; the rule on the tester and the SoC is in Interface.
+- Mutant 7 still survives: a lane entry gate with its clock inverted writes the entry half a cycle early, which no zero-delay test at the ports can see; at the stated 45% duty cycle its enable settles only 8.5 ps before the falling edge. The count discard mutant is set aside by the mutant check, and `make discard_proof` proves that it changes no output (outside CI). The check that catches survivor 16 depends on where lane 15's pointers stand when its burst starts.
+- Review rows F3 (no test of its stated edge), F4 (one reset length and DRAIN setting, no time limit on the copies under `rst_phy_n`), F8 (DRAIN below the read latency, seeds that do not vary the run) and F9 (wording only) stay as release 1.1 left them; a 450 ps phase step outside the rate bound is not tested.
+- Two lanes crossing their sampling points in opposite directions set `LANE_SLIP` in normal operation, in every release; it was not changed.
 - A rewrite of a drained word by one or two words may go undeclared; the word is discarded, and Interface states it.
-- The lane receivers' buffer entries, pointers and synchronizers do not sit in the south band that the plan gave them: in the release 1.0 layout, which the ECO keeps, only 936 of the 6,360 lane receiver registers lie in the lowest 10 um and 4,013 lie between 50 and 90 um, beside the deskew stage, so the lane trees reach most of the block's height (`make lane_places`). The floorplan was not changed.
-- The ECO is larger than the RTL change: every cone whose function changed is copied, which includes the entry multiplexers of the four existing alignment entries, whose select changed, so 8,505 layout gates were removed and 17,510 cells added. Its exception list for sign-off's frozen check is written by the ECO itself, and the check confirms that no other held cell moved, changed or lost a clock connection.
-- The Liberty views read lane inputs optimistic on hold in `shift` at FF by 1.4 to 4.3 ps (`lane3_dq[4]`), inside the model check's 5 ps, because the constraints' driving cell sees a lumped pin capacitance where the layout has a routed net, and the hand-off SDC counts from one reference pin for both corners. The integration notes ask for 5 ps of hold margin on lane inputs timed with the views. Only `lane15_vld`, whose difference was over the tolerance, got a buffer at its pin. For the same reason a fresh timer session with the hand-off shift SDC reads the block's worst shift hold at FF, at `ctl_wr_data[115]`, 1.5 ps higher than sign-off (12.6 ps against 11.1 ps, record 058).
-- The equivalence proof of CI covers the placed netlist of release 1.0; sign-off's equivalence check proves the ECO netlist against the patched synthesis. Both cover func mode only.
-- The refresh deadline holds only if the controller accepts commands within its stated bound.
-- The testbench checks the `phy_dly` pulses of delay-write packets only in its directed delay-write case, and elsewhere only the pulses of sweep steps. Its controller model's repeat of a delay write shares the request queue with the test through a simple lock.
-- The read-path regression's older cases were written by the read path's author; the review cases were written from the faults' descriptions, and their rewrite flag takes the rck edge as the moment of a rewrite, without the entry's data-path delay.
-- The TT corner of the views is not compared with the layout, and the committed Liberty views take about 29 MB.
+- The refresh deadline holds only if the controller accepts commands within its stated bound. The testbench checks the `phy_dly` pulses of delay-write packets only in its directed delay-write case. The read-path regression's older cases were written by the read path's author.
+- Equivalence and gate simulation cover func only; DRC runs on a sample of windows, LVS traces metal only; the TT corner of the views is not compared with the layout, and the committed Liberty views take about 29 MB.
 
 **RTL freeze** is declared at commit cfbf6dd: 74,938 cells synthesized at `ELASTIC_DEPTH` = 6, 33,785 um2 of cells and macros, from which the outline followed at 52% utilization (core 610.20 x 106.65 um, die 614.52 x 110.97 um).
 The floorplan takes that outline as given, and the locked limits hold it by a goal on die_area_um2.
@@ -109,7 +127,7 @@ The tools that run each step are listed in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run` on every landing: lock, design, bench, mutants and coverage; synthesis through placement; the floorplan check; the equivalence proof of the placed netlist; the early sign-off on the placed DEF (860 s in a fresh clone with an empty HOME at commit 294814d, record 058) |
+| `make ci` | the test command, run by `.ci/run` on every landing: lock, design, bench, mutants and coverage; synthesis through placement; the floorplan check; the equivalence proof of the placed netlist; the early sign-off on the placed DEF (CI_FIGURE) |
 | `make -f tb/bench.mk bench` | the twelve testbench runs in Verilator (`make -f tools/sim.mk sim` in the four-state simulator) |
 | `make model` | the Murphi model checks of the sequencer (outside CI) |
 | `make model-test model-cases` | the reference model's tests and the testbench cases it generates |
@@ -127,5 +145,7 @@ The tools that run each step are listed in `tools/README.rst`.
 | `make model_check_port` | one input's hold path timed flat, from the driving cell and from ideal ramps, with the reference pins' arrivals, to trace a model check difference (`MODEL_PORT`, `MODEL_PORT_MODE`, `MODEL_PORT_CORNER`) |
 | `make cell_classes` | every cell that the layout adds after synthesis, by class |
 | `make pictures` | the placement picture of this README and the floorplan figure of the specification |
-| `make floorplan_case` | the floorplan check failing on a die wider than the frozen outline |
+| `make floorplan_case` | the floorplan check failing on a die wider than the frozen outline; `make floorplan_region_case` failing on a lane register outside its region |
+| `make scan_shift_enable_case`, `make func_scan_enable_case` | the `scan_en` assertions failing on a dropped shift edge and on `scan_en` high in function |
+| `make gray_bus_skew_case` | the Gray-bus report failing on a capture clock moved 200 ps |
 | `make discard_proof` | the proof that a count discard outside RUN changes no output (outside CI, about 5 minutes) |
