@@ -73,6 +73,10 @@ Hold at the SRAM inputs took 3,274 buffers and at the controller write-data inpu
 The slew repair of timing-driven placement grew to 9,311, most of it on the packet port's readout, and the setup repair to 3,562; three layouts of the same flow added 20,969, 21,982 and 22,703 cells in all (records 060, 062 and this one).
 The target of 16,000 is therefore missed, and ``signoff/pending`` holds it with this cause.
 
+CI (``.ci/run`` in a fresh clone of commit 4178b3e with an empty HOME) passed in 1,610 s, over its 20-minute aim.
+The early sign-off on the placed design took most of it: its audit of the shift constraints ran about 18 minutes, against about 7 for func, and the audits of the whole run ended last there too.
+The shift constraints now hold a hold exception to every scan flop's D pin and bound 1,371 functional inputs as asynchronous.
+
 Unchecked
 ---------
 

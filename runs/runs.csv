@@ -60,4 +60,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 060,2026-12-25,c019a61,signoff,77.9,0,9.0,0,0,17401,"first routed layout of the lane regions: sign-off's timing group alone fails constrained (1,371 functional inputs with hold cut in shift) and clocks (221 pins over 60 ps of clock slew at TT below the lane entry gates); Gray buses 158.0 / 58.4 ps at SS; 20,969 cells added (record 060)"
 061,2026-12-25,c019a61 and uncommitted changes,grt,9.7,,11.9,0,,,"trees below the lane entry gates: lane insertion up to 158 ps and about 2,000 hold buffers between captures and entries, so the trees were taken out and each gate gets a twin instead (record 061)"
 062,2026-12-25,ed6283b,signoff,,,,0,0,17599,"gate twins, scan_en tree, functional inputs asynchronous in shift: whole sign-off with --record stopped after crossings failed on a synchronizer first stage driving a lockup latch at a chain's start; every other finished check passed, 165.0 mW; 21,982 cells added (record 062)"
-063,2026-12-25,a7888fb,signoff,80.3,0,9.6,0,0,17709,"no first stage before a lockup latch, M4 without reserve: whole sign-off with --record: SIGNOFF PASS, 29 checks, 165.4 mW, IR 1.32%; own checks pass, the model check within 4.3 ps with the functional inputs left out in shift; ck_core 307.0 / 61.4 ps, lane trees 98.0 to 112.4 ps; Gray buses 48.4 / 144.8 ps at SS; 22,703 cells added, 8 hold buffers on lane captures (record 063)"
+063,2026-12-25,a7888fb,signoff,80.3,0,9.6,0,0,17709,"CI 1,610 s at 4178b3e; no first stage before a lockup latch, M4 without reserve: whole sign-off with --record: SIGNOFF PASS, 29 checks, 165.4 mW, IR 1.32%; own checks pass, the model check within 4.3 ps with the functional inputs left out in shift; ck_core 307.0 / 61.4 ps, lane trees 98.0 to 112.4 ps; Gray buses 48.4 / 144.8 ps at SS; 22,703 cells added, 8 hold buffers on lane captures (record 063)"

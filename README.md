@@ -87,6 +87,7 @@ Open and known weaknesses:
 - The layout adds 22,703 cells to the 86,505 synthesized, against a target of 16,000 (release 1.1: 32,028). Most of the rest is the slew repair of timing-driven placement (9,311, of which the packet port's 1,280-bit readout and the macros' outputs take most), setup repair (3,562), hold at the SRAM inputs (3,274, whose clocks the 80 ps skew of the core tree lets advance only about 15 ps against the 50 ps of hold that the SRAM views ask), port buffers at every port, which sign-off asks (2,825), and hold at the controller write-data inputs (2,039). Three layouts of the same flow added 20,969, 21,982 and 22,703 cells (records 060, 062 and 063). `signoff/pending` holds the miss.
 - Eight hold buffers sit on lane capture inputs (lanes 5, 8, 11, 13 and 14), added by the hold repair on the global routes, although sign-off's timing reads about 87 ps of hold there without them at FF; the cause is not traced, and `signoff/pending` holds the miss.
 - Setup at SS has +80.3 ps against release 1.1's +95.2 ps; the worst path is the packet port's readout across the strip, from a read buffer register to the packet output register. Hold at FF has +9.6 ps against 11.1 ps, on a scan hop between alignment FIFO entries of lane 9 in shift, set by the flow's 10 ps hold margin; in func it is +13.1 ps at a controller write-data input. The wire length grew from 1,247,120 um to 1,354,100 um, since each lane's data now crosses from the band to the channels.
+- CI took 1,610 s at commit 4178b3e, over its 20-minute aim: the early sign-off's audit of the shift constraints, which now hold a hold exception to every scan flop's D pin and bound the functional inputs as asynchronous, took about 18 minutes of it (the func audit about 7).
 - The SRAM clock pins and the controller input registers are moved against the mean arrival of all core registers, not against the registers that drive the SRAMs, so the SRAM clocks' advance varies from layout to layout (7 to 16 ps before the comparator's registers, records 060 and 061).
 - The func assertion on `scan_en` samples it at ck_core edges only, and both assertions check only the benches' own stimulus; the rule on the tester and the SoC is in Interface.
 - Mutant 7 still survives: a lane entry gate with its clock inverted writes the entry half a cycle early, which no zero-delay test at the ports can see; at the stated 45% duty cycle its enable settles only 8.5 ps before the falling edge. The count discard mutant is set aside by the mutant check, and `make discard_proof` proves that it changes no output (outside CI). The check that catches survivor 16 depends on where lane 15's pointers stand when its burst starts.
@@ -127,7 +128,7 @@ The tools that run each step are listed in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run` on every landing: lock, design, bench, mutants and coverage; synthesis through placement; the floorplan check; the equivalence proof of the placed netlist; the early sign-off on the placed DEF (CI_FIGURE) |
+| `make ci` | the test command, run by `.ci/run` on every landing: lock, design, bench, mutants and coverage; synthesis through placement; the floorplan check; the equivalence proof of the placed netlist; the early sign-off on the placed DEF (1,610 s in a fresh clone with an empty HOME at commit 4178b3e, record 063) |
 | `make -f tb/bench.mk bench` | the twelve testbench runs in Verilator (`make -f tools/sim.mk sim` in the four-state simulator) |
 | `make model` | the Murphi model checks of the sequencer (outside CI) |
 | `make model-test model-cases` | the reference model's tests and the testbench cases it generates |
