@@ -29,8 +29,15 @@ lock:
 	$(SIGNOFF) lock
 
 # the checks that CI runs at every landing: the lock, the function checks, and the flow through
-# global placement
-ci: ci-function place ci-floorplan equiv ci-early
+# global placement; the function checks run beside the flow, and the checks of the placed design
+# beside each other, each target's output printed whole when it ends
+.PHONY: ci-equiv
+ci:
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function ci-floorplan ci-equiv ci-early
+
+# the proof reads the placed database, which the phony place target builds
+ci-equiv: place
+	$(MAKE) --no-print-directory equiv
 
 ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/ci/function
