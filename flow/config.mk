@@ -44,6 +44,11 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pre_detail_place.tcl
 # scan_en waits on its port net through global placement, and its tree is built on the result
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl
 export PLACE_DENSITY = 0.62
+# Timing-driven global placement keeps the buffers and sizes of its own repair passes, which made
+# 9,311 of the 22,703 cells that the layout added (record 063, the packet port's readout first),
+# on placements that the later steps move again. It weights the nets by timing and leaves the
+# netlist alone; the repair after placement buffers for slew and load on the final places.
+export GPL_KEEP_OVERFLOW = 0
 export SKIP_REPORT_METRICS = 1
 
 # clock trees
@@ -76,8 +81,15 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL 
 # timing repair
 export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 10
+# The hold repair also keeps slack in hand at ends that already meet its margin. Told to mend only
+# the ends that miss it, it left hold at FF at +1.7 ps in func and +2.2 ps in shift at sign-off
+# (run 065), under the margin that a block keeps for flat timing at the top, so it keeps that
+# slack.
 
 # global route
+# the repairs on the global routes are flow/grt_repair.tcl's, which keeps the lane capture inputs
+# out of the hold repair
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 # repair_design leaves room for the wires that extraction finds longer than the estimate
