@@ -262,7 +262,8 @@ def classify(name, master, stage, layout, hold_mode):
         group, reached, units = layout.hold_group(name)
         if group is None:
             return None
-        mode = hold_mode[stage](name) if hold else "shift"
+        # the hold ECO judges shift and func together
+        mode = hold_mode[stage](name) if hold else "shift and func"
         return ("hold buffers", f"{mode}, {step}", group), reached, units
 
     if re.fullmatch(r"(input|output)\d+", name) and REPEATER.match(master) and step == "placement":

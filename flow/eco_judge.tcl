@@ -1,7 +1,8 @@
-# Shift hold of the routed layout at one corner, for the hold ECO. The router's own extraction
-# and timer put the scan inputs' hold 12 to 16 ps better than sign-off did (run 028), so this
-# runs in OpenROAD, whose extraction sign-off uses, from a DEF. Every judged pin within
-# ECO_HOLD_MARGIN goes to ECO_JUDGE_OUT with its slack.
+# Hold of the routed layout in one mode at one corner, for the hold ECO. The router's own
+# extraction and timer put the scan inputs' hold 12 to 16 ps better than sign-off did (run 028),
+# so this runs in OpenROAD, whose extraction sign-off uses, from a DEF. Every judged pin within
+# ECO_HOLD_MARGIN goes to ECO_JUDGE_OUT with its slack. ECO_JUDGE_MODE is shift or func, timed
+# by the constraints in ECO_JUDGE_SDC.
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
@@ -20,19 +21,26 @@ if {![file exists $spef]} {
 read_spef $spef
 
 set ::clock_tree_built 1
-read_sdc $::env(SHIFT_SDC)
+foreach sdc $::env(ECO_JUDGE_SDC) {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
+set mode $::env(ECO_JUDGE_MODE)
 
 # This timer passes no clock edge through a clock gate whose test enable is held at 1, so with
 # scan_en held the lane and alignment entry registers go untimed in shift. Sign-off times them,
 # and a scan chain that starts at one read -199 ps of hold at SS (run 042), so the enable is left
 # free here.
-unset_case_analysis [get_ports scan_en]
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 
 # the pins that the shift hold pass judges: scan inputs, synchronizer first stages and the
 # registers that any input port reaches. The write data registers, which scan leaves out, came
 # within 3 ps of shift hold at FF in run 033 (ctl_wr_data[479]); an input port's path has the
 # port budget of setup to spare in function, so a delay buffer there costs no register path.
+# In func the scan inputs have no hold check, and the same rule takes the registers that input
+# ports reach: the write-data inputs came 4 to 6 ps short of the margin at FF there (run 066).
 proc judged {path} {
   set name [get_full_name [get_property $path endpoint]]
   # a port's pin is named without an instance
@@ -55,8 +63,8 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoi
   }
 }
 close $out
-puts [format "hold eco: %s worst shift hold %.1f ps, %d judged pins within %s ps" \
-  $::env(ECO_JUDGE_CORNER) [expr {[sta::worst_slack_cmd min] * 1e12}] $count $::env(ECO_HOLD_MARGIN)]
+puts [format "hold eco: %s worst %s hold %.1f ps, %d judged pins within %s ps" \
+  $::env(ECO_JUDGE_CORNER) $mode [expr {[sta::worst_slack_cmd min] * 1e12}] $count $::env(ECO_HOLD_MARGIN)]
 
 # drivers of the nets over the slew limit, which the global routes read under it
 with_output_to_variable slew_report { report_check_types -max_slew -violators }
@@ -78,7 +86,7 @@ puts "hold eco: $::env(ECO_JUDGE_CORNER) [dict size $drivers] drivers of nets ov
 
 # after the ECO no judged pin may miss and no net may exceed the slew limit
 if {[info exists ::env(ECO_JUDGE_REQUIRE)] && $short > 0} {
-  error "hold eco: $short judged pins still miss shift hold at $::env(ECO_JUDGE_CORNER)"
+  error "hold eco: $short judged pins still miss $mode hold at $::env(ECO_JUDGE_CORNER)"
 }
 if {[info exists ::env(ECO_JUDGE_REQUIRE)] && [dict size $drivers] > 0} {
   error "hold eco: [dict size $drivers] nets still over the slew limit at $::env(ECO_JUDGE_CORNER)"

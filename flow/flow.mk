@@ -116,9 +116,13 @@ route: place $(ROUTE_DONE)
 ECO_DIR := $(FLOW_BUILD)/eco
 ECO_DONE := $(FLOW_BUILD)/eco.done
 ECO_HOOKS := $(addprefix $(FLOW_SOURCE)/,eco.tcl eco_judge.tcl via_resistance.tcl lane_groups.tcl) $(SETTINGS)/eco.mk
+# $(1) the layout (routed or eco), $(2) the corner, $(3) the mode, $(4) more settings
+ECO_SDC_shift := $(PROJECT)/constraints/shift.sdc
+ECO_SDC_func := $(PROJECT)/constraints/func.sdc $(PROJECT)/constraints/rck_duty.sdc
 ECO_JUDGE = $(ORFS) run OPENROAD_EXE=$(ECO_TIMER) RUN_SCRIPT=$(FLOW_SOURCE)/eco_judge.tcl \
-  RUN_LOG_NAME_STEM=5_4_eco_judge_$(1)_$(2) ECO_JUDGE_CORNER=$(2) ECO_JUDGE_DEF=$(ECO_DIR)/$(1).def \
-  ECO_JUDGE_OUT=$(ECO_DIR)/$(1)_$(2).txt ECO_JUDGE_SLEW_OUT=$(ECO_DIR)/$(1)_$(2)_slew.txt $(3)
+  RUN_LOG_NAME_STEM=5_4_eco_judge_$(1)_$(3)_$(2) ECO_JUDGE_CORNER=$(2) ECO_JUDGE_DEF=$(ECO_DIR)/$(1).def \
+  ECO_JUDGE_MODE=$(3) ECO_JUDGE_SDC="$(ECO_SDC_$(3))" \
+  ECO_JUDGE_OUT=$(ECO_DIR)/$(1)_$(3)_$(2).txt ECO_JUDGE_SLEW_OUT=$(ECO_DIR)/$(1)_$(3)_$(2)_slew.txt $(4)
 ECO_TIMER ?= openroad
 
 $(SETTINGS)/eco.mk: FORCE
@@ -128,14 +132,18 @@ $(ECO_DONE): $(ROUTE_DONE) $(ECO_HOOKS)
 	rm -rf $(ECO_DIR) $(ORFS_RESULTS)/5_4_* $(ORFS_RESULTS)/6_*
 	mkdir -p $(ECO_DIR)
 	ODB_FILE=$(ORFS_RESULTS)/5_3_fillcell.odb DEF_FILE=$(ECO_DIR)/routed.def $(PNR_CMD) $(FLOW_SOURCE)/write_def.tcl
-	$(call ECO_JUDGE,routed,slow)
-	$(call ECO_JUDGE,routed,fast)
+	$(call ECO_JUDGE,routed,slow,shift)
+	$(call ECO_JUDGE,routed,fast,shift)
+	$(call ECO_JUDGE,routed,slow,func)
+	$(call ECO_JUDGE,routed,fast,func)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SOURCE)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_JUDGEMENTS="slow $(ECO_DIR)/routed_slow.txt fast $(ECO_DIR)/routed_fast.txt" \
-	  ECO_SLEW_JUDGEMENTS="$(ECO_DIR)/routed_slow_slew.txt $(ECO_DIR)/routed_fast_slew.txt"
+	  ECO_JUDGEMENTS="$(foreach mode,shift func,slow $(ECO_DIR)/routed_$(mode)_slow.txt fast $(ECO_DIR)/routed_$(mode)_fast.txt)" \
+	  ECO_SLEW_JUDGEMENTS="$(foreach mode,shift func,$(ECO_DIR)/routed_$(mode)_slow_slew.txt $(ECO_DIR)/routed_$(mode)_fast_slew.txt)"
 	ODB_FILE=$(ORFS_RESULTS)/5_4_eco.odb DEF_FILE=$(ECO_DIR)/eco.def $(PNR_CMD) $(FLOW_SOURCE)/write_def.tcl
-	$(call ECO_JUDGE,eco,slow,ECO_JUDGE_REQUIRE=1)
-	$(call ECO_JUDGE,eco,fast,ECO_JUDGE_REQUIRE=1)
+	$(call ECO_JUDGE,eco,slow,shift,ECO_JUDGE_REQUIRE=1)
+	$(call ECO_JUDGE,eco,fast,shift,ECO_JUDGE_REQUIRE=1)
+	$(call ECO_JUDGE,eco,slow,func,ECO_JUDGE_REQUIRE=1)
+	$(call ECO_JUDGE,eco,fast,func,ECO_JUDGE_REQUIRE=1)
 	cp $(ORFS_RESULTS)/5_4_eco.odb $(ORFS_RESULTS)/5_route.odb
 	touch $@
 
