@@ -691,3 +691,7 @@ Its RTL is release 1.1's, with the patch folded in and one assertion added at th
      - The kit's scan flops check hold on both pins without the condition on SE, although the pin is not captured in that mode, which took about 7,300 hold buffers (record 040).
    * - The SRAM clock pins and the registers that capture controller inputs take the core clock earlier than the mean register, and the reset inputs and ``scan_en`` get designed trees.
      - Hold at the SRAM inputs and at the controller inputs, and the slew repair of long nets, took the next largest shares of the cells that the layout added.
+   * - Global placement weights nets by timing but keeps none of the buffers and sizes of its own repair passes; the repair after placement and the setup repair after the trees buffer on the placed wires.
+     - The placement's own repair made 9,311 of the 22,703 cells that the layout added (record 063); without it the layout adds 20,189 (record 066).
+   * - The nets from each lane pin to its capture register are kept out of the hold repair on the global routes, and the hold ECO on the routed layout judges the registers that input ports reach in ``func`` as well as in ``shift``.
+     - The hold repair put buffers on lane capture inputs that had over 80 ps of hold (record 065), and the controller write-data inputs ended 4 to 6 ps short of the flow's 10 ps hold margin at FF in ``func`` (record 066).
