@@ -33,7 +33,9 @@ ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(FLOW_TOP)/base
 
 # the platform resets its own list, so it is given on the command line; flops without a scan twin are barred
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock flow's stage rules write some files as side effects of others, so it runs one job at
+# a time even under a parallel make (make ci); each step takes its threads from NUM_CORES.
+ORFS := $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_SOURCE)/config.mk WORK_HOME=$(ORFS_WORK) FLOW_BUILD=$(FLOW_BUILD) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
