@@ -61,3 +61,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 061,2026-12-25,c019a61 and uncommitted changes,grt,9.7,,11.9,0,,,"trees below the lane entry gates: lane insertion up to 158 ps and about 2,000 hold buffers between captures and entries, so the trees were taken out and each gate gets a twin instead (record 061)"
 062,2026-12-25,ed6283b,signoff,,,,0,0,17599,"gate twins, scan_en tree, functional inputs asynchronous in shift: whole sign-off with --record stopped after crossings failed on a synchronizer first stage driving a lockup latch at a chain's start; every other finished check passed, 165.0 mW; 21,982 cells added (record 062)"
 063,2026-12-25,a7888fb,signoff,80.3,0,9.6,0,0,17709,"CI 1,610 s at 4178b3e; no first stage before a lockup latch, M4 without reserve: whole sign-off with --record: SIGNOFF PASS, 29 checks, 165.4 mW, IR 1.32%; own checks pass, the model check within 4.3 ps with the functional inputs left out in shift; ck_core 307.0 / 61.4 ps, lane trees 98.0 to 112.4 ps; Gray buses 48.4 / 144.8 ps at SS; 22,703 cells added, 8 hold buffers on lane captures (record 063)"
+064,2026-12-25,deca093,release,80.3,0,9.6,0,0,17709,"release run of the lane regions: make signoff with --release in a fresh clone of deca093 with an empty HOME, 1 h 43 min, 12.5 GB: SIGNOFF PASS, 29 checks, run 063's figures to the last digit, with the project's own rows in signoff/pending; every own check passes; early runs show the asynchronous functional inputs of shift, not the D-pin exception, take the shift audit to about 20 minutes (record 064)"
+065,2026-12-25,deca093 and uncommitted changes,slack,81.9,,1.7,0,,,"global placement keeps none of its repair cells, and every hold repair mends only missed ends: 18,768 cells added, but hold at FF +1.7 ps in func and +2.2 ps in shift at sign-off, so the hold repair keeps its slack in hand; the 8 lane capture hold buffers of run 063 come from the repair's padding of ends with 82 to 87 ps of hold (record 065)"
+066,2026-12-25,7ba6c1f and 8cc98c3,slack,63.8,,4.5,0,,,"lane capture nets dont_touch from pin to register in the hold repair on the global routes: no lane capture hold buffer; func hold at FF +4.5 ps on write-data inputs, so the hold ECO also judges func, 48 pins at FF; 20,189 cells added (record 066)"
+067,2026-12-25,0782124,signoff,63.8,0,10.0,0,0,17552,"whole sign-off of the layout with the func hold ECO with --record: SIGNOFF PASS, 29 checks, 164.8 mW, wire 1,276,380 um; 20,189 cells added, none on lane captures (record 067)"
