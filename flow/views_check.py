@@ -8,6 +8,7 @@ from collections import Counter
 from pathlib import Path
 
 MESSAGE = re.compile(r"\b(error|warning)\b", re.IGNORECASE)
+JOBSERVER_NOTICE = re.compile(r"make(\[\d+\])?: warning: -j1 forced in submake: resetting jobserver mode\.")
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "M9"
 
@@ -173,6 +174,10 @@ def judge_log(path, kit_dir):
             continue
         current = None
         if not MESSAGE.search(line):
+            continue
+        # make's own notice that the stock flow, run with -j 1 (flow/flow.mk), leaves the parallel
+        # make's job slots; it comes from make around the session, not from the timer
+        if JOBSERVER_NOTICE.fullmatch(line.strip()):
             continue
         if kit_dir and kit_dir in line and "warning" in line.lower():
             kit += 1
