@@ -695,3 +695,6 @@ Its RTL is release 1.1's, with the patch folded in and one assertion added at th
      - The placement's own repair made 9,311 of the 22,703 cells that the layout added (record 063); without it the layout adds 20,189 (record 066).
    * - The nets from each lane pin to its capture register are kept out of the hold repair on the global routes, and the hold ECO on the routed layout judges the registers that input ports reach in ``func`` as well as in ``shift``.
      - The hold repair put buffers on lane capture inputs that had over 80 ps of hold (record 065), and the controller write-data inputs ended 4 to 6 ps short of the flow's 10 ps hold margin at FF in ``func`` (record 066).
+
+Release 1.2 is commit a3b4d14, signed off with the release bars from a clean checkout in run 069, on the layout whose recorded sign-off is run 067.
+An earlier layout of the same floorplan, which kept the placement's own repair cells, passed the release bars at commit deca093 (run 064) and is superseded.

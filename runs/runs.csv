@@ -65,3 +65,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 065,2026-12-25,deca093 and uncommitted changes,slack,81.9,,1.7,0,,,"global placement keeps none of its repair cells, and every hold repair mends only missed ends: 18,768 cells added, but hold at FF +1.7 ps in func and +2.2 ps in shift at sign-off, so the hold repair keeps its slack in hand; the 8 lane capture hold buffers of run 063 come from the repair's padding of ends with 82 to 87 ps of hold (record 065)"
 066,2026-12-25,7ba6c1f and 8cc98c3,slack,63.8,,4.5,0,,,"lane capture nets dont_touch from pin to register in the hold repair on the global routes: no lane capture hold buffer; func hold at FF +4.5 ps on write-data inputs, so the hold ECO also judges func, 48 pins at FF; 20,189 cells added (record 066)"
 067,2026-12-25,0782124,signoff,63.8,0,10.0,0,0,17552,"whole sign-off of the layout with the func hold ECO with --record: SIGNOFF PASS, 29 checks, 164.8 mW, wire 1,276,380 um; 20,189 cells added, none on lane captures (record 067)"
+068,2026-12-25,3bae189,release,,,,0,0,,"release attempt: make signoff with --release in a fresh clone of 3bae189; the layout rebuilt as in run 067, but the views check failed on make's notice that the stock flow, run with -j 1, resets the job slots, so the run was stopped and the check passes that one notice since a3b4d14 (record 068)"
+069,2026-12-25,a3b4d14,release,63.8,0,10.0,0,0,17552,"release run of 1.2: make signoff with --release in a fresh clone of a3b4d14 with an empty HOME, 1 h 33 min, 13.9 GB: SIGNOFF PASS, 29 checks, run 067's figures to the last digit, views rebuilt and read back; every own check passes (record 069)"

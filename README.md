@@ -3,91 +3,94 @@
 Balsamroot-TRN is the read-alignment and training engine of one DDR5-8400 RDIMM channel of a server SoC.
 It captures twenty 32-bit PHY lanes on their own divided read strobes, aligns them per 40-bit subchannel and returns 640 bits per 952 ps core cycle to the memory controller.
 For training it drives per-DQ LFSR patterns into the write path, counts errors per DQ bit at each write-delay step in ten 256x128 error maps, reduces each delay sweep to pass-window edges in five 64x256 edge tables, and steps delay, Vref and DFE while issuing the reads, writes and refreshes that training needs.
-It is one flat block on ASAP7 at 1.05 GHz, with about 109,000 placed cells besides taps and fill, and 15 SRAM macros.
+It is one flat block on ASAP7 at 1.05 GHz, with about 107,000 placed cells besides taps and fill, and 15 SRAM macros.
 
 ![Placement of the routed layout: cells by unit, the 15 macros, the 20 lane regions of the south band and the pin groups](doc/layout_placement.png)
 
-The picture shows the placement of the release 1.2 layout (run 063), drawn from its routed DEF by `flow/layout_pictures.py` (`make pictures`).
+The picture shows the placement of the release 1.2 layout (run 067), drawn from its routed DEF by `flow/layout_pictures.py` (`make pictures`).
 
-**Release 1.2 is in progress: the layout of commit a7888fb passed the whole sign-off with the record written (run 063), and the release run from a clean checkout has not been made.** Release 1.2 lays out release 1.1's function again, in the same outline and with the same pins, on a floorplan that keeps each lane against the PHY edge: each lane's receiver, write-path output registers and pattern LFSRs lie in a region of the south band above its own pins, each lane tree is built by script two cells behind its mux, and the cells that the layout adds were taken at their causes (Specification, sections Floorplan, Clock structure and Release notes; records 059 to 063).
-Two targets of the release are still missed and stand in `signoff/pending`: the layout adds 22,703 cells against the 16,000 asked, and 8 hold buffers sit on lane capture inputs.
+**Release 1.2 is commit a3b4d14, signed off with the release bars from a clean checkout in run 069.** Release 1.2 lays out release 1.1's function again, in the same outline and with the same pins, on a floorplan that keeps each lane against the PHY edge: each lane's receiver, write-path output registers and pattern LFSRs lie in a region of the south band above its own pins, each lane tree is built by script two cells behind its mux, and the cells that the layout adds were taken at their causes (Specification, sections Floorplan, Clock structure and Release notes; records 059 to 069).
+One target of the release is still missed and stands in `signoff/pending`: the layout adds 20,189 cells against the 16,000 asked.
+An earlier layout of the same floorplan (run 063, which still kept the placement's own repair cells and had 8 hold buffers on lane captures) passed the release bars at commit deca093 (run 064) and is superseded.
 
-Release 1.1 is commit 294814d (run 058) and release 1.0 is commit ac39aa8 (run 046); each is rebuilt and signed off with `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of its commit.
+Release 1.1 is commit 294814d (run 058) and release 1.0 is commit ac39aa8 (run 046); each release, 1.2 too, is rebuilt and signed off with `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of its commit.
 Release 1.1 fixed four faults that a design review of the two-word pop found after release 1.0 (Design review, section Review of the two-word pop), as a functional ECO; its RTL and testbench changes are now folded into `rtl/` and `tb/`.
 
 ## Targets and results
 
-Figures from the recorded run 063 on the layout of commit a7888fb (whole sign-off run at SS 0.63 V 100 C, TT and FF with extracted parasitics), unless the row names another source.
+Figures from the recorded run 067 on the layout of commit 8cc98c3 (whole sign-off run at SS 0.63 V 100 C, TT and FF with extracted parasitics), which the release run 069 rebuilt from a clean checkout of commit a3b4d14 and compared, unless the row names another source.
 Records of each run are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ck_core period at SS, func | 952 ps | setup slack +80.3 ps | 063 sign-off |
-| hold, func | 0 ps at SS and FF | +44.1 ps at SS, +13.1 ps at FF | 063 sign-off |
-| hold, shift | 0 ps | +28.6 ps at SS, +9.6 ps at FF | 063 sign-off |
-| ck_core tree at SS | skew 80 ps, insertion 350 ps | skew 61.4 ps, insertion 307.0 ps | 063, `make clock_report` |
-| rck0 to rck19 trees at SS | skew 80 ps, insertion 350 ps; 145 ps so that a capture needs no delay cell | skew 9.2 to 23.7 ps, insertion 98.0 to 112.4 ps | 063, `make clock_report` |
-| lane regions | every lane receiver register in its lane's region, write-path output registers in the band | 6,360 of 6,360 and 642 of 642 | 063, `make lane_places` and the floorplan check |
-| hold buffers at lane captures, func | none | 8 (on the global routes); **missed** | 063, `make cell_classes` |
-| Gray buses at SS and FF | spread 150 ps, end to end 600 ps | worst 48.4 ps spread (49.6 ps with the clock arrivals) and 144.8 ps end to end at SS and 19.7 ps (28.5 ps) and 68.3 ps at FF | 063, `make views` |
-| cells added by the layout | at most 16,000 | 22,703; **missed** | 063, `make cell_classes` |
-| cell area | below release 1.1's 18,090.6 um2 (goal 17,700) | 17,709 um2 | 063 sign-off |
-| power on the workload | below release 1.1's 170.0 mW (goal 168) | 165.4 mW, about 99 mW of it the SRAM figures that the limits give | 063 sign-off |
-| read throughput | 640 bits per core cycle | 640 | 063, bench run workload |
+| ck_core period at SS, func | 952 ps | setup slack +63.8 ps | 067 sign-off |
+| hold, func | 0 ps at SS and FF | +30.2 ps at SS, +10.0 ps at FF | 067 sign-off |
+| hold, shift | 0 ps | +27.1 ps at SS, +10.0 ps at FF | 067 sign-off |
+| ck_core tree at SS | skew 80 ps, insertion 350 ps | skew 75.4 ps, insertion 321.5 ps | 067, `make clock_report` |
+| rck0 to rck19 trees at SS | skew 80 ps, insertion 350 ps; 145 ps so that a capture needs no delay cell | skew 8.7 to 21.6 ps, insertion 98.9 to 111.6 ps | 067, `make clock_report` |
+| lane regions | every lane receiver register in its lane's region, write-path output registers in the band | 6,360 of 6,360 and 642 of 642 | 067, `make lane_places` and the floorplan check |
+| hold buffers at lane captures, func | none | none | 067, `make cell_classes` |
+| Gray buses at SS and FF | spread 150 ps, end to end 600 ps | worst 90.0 ps spread (98.1 ps with the clock arrivals) and 183.2 ps end to end at SS and 37.8 ps (42.5 ps) and 84.1 ps at FF | 067, `make views` |
+| cells added by the layout | at most 16,000 | 20,189; **missed** | 067, `make cell_classes` |
+| cell area | below release 1.1's 18,090.6 um2 (goal 17,900) | 17,552 um2 | 067 sign-off |
+| power on the workload | below release 1.1's 170.0 mW (goal 168) | 164.8 mW, about 99 mW of it the SRAM figures that the limits give | 067 sign-off |
+| read throughput | 640 bits per core cycle | 640 | 067, bench run workload |
 | read return | seven stages beyond the offset | every beat in its window | every bench run |
 | review faults P1 to P4 | no overrun, flush or lap alarm inside the tolerance, every rewrite before a pop declared, drains declare only real overruns | 120 of 120 runs of the review cases at depths 4 to 10 on release 1.1's RTL | 056, `make readpath_review` |
 | elastic buffer depths | even, 4 to 10 | 4, 6, 8 and 10 pass the read-path regression with drifting phases; 6 built | 048, `make readpath` |
-| static IR drop per rail | 3% | 1.32% (VDD and VSS fed on M9) | 063 sign-off |
-| SLVT share | 35% of cells | 7.1% | 063, `make layout_figures` |
-| outline and pins | frozen: die at most 68,200 um2; every pin's place, layer and order as release 1.1 | 614.52 x 110.97 um; the LEF byte for byte release 1.1's | 063 sign-off, `views/` |
-| instances | about 50,000 (estimate) | 86,505 synthesized, sign-off's count; 109,208 placed | 063, `make layout_figures` |
-| signal layers | M1 to M7, power on M8 and M9 | met (routing check) | 063 sign-off |
-| DRC, LVS | kit deck, no error | 0 router violations; DRC and LVS pass | 063 sign-off |
-| coverage | 90% of lines and branches | 99.1% of lines, 97.3% of branches | 063 sign-off |
-| mutants | | 29 of 30 and 19 of 20 caught | 063 sign-off |
-| scan shift, 16 chains | every chain shifts, reset synchronizers left out | 24,239 flops and 35 lockup latches, 0 mismatches; `scan_en` asserted at 1 at every shift edge | 063, `make scan_shift` |
-| Liberty views against the layout | | func and shift within 5 ps at SS and FF, worst 4.3 ps (hold of `scan_in[4]`, shift at FF); lane inputs 1.3 ps at most | 063, `make model_check` |
+| static IR drop per rail | 3% | 1.17% (VDD and VSS fed on M9) | 067 sign-off |
+| SLVT share | 35% of cells | 7.7% | 067, `make layout_figures` |
+| outline and pins | frozen: die at most 68,200 um2; every pin's place, layer and order as release 1.1 | 614.52 x 110.97 um; the LEF byte for byte release 1.1's | 067 sign-off, `views/` |
+| instances | about 50,000 (estimate) | 86,505 synthesized, sign-off's count; 106,694 placed | 067, `make layout_figures` |
+| signal layers | M1 to M7, power on M8 and M9 | met (routing check) | 067 sign-off |
+| DRC, LVS | kit deck, no error | 0 router violations; DRC and LVS pass | 067 sign-off |
+| coverage | 90% of lines and branches | 99.1% of lines, 97.3% of branches | 067 sign-off |
+| mutants | | 29 of 30 and 19 of 20 caught | 067 sign-off |
+| scan shift, 16 chains | every chain shifts, reset synchronizers left out | 24,239 flops and 35 lockup latches, 0 mismatches; `scan_en` asserted at 1 at every shift edge | 067, `make scan_shift` |
+| Liberty views against the layout | | func and shift within 5 ps at SS and FF, worst 3.2 ps (setup of `scan_in[13]`, shift); lane inputs 1.3 ps at most | 067, `make model_check` |
 
 Power and IR drop rest on the SRAMs' stated powers and typical-only timing views, so they are estimates.
 The Gray-bus report and the hand-off views are taken from OpenROAD's extraction of the final DEF, the extraction that sign-off times, and the Gray-bus spread is also given with the clock arrivals of each bit's registers.
 The clock report reads late arrivals with the constraints' 5% late derate.
 
-Release 1.2 against release 1.1:
+Release 1.2 against release 1.1, with the cells added by class from `make cell_classes` (release 1.1's classes from its layout's twin, run 044, record 040):
 
-| figure | release 1.1 (run 057) | release 1.2 (run 063) |
+| figure | release 1.1 (run 057) | release 1.2 (run 067) |
 |---|---|---|
-| cells added by the layout | 32,028 | 22,703 |
-| hold buffers, func / shift | 9,793 / 4,701 (run 044, record 040) | 5,660 / 748 |
-| slew and capacitance repair | 6,536 (run 044) | 9,678 |
-| setup repair | 2,033 (run 044) | 3,562 |
-| port buffers | 2,826 | 2,825 |
-| designed reset and scan_en trees | none | 677 |
-| cell area | 18,090.6 um2 | 17,709 um2 |
-| power | 170.0 mW | 165.4 mW |
-| wire length | 1,247,120 um | 1,354,100 um |
-| rck insertion at SS | 177.0 to 253.7 ps | 98.0 to 112.4 ps |
-| Gray buses, worst at SS | 130.3 ps spread, 433.8 ps end to end | 48.4 ps spread (49.6 ps with the clock arrivals) and 144.8 ps end to end |
-| setup slack at SS | +95.2 ps | +80.3 ps |
-| hold slack at FF | +11.1 ps | +9.6 ps |
+| cells added by the layout | 32,028 | 20,189 |
+| hold buffers, func / shift and hold ECO | 9,793 / 4,701 (run 044) | 5,754 / 743 |
+| slew and capacitance repair | 6,536 (run 044) | 2,312 |
+| setup repair | 2,033 (run 044) | 7,019 |
+| port buffers | 2,826 | 2,829 |
+| clock trees | 1,833 (run 044) | 1,585 |
+| designed reset and scan_en trees | none | 683 |
+| hold buffers at lane captures | 861 (run 044) | none |
+| cell area | 18,090.6 um2 | 17,552 um2 |
+| power | 170.0 mW | 164.8 mW |
+| wire length | 1,247,120 um | 1,276,380 um |
+| rck insertion at SS | 177.0 to 253.7 ps | 98.9 to 111.6 ps |
+| Gray buses, worst at SS | 130.3 ps spread, 433.8 ps end to end | 90.0 ps spread (98.1 ps with the clock arrivals) and 183.2 ps end to end |
+| setup slack at SS | +95.2 ps | +63.8 ps |
+| hold slack at FF | +11.1 ps | +10.0 ps |
 
 ## Closed and open
 
-Run 063, the whole sign-off run of the layout of commit a7888fb with `--record` and `-j 10`, gave `SIGNOFF PASS balsamroot: 29 passed` in 57 minutes and wrote `runs/signoff.csv`; every own check passed on that layout (clock report, Gray buses at SS and FF, scan shift through 16 chains, four-state check, layout figures, lane places, floorplan check, model check in func and shift at SS and FF).
-The release run from a clean checkout with `--release` has not been made for release 1.2, so release 1.2 is not released.
-`signoff/pending` holds two rows of the project's own targets: the cells that the layout adds and the hold buffers at lane captures.
+Run 069, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit a3b4d14 with an empty HOME, rebuilt the layout from synthesis and gave `SIGNOFF PASS balsamroot` with the release bars, the figures of the recorded run 067 and the committed views; every own check passed on that layout (clock report, Gray buses at SS and FF, scan shift through 16 chains, four-state check, layout figures, lane places, model check in func and shift at SS and FF).
+Release 1.2 is signed off.
+Run 068, the same at commit 3bae189, was stopped after the views check failed on make's notice that the stock flow, run with `-j 1`, leaves the job slots; the check now passes that one notice (commit a3b4d14).
+`signoff/pending` holds one row of the project's own targets, the cells that the layout adds; sign-off's release bars judge sign-off's own checks and pass with it (runs 064 and 069).
 Sign-off's own notes on what it left out: DRC on a sample of windows, LVS by metal tracing without device extraction, equivalence and gate simulation in func only, and the SRAMs as black boxes with typical-only timing.
 
-Closed in release 1.2 so far: the floorplan and clocking plan in the specification with its independent review (Design review, section Review of the release 1.2 floorplan, rows G1 to G10); the lane regions, held by the floorplan check in CI (`make floorplan_region_case` shows it failing); the designed lane trees, reset trees and `scan_en` tree; hold exceptions at the scan flops' unsampled D and SI pins with the assertions they rest on (`make scan_shift_enable_case` and `make func_scan_enable_case` show them failing); the Gray-bus report with clock skew (`make gray_bus_skew_case`); the views of the new layout, read back; the whole sign-off run with the record written.
+Closed in release 1.2: the floorplan and clocking plan in the specification with its independent review (Design review, section Review of the release 1.2 floorplan, rows G1 to G10); the lane regions, held by the floorplan check in CI (`make floorplan_region_case` shows it failing); the designed lane trees, reset trees and `scan_en` tree; no hold buffer at a lane capture, with the lane capture inputs kept out of the hold repair on the global routes; hold exceptions at the scan flops' unsampled D and SI pins with the assertions they rest on (`make scan_shift_enable_case` and `make func_scan_enable_case` show them failing); global placement without its own repair cells; the hold ECO judging func as well as shift; the Gray-bus report with clock skew (`make gray_bus_skew_case`); the views of the new layout, read back, and a fresh timer session with each hand-off SDC against sign-off (record 067); the recorded sign-off run and the release run.
 Closed since release 1.0 and kept: the RTL and its twelve-run testbench at full size with coverage and mutants in sign-off; the read path at every accepted depth and the review cases P1 to P4 and F1 to F9; the Murphi model checks of the sequencer; equivalence and gate simulation in sign-off; the four-state reset check; in CI, the function checks, the equivalence proof of the placed netlist, the early sign-off and the floorplan check.
 The block is one flat level, so there is no hierarchy to time flat.
 The specification's limits are used as locked; the test ports and the shift mode, for which it gives no budget, get their own in the configuration.
 
 Open and known weaknesses:
 
-- The layout adds 22,703 cells to the 86,505 synthesized, against a target of 16,000 (release 1.1: 32,028). Most of the rest is the slew repair of timing-driven placement (9,311, of which the packet port's 1,280-bit readout and the macros' outputs take most), setup repair (3,562), hold at the SRAM inputs (3,274, whose clocks the 80 ps skew of the core tree lets advance only about 15 ps against the 50 ps of hold that the SRAM views ask), port buffers at every port, which sign-off asks (2,825), and hold at the controller write-data inputs (2,039). Three layouts of the same flow added 20,969, 21,982 and 22,703 cells (records 060, 062 and 063). `signoff/pending` holds the miss.
-- Eight hold buffers sit on lane capture inputs (lanes 5, 8, 11, 13 and 14), added by the hold repair on the global routes, although sign-off's timing reads about 87 ps of hold there without them at FF; the cause is not traced, and `signoff/pending` holds the miss.
-- Setup at SS has +80.3 ps against release 1.1's +95.2 ps; the worst path is the packet port's readout across the strip, from a read buffer register to the packet output register. Hold at FF has +9.6 ps against 11.1 ps, on a scan hop between alignment FIFO entries of lane 9 in shift, set by the flow's 10 ps hold margin; in func it is +13.1 ps at a controller write-data input. The wire length grew from 1,247,120 um to 1,354,100 um, since each lane's data now crosses from the band to the channels.
-- CI took 1,610 s at commit 4178b3e, over its 20-minute aim: the early sign-off's audit of the shift constraints, which now hold a hold exception to every scan flop's D pin and bound the functional inputs as asynchronous, took about 18 minutes of it (the func audit about 7).
+- The layout adds 20,189 cells to the 86,505 synthesized, against a target of 16,000 (release 1.1: 32,028; run 063: 22,703). The rest is mostly the setup repair after the trees (7,019, the packet port's 1,280-bit readout first), hold at the SRAM inputs and the controller write-data inputs (5,754 in func; the SRAMs ask 50 ps of hold, and the 80 ps skew of the core tree lets their clocks advance only about 15 ps), port buffers at every port, which sign-off asks (2,829), and the slew repair after placement (2,312). A hold repair of only the ends that miss its margin saves about 1,400 more cells but left +1.7 ps of hold at FF (record 065), so it was not kept. `signoff/pending` holds the miss.
+- Setup at SS has +63.8 ps against release 1.1's +95.2 ps (run 063: +80.3 ps); the worst path is the packet port's readout, from a slice select register to the packet output register, which the setup repair after the trees now buffers on placed wires. Hold at FF has +10.0 ps in both modes against 11.1 ps, set by the flow's 10 ps hold margin, which the hold ECO now holds in func too. The ck_core skew is 75.4 ps of the 80 ps allowed, and the worst Gray bus 90.0 ps of spread at SS (run 063: 61.4 and 48.4 ps); neither rise was traced.
+- CI took 1,431 s in a fresh clone of commit a284784 beside a sign-off run, over its 20-minute aim. The early sign-off's audit of the shift constraints takes about 20 minutes on its own, from the 1,371 functional inputs that shift bounds as asynchronous (record 064); the function checks now run beside the flow.
 - The SRAM clock pins and the controller input registers are moved against the mean arrival of all core registers, not against the registers that drive the SRAMs, so the SRAM clocks' advance varies from layout to layout (7 to 16 ps before the comparator's registers, records 060 and 061).
 - The func assertion on `scan_en` samples it at ck_core edges only, and both assertions check only the benches' own stimulus; the rule on the tester and the SoC is in Interface.
 - Mutant 7 still survives: a lane entry gate with its clock inverted writes the entry half a cycle early, which no zero-delay test at the ports can see; at the stated 45% duty cycle its enable settles only 8.5 ps before the falling edge. The count discard mutant is set aside by the mutant check, and `make discard_proof` proves that it changes no output (outside CI). The check that catches survivor 16 depends on where lane 15's pointers stand when its burst starts.
@@ -100,7 +103,7 @@ Open and known weaknesses:
 **RTL freeze** is declared at commit cfbf6dd: 74,938 cells synthesized at `ELASTIC_DEPTH` = 6, 33,785 um2 of cells and macros, from which the outline followed at 52% utilization (core 610.20 x 106.65 um, die 614.52 x 110.97 um).
 The floorplan takes that outline as given, and the locked limits hold it by a goal on die_area_um2.
 Two RTL changes followed the freeze before release 1.0, each for a failing case: the packet port starts both links afresh whenever `ctl_ready` falls, for design review S5 (commit 1f3f754, 74,614 cells); and the core pops two words of a lane in one cycle after its phase drifts through its sampling point, with the overrun check three cycles after a pop made only for words that waited (commit 07fa7c1, 82,170 cells, run 039).
-`rtl/` and `tb/` now hold release 1.1's function, with `eco/rtl.patch` and `eco/tb.patch` folded in, and the testbench is locked. Release 1.0 is rebuilt from commit ac39aa8 and release 1.1 from commit 294814d, each by `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of that commit.
+`rtl/` and `tb/` now hold release 1.1's function, with `eco/rtl.patch` and `eco/tb.patch` folded in, and the testbench is locked. Release 1.0 is rebuilt from commit ac39aa8, release 1.1 from commit 294814d and release 1.2 from commit a3b4d14, each by `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of that commit.
 `ELASTIC_DEPTH` stays 6, the plan's value.
 The specification's release notes list every change since the freeze.
 
@@ -128,7 +131,7 @@ The tools that run each step are listed in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run` on every landing: lock, design, bench, mutants and coverage; synthesis through placement; the floorplan check; the equivalence proof of the placed netlist; the early sign-off on the placed DEF (1,610 s in a fresh clone with an empty HOME at commit 4178b3e, record 063) |
+| `make ci` | the test command, run by `.ci/run` on every landing: lock, design, bench, mutants and coverage; synthesis through placement; the floorplan check; the equivalence proof of the placed netlist; the early sign-off on the placed DEF; the function checks run beside the flow (1,431 s in a fresh clone with an empty HOME at commit a284784, beside a sign-off run, record 067) |
 | `make -f tb/bench.mk bench` | the twelve testbench runs in Verilator (`make -f tools/sim.mk sim` in the four-state simulator) |
 | `make model` | the Murphi model checks of the sequencer (outside CI) |
 | `make model-test model-cases` | the reference model's tests and the testbench cases it generates |
