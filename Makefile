@@ -21,7 +21,7 @@ include flow/cell_classes.mk
 include flow/pictures.mk
 include flow/lane_places.mk
 
-.PHONY: all ci ci-function ci-early ci-floorplan floorplan_case floorplan_region_case signoff routed_checks lock depth_trial
+.PHONY: all ci ci-function ci-early ci-floorplan floorplan_case floorplan_region_case sequencer_reset_case signoff routed_checks lock depth_trial
 
 all: place
 
@@ -33,7 +33,7 @@ lock:
 # beside each other, each target's output printed whole when it ends
 .PHONY: ci-equiv
 ci:
-	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function ci-floorplan ci-equiv ci-early
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function sequencer-reset ci-floorplan ci-equiv ci-early
 
 # the proof reads the placed database, which the phony place target builds
 ci-equiv: place
@@ -62,6 +62,12 @@ floorplan_region_case: place
 	cat build/cases/floorplan_lane_register_out.log
 	grep -q "1 lane cells outside their lane's region, such as g_lane\[7\]" build/cases/floorplan_lane_register_out.log
 
+# the sequencer-level reset bench must fail on release 1.2's sequencer, which used the PHY reset unregistered
+sequencer_reset_case:
+	mkdir -p build/cases
+	git show a3b4d14:rtl/sequencer.sv > build/cases/sequencer_release_1_2.sv
+	! $(MAKE) --no-print-directory sequencer-reset BENCH_DIR=build/cases/tb SEQUENCER_RTL=build/cases/sequencer_release_1_2.sv
+
 ci-early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/$(FLOW_TOP)_placed.def --out build/ci/early
 
@@ -75,6 +81,7 @@ signoff: final
 	$(MAKE) --no-print-directory -j 4 views || status=1; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k routed_checks || status=1; \
+	$(MAKE) --no-print-directory sequencer-reset || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a sign-off run or an own check failed"; fi; \
 	exit $$status
 
