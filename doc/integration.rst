@@ -151,7 +151,7 @@ At depth 6 the controller must keep the following rules, which the testbench als
 - Within one unbroken full-rate read stream it holds ``ctl_rd_ready`` low for at most D - 4 = 2 cycles in total, and each cycle in which no lane of a subchannel receives a word gives one cycle back.
 - It abandons any packet that is unfinished in either direction when ``ctl_ready`` falls, and starts with a request header once ``ctl_ready`` rises again. A request whose last word went out in the cycle before ``ctl_ready`` fell has no effect.
 - It sends again any delay write that it sent within four cycles before it asserted ``rst_core_n``.
-- While a training command is presented it holds ``ctl_cmd_ready`` low for no longer than the refresh deadline allows, which is 1,261 cycles with two ranks and 755 with four at the reset values (Sequencer, section Refresh).
+- While a training command is presented it holds ``ctl_cmd_ready`` low for no longer than the refresh deadline allows, which is 1,260 cycles with two ranks and 755 with four at the reset values (Sequencer, section Refresh).
 
 The exact rules and the tolerance at each depth are given in Interface, sections Read return, Packets and Resets.
 A ready stall beyond the tolerance is not lost silently, but costs a flush of the subchannel, with the lane's ``LANE_OVERFLOW`` and the subchannel's ``FLUSH`` status bits set.

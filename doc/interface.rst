@@ -110,12 +110,14 @@ Arrival and slip
   Waits are counted up to 15 cycles, so after a longer stall the values read lower than the spread.
   It is kept through drains and cleared only by ``rst_core_n``.
   A word's offset is taken when it enters the alignment FIFO.
-  Writing these values to ``LANE_OFFSET`` (added to the offsets in force) makes every lane of the subchannel eligible in the same cycle.
+  Values recorded in a stream in which ``ctl_rd_ready`` stayed high, written to ``LANE_OFFSET`` (added to the offsets in force), make every lane of the subchannel eligible in the same cycle.
+  Training uses only such values, because after a ready-low cycle in the stream a lane with a larger offset can read as late and set ``LANE_SLIP``.
   A release in which lane *i* became eligible more than one cycle after the earliest lane of its subchannel sets ``LANE_SLIP[i]``.
 
 Latency
   With ``ctl_rd_ready`` high and the lane phases steady, a beat appears on ``ctl_rd_data`` at a ck_core edge later than 6T and no later than 7T + 650 ps after the rck edge that launched, at the pins, the word of the lane that became eligible last, plus that lane's offset in cycles.
-  Every lane's word appears no earlier than 6T plus its own offset after its launch.
+  With steady phases every lane's word appears no earlier than 6T plus its own offset after its launch.
+  A lane whose phase moves earlier can show it sooner by the phase that it moved in the two rck cycles after the launch.
   The one-cycle window comes from the free-running phase between rck *i* and ck_core.
   Within an unbroken stream the release never moves earlier.
   After the lane that became eligible last drifts earlier across a ck_core edge, each later beat of the stream appears one cycle later in that lane's window, and the upper bound grows by the phase that the lane has moved earlier since the stream's last gap.
@@ -211,7 +213,8 @@ The comparator holds a second set of 80 LFSRs with the same rule, which advance 
 Error counting
 --------------
 
-During the read phase of a delay step, each read beat transferred on the ``ctl_rd`` link is compared per DQ with the expected pattern.
+Each read beat of a delay step that is transferred on the ``ctl_rd`` link is compared per DQ with the expected pattern.
+The pattern is reloaded only at the start of the step and runs on from block to block, so read beat *k* is compared with the pattern of write beat *k* for every ``beats`` value from 1 to 65535.
 DQ *n*'s counter adds the number of its eight bits that differ, and saturates at 65535.
 At the end of the step every counter is written to its error map at the address of the step's delay, then cleared.
 
@@ -225,7 +228,7 @@ edge table   5     fakeram7_64x256  Vref step 0 to 63     table *t*: DQ 16 *t* +
 Edge finding
 ------------
 
-After the last delay step of a Vref step, the edge finder reads addresses ``delay_first`` to ``delay_last`` of every error map.
+After the last delay step of a Vref step, the edge finder reads every error map from address ``delay_first`` up to the first address at or above ``delay_last``, so a sweep whose first delay step lies above its last reads its one step alone.
 A delay step passes for DQ *n* when its count is at most ``THRESHOLD``.
 The pass window of DQ *n* is its longest run of consecutive passing steps, the lowest one where runs tie.
 Its left edge is the window's first step and its right edge the last.
@@ -240,11 +243,12 @@ It first writes ``MR.dfe_value`` to mode register ``MR.dfe_addr`` of the target 
 Then, for each Vref step *v* from ``vref_first`` to ``vref_last``, it writes *v* to mode register ``MR.vref_addr``, and for each delay step *x* from ``delay_first`` to ``delay_last``:
 
 1. sends one write-delay update with ``phy_dly_all`` high and ``phy_dly_value`` = *x*, then waits ``settle`` cycles;
-2. reloads the LFSRs and issues ``beats`` write commands to consecutive columns from ``TRAIN_ADDR``;
-3. issues ``beats`` read commands to the same columns in the same order;
+2. reloads the LFSRs;
+3. issues the step's ``beats`` write and read commands in blocks of at most 2048 beats, each block's writes followed by its reads of the same columns in the same order;
 4. waits until ``beats`` read beats of each subchannel have been compared, at most ``TIMEOUT`` cycles after the last read command was accepted;
 5. writes the counters to the error maps at address *x*.
 
+Block *n* holds beats 2048 *n* to the lesser of 2048 *n* + 2047 and ``beats`` − 1, and beat *k* goes to column ``TRAIN_ADDR.column`` + *k* modulo 2048, so a block covers each column at most once and every column is read back before it is written again.
 After the last delay step of a Vref step the edge finder writes the edge tables at address *v*.
 After the last Vref step the sequencer enters DONE with error code 0.
 DONE hands the maps and tables to packets.
@@ -267,6 +271,8 @@ code  name      cause
 4     timeout   a step's reads did not return within ``TIMEOUT`` cycles
 ===== ========= ================================================================
 
+``STATUS.error`` keeps the code until the next start or next.
+
 Commands to the controller
 --------------------------
 
@@ -284,7 +290,7 @@ bits        field
 =========== ==================================================================
 
 Fields that an opcode does not use are zero.
-Each write or read command moves one beat of each subchannel, and the column of successive commands of a step counts up from ``TRAIN_ADDR.column``, wrapping within the row.
+Each write or read command moves one beat of each subchannel, at the column that section Sweep gives for its beat.
 The sequencer issues commands in program order, each held on ``ctl_cmd_data`` until accepted.
 From a sweep's start until it returns to IDLE, the sequencer owns refresh of every rank in ``REFRESH.rank_mask``:
 
@@ -333,6 +339,7 @@ At reset, SWEEP covers Vref steps 0 to 63 and delay steps 0 to 255 on rank 0 wit
 MR addresses mode register 10 for Vref and 0x70 for the DFE tap, with value 0 and step 1.
 REFRESH holds trefi 4096, trfc 310, tmrd 16 and both ranks.
 Every register returns to its reset value on ``rst_core_n``.
+The maps and tables are not reset, and an entry that a sweep is storing when ``rst_core_n`` asserts can take any value.
 ``rst_phy_n`` changes no register.
 LANE_LAP follows the lane-side alarm, which either reset clears.
 Register writes to SWEEP, MR, PATTERN, DQ_SELECT*, DQ_INVERT*, THRESHOLD, REFRESH and TRAIN_ADDR while the sequencer is in RUN are refused with status busy, so a sweep runs with one set of settings.
@@ -342,7 +349,7 @@ Packets
 
 Requests and responses are packets of 64-bit words on the ``ctl_pkt_in`` and ``ctl_pkt_out`` links, with ``last`` high on the final word.
 The port handles one request at a time and answers every request with exactly one response, in order.
-``ctl_pkt_in_ready`` is low while a response is pending and while ``ctl_ready`` is low.
+``ctl_pkt_in_ready`` is low while a response is pending and while ``ctl_ready`` is low, and high otherwise.
 
 Request header (first word):
 
@@ -355,7 +362,7 @@ bits        field
 31 to 0     address
 =========== =============================================================
 
-Response header: opcode and tag as received, [47:40] status, [15:0] number of data words that follow.
+Response header: opcode and tag as received, [47:40] status, [15:0] number of data words that follow, and zero elsewhere.
 
 ====== ============== ==================== ===================================== =======================================
 opcode name           request after header address                               response data
@@ -367,6 +374,7 @@ opcode name           request after header address                              
 0x20   delay write    none                 [15] all, [14:8] DQ, [7:0] value      none
 ====== ============== ==================== ===================================== =======================================
 
+Address bits outside the fields must be zero, and a delay write with [15] low must name DQ 0 to 79, or the status is address.
 A memory read returns ``count`` entries (1 to 256, 0 meaning 1) from the first step, wrapping at the memory's end.
 A delay write sends one update on the ``phy_dly`` port.
 
@@ -383,7 +391,9 @@ A request or response whose last word has not been transferred when ``ctl_ready`
 The controller may then lower ``ctl_pkt_in_valid`` without a transfer, drops the response words that it has taken, and sends a header as its first word after ``ctl_ready`` rises.
 The block likewise withdraws the response word it offers, discards the rest of the response, and takes the first word after ``ctl_ready`` rises as a header.
 A request whose last word is transferred in cycle *t* is carried out if ``ctl_ready`` is high in cycle *t* + 1, and otherwise has no effect at all.
-A register write takes effect at the end of cycle *t* + 2, and the sweep control that it causes follows in cycle *t* + 3. The pulse of a delay write on ``phy_dly`` follows in cycle *t* + 4, because the sequencer registers the port behind its choice between sweep and packet updates. ``rst_core_n`` asserted before then can still cancel a request that ``ctl_ready`` let through. The controller repeats any delay write that it sent within four cycles before it asserted ``rst_core_n``.
+A register write takes effect at the end of cycle *t* + 2, and the sweep control that it causes follows in cycle *t* + 3.
+A register read returns the value held in cycle *t* + 2.
+The pulse of a delay write on ``phy_dly`` follows in cycle *t* + 4, because the sequencer registers the port behind its choice between sweep and packet updates. ``rst_core_n`` asserted before then can still cancel a request that ``ctl_ready`` let through. The controller repeats any delay write that it sent within four cycles before it asserted ``rst_core_n``.
 A request that is carried out still loses its response if ``ctl_ready`` falls before the response's last word is transferred, so the controller reads back any setting that it needs to confirm.
 
 ====== ============ ===============================================================================

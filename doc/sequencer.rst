@@ -5,6 +5,7 @@ The sequencer runs a training sweep.
 It steps the DFE tap, the Vref and the write delay, tells the pattern generator, comparator and edge finder when to act, and queues the mode-register writes, writes, reads and refreshes that the sweep needs to the controller on the ``ctl_cmd`` link.
 From the start of a sweep until it returns to IDLE it also owns refresh of the ranks in ``REFRESH.rank_mask`` and keeps each rank's trfc and tmrd spacing.
 It is one module (``sequencer``) in the ck_core domain, reset by the synchronized ``rst_core_n``.
+The synchronized ``rst_phy_n`` asserts asynchronously to ck_core, so the sequencer samples it in one register, called the registered PHY reset below, and uses only that register's output, except that the synchronized reset itself clears the output buffer.
 Its ports are those of its instance in the top level, and every output is registered.
 The register fields and the command format are those of the Interface chapter (sections Sweep, Commands to the controller and Registers).
 
@@ -17,7 +18,7 @@ A sweep issues, in this order:
 
 1. a mode-register write of the DFE value to ``MR.dfe_addr``;
 2. for each Vref step *v* from ``vref_first``, a mode-register write of *v* (zero-extended to 8 bits) to ``MR.vref_addr``;
-3. for each delay step *x* from ``delay_first``, one delay update with ``phy_dly_all`` high and value *x*, the settle wait, ``pattern_reload``, ``beats`` writes, ``beats`` reads, the wait for the read beats, and ``counts_store``;
+3. for each delay step *x* from ``delay_first``, one delay update with ``phy_dly_all`` high and value *x*, the settle wait, ``pattern_reload``, the writes and then the reads of each block of the step (Interface, section Sweep), the wait for the read beats, and ``counts_store``;
 4. after the last delay step of a Vref step, ``edge_start`` and the wait for ``edge_done``.
 
 The delay loop ends after the step whose delay is at or above ``delay_last``, and the Vref loop after the step at or above ``vref_last``, so a first value above the last value gives a single step.
@@ -31,28 +32,29 @@ States
 ``STATUS.state`` shows IDLE, RUN or DONE.
 RUN is divided into the phases below, which are internal.
 
-====== ========= =========================================================== ==============================================
+====== ========= =========================================================== =================================================
 state  phase     action                                                      leaves when
-====== ========= =========================================================== ==============================================
+====== ========= =========================================================== =================================================
 IDLE             no refresh duty, owed counts and interval held at zero      start
 RUN    DFE       presents the DFE mode-register write                        the write is chosen
 RUN    VREF      presents the Vref mode-register write                       the write is chosen
 RUN    DELAY     sends the delay update once the output buffer is empty      the update is sent
 RUN    SETTLE    waits ``settle`` + 1 cycles                                 the count ends, with ``pattern_reload``
 RUN    RELOAD    clears the step's read and beat counts                      always
-RUN    WRITE     presents the step's writes in column order                  the last write is chosen
-RUN    READ      presents the step's reads, ``compare_enable`` high          the last read is chosen
+RUN    WRITE     presents a block's writes in column order                   the block's last write is chosen
+RUN    READ      presents the block's reads, ``compare_enable`` high         the block's last read is chosen, to WRITE or WAIT
 RUN    WAIT      counts ``beats_compared`` of both subchannels               both reach ``beats``, with ``counts_store``
 RUN    STORE     one cycle while the counts are stored                       always, to EDGE or GAP
 RUN    GAP       issues every owed refresh                                   no rank owes and no command is in flight
 RUN    EDGE      ``edge_start`` on entry, owed refreshes allowed             ``edge_done``, to GAP or DONE
 RUN    END       early end, see below                                        its wait is over, to DONE or IDLE
 DONE             refresh duty continues, maps and tables belong to packets   start, next or stop
-====== ========= =========================================================== ==============================================
+====== ========= =========================================================== =================================================
 
 The delay update waits for the MR write before it to be accepted, so the PHY never changes its delay ahead of a Vref or DFE write still held by the controller.
 ``pattern_enable`` is high in RUN, including END.
-``compare_enable`` rises when the last write of a step is chosen and falls with ``counts_store`` or at the end of END.
+READ returns to WRITE for the step's next block, and goes to WAIT after its last block.
+``compare_enable`` rises when the last write of the step's first block is chosen and falls with ``counts_store`` or at the end of END.
 
 Step timing
 -----------
@@ -122,7 +124,7 @@ It chooses none while any of the conditions below holds.
 stall                                                        reason
 ============================================================ =========================================================
 a refresh or MR write in the head, or accepted last cycle    its rank's timer does not yet show it
-``rst_phy_n`` low (synchronized)                             no command is presented during the PHY reset
+registered PHY reset set                                     no command is presented during the PHY reset
 state IDLE                                                   no duty
 ============================================================ =========================================================
 
@@ -193,17 +195,19 @@ Owed refreshes are postponed during the program phases.
 They are issued in GAP, in EDGE, during an early end and in DONE, and GAP lasts until no rank owes a refresh.
 A rank that owes four gets its refresh before any other command, in any phase.
 An accepted refresh pays one owed refresh of its rank if one is owed.
-A refresh still held when a stop ends the duty is delivered, and if a start follows before it is accepted it pays one of the new duty's refreshes.
+A refresh still held when a stop ends the duty is delivered, and if a start follows before it is accepted it pays one of the new duty's refreshes if its rank owes one when it is accepted.
 
 The deadline holds, and no rank ever owes five, when the controller holds ``ctl_cmd_ready`` low for at most *S* cycles while a command is presented and
 
-    trefi ≥ R (S + 3) + max(trfc, tmrd) + S − 3,
+    trefi > R (S + 3) + max(trfc, tmrd, 3) + S − 3,
 
 where R is the number of ranks in the mask.
-The bound follows from the worst case, in which the head holds an MR write to the training rank when the ranks become urgent.
-That write is accepted at most S cycles after the tick, and the last urgent refresh is accepted at most S + max(trfc, tmrd) + (R − 1)(S + 3) + S cycles after the tick, which must be no later than the next tick.
+The bound follows from the worst case, in which the head holds a refresh or MR write to an urgent rank when the ranks become urgent.
+That command is accepted at most S cycles after the tick.
+The first urgent refresh is accepted at most max(trfc, tmrd, 3) + S cycles after it, because the issue pipeline puts at least three cycles between a refresh or MR write and the next command (section Issue pipeline), and each further urgent refresh at most S + 3 cycles after the one before.
+The last urgent refresh is therefore accepted at most R (S + 3) + max(trfc, tmrd, 3) + S − 3 cycles after the tick, and it must be accepted before the next tick, because a refresh accepted at the edge of a tick leaves its rank owing four.
 The spare does not add to this, because it is not released while a rank is urgent.
-At the reset values (trefi 4096, trfc 310) this allows *S* up to 1261 cycles with two ranks and 755 with four.
+At the reset values (trefi 4096, trfc 310, tmrd 16) this allows *S* up to 1260 cycles with two ranks and 755 with four.
 A controller that stalls longer, or a PHY reset that withdraws refreshes, can let a tick find a rank owing four with no refresh accepted at that edge.
 The count then stays at four, and the refresh of that interval is lost.
 
@@ -217,13 +221,14 @@ When several arrive in one cycle the order of the table decides.
 ===== =========== ================================================================
 code  cause       detection
 ===== =========== ================================================================
-2     lane        synchronized ``rst_phy_n`` low in RUN, including at the start
+2     lane        registered PHY reset set in RUN, including at the start
 3     flush       ``flush_set`` of either subchannel
 1     aborted     ``CONTROL.abort``, or ``CONTROL.stop`` (which then goes to IDLE)
 4     timeout     in WAIT, the beats are short after ``TIMEOUT`` counted cycles
 ===== =========== ================================================================
 
 The timeout counts the cycles of WAIT in which the output buffer is empty, so it starts once the last read has been accepted and pauses while an urgent refresh waits for the controller.
+The step's wait takes ``TIMEOUT`` when the last read of its last block is chosen, and the wait of END when the cause is seen.
 
 In END the sequencer chooses no program command, but keeps its refresh duty.
 Commands already in the output buffer, at most two, are still delivered in order.
@@ -232,9 +237,10 @@ END finishes, with ``counts_discard`` and ``compare_enable`` low, when all of th
 
 - the output buffer is empty and no acceptance is awaiting its update;
 - an ``edge_start`` of the sweep has been answered by ``edge_done``;
-- the step has had no write or read accepted, or every read accepted in the step has been compared on both subchannels, or ``TIMEOUT`` counted cycles have passed in END (a timeout end does not wait again).
+- the step has had no write or read accepted, or a read was accepted and every read accepted in the step has been compared on both subchannels, or ``TIMEOUT`` counted cycles have passed in END (a timeout end does not wait again).
 
 The sequencer then enters DONE, or IDLE after a stop.
+A stop during END still ends in IDLE, and the first cause's code stays.
 The wait keeps a write or read of the ended sweep from being executed, and a read beat from returning, after a later sweep has reloaded its patterns or enabled its compare.
 It relies on the controller executing every accepted command and returning every read within ``TIMEOUT`` cycles, including a drain (``TIMEOUT`` must exceed ``DRAIN`` plus the channel's read latency).
 ``CONTROL.stop`` in DONE enters IDLE at once.
@@ -250,6 +256,7 @@ In RUN the packet port refuses it with status busy, and any update that still ar
 ``phy_dly_all``, ``phy_dly_bit`` and ``phy_dly_value`` are zero after ``rst_core_n`` and hold the last update between updates.
 The packet port's delay fields have no reset, so they are taken only in a cycle with ``pkt_dly_valid`` high.
 ``ctl_cmd_data`` is also zero after ``rst_core_n`` and keeps the last command after it is accepted, so no output of the sequencer is unknown after reset.
+After ``rst_phy_n`` it can show a command that the reset withdrew.
 
 Model check
 -----------
@@ -268,17 +275,18 @@ Time is abstract, so refresh ticks are only allowed while no rank owes four, and
 ``sequencer_issue.m`` is cycle-accurate, with one rule firing per ck_core cycle.
 It holds the head and spare entries, ``accepted`` with the accepted command's opcode and rank, both timers and owed counts, the interval counter and tick, and the phases, with the buffer rules, stalls and tables above and no others.
 The controller's ready, the training rank at each start, and one event per cycle (abort, stop, start, next, PHY reset assertion or release, end of settle, end of the wait, edge done, last step) are inputs.
+Its PHY reset stands for the registered PHY reset and empties the output buffer in the same cycle. The synchronized reset, which empties the buffer up to one edge earlier, is not modelled apart.
 The settle, wait and edge phases may last any number of cycles, which covers every sweep length.
 It checks the trfc and tmrd spacing from acceptance, that the owed counts equal the refreshes due when each is paid at its acceptance, that no rank owes a fifth refresh, that no command but the urgent refresh enters the head while a rank owes four, that no refresh is paid with nothing owed, that the accepted program commands of a sweep are a prefix of its program, that the buffer is empty from the second cycle of a PHY reset, that the spare is empty outside the program phases, WAIT and END, and that the sequencer never waits more than 100 cycles on itself (program phases, GAP and a held command in END).
 
 The timers are scaled down to trfc 5, tmrd 4 and trefi 16, the controller stalls at most one cycle, and a PHY reset lasts at most two cycles.
 With no aborts the deadline holds at every trefi tried down to 9, and with two aborts or PHY resets from trefi 15.
 With a two-cycle stall and no aborts it holds from trefi 12.
-The bound of section Refresh gives 11 and 14 for the cases without aborts.
+The bound of section Refresh gives 12 and 15 for the cases without aborts.
 Below trefi 11 the owed refreshes arrive about as fast as they can be issued, so GAP can last longer than 100 cycles and the progress check fails.
 These figures were found with that check removed.
 
-The models leave out ``rst_core_n``, which resets the whole block, several CONTROL bits in one write, the packet port's own decisions (busy responses, register writes refused in RUN), the contents of the delay, Vref and DFE values beyond their identity, more than two ranks, more than two beats, timeouts that expire while a read is still on its way, and the comparator's and edge finder's internal pipelines.
+The models leave out ``rst_core_n``, which resets the whole block, several CONTROL bits in one write, the packet port's own decisions (busy responses, register writes refused in RUN), the contents of the delay, Vref and DFE values beyond their identity, more than two ranks, more than two beats (so a step of more than one block), timeouts that expire while a read is still on its way, and the comparator's and edge finder's internal pipelines.
 
 Results
 ~~~~~~~

@@ -89,8 +89,11 @@ Resets
 
 The block has two active-low reset inputs, ``rst_core_n`` from the controller side and ``rst_phy_n`` from the PHY side.
 Both are asynchronous at the pins and act through one reset synchronizer (``reset_sync``) per reset and clock domain.
+Every register other than the synchronizers has a synchronous reset taken from its domain's synchronizer, because ASAP7 scan flops have no asynchronous reset.
 A synchronizer asserts its output asynchronously and releases it through two stages on its own clock.
-Every other register has a synchronous reset taken from its domain's synchronizer, because ASAP7 scan flops have no asynchronous reset.
+Its assertion can come at any point of the clock cycle, so it can reach some D pins before an edge and others after it.
+That is harmless where it clears the registers, but it would split the next state of registers that it steers without clearing them.
+Where it is used as data it is therefore sampled by a register first, and the logic takes that register's output, as the sequencer and the deskew unit do with the synchronized ``rst_phy_n``.
 The synchronizers are the only registers with an asynchronous reset, and they stay out of the scan chains.
 ``scan_mode`` holds every synchronizer released.
 Every clock keeps running through both resets.
@@ -131,6 +134,7 @@ The lane clocks run at the core frequency, so the same count holds in every doma
 The lane capture registers take the reset by the second rck edge, so no word is written after 600 ps + 2T.
 The core's own synchronizer of ``rst_phy_n`` starts the drain by the second ck_core edge, also within 600 ps + 2T, about 2.6 cycles.
 Words that were written before that become visible to the core within 2T + δ and are discarded by the drain, which runs until ``DRAIN`` quiet cycles after the reset ends, so they add nothing to the minimum length.
+The sequencer's output buffer is cleared by the same edge, and its own register of the reset, set by that edge too, ends a running sweep at the edge after it.
 
 Interface specifies 8 cycles for both resets.
 This covers the longer bound of ``rst_core_n`` with more than two cycles of margin, and one figure serves the controller and the testbench for both inputs.
@@ -474,19 +478,17 @@ South band
 The south band holds every register that a lane clock drives, so that each lane tree stays inside its lane's column, and the registers that drive the PHY.
 Each lane's share, after the scan flops are swapped in, is taken from the synthesized netlist of release 1.1:
 
-=========================================================== ========
-cells of one lane column                                    um2
-=========================================================== ========
-lane receiver (318 registers: capture, entries, pointers,   141
-synchronizers at both ends of the Gray buses, overrun check
-and lap alarm)
-32 write-path output registers                              12
-four pattern LFSRs (32 registers)                           12
-66 port buffers                                             5
-lane tree (root, three leaf buffers, the entry gates' drive) 1
-32 pattern multiplexers ahead of the output registers       4
-total                                                       175
-=========================================================== ========
+==================================================================================================================================== ========
+cells of one lane column                                                                                                             um2
+==================================================================================================================================== ========
+lane receiver (318 registers: capture, entries, pointers, synchronizers at both ends of the Gray buses, overrun check and lap alarm) 141
+32 write-path output registers                                                                                                       12
+four pattern LFSRs (32 registers)                                                                                                    12
+66 port buffers                                                                                                                      5
+lane tree (root, three leaf buffers, the entry gates' drive)                                                                         1
+32 pattern multiplexers ahead of the output registers                                                                                4
+total                                                                                                                                175
+==================================================================================================================================== ========
 
 The region's members come to 164 um2 in every lane (the placer's own figure).
 A density of 55% leaves the rest of the column to the 66 pins' access and to the tap cells, and needs 318 um2, or 10.4 um of a 30.51 um column.
@@ -698,3 +700,20 @@ Its RTL is release 1.1's, with the patch folded in and one assertion added at th
 
 Release 1.2 is commit a3b4d14, signed off with the release bars from a clean checkout in run 069, on the layout whose recorded sign-off is run 067.
 An earlier layout of the same floorplan, which kept the placement's own repair cells, passed the release bars at commit deca093 (run 064) and is superseded.
+
+Release 1.3 mends three faults of the training path in the RTL and corrects Interface and Sequencer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - change
+     - reason
+   * - A step is written and read back in blocks of at most 2048 beats, each block's writes before its reads, and the pattern runs on from block to block (Interface, section Sweep).
+     - Beat *k* goes to column ``TRAIN_ADDR.column`` + *k* modulo 2048, so in a step of more than 2048 beats the writes from beat 2048 on overwrote columns that had not been read, and a clean channel counted errors.
+   * - The edge finder reads the maps up to the first address at or above ``delay_last`` (Interface, section Edge finding).
+     - A sweep whose first delay step lay above its last read on through address 255 and round to ``delay_last``, and took its edges from map entries of an earlier sweep.
+   * - The sequencer takes the synchronized ``rst_phy_n`` through a register of its own before every use but the clear of its output buffer, so code 2 follows one edge later (section Resets).
+     - The asynchronous assertion could reach some of the sequencer's registers before an edge and others after it, so a sweep cut short by a lane reset could end with code 0, or an accepted command could be presented again.
+   * - Sequencer states the refresh deadline with the three cycles that the issue pipeline puts after a refresh or MR write, and when a refresh held across a stop and a start pays. Interface says that offsets are trained only from a stream with ``ctl_rd_ready`` high. Between them they state eleven rules that they had left open, among them the end of an early end, the packet address bits, the response header and the memories after ``rst_core_n``.
+     - At ``trefi`` equal to the former bound a rank could lose a refresh or a sweep never end, and arrival values recorded across a ready stall show a lane with a larger offset as late.
