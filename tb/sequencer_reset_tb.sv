@@ -8,12 +8,15 @@ module sequencer_reset_tb;
   localparam int SPLIT = 100;
   localparam int READ_LATENCY = 24;
   localparam int EDGE_LATENCY = 8;
+  localparam int END_CYCLES = 2000;
   localparam logic [10:0] FIRST_COLUMN = 11'd16;
 
   localparam logic [1:0] RUN = 2'd1;
   localparam logic [1:0] DONE = 2'd2;
   localparam logic [3:0] PH_WRITE = 4'd5;
   localparam logic [3:0] PH_WAIT = 4'd7;
+  localparam logic [3:0] PH_STORE = 4'd8;
+  localparam logic [3:0] PH_EDGE = 4'd10;
   localparam logic [3:0] PH_END = 4'd11;
   localparam logic [3:0] OP_WRITE = 4'd1;
   localparam logic [3:0] OP_READ = 4'd2;
@@ -182,6 +185,8 @@ module sequencer_reset_tb;
     case (phase)
       PH_WRITE: return "WRITE";
       PH_WAIT: return "WAIT";
+      PH_STORE: return "STORE";
+      PH_EDGE: return "EDGE";
       PH_END: return "END";
       default: return $sformatf("%0d", phase);
     endcase
@@ -212,7 +217,7 @@ module sequencer_reset_tb;
   task automatic wait_end_of_sweep();
     int cycles;
     cycles = 0;
-    while ((state_early == RUN) & (cycles < 2000)) begin
+    while ((state_early == RUN) & (cycles < END_CYCLES)) begin
       @(negedge ck_core);
       cycles++;
     end
@@ -331,9 +336,70 @@ module sequencer_reset_tb;
     end
   endtask
 
+  // case 3: at the last delay step of a Vref step, the fall reaches edge_start
+  // before edge E and edge_busy after it
+
+  task automatic case_three();
+    int cycles;
+    logic busy_taken;
+    logic busy_forced;
+
+    start_sweep();
+    cycles = 0;
+    while (!((state_early == RUN) & (copy_early.phase == PH_STORE)) & (cycles < 1000)) begin
+      @(negedge ck_core);
+      cycles++;
+    end
+    if (!((state_early == RUN) & (copy_early.phase == PH_STORE) & (copy_early.delay_step >= delay_last)
+          & (error_early == 4'd0) & !copy_early.edge_busy
+          & (copy_late.phase == PH_STORE) & (error_late == 4'd0) & !copy_late.edge_busy)) begin
+      fail("case 3: the sweep never stored the last delay step of its Vref step");
+      return;
+    end
+
+    #(HALF - SPLIT);
+    phy_rst_early_n = 1'b0;
+    #(SPLIT + SPLIT / 2);
+    if (!((copy_late.phase == PH_EDGE) & copy_late.edge_start & copy_late.edge_busy)) begin
+      fail("case 3: edge E did not start the edge finder in the late copy");
+    end
+    note($sformatf("case 3: at edge E the early copy took phase %s, edge_start %0d and edge_busy %0d, the late copy phase %s, edge_start %0d and edge_busy %0d",
+                   phase_name(copy_early.phase), edge_start_early, copy_early.edge_busy,
+                   phase_name(copy_late.phase), copy_late.edge_start, copy_late.edge_busy));
+    busy_taken = copy_early.edge_busy;
+    busy_forced = copy_late.edge_busy;
+    force copy_early.edge_busy = busy_forced;
+    #1;
+    note($sformatf("case 3: edge_busy of the early copy forced from %0d to %0d", busy_taken, copy_early.edge_busy));
+    if (copy_early.edge_busy != busy_forced) begin
+      fail("case 3: the force on edge_busy did not take");
+    end
+    #(SPLIT / 2 - 1);
+    phy_rst_late_n = 1'b0;
+    #(SPLIT / 2);
+    release copy_early.edge_busy;
+    @(negedge ck_core);
+    if (copy_early.edge_busy != busy_forced) begin
+      fail("case 3: edge_busy did not keep the forced value after the release");
+    end
+
+    end_phy_reset();
+    wait_end_of_sweep();
+    note($sformatf("case 3: early copy in %s, phase %s, edge_busy %0d, code %0d",
+                   state_name(state_early), phase_name(copy_early.phase), copy_early.edge_busy, error_early));
+    if (state_early == RUN) begin
+      fail($sformatf("case 3: the sweep cut short by the phy reset was still in RUN %0d cycles after the reset ended (phase %s, edge_busy %0d), expected DONE with code 2",
+                     END_CYCLES, phase_name(copy_early.phase), copy_early.edge_busy));
+    end else if ((state_early != DONE) | (error_early != ERR_LANE)) begin
+      fail($sformatf("case 3: the sweep cut short by the phy reset ended in %s with code %0d, expected DONE with code 2",
+                     state_name(state_early), error_early));
+    end
+  endtask
+
   initial begin
     case_one();
     case_two();
+    case_three();
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
