@@ -62,11 +62,13 @@ floorplan_region_case: place
 	cat build/cases/floorplan_lane_register_out.log
 	grep -q "1 lane cells outside their lane's region, such as g_lane\[7\]" build/cases/floorplan_lane_register_out.log
 
-# the sequencer-level reset bench must fail on release 1.2's sequencer, which used the PHY reset unregistered
+# the sequencer-level reset bench must fail each of its cases on release 1.2's sequencer, which used
+# the PHY reset unregistered
 sequencer_reset_case:
 	mkdir -p build/cases
 	git show a3b4d14:rtl/sequencer.sv > build/cases/sequencer_release_1_2.sv
 	! $(MAKE) --no-print-directory sequencer-reset BENCH_DIR=build/cases/tb SEQUENCER_RTL=build/cases/sequencer_release_1_2.sv
+	for case in 1 2 3; do grep -q "BENCH FAIL.*case $$case:" build/cases/tb/logs/sequencer-reset.log || exit 1; done
 
 ci-early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/$(FLOW_TOP)_placed.def --out build/ci/early
