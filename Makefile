@@ -20,6 +20,7 @@ include tests/formal/formal.mk
 include flow/cell_classes.mk
 include flow/pictures.mk
 include flow/lane_places.mk
+include tests/reset_cones/reset_cones.mk
 
 .PHONY: all ci ci-function ci-early ci-floorplan floorplan_case floorplan_region_case sequencer_reset_case signoff routed_checks lock depth_trial
 
