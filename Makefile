@@ -34,7 +34,7 @@ lock:
 # beside each other, each target's output printed whole when it ends
 .PHONY: ci-equiv
 ci:
-	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function sequencer-reset ci-floorplan ci-equiv ci-early
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-function sequencer-reset reset_cones ci-floorplan ci-equiv ci-early
 
 # the proof reads the placed database, which the phony place target builds
 ci-equiv: place
@@ -84,7 +84,7 @@ signoff: final
 	$(MAKE) --no-print-directory -j 4 views || status=1; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k routed_checks || status=1; \
-	$(MAKE) --no-print-directory sequencer-reset || status=1; \
+	$(MAKE) --no-print-directory sequencer-reset reset_cones || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a sign-off run or an own check failed"; fi; \
 	exit $$status
 
