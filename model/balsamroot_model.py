@@ -12,6 +12,7 @@ DQS_PER_SUB = 40
 ALIGN_ENTRIES = 4
 SKID_ENTRIES = 2
 COUNT_MAX = 65535
+COLUMNS = 2048
 ID_VALUE = 0x42524E54
 
 
@@ -287,6 +288,11 @@ def train_addr_value(bank_group, bank, row, column):
     return bank_group | (bank << 3) | (row << 5) | (column << 23)
 
 
+def step_blocks(beats):
+    """Beat ranges of a step, each written and then read back before the next is written."""
+    return [range(first, min(first + COLUMNS, beats)) for first in range(0, beats, COLUMNS)]
+
+
 def command_word(opcode, rank=0, bank_group=0, bank=0, row=0, column=0, mr_address=0, mr_data=0):
     return ((opcode << 60) | (rank << 56) | (bank_group << 48) | (bank << 46) | (row << 28)
             | (column << 16) | (mr_address << 8) | mr_data)
@@ -539,25 +545,28 @@ class Engine:
 
                 generator.reload()
                 comparator.start_step()
-                columns = [(address["column"] + k) % 2048 for k in range(beats)]
-                for column in columns:
-                    data = pack_bytes(generator.beat(0), generator.beat(1))
-                    if vref == vrefs[0] and delay == delays[0]:
-                        step_writes.append(data)
-                    phy.write(column, data)
-                    sweep_commands.append(command_word(
-                        CMD_WRITE, rank, address["bank_group"], address["bank"], address["row"], column))
-                    timing.command(rank)
                 ending = end_early is not None and end_early[0] == step_index
-                for column in columns:
+                for block in step_blocks(beats):
+                    columns = [(address["column"] + k) % COLUMNS for k in block]
+                    for column in columns:
+                        data = pack_bytes(generator.beat(0), generator.beat(1))
+                        if vref == vrefs[0] and delay == delays[0]:
+                            step_writes.append(data)
+                        phy.write(column, data)
+                        sweep_commands.append(command_word(
+                            CMD_WRITE, rank, address["bank_group"], address["bank"], address["row"], column))
+                        timing.command(rank)
+                    for column in columns:
+                        if ending and comparator.compared[0] >= end_early[1]:
+                            break
+                        sweep_commands.append(command_word(
+                            CMD_READ, rank, address["bank_group"], address["bank"], address["row"], column))
+                        timing.command(rank)
+                        low, high = unpack_bytes(phy.read(column))
+                        comparator.compare(0, low)
+                        comparator.compare(1, high)
                     if ending and comparator.compared[0] >= end_early[1]:
                         break
-                    sweep_commands.append(command_word(
-                        CMD_READ, rank, address["bank_group"], address["bank"], address["row"], column))
-                    timing.command(rank)
-                    low, high = unpack_bytes(phy.read(column))
-                    comparator.compare(0, low)
-                    comparator.compare(1, high)
                 timing.wait(timing.read_latency + timing.step_overhead)
                 if ending:
                     return self.end_early(end_early[2], sweep_commands, step_writes, comparator)

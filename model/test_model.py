@@ -451,6 +451,41 @@ class SweepEndedEarly(unittest.TestCase):
         self.assertEqual(model.map_counts(kept["maps"][0][0])[0], 8 * (64 + 16))
 
 
+def clean_step(beats, column):
+    engine = Engine()
+    engine.regs["SWEEP"] = model.sweep_value(0, 0, 40, 40, 0, 0, beats)
+    engine.regs["REFRESH"] = model.refresh_value(60000, 10, 16, 0b0011)
+    engine.regs["TIMEOUT"] = 60000
+    engine.regs["TRAIN_ADDR"] = model.train_addr_value(2, 1, 0x1234, column)
+    engine.control(model.CONTROL_START)
+    engine.run_sweep(model.WindowPhy([[(0, 255)] * model.DQS], 0))
+    return engine
+
+
+class LongSteps(unittest.TestCase):
+    def test_clean_channel_counts_zero(self):
+        for beats, column in ((2085, 0), (2085, 1900), (10000, 517)):
+            engine = clean_step(beats, column)
+            self.assertEqual((engine.state, engine.error), (model.DONE, model.ERROR_NONE))
+            self.assertEqual([model.map_counts(entries[40]) for entries in engine.maps], [[0] * 8] * 10,
+                             (beats, column))
+            self.assertEqual(len(engine.phy_writes[0]), beats)
+
+    def test_block_order(self):
+        column = 1900
+        engine = clean_step(2085, column)
+        accesses = [((word >> 60) & 0xF, (word >> 16) & 0x7FF) for word in engine.commands[0]
+                    if (word >> 60) & 0xF in (model.CMD_WRITE, model.CMD_READ)]
+        expected = []
+        for first, last in ((0, 2047), (2048, 2084)):
+            for opcode in (model.CMD_WRITE, model.CMD_READ):
+                expected += [(opcode, (column + k) % 2048) for k in range(first, last + 1)]
+        self.assertEqual(len(accesses), 2 * 2085)
+        self.assertEqual(accesses, expected)
+        self.assertEqual([len(block) for block in model.step_blocks(65535)], [2048] * 31 + [2047])
+        self.assertEqual([list(block) for block in model.step_blocks(3)], [[0, 1, 2]])
+
+
 class CaseFiles(unittest.TestCase):
     def test_generated_files_current(self):
         run = subprocess.run([sys.executable, os.path.join(HERE, "gen_cases.py"), "--check", "--out", CASES],
@@ -470,9 +505,6 @@ class CaseFiles(unittest.TestCase):
             sweep = model.sweep_fields(dict(case["regs"])["SWEEP"])
             with open(os.path.join(CASES, name + ".maps.hex")) as handle:
                 words = [int(line, 16) for line in handle if not line.startswith("//")]
-            # beyond one row the columns wrap, so reads return later writes and the counts no longer follow the windows alone
-            if 2048 < sweep["beats"] < 8192:
-                continue
             delays = range(sweep["delay_first"], sweep["delay_last"] + 1)
             windows = case["windows"][-1]
             for dq in range(80):
