@@ -714,6 +714,6 @@ Release 1.3 mends three faults of the training path in the RTL and corrects Inte
    * - The edge finder reads the maps up to the first address at or above ``delay_last`` (Interface, section Edge finding).
      - A sweep whose first delay step lay above its last read on through address 255 and round to ``delay_last``, and took its edges from map entries of an earlier sweep.
    * - The sequencer takes the synchronized ``rst_phy_n`` through a register of its own before every use but the clear of its output buffer, so code 2 follows one edge later (section Resets).
-     - The asynchronous assertion could reach some of the sequencer's registers before an edge and others after it, so a sweep cut short by a lane reset could end with code 0, or an accepted command could be presented again.
+     - The asynchronous assertion could reach some of the sequencer's registers before an edge and others after it, so a sweep cut short by a lane reset could end with code 0, an accepted command could be presented again, or a sweep could wait in END for good for an edge search that never started.
    * - Sequencer states the refresh deadline with the three cycles that the issue pipeline puts after a refresh or MR write, and when a refresh held across a stop and a start pays. Interface says that offsets are trained only from a stream with ``ctl_rd_ready`` high. Between them they state eleven rules that they had left open, among them the end of an early end, the packet address bits, the response header and the memories after ``rst_core_n``.
      - At ``trefi`` equal to the former bound a rank could lose a refresh or a sweep never end, and arrival values recorded across a ready stall show a lane with a larger offset as late.
