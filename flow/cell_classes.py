@@ -275,7 +275,8 @@ def classify(name, master, stage, layout, hold_mode):
     if re.fullmatch(r"scan_en_(root|spine_\d+|branch_\d+_\d+|leaf_\d+_\d+)", name) and REPEATER.match(master):
         return ("reset and scan enable trees", "scan_en", step), 1, set()
 
-    if re.fullmatch(r"load_slew\d+", name) and REPEATER.match(master):
+    # the repair after placement names its buffers by the limit they mend
+    if re.fullmatch(r"(load_slew|max_cap)\d+", name) and REPEATER.match(master):
         return ("slew and capacitance repair", "buffers", step), 1, set()
 
     # timing-driven placement repairs slew and load under the setup repair's name
