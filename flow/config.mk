@@ -107,6 +107,9 @@ export ECO_HOLD_MARGIN = 10
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 export ECO_HOLD_STEP_SLOW = 15
 export ECO_HOLD_STEP_FAST = 7
+# the core tree's skew target is 80 ps at SS; branches later than this behind the earliest sink
+# get stronger buffers, and the rest is left for the extraction after the ECO
+export ECO_CLOCK_SKEW = 70
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

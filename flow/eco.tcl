@@ -22,9 +22,10 @@ foreach {corner file} $::env(ECO_JUDGEMENTS) {
 }
 puts "hold eco: [dict size $count] pins within $::env(ECO_HOLD_MARGIN) ps at a corner"
 
-# drivers of nets over the slew limit get twice their drive or more, in place
+# drivers of nets over the slew limit, and the core tree's buffers above its late sinks, get twice
+# their drive or more, in place
 set resized {}
-foreach file $::env(ECO_SLEW_JUDGEMENTS) {
+foreach file [concat $::env(ECO_SLEW_JUDGEMENTS) $::env(ECO_CLOCK_JUDGEMENT)] {
   set judgement [open $file]
   while {[gets $judgement line] >= 0} {
     lassign $line name
@@ -56,7 +57,7 @@ dict for {name unused} $resized {
   puts "hold eco: $name [[$inst getMaster] getName] becomes [[lindex $stronger 1] getName]"
   $inst swapMaster [lindex $stronger 1]
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
       lappend touched [$iterm getNet]
     }
   }

@@ -136,9 +136,9 @@ $(ECO_DONE): $(ROUTE_DONE) $(ECO_HOOKS)
 	ODB_FILE=$(ORFS_RESULTS)/5_3_fillcell.odb DEF_FILE=$(ECO_DIR)/routed.def $(PNR_CMD) $(FLOW_SOURCE)/write_def.tcl
 	$(call ECO_JUDGE,routed,slow,shift)
 	$(call ECO_JUDGE,routed,fast,shift)
-	$(call ECO_JUDGE,routed,slow,func)
+	$(call ECO_JUDGE,routed,slow,func,ECO_CLOCK_OUT=$(ECO_DIR)/routed_clock.txt)
 	$(call ECO_JUDGE,routed,fast,func)
-	$(ORFS) run RUN_SCRIPT=$(FLOW_SOURCE)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SOURCE)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_CLOCK_JUDGEMENT=$(ECO_DIR)/routed_clock.txt \
 	  ECO_JUDGEMENTS="$(foreach mode,shift func,slow $(ECO_DIR)/routed_$(mode)_slow.txt fast $(ECO_DIR)/routed_$(mode)_fast.txt)" \
 	  ECO_SLEW_JUDGEMENTS="$(foreach mode,shift func,$(ECO_DIR)/routed_$(mode)_slow_slew.txt $(ECO_DIR)/routed_$(mode)_fast_slew.txt)"
 	ODB_FILE=$(ORFS_RESULTS)/5_4_eco.odb DEF_FILE=$(ECO_DIR)/eco.def $(PNR_CMD) $(FLOW_SOURCE)/write_def.tcl
