@@ -67,3 +67,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 067,2026-12-25,0782124,signoff,63.8,0,10.0,0,0,17552,"whole sign-off of the layout with the func hold ECO with --record: SIGNOFF PASS, 29 checks, 164.8 mW, wire 1,276,380 um; 20,189 cells added, none on lane captures (record 067)"
 068,2026-12-25,3bae189,release,,,,0,0,,"release attempt: make signoff with --release in a fresh clone of 3bae189; the layout rebuilt as in run 067, but the views check failed on make's notice that the stock flow, run with -j 1, resets the job slots, so the run was stopped and the check passes that one notice since a3b4d14 (record 068)"
 069,2026-12-25,a3b4d14,release,63.8,0,10.0,0,0,17552,"release run of 1.2: make signoff with --release in a fresh clone of a3b4d14 with an empty HOME, 1 h 33 min, 13.9 GB: SIGNOFF PASS, 29 checks, run 067's figures to the last digit, views rebuilt and read back; every own check passes (record 069)"
+070,2026-12-26,f95ded2,signoff,64.5,0,10.0,0,0,17550,"layout of the mended training path (blocks of 2048 beats, edge finder reads up to delay_last, registered PHY reset in the sequencer) with --record: SIGNOFF PASS, 29 checks, 164.8 mW; the clock report missed: ck_core skew 94.1 ps from one weak branch of tap 0, so the hold ECO now strengthens late branches (record 070)"
