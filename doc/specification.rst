@@ -594,6 +594,9 @@ Two groups of pins take the core clock earlier than the mean register, within th
 
 Sign-off holds every register on a port path to within 47.6 ps of the mean arrival of those registers, so the second group must stay within that window.
 
+The tree builder can still leave a branch behind weak buffers.
+The hold ECO on the routed layout therefore lists every sink that arrives more than 70 ps after the earliest one at SS, and gives the generated buffers that drive it and its leaf twice their drive or more in place, leaving the trunk and the early leaves as designed.
+
 Each lane tree is designed too, and kept inside its lane's region.
 The test clock mux stands at the ``rck`` pin in the first row, with no buffer ahead of it.
 A root buffer beside it drives the six entry clock gates directly and three or four leaf buffers, each placed at the centre of a group of at most 24 of the lane's other registers, taken in order along the column.
@@ -715,5 +718,7 @@ Release 1.3 mends three faults of the training path in the RTL and corrects Inte
      - A sweep whose first delay step lay above its last read on through address 255 and round to ``delay_last``, and took its edges from map entries of an earlier sweep.
    * - The sequencer takes the synchronized ``rst_phy_n`` through a register of its own before every use but the clear of its output buffer, so code 2 follows one edge later (section Resets).
      - The asynchronous assertion could reach some of the sequencer's registers before an edge and others after it, so a sweep cut short by a lane reset could end with code 0, an accepted command could be presented again, or a sweep could wait in END for good for an edge search that never started.
+   * - The hold ECO on the routed layout strengthens the generated buffers above any ck_core sink that arrives more than 70 ps after the earliest (section Clock structure).
+     - The layout of the mended RTL left one branch of tap 0 behind two BUFx6f levels, with 94.1 ps of skew at SS against the 80 ps target (record 070).
    * - Sequencer states the refresh deadline with the three cycles that the issue pipeline puts after a refresh or MR write, and when a refresh held across a stop and a start pays. Interface says that offsets are trained only from a stream with ``ctl_rd_ready`` high. Between them they state eleven rules that they had left open, among them the end of an early end, the packet address bits, the response header and the memories after ``rst_core_n``.
      - At ``trefi`` equal to the former bound a rank could lose a refresh or a sweep never end, and arrival values recorded across a ready stall show a lane with a larger offset as late.
