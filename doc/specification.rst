@@ -722,3 +722,5 @@ Release 1.3 mends three faults of the training path in the RTL and corrects Inte
      - The layout of the mended RTL left one branch of tap 0 behind two BUFx6f levels, with 94.1 ps of skew at SS against the 80 ps target (record 070).
    * - Sequencer states the refresh deadline with the three cycles that the issue pipeline puts after a refresh or MR write, and when a refresh held across a stop and a start pays. Interface says that offsets are trained only from a stream with ``ctl_rd_ready`` high. Between them they state eleven rules that they had left open, among them the end of an early end, the packet address bits, the response header and the memories after ``rst_core_n``.
      - At ``trefi`` equal to the former bound a rank could lose a refresh or a sweep never end, and arrival values recorded across a ready stall show a lane with a larger offset as late.
+
+Release 1.3 is commit a3cb277, signed off with the release bars from a clean checkout in run 071, on a layout rebuilt from synthesis with release 1.2's floorplan.

@@ -68,3 +68,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 068,2026-12-25,3bae189,release,,,,0,0,,"release attempt: make signoff with --release in a fresh clone of 3bae189; the layout rebuilt as in run 067, but the views check failed on make's notice that the stock flow, run with -j 1, resets the job slots, so the run was stopped and the check passes that one notice since a3b4d14 (record 068)"
 069,2026-12-25,a3b4d14,release,63.8,0,10.0,0,0,17552,"release run of 1.2: make signoff with --release in a fresh clone of a3b4d14 with an empty HOME, 1 h 33 min, 13.9 GB: SIGNOFF PASS, 29 checks, run 067's figures to the last digit, views rebuilt and read back; every own check passes (record 069)"
 070,2026-12-26,f95ded2,signoff,64.5,0,10.0,0,0,17550,"layout of the mended training path (blocks of 2048 beats, edge finder reads up to delay_last, registered PHY reset in the sequencer) with --record: SIGNOFF PASS, 29 checks, 164.8 mW; the clock report missed: ck_core skew 94.1 ps from one weak branch of tap 0, so the hold ECO now strengthens late branches (record 070)"
+071,2026-12-26,a3cb277,release,64.5,0,10.0,0,0,17550,"hold ECO strengthens the late branch of tap 0 (3 buffers resized): ck_core skew 78.5 ps; release run of 1.3 in a fresh clone of a3cb277 with an empty HOME: SIGNOFF PASS with --release, 29 checks, record 19 of 19 within 2% of run 070, views equal to the committed ones; own checks on the same layout (record 071)"

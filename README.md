@@ -3,94 +3,95 @@
 Balsamroot-TRN is the read-alignment and training engine of one DDR5-8400 RDIMM channel of a server SoC.
 It captures twenty 32-bit PHY lanes on their own divided read strobes, aligns them per 40-bit subchannel and returns 640 bits per 952 ps core cycle to the memory controller.
 For training it drives per-DQ LFSR patterns into the write path, counts errors per DQ bit at each write-delay step in ten 256x128 error maps, reduces each delay sweep to pass-window edges in five 64x256 edge tables, and steps delay, Vref and DFE while issuing the reads, writes and refreshes that training needs.
-It is one flat block on ASAP7 at 1.05 GHz, with about 107,000 placed cells besides taps and fill, and 15 SRAM macros.
+It is one flat block on ASAP7 at 1.05 GHz, with about 106,000 placed cells besides taps and fill, and 15 SRAM macros.
 
 ![Placement of the routed layout: cells by unit, the 15 macros, the 20 lane regions of the south band and the pin groups](doc/layout_placement.png)
 
-The picture shows the placement of the release 1.2 layout (run 067), drawn from its routed DEF by `flow/layout_pictures.py` (`make pictures`).
+The picture shows the placement of the release 1.3 layout (run 071), drawn from its routed DEF by `flow/layout_pictures.py` (`make pictures`).
 
-**Release 1.2 is commit a3b4d14, signed off with the release bars from a clean checkout in run 069.** Release 1.2 lays out release 1.1's function again, in the same outline and with the same pins, on a floorplan that keeps each lane against the PHY edge: each lane's receiver, write-path output registers and pattern LFSRs lie in a region of the south band above its own pins, each lane tree is built by script two cells behind its mux, and the cells that the layout adds were taken at their causes (Specification, sections Floorplan, Clock structure and Release notes; records 059 to 069).
-One target of the release is still missed and stands in `signoff/pending`: the layout adds 20,189 cells against the 16,000 asked.
-An earlier layout of the same floorplan (run 063, which still kept the placement's own repair cells and had 8 hold buffers on lane captures) passed the release bars at commit deca093 (run 064) and is superseded.
+**Release 1.3 is commit a3cb277, signed off with the release bars from a clean checkout in run 071.** Release 1.3 mends three faults of the training path in the RTL (Specification, section Release notes): a step of more than 2048 beats is written and read back in blocks of at most 2048 beats, so a clean channel counts no errors at any `SWEEP.beats`; the edge finder reads the maps only up to the first address at or above `delay_last`, so a sweep whose first delay step lies above its last takes its edges from its one step; and the sequencer takes the asynchronously asserted PHY reset through a register of its own, so a reset near a clock edge can no longer end a cut-short sweep with code 0, present an accepted command again or leave the sweep waiting in END. Interface and Sequencer state the mended behaviour and correct three statements and eleven gaps. The layout was rebuilt from synthesis with release 1.2's floorplan and flow, and the hold ECO on the routed layout now also strengthens a late branch of the core tree (records 070 and 071).
+One target is still missed and stands in `signoff/pending`: the layout adds 20,398 cells against the 16,000 asked.
 
-Release 1.1 is commit 294814d (run 058) and release 1.0 is commit ac39aa8 (run 046); each release, 1.2 too, is rebuilt and signed off with `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of its commit.
+Release 1.2 is commit a3b4d14 (run 069), release 1.1 is commit 294814d (run 058) and release 1.0 is commit ac39aa8 (run 046); each release is rebuilt and signed off with `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of its commit.
 Release 1.1 fixed four faults that a design review of the two-word pop found after release 1.0 (Design review, section Review of the two-word pop), as a functional ECO; its RTL and testbench changes are now folded into `rtl/` and `tb/`.
 
 ## Targets and results
 
-Figures from the recorded run 067 on the layout of commit 8cc98c3 (whole sign-off run at SS 0.63 V 100 C, TT and FF with extracted parasitics), which the release run 069 rebuilt from a clean checkout of commit a3b4d14 and compared, unless the row names another source.
+Figures from the release run 071 of commit a3cb277 (whole sign-off run with the release bars at SS 0.63 V 100 C, TT and FF with extracted parasitics, then the project's own checks on the same layout), unless the row names another source.
 Records of each run are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ck_core period at SS, func | 952 ps | setup slack +63.8 ps | 067 sign-off |
-| hold, func | 0 ps at SS and FF | +30.2 ps at SS, +10.0 ps at FF | 067 sign-off |
-| hold, shift | 0 ps | +27.1 ps at SS, +10.0 ps at FF | 067 sign-off |
-| ck_core tree at SS | skew 80 ps, insertion 350 ps | skew 75.4 ps, insertion 321.5 ps | 067, `make clock_report` |
-| rck0 to rck19 trees at SS | skew 80 ps, insertion 350 ps; 145 ps so that a capture needs no delay cell | skew 8.7 to 21.6 ps, insertion 98.9 to 111.6 ps | 067, `make clock_report` |
-| lane regions | every lane receiver register in its lane's region, write-path output registers in the band | 6,360 of 6,360 and 642 of 642 | 067, `make lane_places` and the floorplan check |
-| hold buffers at lane captures, func | none | none | 067, `make cell_classes` |
-| Gray buses at SS and FF | spread 150 ps, end to end 600 ps | worst 90.0 ps spread (98.1 ps with the clock arrivals) and 183.2 ps end to end at SS and 37.8 ps (42.5 ps) and 84.1 ps at FF | 067, `make views` |
-| cells added by the layout | at most 16,000 | 20,189; **missed** | 067, `make cell_classes` |
-| cell area | below release 1.1's 18,090.6 um2 (goal 17,900) | 17,552 um2 | 067 sign-off |
-| power on the workload | below release 1.1's 170.0 mW (goal 168) | 164.8 mW, about 99 mW of it the SRAM figures that the limits give | 067 sign-off |
-| read throughput | 640 bits per core cycle | 640 | 067, bench run workload |
+| ck_core period at SS, func | 952 ps | setup slack +64.5 ps | 071 sign-off |
+| hold, func | 0 ps at SS and FF | +31.3 ps at SS, +11.0 ps at FF | 071 sign-off |
+| hold, shift | 0 ps | +25.2 ps at SS, +10.0 ps at FF | 071 sign-off |
+| ck_core tree at SS | skew 80 ps, insertion 350 ps | skew 78.5 ps, insertion 322.6 ps | 071, `make clock_report` |
+| rck0 to rck19 trees at SS | skew 80 ps, insertion 350 ps; 145 ps so that a capture needs no delay cell | skew 9.5 to 20.5 ps, insertion 97.7 to 109.5 ps | 071, `make clock_report` |
+| lane regions | every lane receiver register in its lane's region, write-path output registers in the band | 6,360 of 6,360 and 642 of 642 | 071, `make lane_places` and the floorplan check |
+| hold buffers at lane captures, func | none | none | 071, `make cell_classes` |
+| Gray buses at SS and FF | spread 150 ps, end to end 600 ps | worst 61.9 ps spread (62.0 ps with the clock arrivals) and 152.9 ps end to end at SS and 24.3 ps (24.4 ps) and 70.4 ps at FF | 071, `make views` |
+| cells added by the layout | at most 16,000 | 20,398; **missed** | 071, `make cell_classes` |
+| cell area | below release 1.1's 18,090.6 um2 (goal 17,900) | 17,550 um2 | 071 sign-off |
+| power on the workload | below release 1.1's 170.0 mW (goal 168) | 164.8 mW, about 99 mW of it the SRAM figures that the limits give | 071 sign-off |
+| read throughput | 640 bits per core cycle | 640 | 071, bench run workload |
 | read return | seven stages beyond the offset | every beat in its window | every bench run |
+| training path | a clean channel counts zero at every `SWEEP.beats`; a reversed sweep takes its one step; no register takes the asynchronous PHY reset as data | 0 counts on 80 DQs at 2085 beats; edges 200 on every DQ of a 200-to-100 sweep; 3 split cases of the sequencer-level reset bench and the reset-cone check pass, and fail on release 1.2's RTL | 071, bench run sweep, `make sequencer-reset`, `make reset_cones` |
 | review faults P1 to P4 | no overrun, flush or lap alarm inside the tolerance, every rewrite before a pop declared, drains declare only real overruns | 120 of 120 runs of the review cases at depths 4 to 10 on release 1.1's RTL | 056, `make readpath_review` |
 | elastic buffer depths | even, 4 to 10 | 4, 6, 8 and 10 pass the read-path regression with drifting phases; 6 built | 048, `make readpath` |
-| static IR drop per rail | 3% | 1.17% (VDD and VSS fed on M9) | 067 sign-off |
-| SLVT share | 35% of cells | 7.7% | 067, `make layout_figures` |
-| outline and pins | frozen: die at most 68,200 um2; every pin's place, layer and order as release 1.1 | 614.52 x 110.97 um; the LEF byte for byte release 1.1's | 067 sign-off, `views/` |
-| instances | about 50,000 (estimate) | 86,505 synthesized, sign-off's count; 106,694 placed | 067, `make layout_figures` |
-| signal layers | M1 to M7, power on M8 and M9 | met (routing check) | 067 sign-off |
-| DRC, LVS | kit deck, no error | 0 router violations; DRC and LVS pass | 067 sign-off |
-| coverage | 90% of lines and branches | 99.1% of lines, 97.3% of branches | 067 sign-off |
-| mutants | | 29 of 30 and 19 of 20 caught | 067 sign-off |
-| scan shift, 16 chains | every chain shifts, reset synchronizers left out | 24,239 flops and 35 lockup latches, 0 mismatches; `scan_en` asserted at 1 at every shift edge | 067, `make scan_shift` |
-| Liberty views against the layout | | func and shift within 5 ps at SS and FF, worst 3.2 ps (setup of `scan_in[13]`, shift); lane inputs 1.3 ps at most | 067, `make model_check` |
+| static IR drop per rail | 3% | 1.41% VDD, 1.32% VSS (VDD and VSS fed on M9) | 071 sign-off |
+| SLVT share | 35% of cells | 6.7% | 071, `make layout_figures` |
+| outline and pins | frozen: die at most 68,200 um2; every pin's place, layer and order as release 1.1 | 614.52 x 110.97 um; the LEF byte for byte release 1.1's | 071 sign-off, `views/` |
+| instances | about 50,000 (estimate) | 86,546 synthesized, sign-off's count; 105,631 placed | 071, `make layout_figures` |
+| signal layers | M1 to M7, power on M8 and M9 | met (routing check) | 071 sign-off |
+| DRC, LVS | kit deck, no error | 0 router violations; DRC and LVS pass | 071 sign-off |
+| coverage | 90% of lines and branches | 99.1% of lines, 97.3% of branches | 071 sign-off |
+| mutants | | 29 of 30 and 19 of 20 caught | 071 sign-off |
+| scan shift, 16 chains | every chain shifts, reset synchronizers left out | 24,262 flops and 35 lockup latches, 0 mismatches; `scan_en` asserted at 1 at every shift edge | 071, `make scan_shift` |
+| Liberty views against the layout | | func and shift within the 5 ps tolerance at SS and FF (0 of 108 comparisons over) | 071, `make model_check` |
 
 Power and IR drop rest on the SRAMs' stated powers and typical-only timing views, so they are estimates.
 The Gray-bus report and the hand-off views are taken from OpenROAD's extraction of the final DEF, the extraction that sign-off times, and the Gray-bus spread is also given with the clock arrivals of each bit's registers.
 The clock report reads late arrivals with the constraints' 5% late derate.
 
-Release 1.2 against release 1.1, with the cells added by class from `make cell_classes` (release 1.1's classes from its layout's twin, run 044, record 040):
+Release 1.3 against release 1.2, with the cells added by class from `make cell_classes`:
 
-| figure | release 1.1 (run 057) | release 1.2 (run 067) |
+| figure | release 1.2 (run 067) | release 1.3 (run 071) |
 |---|---|---|
-| cells added by the layout | 32,028 | 20,189 |
-| hold buffers, func / shift and hold ECO | 9,793 / 4,701 (run 044) | 5,754 / 743 |
-| slew and capacitance repair | 6,536 (run 044) | 2,312 |
-| setup repair | 2,033 (run 044) | 7,019 |
-| port buffers | 2,826 | 2,829 |
-| clock trees | 1,833 (run 044) | 1,585 |
-| designed reset and scan_en trees | none | 683 |
-| hold buffers at lane captures | 861 (run 044) | none |
-| cell area | 18,090.6 um2 | 17,552 um2 |
-| power | 170.0 mW | 164.8 mW |
-| wire length | 1,247,120 um | 1,276,380 um |
-| rck insertion at SS | 177.0 to 253.7 ps | 98.9 to 111.6 ps |
-| Gray buses, worst at SS | 130.3 ps spread, 433.8 ps end to end | 90.0 ps spread (98.1 ps with the clock arrivals) and 183.2 ps end to end |
-| setup slack at SS | +95.2 ps | +63.8 ps |
-| hold slack at FF | +11.1 ps | +10.0 ps |
+| cells synthesized | 86,505 | 86,546 |
+| cells added by the layout | 20,189 | 20,398 |
+| hold buffers, func / shift and hold ECO | 5,754 / 743 | 5,317 / 779 |
+| slew and capacitance repair | 2,312 | 2,396 |
+| setup repair | 7,019 | 6,709 |
+| port buffers | 2,829 | 2,828 |
+| clock trees | 1,585 | 1,593 |
+| designed reset and scan_en trees | 683 | 678 |
+| cell area | 17,552 um2 | 17,550 um2 |
+| power | 164.8 mW | 164.8 mW |
+| wire length | 1,276,380 um | 1,274,530 um |
+| ck_core tree at SS | 75.4 ps skew, 321.5 ps insertion | 78.5 ps skew, 322.6 ps insertion |
+| Gray buses, worst at SS | 90.0 ps spread (98.1 ps with the clock arrivals), 183.2 ps end to end | 61.9 ps spread (62.0 ps), 152.9 ps end to end |
+| setup slack at SS | +63.8 ps | +64.5 ps |
+| hold slack at FF | +10.0 ps | +10.0 ps |
 
 ## Closed and open
 
-Run 069, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit a3b4d14 with an empty HOME, rebuilt the layout from synthesis and gave `SIGNOFF PASS balsamroot` with the release bars, the figures of the recorded run 067 and the committed views; every own check passed on that layout (clock report, Gray buses at SS and FF, scan shift through 16 chains, four-state check, layout figures, lane places, model check in func and shift at SS and FF).
-Release 1.2 is signed off.
-Run 068, the same at commit 3bae189, was stopped after the views check failed on make's notice that the stock flow, run with `-j 1`, leaves the job slots; the check now passes that one notice (commit a3b4d14).
-`signoff/pending` holds one row of the project's own targets, the cells that the layout adds; sign-off's release bars judge sign-off's own checks and pass with it (runs 064 and 069).
+Run 071, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit a3cb277 with an empty HOME, rebuilt the layout from synthesis, built the views equal to the committed ones and gave `SIGNOFF PASS balsamroot` with the release bars; every own check passed on that layout (clock report, Gray buses at SS and FF, scan shift through 16 chains, four-state check, layout figures, lane places, model check in func and shift at SS and FF, the sequencer-level reset bench and the reset-cone check).
+The first `make signoff` in that clone passed `--record` with `--release`, which sign-off refuses, so its sign-off step stopped at once after the layout and views were built; the second `make signoff` in the same clone reused them and ran the sign-off and the own checks (record 071).
+Release 1.3 is signed off.
+`signoff/pending` holds one row of the project's own targets, the cells that the layout adds; sign-off's release bars judge sign-off's own checks and pass with it (runs 064, 069 and 071).
 Sign-off's own notes on what it left out: DRC on a sample of windows, LVS by metal tracing without device extraction, equivalence and gate simulation in func only, and the SRAMs as black boxes with typical-only timing.
 
-Closed in release 1.2: the floorplan and clocking plan in the specification with its independent review (Design review, section Review of the release 1.2 floorplan, rows G1 to G10); the lane regions, held by the floorplan check in CI (`make floorplan_region_case` shows it failing); the designed lane trees, reset trees and `scan_en` tree; no hold buffer at a lane capture, with the lane capture inputs kept out of the hold repair on the global routes; hold exceptions at the scan flops' unsampled D and SI pins with the assertions they rest on (`make scan_shift_enable_case` and `make func_scan_enable_case` show them failing); global placement without its own repair cells; the hold ECO judging func as well as shift; the Gray-bus report with clock skew (`make gray_bus_skew_case`); the views of the new layout, read back, and a fresh timer session with each hand-off SDC against sign-off (record 067); the recorded sign-off run and the release run.
+Closed in release 1.3: the three faults of the training path, each with a test that fails on release 1.2's RTL and passes on 1.3's (the sweep run's 2085-beat step and 200-to-100 sweep, `make sequencer-reset` with three split cases, `make sequencer_reset_case`); the reference model and the bench's command checker in the block order; a check that no asynchronously asserted reset steers a register that it does not clear (`make reset_cones`, failing on release 1.2 by `make reset_cones_case`); the corrections and gaps of Interface and Sequencer; the hold ECO's step for a late branch of the core tree; the recorded sign-off (run 070) and the release run (run 071).
+Closed in release 1.2 and kept: the floorplan and clocking plan in the specification with its independent review (Design review, section Review of the release 1.2 floorplan, rows G1 to G10); the lane regions, held by the floorplan check in CI (`make floorplan_region_case` shows it failing); the designed lane trees, reset trees and `scan_en` tree; no hold buffer at a lane capture; hold exceptions at the scan flops' unsampled D and SI pins with the assertions they rest on (`make scan_shift_enable_case` and `make func_scan_enable_case` show them failing); global placement without its own repair cells; the hold ECO judging func as well as shift; the Gray-bus report with clock skew (`make gray_bus_skew_case`).
 Closed since release 1.0 and kept: the RTL and its twelve-run testbench at full size with coverage and mutants in sign-off; the read path at every accepted depth and the review cases P1 to P4 and F1 to F9; the Murphi model checks of the sequencer; equivalence and gate simulation in sign-off; the four-state reset check; in CI, the function checks, the equivalence proof of the placed netlist, the early sign-off and the floorplan check.
 The block is one flat level, so there is no hierarchy to time flat.
 The specification's limits are used as locked; the test ports and the shift mode, for which it gives no budget, get their own in the configuration.
 
 Open and known weaknesses:
 
-- The layout adds 20,189 cells to the 86,505 synthesized, against a target of 16,000 (release 1.1: 32,028; run 063: 22,703). The rest is mostly the setup repair after the trees (7,019, the packet port's 1,280-bit readout first), hold at the SRAM inputs and the controller write-data inputs (5,754 in func; the SRAMs ask 50 ps of hold, and the 80 ps skew of the core tree lets their clocks advance only about 15 ps), port buffers at every port, which sign-off asks (2,829), and the slew repair after placement (2,312). A hold repair of only the ends that miss its margin saves about 1,400 more cells but left +1.7 ps of hold at FF (record 065), so it was not kept. `signoff/pending` holds the miss.
-- Setup at SS has +63.8 ps against release 1.1's +95.2 ps (run 063: +80.3 ps); the worst path is the packet port's readout, from a slice select register to the packet output register, which the setup repair after the trees now buffers on placed wires. Hold at FF has +10.0 ps in both modes against 11.1 ps, set by the flow's 10 ps hold margin, which the hold ECO now holds in func too. The ck_core skew is 75.4 ps of the 80 ps allowed, and the worst Gray bus 90.0 ps of spread at SS (run 063: 61.4 and 48.4 ps); neither rise was traced.
-- CI took 1,431 s in a fresh clone of commit a284784 beside a sign-off run, over its 20-minute aim. The early sign-off's audit of the shift constraints takes about 20 minutes on its own, from the 1,371 functional inputs that shift bounds as asynchronous (record 064); the function checks now run beside the flow.
+- The layout adds 20,398 cells to the 86,546 synthesized, against a target of 16,000 (release 1.1: 32,028; release 1.2: 20,189). The rest is mostly the setup repair after the trees (6,709, the packet port's 1,280-bit readout first), hold at the SRAM inputs and the controller write-data inputs (5,317 in func; the SRAMs ask 50 ps of hold, and the 80 ps skew of the core tree lets their clocks advance only about 15 ps), port buffers at every port, which sign-off asks (2,828), and the slew and capacitance repair after placement (2,396). A hold repair of only the ends that miss its margin saves about 1,400 more cells but left +1.7 ps of hold at FF (record 065), so it was not kept. `signoff/pending` holds the miss.
+- Setup at SS has +64.5 ps against release 1.1's +95.2 ps and release 1.2's +63.8 ps. Hold at FF has +11.0 ps in func and +10.0 ps in shift, set by the flow's 10 ps hold margin, which the hold ECO holds in both modes. The ck_core skew is 78.5 ps of the 80 ps allowed, after the hold ECO strengthened the one late branch; the tree step itself still leaves that branch at 98.2 ps, and the ECO's rule gave BUFx24 to a leaf of two registers (record 071).
+- CI took 1,619 s in a fresh clone of commit a3cb277 with an empty HOME beside the release run, over its 20-minute aim. The early sign-off's audit of the shift constraints takes about 20 minutes on its own, from the 1,371 functional inputs that shift bounds as asynchronous (record 064); the function checks, the reset bench and the reset-cone check run beside the flow. The bench's twelve runs take 48 s together in sign-off, over the 40 s that sign-off advises for its gate simulation and mutants.
 - The SRAM clock pins and the controller input registers are moved against the mean arrival of all core registers, not against the registers that drive the SRAMs, so the SRAM clocks' advance varies from layout to layout (7 to 16 ps before the comparator's registers, records 060 and 061).
 - The func assertion on `scan_en` samples it at ck_core edges only, and both assertions check only the benches' own stimulus; the rule on the tester and the SoC is in Interface.
 - Mutant 7 still survives: a lane entry gate with its clock inverted writes the entry half a cycle early, which no zero-delay test at the ports can see; at the stated 45% duty cycle its enable settles only 8.5 ps before the falling edge. The count discard mutant is set aside by the mutant check, and `make discard_proof` proves that it changes no output (outside CI). The check that catches survivor 16 depends on where lane 15's pointers stand when its burst starts.
@@ -98,12 +99,13 @@ Open and known weaknesses:
 - Two lanes crossing their sampling points in opposite directions set `LANE_SLIP` in normal operation, in every release; it was not changed.
 - A rewrite of a drained word by one or two words may go undeclared; the word is discarded, and Interface states it.
 - The refresh deadline holds only if the controller accepts commands within its stated bound. The testbench checks the `phy_dly` pulses of delay-write packets only in its directed delay-write case. The read-path regression's older cases were written by the read path's author.
+- The reference model refuses a sweep whose first step lies above its last, so the bench's reversed sweep is judged against its own expected edges. The Murphi models use two beats a step and do not reach a block boundary. The sequencer-level reset bench splits each case at one edge with one fall offset, and `end_to_idle` and `wait_count` are not split on their own. The reset-cone check reads the RTL, one reset at a time, with `scan_mode` low.
 - Equivalence and gate simulation cover func only; DRC runs on a sample of windows, LVS traces metal only; the TT corner of the views is not compared with the layout, and the committed Liberty views take about 29 MB.
 
 **RTL freeze** is declared at commit cfbf6dd: 74,938 cells synthesized at `ELASTIC_DEPTH` = 6, 33,785 um2 of cells and macros, from which the outline followed at 52% utilization (core 610.20 x 106.65 um, die 614.52 x 110.97 um).
 The floorplan takes that outline as given, and the locked limits hold it by a goal on die_area_um2.
 Two RTL changes followed the freeze before release 1.0, each for a failing case: the packet port starts both links afresh whenever `ctl_ready` falls, for design review S5 (commit 1f3f754, 74,614 cells); and the core pops two words of a lane in one cycle after its phase drifts through its sampling point, with the overrun check three cycles after a pop made only for words that waited (commit 07fa7c1, 82,170 cells, run 039).
-`rtl/` and `tb/` now hold release 1.1's function, with `eco/rtl.patch` and `eco/tb.patch` folded in, and the testbench is locked. Release 1.0 is rebuilt from commit ac39aa8, release 1.1 from commit 294814d and release 1.2 from commit a3b4d14, each by `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of that commit.
+`rtl/` and `tb/` hold release 1.3's function; release 1.1's `eco/rtl.patch` and `eco/tb.patch` are folded in. Release 1.0 is rebuilt from commit ac39aa8, release 1.1 from commit 294814d and release 1.2 from commit a3b4d14, each by `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of that commit.
 `ELASTIC_DEPTH` stays 6, the plan's value.
 The specification's release notes list every change since the freeze.
 
@@ -112,9 +114,9 @@ The specification's release notes list every change since the freeze.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file; top `balsamroot` |
-| `tb/` | self-checking top-level testbench and its SRAM and kit-cell models (release 1.1, locked) |
+| `tb/` | self-checking top-level testbench and its SRAM and kit-cell models, and the sequencer-level PHY reset bench |
 | `model/` | Python reference model and case generator; `model/murphi/` the sequencer's Murphi models |
-| `tests/` | cases written here (`tests/cases/`), the read-path regression, the scan-shift and four-state benches, the formal proof of the count discard |
+| `tests/` | cases written here (`tests/cases/`), the read-path regression, the scan-shift and four-state benches, the formal proof of the count discard, the reset-cone check |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | floorplan generator, layout hooks, clock-tree, scan, hold ECO, view, report and check scripts |
 | `views/` | the hand-off LEF, Liberty views and stand-alone SDCs, generated by `make views` |
@@ -131,8 +133,10 @@ The tools that run each step are listed in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run` on every landing: lock, design, bench, mutants and coverage; synthesis through placement; the floorplan check; the equivalence proof of the placed netlist; the early sign-off on the placed DEF; the function checks run beside the flow (1,431 s in a fresh clone with an empty HOME at commit a284784, beside a sign-off run, record 067) |
+| `make ci` | the test command, run by `.ci/run` on every landing: lock, design, bench, mutants and coverage; the sequencer-level reset bench and the reset-cone check; synthesis through placement; the floorplan check; the equivalence proof of the placed netlist; the early sign-off on the placed DEF; the function checks run beside the flow (1,431 s in a fresh clone with an empty HOME at commit a284784, beside a sign-off run, record 067) |
 | `make -f tb/bench.mk bench` | the twelve testbench runs in Verilator (`make -f tools/sim.mk sim` in the four-state simulator) |
+| `make sequencer-reset` | the sequencer alone under a PHY reset that reaches its registers on both sides of an edge, three cases (`make sequencer_reset_case` shows each failing on release 1.2's sequencer) |
+| `make reset_cones` | every register that an asynchronously asserted reset reaches without clearing it, against `tests/reset_cones/allowed.txt` (`make reset_cones_case` shows it failing on release 1.2's sequencer) |
 | `make model` | the Murphi model checks of the sequencer (outside CI) |
 | `make model-test model-cases` | the reference model's tests and the testbench cases it generates |
 | `make readpath` | the read path alone at depths 4 to 10; `make readpath_trace` traces one lane at depth 4 |
@@ -140,7 +144,7 @@ The tools that run each step are listed in `tools/README.rst`.
 | `make depth_trial` | cell counts at each accepted elastic buffer depth |
 | `make synth floorplan place cts route eco final` | the layout, stage by stage; a stage restarts when the content of one of its inputs changes |
 | `make views` | the hand-off views of the final layout into `build/views`, with the Gray-bus report and the read-back `make views_check` (`make views_check_case` shows it failing); `make views_copy` copies the committed ones to `views/` |
-| `make signoff` | the layout to GDS, the views, the whole sign-off run (`SIGNOFF_FLAGS=--release` for the release bars), then the clock report, Gray-bus report, scan shift, four-state check, layout figures, lane places and model check on the final layout |
+| `make signoff` | the layout to GDS, the views, the whole sign-off run (`SIGNOFF_FLAGS=--release` for the release bars), then the clock report, Gray-bus report, scan shift, four-state check, layout figures, lane places and model check on the final layout, the sequencer-level reset bench and the reset-cone check |
 | `make equiv` | the equivalence proof of the placed netlist |
 | `make gray_bus scan_shift layout_figures xcheck` | the project's own checks, on the placed design unless a layout is given |
 | `make routed_checks` | the own checks, the clock report and the model check on the final layout, as `make signoff` runs them |
