@@ -268,25 +268,33 @@ Both use two ranks and two beats a step, which is the smallest size at which ref
 The sequencer, a two-entry controller queue with back-pressure, the training rank and a second rank, two read-return channels (one per subchannel), the comparator, the edge finder, the refresh timer, the packet port and deskew act in any interleaving.
 The sequencer's output is the head and the spare entry, program commands go to the spare while the head is held, and an urgent refresh may pass the spare.
 It covers two Vref steps of two delay steps, two sweeps (start, next or a start after a stop) and two disturbances chosen from abort, stop, flush of either subchannel, PHY reset and a lost beat.
+Its PHY reset is one atomic step, which withdraws the head and the spare and begins the early end together.
 The rank records, for each column, the step, pattern position, delay, Vref and DFE value it was written with.
 It checks that training commands reach the rank in program order, that stored counts come only from the step's own beats compared against the pattern they were written with (which catches a read before its write, a stale write or beat, and a pattern consumed by another write), that the owed counts equal the refreshes due, that no refresh is issued with nothing owed, that the edge finder is never started or its maps written while it runs, that nothing is presented or held during a PHY reset, that the spare holds only a command of the running sweep, and that no state is stuck.
 Time is abstract, so refresh ticks are only allowed while no rank owes four, and the step and end timeouts fire only when nothing of the step is still in flight.
 
 ``sequencer_issue.m`` is cycle-accurate, with one rule firing per ck_core cycle.
-It holds the head and spare entries, ``accepted`` with the accepted command's opcode and rank, both timers and owed counts, the interval counter and tick, and the phases, with the buffer rules, stalls and tables above and no others.
+It holds the head and spare entries, ``accepted`` with the accepted command's opcode and rank, both timers and owed counts, the interval counter and tick, the owed MR write (``mode_owed``), ``phy_reset_q`` and the phases, with the buffer rules, stalls and tables above and no others.
 The controller's ready, the training rank at each start, and one event per cycle (abort, stop, start, next, PHY reset assertion or release, end of settle, end of the wait, edge done, last step) are inputs.
-Its PHY reset stands for the registered PHY reset and empties the output buffer in the same cycle. The synchronized reset, which empties the buffer up to one edge earlier, is not modelled apart.
+A PHY reset event asserts or releases the synchronized reset.
+While it is asserted it clears the head and spare valid bits at each edge, and ``phy_reset_q`` takes it at the same edge, so the registered reset stops the choice of commands and ends the sweep one edge after the buffer is emptied.
+Either the valid bits or ``phy_reset_q`` may see the assertion or the release one edge after the other, in either order, as unequal delays from the synchronizer allow.
 The settle, wait and edge phases may last any number of cycles, which covers every sweep length.
-It checks the trfc and tmrd spacing from acceptance, that the owed counts equal the refreshes due when each is paid at its acceptance, that no rank owes a fifth refresh, that no command but the urgent refresh enters the head while a rank owes four, that no refresh is paid with nothing owed, that the accepted program commands of a sweep are a prefix of its program, that the buffer is empty from the second cycle of a PHY reset, that the spare is empty outside the program phases, WAIT and END, and that the sequencer never waits more than 100 cycles on itself (program phases, GAP and a held command in END).
+It checks the trfc and tmrd spacing from acceptance, that the owed counts equal the refreshes due when each is paid at its acceptance, that no rank owes a fifth refresh, that no command but the urgent refresh enters the head while a rank owes four, that no refresh is paid with nothing owed, that the accepted program commands of a sweep are a prefix of its program, and that the spare is empty outside the program phases, WAIT and END.
+For the PHY reset it checks that the buffer stays empty from the edge at which the synchronized reset clears it until the registered reset falls, that an MR write withdrawn by the reset is never accepted, and that the delay update is never sent while the MR write before it has been chosen and not yet accepted.
+It also checks that the sequencer never waits more than 100 cycles on itself (program phases, DELAY, GAP and a held command in END).
 
-The timers are scaled down to trfc 5, tmrd 4 and trefi 16, the controller stalls at most one cycle, and a PHY reset lasts at most two cycles.
-With no aborts the deadline holds at every trefi tried down to 9, and with two aborts or PHY resets from trefi 15.
+The timers are scaled down to trfc 5, tmrd 4 and trefi 16, and the controller stalls at most one cycle.
+The synchronized reset lasts one or two cycles, two when its assertion is split, and at most one of the two events is a PHY reset.
+With no aborts the deadline holds at every trefi tried down to 9, and with two aborts or stops, or one of them and a PHY reset, from trefi 14.
+With two PHY resets it holds only from trefi 18, where the model passes every check in 4,859,223 states.
+Each one withdraws the buffer and then holds back the choice for up to three more edges, so at trefi 16 two of them can keep the refresh of a rank that owes four from being accepted before the next tick, a loss that section Refresh allows.
 With a two-cycle stall and no aborts it holds from trefi 12.
 The bound of section Refresh gives 12 and 15 for the cases without aborts.
 Below trefi 11 the owed refreshes arrive about as fast as they can be issued, so GAP can last longer than 100 cycles and the progress check fails.
 These figures were found with that check removed.
 
-The models leave out ``rst_core_n``, which resets the whole block, several CONTROL bits in one write, the packet port's own decisions (busy responses, register writes refused in RUN), the contents of the delay, Vref and DFE values beyond their identity, more than two ranks, more than two beats (so a step of more than one block), timeouts that expire while a read is still on its way, and the comparator's and edge finder's internal pipelines.
+The models leave out ``rst_core_n``, which resets the whole block, the path from the ``rst_phy_n`` pin through its synchronizer, a split of more than one edge or between the head's and the spare's valid bits, a PHY reset longer than two cycles, several CONTROL bits in one write, the packet port's own decisions (busy responses, register writes refused in RUN), the contents of the delay, Vref and DFE values beyond their identity, more than two ranks, more than two beats (so a step of more than one block), timeouts that expire while a read is still on its way, and the comparator's and edge finder's internal pipelines.
 
 Results
 ~~~~~~~
@@ -294,27 +302,29 @@ Results
 ================== ============ ============= ======== ==========
 model              states       rules fired   time     result
 ================== ============ ============= ======== ==========
-sequencer_protocol 15,817,869   68,184,508    130 s    no error
-sequencer_issue    922,678      3,211,332     11 s     no error
+sequencer_protocol 15,817,869   68,184,508    118 s    no error
+sequencer_issue    3,154,077    10,923,332    59 s     no error
 ================== ============ ============= ======== ==========
 
 Each stall and bypass of the issue pipeline was removed from the issue model in turn, and each run below failed on the check shown.
+With two threads the state count at the failure varies by a few percent from run to run.
 
-============================================================ ================================================== =======
-removed                                                      first failing check                                states
-============================================================ ================================================== =======
-urgency one edge ahead of the tick                           command shown while a rank owes four               363,427
-stall on a refresh or MR write in the head                   spare empty outside the program phases             16
-stall in the cycle after a refresh or MR write is accepted   command within tmrd of an MR write                 337
-spare held while a rank is urgent                            command shown while a rank owes four               365,832
-spare held until its rank's timer expires                    command within trfc of a refresh                   445,144
-urgent refresh placed in the head past the spare             a rank owes a fifth refresh                        569,989
-program command only into an empty spare                     program command loaded over the spare              1,374
-timer load of trfc − 4                                       command within trfc of a refresh                   10,369
-timer load of tmrd − 4                                       command within tmrd of an MR write                 589
-buffer withdrawn by the PHY reset                            buffer empty from the second cycle of a PHY reset  140
-count of five for one cycle (trefi 15)                       owed count differs from the refreshes due          821,042
-============================================================ ================================================== =======
+============================================================ ============================================================ =========
+removed                                                      first failing check                                          states
+============================================================ ============================================================ =========
+urgency one edge ahead of the tick                           command shown while a rank owes four                         1,477,623
+stall on a refresh or MR write in the head                   spare empty outside the program phases                       30
+stall in the cycle after a refresh or MR write is accepted   command within tmrd of an MR write                           793
+spare held while a rank is urgent                            command shown while a rank owes four                         81,864
+spare held until its rank's timer expires                    command within trfc of a refresh                             202,819
+urgent refresh placed in the head past the spare             a rank owes a fifth refresh                                  556,601
+program command only into an empty spare                     program command loaded over the spare                        3,064
+timer load of trfc − 4                                       command within trfc of a refresh                             2,208
+timer load of tmrd − 4                                       command within tmrd of an MR write                           698
+buffer withdrawn by the synchronized PHY reset               buffer empty from its withdrawal to the end of the PHY reset 56
+count of five for one cycle (trefi 15)                       owed count differs from the refreshes due                    2,802,224
+MR write settled before the delay update (empty buffer only) delay update ahead of its MR write's acceptance              836
+============================================================ ============================================================ =========
 
 One condition is implied by the others, and removing it leaves the model without error.
 The spare is never released behind a refresh or MR write to its own rank, because that rank's timer then holds the spare anyway.
@@ -323,6 +333,11 @@ An earlier form also stalled a refresh while the spare was being released.
 The model showed that a refresh that loses the head to the spare is simply chosen again, so that stall was removed.
 Without it, a program command chosen in the cycle of a release would be lost, so the empty spare became a condition of its own.
 In the message model, ending a sweep without waiting for the spare fails on the spare check within 343,772 states.
+
+Without split edges the last row still fails, at 655 states, because the synchronized reset alone empties the buffer one edge before the registered reset ends the sweep.
+The registered acceptance in the settled test of the MR write only lets the delay update leave one cycle earlier, which no check observes, so the model also passes without it.
+Without the clear of ``mode_owed`` at the acceptance, DELAY never ends and the progress check fails.
+The buffer check already keeps a withdrawn MR write from being accepted, and with that check and the buffer's clear both removed the model fails on the withdrawn MR write within 304 states.
 
 Counterexamples
 ~~~~~~~~~~~~~~~

@@ -11,6 +11,8 @@ const
   OWED_MAX: 4;
   EVENTS: 2;
   WAIT_LIMIT: 100;
+  -- two PHY resets can lose a refresh of an urgent rank below trefi 18
+  PHY_RESETS: 1;
   PHY_RESET_MAX: 2;
   -- timer load: the timer starts one cycle after acceptance and the next
   -- command is accepted at least one cycle after it enters the head
@@ -31,6 +33,8 @@ type
   after_gap_t: enum { G_DELAY, G_VREF };
   event_t: enum { E_NONE, E_DONE, E_OTHER, E_ABORT, E_STOP, E_START, E_NEXT,
                   E_PHY };
+  -- which side still sees the previous level of the synchronized PHY reset
+  lag_t: enum { LAG_NONE, LAG_BUFFER, LAG_REGISTER };
 
 var
   state: state_t;
@@ -59,8 +63,14 @@ var
   owed: array [rank_t] of owed_t;
   interval: 0..TREFI-1;
   tick: boolean;
-  phy_reset: boolean;
+  mode_owed: boolean;
+
+  -- synchronized PHY reset, and the registered PHY reset one edge behind it
+  phy_reset_sync: boolean;
+  phy_lag: lag_t;
   phy_reset_cycles: 0..PHY_RESET_MAX;
+  phy_reset: boolean;
+  phy_resets_left: 0..PHY_RESETS;
 
   -- environment and checks
   stall: 0..STALL;
@@ -74,6 +84,9 @@ var
   last_program: program_t;
   last_index: beat_t;
   waited: 0..WAIT_LIMIT;
+  mode_unaccepted: boolean;
+  mode_withdrawn: boolean;
+  buffer_withdrawn: boolean;
 
 function duty(): boolean;
 begin
@@ -127,8 +140,12 @@ begin
   endfor;
   interval := 0;
   tick := false;
-  phy_reset := false;
+  mode_owed := false;
+  phy_reset_sync := false;
+  phy_lag := LAG_NONE;
   phy_reset_cycles := 0;
+  phy_reset := false;
+  phy_resets_left := PHY_RESETS;
   stall := 0;
   events_left := EVENTS;
   cmd_current_duty := false;
@@ -137,9 +154,12 @@ begin
   last_program := NO_PROGRAM;
   undefine last_index;
   waited := 0;
+  mode_unaccepted := false;
+  mode_withdrawn := false;
+  buffer_withdrawn := false;
 end;
 
-ruleset ready: boolean; event: event_t; train: rank_t do
+ruleset ready: boolean; event: event_t; train: rank_t; lag: lag_t do
 rule "cycle"
   -- the controller accepts within STALL cycles
   !(cmd_valid & !ready & stall = STALL)
@@ -149,8 +169,11 @@ rule "cycle"
   & (event != E_STOP | (state != IDLE & events_left > 0))
   & (event != E_START | state != RUN)
   & (event != E_NEXT | state = DONE)
-  & (event != E_PHY | phy_reset | events_left > 0)
+  & (event != E_PHY | phy_reset_sync | (events_left > 0 & phy_resets_left > 0))
   & (event = E_PHY | phy_reset_cycles < PHY_RESET_MAX)
+  -- a split edge reaches the other side at the next edge, before any new one
+  & (event != E_PHY | phy_lag = LAG_NONE)
+  & (lag = LAG_NONE | event = E_PHY)
   & (event != E_DONE | (state = RUN & (phase = P_SETTLE | phase = P_WAIT
                                        | phase = P_STORE | phase = P_EDGE
                                        | phase = P_END)))
@@ -172,7 +195,18 @@ var
   next_owed: array [rank_t] of 0..OWED_MAX+1;
   next_due: 0..OWED_MAX+1;
   paying: 0..1;
+  buffer_reset: boolean;
+  register_reset: boolean;
+  reset_ends: boolean;
+  load_mode: boolean;
+  mode_settled: boolean;
+  delay_update: boolean;
 begin
+  -- PHY reset as the valid bits and phy_reset_q see it
+  buffer_reset := phy_reset_sync != (phy_lag = LAG_BUFFER);
+  register_reset := phy_reset_sync != (phy_lag = LAG_REGISTER);
+  reset_ends := phy_reset & state = RUN & phase != P_END;
+
   accept := cmd_valid & ready;
   head_free := !cmd_valid | ready;
   progress := false;
@@ -186,6 +220,7 @@ begin
       -- accepted program commands of a sweep are a prefix of its program
       switch cmd_kind
       case MRW:
+        assert !mode_withdrawn "withdrawn MR write accepted";
         assert last_program = NO_PROGRAM | last_program = LAST_MRW
                | (last_program = LAST_RD & last_index = BEATS - 1)
           "mode-register write out of program order";
@@ -296,7 +331,7 @@ begin
   assert !(load_program & spare_valid) "program command loaded over the spare";
 
   -- a rank that owes four gets its refresh before any other command is shown
-  if head_free & !phy_reset & (spare_release | load_refresh | load_program) then
+  if head_free & !buffer_reset & (spare_release | load_refresh | load_program) then
     for r: rank_t do
       if next_owed[r] >= OWED_MAX then
         assert !spare_release & load_refresh & next_owed[load_rank] >= OWED_MAX
@@ -330,6 +365,25 @@ begin
     endif;
   endfor;
 
+  -- MR write owed until its registered acceptance
+  load_mode := load_program & (phase = P_DFE | phase = P_VREF);
+  mode_settled := !mode_owed | (accepted & accepted_kind = MRW);
+  if state != RUN then
+    mode_owed := false;
+  elsif load_mode then
+    mode_owed := true;
+  elsif accepted & accepted_kind = MRW then
+    mode_owed := false;
+  endif;
+
+  -- the update leaves even at the edge at which the sweep ends, so it must
+  -- never rely on the ending
+  delay_update := state = RUN & phase = P_DELAY & !cmd_valid & !spare_valid
+                  & mode_settled;
+  if delay_update then
+    assert !mode_unaccepted "delay update ahead of its MR write's acceptance";
+  endif;
+
   -- registered acceptance
   accepted := accept;
   if accept then
@@ -341,15 +395,31 @@ begin
     undefine accepted_rank;
     accepted_current_duty := false;
   endif;
-  if accept | phy_reset | !cmd_valid then
+  if accept | buffer_reset | !cmd_valid then
     stall := 0;
   else
     stall := stall + 1;
   endif;
 
+  -- ghosts: an MR write of the program from its load to its handshake, and
+  -- one that the synchronized reset withdrew
+  if accept & cmd_kind = MRW then
+    mode_unaccepted := false;
+  endif;
+  if load_mode then
+    mode_unaccepted := true;
+    mode_withdrawn := false;
+  endif;
+  if buffer_reset
+     & ((cmd_valid & cmd_kind = MRW & !accept) | (spare_valid & spare_kind = MRW)
+        | load_mode) then
+    mode_withdrawn := true;
+  endif;
+  buffer_withdrawn := buffer_reset | (buffer_withdrawn & phy_reset);
+
   -- output buffer: ready selects what the head and the spare take, and the
-  -- PHY reset withdraws both
-  if phy_reset then
+  -- synchronized PHY reset clears both valid bits
+  if buffer_reset then
     cmd_valid := false;
     spare_valid := false;
   else
@@ -413,8 +483,8 @@ begin
     endif;
   endif;
 
-  -- program phases
-  if state = RUN then
+  -- program phases, unless the registered PHY reset ends the sweep
+  if state = RUN & !reset_ends then
     if load_program then
       switch phase
       case P_DFE:
@@ -440,8 +510,7 @@ begin
     else
       switch phase
       case P_DELAY:
-        -- the delay update follows the acceptance of the MR write
-        if !cmd_valid & !spare_valid then
+        if delay_update then
           phase := P_SETTLE;
           progress := true;
         endif;
@@ -534,23 +603,30 @@ begin
     end_to_idle := false;
     last_program := NO_PROGRAM;
     undefine last_index;
-  case E_PHY:
-    if phy_reset then
-      phy_reset := false;
-    else
-      events_left := events_left - 1;
-      phy_reset := true;
-    endif;
   else
   endswitch;
 
-  -- the PHY reset ends a sweep whenever it is seen low in RUN
-  if phy_reset & state = RUN & phase != P_END then
+  -- the registered PHY reset ends a sweep whenever it is seen in RUN
+  if reset_ends then
     phase := P_END;
     undefine after_gap;
     index := 0;
   endif;
-  if phy_reset then
+
+  -- registered PHY reset one edge behind, split edges
+  phy_reset := register_reset;
+  phy_lag := LAG_NONE;
+  if event = E_PHY then
+    if phy_reset_sync then
+      phy_reset_sync := false;
+    else
+      events_left := events_left - 1;
+      phy_resets_left := phy_resets_left - 1;
+      phy_reset_sync := true;
+    endif;
+    phy_lag := lag;
+  endif;
+  if phy_reset_sync then
     phy_reset_cycles := phy_reset_cycles + 1;
   else
     phy_reset_cycles := 0;
@@ -566,17 +642,17 @@ begin
     tick := false;
     cmd_current_duty := false;
     accepted_current_duty := false;
-    last_program := NO_PROGRAM;
-    undefine last_index;
   endif;
-  if state = DONE then
+  if state != RUN then
     last_program := NO_PROGRAM;
     undefine last_index;
+    mode_unaccepted := false;
+    mode_withdrawn := false;
   endif;
 
   -- bounded wait for the sequencer's own progress
   if state = RUN & !progress & !phy_reset
-     & (program_phase(phase) | phase = P_GAP
+     & (program_phase(phase) | phase = P_DELAY | phase = P_GAP
         | (phase = P_END & (cmd_valid | spare_valid))) then
     assert waited < WAIT_LIMIT "sequencer makes no progress";
     waited := waited + 1;
@@ -592,5 +668,5 @@ invariant "spare entry holds a program command to the training rank"
 invariant "spare entry empty outside the program phases and the early end"
   !spare_valid | program_phase(phase) | phase = P_WAIT | phase = P_END;
 
-invariant "buffer withdrawn in the PHY reset"
-  !(phy_reset & phy_reset_cycles >= 2 & (cmd_valid | spare_valid));
+invariant "buffer empty from its withdrawal to the end of the PHY reset"
+  !(buffer_withdrawn & (cmd_valid | spare_valid));
