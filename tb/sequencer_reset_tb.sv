@@ -13,6 +13,7 @@ module sequencer_reset_tb;
 
   localparam logic [1:0] RUN = 2'd1;
   localparam logic [1:0] DONE = 2'd2;
+  localparam logic [3:0] PH_VREF = 4'd1;
   localparam logic [3:0] PH_WRITE = 4'd5;
   localparam logic [3:0] PH_WAIT = 4'd7;
   localparam logic [3:0] PH_STORE = 4'd8;
@@ -20,6 +21,7 @@ module sequencer_reset_tb;
   localparam logic [3:0] PH_END = 4'd11;
   localparam logic [3:0] OP_WRITE = 4'd1;
   localparam logic [3:0] OP_READ = 4'd2;
+  localparam logic [3:0] OP_MODE = 4'd4;
   localparam logic [3:0] ERR_LANE = 4'd2;
 
   // shared inputs
@@ -57,7 +59,8 @@ module sequencer_reset_tb;
   logic         edge_done;
 
   // the phy reset falls before edge E in the early copy and after it in the late copy
-  // a register that the fall reaches after E gets, in the early copy, the late copy's value at E
+  // a register that the fall reaches after E gets, in the early copy, the late copy's value at E,
+  // and one that it reaches before E gets, in the late copy, the early copy's value at E
 
   logic         phy_rst_early_n = 1'b1;
   logic         phy_rst_late_n = 1'b1;
@@ -67,11 +70,15 @@ module sequencer_reset_tb;
   logic         cmd_valid_early;
   logic [63:0]  cmd_data_early;
   logic         edge_start_early;
+  logic         dly_valid_early;
+  logic [7:0]   dly_value_early;
 
   logic [1:0]   state_late;
   logic [3:0]   error_late;
   logic         cmd_valid_late;
   logic [63:0]  cmd_data_late;
+  logic         dly_valid_late;
+  logic [7:0]   dly_value_late;
 
   sequencer copy_early (
     .*,
@@ -82,10 +89,10 @@ module sequencer_reset_tb;
     .delay_step       (),
     .ctl_cmd_valid    (cmd_valid_early),
     .ctl_cmd_data     (cmd_data_early),
-    .phy_dly_valid    (),
+    .phy_dly_valid    (dly_valid_early),
     .phy_dly_all      (),
     .phy_dly_bit      (),
-    .phy_dly_value    (),
+    .phy_dly_value    (dly_value_early),
     .pattern_reload   (),
     .pattern_enable   (),
     .compare_enable   (),
@@ -103,10 +110,10 @@ module sequencer_reset_tb;
     .delay_step       (),
     .ctl_cmd_valid    (cmd_valid_late),
     .ctl_cmd_data     (cmd_data_late),
-    .phy_dly_valid    (),
+    .phy_dly_valid    (dly_valid_late),
     .phy_dly_all      (),
     .phy_dly_bit      (),
-    .phy_dly_value    (),
+    .phy_dly_value    (dly_value_late),
     .pattern_reload   (),
     .pattern_enable   (),
     .compare_enable   (),
@@ -158,6 +165,56 @@ module sequencer_reset_tb;
         again_edge = edge_count;
       end
       watched_acceptances++;
+    end
+  end
+
+  // the controller holds each MR write of the watched copy for its first 8 cycles presented
+
+  bit           hold_mode_writes = 1'b0;
+  bit           watch_late = 1'b0;
+  int           mode_shown = 0;
+
+  always @(negedge ck_core) begin
+    if (hold_mode_writes) begin
+      if (watch_late ? (cmd_valid_late & (cmd_data_late[63:60] == OP_MODE))
+                     : (cmd_valid_early & (cmd_data_early[63:60] == OP_MODE))) begin
+        mode_shown++;
+      end else begin
+        mode_shown = 0;
+      end
+      ctl_cmd_ready = (mode_shown == 0) | (mode_shown > 8);
+    end
+  end
+
+  // delay updates and accepted MR writes of each copy, with the edge at which they happened
+
+  bit           counting = 1'b0;
+  int           fall_edge;
+  int           dly_pulses [2];
+  int           dly_edge [2];
+  logic [7:0]   dly_value [2];
+  int           mode_accepts [2];
+  int           mode_edge [2];
+
+  always @(posedge ck_core) begin
+    if (counting) begin
+      for (int copy = 0; copy < 2; copy++) begin
+        if ((copy == 0) ? dly_valid_early : dly_valid_late) begin
+          if (dly_pulses[copy] == 0) begin
+            dly_edge[copy] = edge_count - fall_edge;
+            dly_value[copy] = (copy == 0) ? dly_value_early : dly_value_late;
+          end
+          dly_pulses[copy]++;
+        end
+      end
+      if (ctl_cmd_ready & cmd_valid_early & (cmd_data_early[63:60] == OP_MODE)) begin
+        mode_accepts[0]++;
+        mode_edge[0] = edge_count + 1 - fall_edge;
+      end
+      if (ctl_cmd_ready & cmd_valid_late & (cmd_data_late[63:60] == OP_MODE)) begin
+        mode_accepts[1]++;
+        mode_edge[1] = edge_count + 1 - fall_edge;
+      end
     end
   end
 
@@ -396,10 +453,172 @@ module sequencer_reset_tb;
     end
   endtask
 
+  // settings of cases 4 to 6
+
+  task automatic withdraw_settings();
+    vref_first = 6'd31;
+    vref_last = 6'd31;
+    delay_first = 8'd159;
+    delay_last = 8'd161;
+    train_rank = 2'd1;
+    settle_cycles = 8'd2;
+    step_beats = 16'd2;
+    vref_mr_addr = 8'h0a;
+    dfe_mr_addr = 8'h70;
+    dfe_value = 8'd0;
+    trefi = 16'd4000;
+    trfc = 12'd10;
+    tmrd = 8'd4;
+    rank_mask = 4'd0;
+    step_timeout = 16'd600;
+  endtask
+
+  function automatic logic [63:0] mode_write(logic [7:0] address, logic [7:0] value);
+    logic [63:0] command;
+    command = '0;
+    command[63:60] = OP_MODE;
+    command[57:56] = train_rank;
+    command[15:8] = address;
+    command[7:0] = value;
+    return command;
+  endfunction
+
+  // cases 4 to 6: the fall reaches the buffer's valid bits and phy_reset_q at different edges, and
+  // withdraws the Vref write in its first cycle presented (case 4) or at the edge that chooses it
+  // (case 5), or the DFE write in its first cycle presented (case 6). With the valid bits first the
+  // late copy is watched and its valid bits take the early copy's values at E. With phy_reset_q first
+  // the early copy is watched and its valid bits take the late copy's values.
+  task automatic withdraw_case(int number, bit valid_first);
+    string name;
+    string written;
+    logic [63:0] command;
+    int cycles;
+    int accepts_before;
+    int copy;
+    logic [1:0] state;
+    logic [3:0] code;
+    logic valid_forced;
+    logic spare_forced;
+
+    withdraw_settings();
+    name = $sformatf("case %0d, phy_reset_q first", number);
+    if (valid_first) begin
+      name = $sformatf("case %0d, valid bits first", number);
+    end
+    written = "Vref write";
+    command = mode_write(8'h0a, 8'd31);
+    if (number == 6) begin
+      written = "DFE write";
+      command = mode_write(8'h70, 8'd0);
+    end
+    copy = valid_first ? 1 : 0;
+
+    watch_late = valid_first;
+    hold_mode_writes = 1'b1;
+    start_sweep();
+    for (int index = 0; index < 2; index++) begin
+      dly_pulses[index] = 0;
+      mode_accepts[index] = 0;
+    end
+    fall_edge = 0;
+    counting = 1'b1;
+
+    cycles = 0;
+    while (!((state_early == RUN)
+             & ((number == 5) ? ((copy_early.phase == PH_VREF) & copy_early.load_program)
+                              : (cmd_valid_early & (cmd_data_early == command))))
+           & (cycles < 1000)) begin
+      @(negedge ck_core);
+      cycles++;
+    end
+    if ((cycles == 1000) | (mode_accepts[0] != ((number == 6) ? 0 : 1))) begin
+      fail($sformatf("%s: the sweep never reached its %s with %0d MR writes accepted", name, written,
+                     mode_accepts[0]));
+      counting = 1'b0;
+      hold_mode_writes = 1'b0;
+      ctl_cmd_ready = 1'b1;
+      return;
+    end
+
+    #(HALF - SPLIT);
+    phy_rst_early_n = 1'b0;
+    #(SPLIT + SPLIT / 2);
+    fall_edge = edge_count;
+    accepts_before = mode_accepts[copy];
+    if (!(!cmd_valid_early & (cmd_data_early == command) & cmd_valid_late & (cmd_data_late == command)
+          & !copy_early.spare_valid & !copy_late.spare_valid)) begin
+      fail($sformatf("%s: at edge E the late copy did not present the %s that the early copy withdrew", name,
+                     written));
+    end
+    if (valid_first) begin
+      valid_forced = cmd_valid_early;
+      spare_forced = copy_early.spare_valid;
+      force copy_late.ctl_cmd_valid = valid_forced;
+      force copy_late.spare_valid = spare_forced;
+      #1;
+      if ((cmd_valid_late != valid_forced) | (copy_late.spare_valid != spare_forced)) begin
+        fail($sformatf("%s: the force on the late copy's valid bits did not take", name));
+      end
+    end else begin
+      valid_forced = cmd_valid_late;
+      spare_forced = copy_late.spare_valid;
+      force copy_early.ctl_cmd_valid = valid_forced;
+      force copy_early.spare_valid = spare_forced;
+      #1;
+      if ((cmd_valid_early != valid_forced) | (copy_early.spare_valid != spare_forced)) begin
+        fail($sformatf("%s: the force on the early copy's valid bits did not take", name));
+      end
+    end
+    note($sformatf("%s: at edge E the watched copy took ctl_cmd_valid %0d and spare_valid %0d", name, valid_forced,
+                   spare_forced));
+    #(SPLIT / 2 - 1);
+    phy_rst_late_n = 1'b0;
+    #(SPLIT / 2);
+    if (valid_first) begin
+      release copy_late.ctl_cmd_valid;
+      release copy_late.spare_valid;
+    end else begin
+      release copy_early.ctl_cmd_valid;
+      release copy_early.spare_valid;
+    end
+    @(negedge ck_core);
+
+    end_phy_reset();
+    cycles = 0;
+    while (((valid_first ? state_late : state_early) == RUN) & (cycles < END_CYCLES)) begin
+      @(negedge ck_core);
+      cycles++;
+    end
+    repeat (4) @(negedge ck_core);
+    counting = 1'b0;
+    hold_mode_writes = 1'b0;
+    ctl_cmd_ready = 1'b1;
+
+    state = valid_first ? state_late : state_early;
+    code = valid_first ? error_late : error_early;
+    note($sformatf("%s: watched copy in %s with code %0d, %0d delay updates, %0d MR writes accepted after E", name,
+                   state_name(state), code, dly_pulses[copy], mode_accepts[copy] - accepts_before));
+    if (dly_pulses[copy] != 0) begin
+      fail($sformatf("%s: phy_dly_valid rose at edge E+%0d with delay %0d, although the %s was withdrawn", name,
+                     dly_edge[copy], dly_value[copy], written));
+    end
+    if (mode_accepts[copy] != accepts_before) begin
+      fail($sformatf("%s: the withdrawn %s was accepted at edge E+%0d", name, written, mode_edge[copy]));
+    end
+    if ((state != DONE) | (code != ERR_LANE)) begin
+      fail($sformatf("%s: the sweep cut short by the phy reset ended in %s with code %0d, expected DONE with code 2",
+                     name, state_name(state), code));
+    end
+  endtask
+
   initial begin
     case_one();
     case_two();
     case_three();
+    for (int number = 4; number <= 6; number++) begin
+      withdraw_case(number, 1'b1);
+      withdraw_case(number, 1'b0);
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
