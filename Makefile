@@ -22,7 +22,7 @@ include flow/pictures.mk
 include flow/lane_places.mk
 include tests/reset_cones/reset_cones.mk
 
-.PHONY: all ci ci-function ci-early ci-floorplan floorplan_case floorplan_region_case sequencer_reset_case signoff routed_checks lock depth_trial
+.PHONY: all ci ci-function ci-early ci-floorplan floorplan_case floorplan_region_case sequencer_reset_case delay_reset_case signoff routed_checks lock depth_trial
 
 all: place
 
@@ -63,13 +63,38 @@ floorplan_region_case: place
 	cat build/cases/floorplan_lane_register_out.log
 	grep -q "1 lane cells outside their lane's region, such as g_lane\[7\]" build/cases/floorplan_lane_register_out.log
 
-# the sequencer-level reset bench must fail each of its cases on release 1.2's sequencer, which used
-# the PHY reset unregistered
+# the sequencer-level reset bench must fail each of its cases on an older sequencer: cases 1 to 3 on
+# release 1.2's, which used the PHY reset unregistered, and cases 4 to 6, with the fall reaching the
+# buffer's valid bits first, on release 1.3's, which took an emptied buffer for an accepted MR write
+CASES_DIR ?= build/cases
 sequencer_reset_case:
-	mkdir -p build/cases
-	git show a3b4d14:rtl/sequencer.sv > build/cases/sequencer_release_1_2.sv
-	! $(MAKE) --no-print-directory sequencer-reset BENCH_DIR=build/cases/tb SEQUENCER_RTL=build/cases/sequencer_release_1_2.sv
-	for case in 1 2 3; do grep -q "BENCH FAIL.*case $$case:" build/cases/tb/logs/sequencer-reset.log || exit 1; done
+	mkdir -p $(CASES_DIR)
+	git show a3b4d14:rtl/sequencer.sv > $(CASES_DIR)/sequencer_release_1_2.sv
+	! $(MAKE) --no-print-directory sequencer-reset BENCH_DIR=$(CASES_DIR)/tb SEQUENCER_RTL=$(CASES_DIR)/sequencer_release_1_2.sv
+	for case in 1 2 3; do grep -q "BENCH FAIL.*case $$case:" $(CASES_DIR)/tb/logs/sequencer-reset.log || exit 1; done
+	git show a3cb277:rtl/sequencer.sv > $(CASES_DIR)/sequencer_release_1_3.sv
+	! $(MAKE) --no-print-directory sequencer-reset BENCH_DIR=$(CASES_DIR)/tb_release_1_3 SEQUENCER_RTL=$(CASES_DIR)/sequencer_release_1_3.sv
+	for case in 4 5 6; do grep -q "BENCH FAIL.*case $$case, valid bits first:" $(CASES_DIR)/tb_release_1_3/logs/sequencer-reset.log || exit 1; done
+
+# the commands run must fail on release 1.3's RTL, whose sequencer sent the delay update after a lane
+# reset had withdrawn the Vref write ahead of it, both when the write was presented and when it was
+# chosen; the copied files keep their dates while unchanged, so that the bench is built once
+RELEASE_1_3_RTL := $(CASES_DIR)/rtl_release_1_3
+RELEASE_1_3_BENCH := $(CASES_DIR)/bench_release_1_3
+delay_reset_case:
+	mkdir -p $(RELEASE_1_3_RTL)
+	for file in $$(git ls-tree --name-only a3cb277 rtl/ | grep '\.sv$$'); do \
+	  git show a3cb277:$$file > $(RELEASE_1_3_RTL)/next; \
+	  cmp -s $(RELEASE_1_3_RTL)/next $(RELEASE_1_3_RTL)/$${file#rtl/} || mv $(RELEASE_1_3_RTL)/next $(RELEASE_1_3_RTL)/$${file#rtl/}; \
+	done
+	rm -f $(RELEASE_1_3_RTL)/next
+	$(MAKE) --no-print-directory -f tb/bench.mk bench-commands BENCH_DIR=$(RELEASE_1_3_BENCH) \
+	  BENCH_RTL="$$(echo $(RELEASE_1_3_RTL)/*.sv) $(wildcard tb/models/*.sv)"
+	grep -q '^commands *FAIL' $(RELEASE_1_3_BENCH)/logs/commands.result
+	grep -q 'BENCH FAIL.*delay update to 159 before the Vref write of its step was accepted' $(RELEASE_1_3_BENCH)/logs/commands.log
+	for when in presented chosen; do \
+	  grep -q "BENCH FAIL.*Vref write withdrawn when $$when: 1 delay updates" $(RELEASE_1_3_BENCH)/logs/commands.log || exit 1; \
+	done
 
 ci-early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/$(FLOW_TOP)_placed.def --out build/ci/early
