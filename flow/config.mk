@@ -110,6 +110,8 @@ export ECO_HOLD_STEP_FAST = 7
 # the core tree's skew target is 80 ps at SS; branches later than this behind the earliest sink
 # get stronger buffers, and the rest is left for the extraction after the ECO
 export ECO_CLOCK_SKEW = 70
+# the tree's own leaf size at its branch points
+export ECO_CLOCK_CELL = BUFx12f_ASAP7_75t_SL
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -22,36 +22,63 @@ foreach {corner file} $::env(ECO_JUDGEMENTS) {
 }
 puts "hold eco: [dict size $count] pins within $::env(ECO_HOLD_MARGIN) ps at a corner"
 
-# drivers of nets over the slew limit, and the core tree's buffers above its late sinks, get twice
-# their drive or more, in place
+# drivers of nets over the slew limit get twice their drive or more, in place
 set resized {}
-foreach file [concat $::env(ECO_SLEW_JUDGEMENTS) $::env(ECO_CLOCK_JUDGEMENT)] {
+foreach file $::env(ECO_SLEW_JUDGEMENTS) {
   set judgement [open $file]
   while {[gets $judgement line] >= 0} {
     lassign $line name
-    dict set resized $name 1
+    dict set resized $name double
   }
   close $judgement
+}
+
+# The core tree's buffers above its late sinks that are weaker than ECO_CLOCK_CELL become that
+# cell, and stronger ones are kept. Doubling gave BUFx24 to a leaf of two registers (run 071), and
+# a BUFx12f branch has no cell of twice its drive.
+set clock_listed 0
+set judgement [open $::env(ECO_CLOCK_JUDGEMENT)]
+while {[gets $judgement line] >= 0} {
+  lassign $line name
+  incr clock_listed
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![regexp {^BUFx(\d+)} [[$inst getMaster] getName] -> drive]} {
+    error "hold eco: cannot resize the clock buffer $name"
+  }
+  regexp {^BUFx(\d+)} $::env(ECO_CLOCK_CELL) -> clock_drive
+  if {$drive < $clock_drive && ![dict exists $resized $name]} {
+    dict set resized $name clock
+  }
+}
+close $judgement
+set clock_resized [llength [lsearch -all [dict values $resized] clock]]
+puts "hold eco: $clock_listed clock tree buffers above late sinks, $clock_resized of them weaker than $::env(ECO_CLOCK_CELL)"
+if {$clock_listed > 0 && $clock_resized == 0} {
+  error "hold eco: no buffer above the late ck_core sinks is weaker than $::env(ECO_CLOCK_CELL)"
 }
 
 remove_fillers
 global_route -start_incremental
 set touched {}
-dict for {name unused} $resized {
+dict for {name reason} $resized {
   set inst [$block findInst $name]
   if {$inst eq "NULL" || ![regexp {^([A-Z0-9]+)x(\d+)(f?_.*)$} [[$inst getMaster] getName] -> base drive rest]} {
     error "hold eco: cannot resize the slew driver $name"
   }
   set stronger {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      if {[regexp "^${base}x(\\d+)${rest}\$" [$master getName] -> size] && $size >= 2 * $drive
-          && ($stronger eq "" || $size < [lindex $stronger 0])} {
-        set stronger [list $size $master]
+  if {$reason eq "clock"} {
+    set stronger [list 0 [[ord::get_db] findMaster $::env(ECO_CLOCK_CELL)]]
+  } else {
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        if {[regexp "^${base}x(\\d+)${rest}\$" [$master getName] -> size] && $size >= 2 * $drive
+            && ($stronger eq "" || $size < [lindex $stronger 0])} {
+          set stronger [list $size $master]
+        }
       }
     }
   }
-  if {$stronger eq ""} {
+  if {$stronger eq "" || [lindex $stronger 1] eq "NULL"} {
     error "hold eco: no stronger cell for $name ([[$inst getMaster] getName])"
   }
   puts "hold eco: $name [[$inst getMaster] getName] becomes [[lindex $stronger 1] getName]"

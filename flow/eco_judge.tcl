@@ -85,9 +85,11 @@ close $out
 puts "hold eco: $::env(ECO_JUDGE_CORNER) [dict size $drivers] drivers of nets over the slew limit"
 
 # The tree builder can leave a branch of the core tree behind weak buffers (run 070: two BUFx6f
-# levels below tap 0 put 19 sinks 94 ps behind the earliest at SS). For each ck_core sink later
-# than ECO_CLOCK_SKEW behind the earliest, the buffer that drives its clock pin and the one above
-# it go to ECO_CLOCK_OUT, unless one is a trunk or early leaf buffer of the designed tree.
+# levels below tap 0 put 19 sinks 94 ps behind the earliest at SS; run 072: a BUFx4 three levels
+# above 76 sinks of tap 2, which also drives three early leaves, put them 80 ps behind). For each
+# ck_core sink later than ECO_CLOCK_SKEW behind the earliest, every generated buffer between its
+# clock pin and the designed tree goes to ECO_CLOCK_OUT. The walk stops at the first trunk, tap or
+# early leaf buffer.
 if {[info exists ::env(ECO_CLOCK_OUT)]} {
   set sinks {}
   foreach pin [all_registers -clock ck_core -clock_pins] {
@@ -101,7 +103,7 @@ if {[info exists ::env(ECO_CLOCK_OUT)]} {
     lassign $sink arrival pin
     if {$arrival <= $limit} continue
     set load $pin
-    for {set level 0} {$level < 2} {incr level} {
+    for {set level 0} {$level < 12} {incr level} {
       set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
       set buffer [get_cells -of_objects $driver]
       set name [get_full_name $buffer]
