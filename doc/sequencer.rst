@@ -6,6 +6,7 @@ It steps the DFE tap, the Vref and the write delay, tells the pattern generator,
 From the start of a sweep until it returns to IDLE it also owns refresh of the ranks in ``REFRESH.rank_mask`` and keeps each rank's trfc and tmrd spacing.
 It is one module (``sequencer``) in the ck_core domain, reset by the synchronized ``rst_core_n``.
 The synchronized ``rst_phy_n`` asserts asynchronously to ck_core, so the sequencer samples it in one register, called the registered PHY reset below, and uses only that register's output, except that the synchronized reset itself clears the output buffer.
+The buffer can therefore empty an edge before the registered PHY reset is set, and a command that it withdraws was never accepted, so no part of the sequencer takes an empty buffer as a sign of acceptance.
 Its ports are those of its instance in the top level, and every output is registered.
 The register fields and the command format are those of the Interface chapter (sections Sweep, Commands to the controller and Registers).
 
@@ -38,7 +39,8 @@ state  phase     action                                                      lea
 IDLE             no refresh duty, owed counts and interval held at zero      start
 RUN    DFE       presents the DFE mode-register write                        the write is chosen
 RUN    VREF      presents the Vref mode-register write                       the write is chosen
-RUN    DELAY     sends the delay update once the output buffer is empty      the update is sent
+RUN    DELAY     sends the delay update once its MR write has been accepted  the update is sent
+                 and the output buffer is empty
 RUN    SETTLE    waits ``settle`` + 1 cycles                                 the count ends, with ``pattern_reload``
 RUN    RELOAD    clears the step's read and beat counts                      always
 RUN    WRITE     presents a block's writes in column order                   the block's last write is chosen
@@ -52,6 +54,8 @@ DONE             refresh duty continues, maps and tables belong to packets   sta
 ====== ========= =========================================================== =================================================
 
 The delay update waits for the MR write before it to be accepted, so the PHY never changes its delay ahead of a Vref or DFE write still held by the controller.
+The sequencer marks that write from the cycle in which it is chosen until ``accepted`` shows it, and sends the update in the cycle after the acceptance at the earliest.
+A write that the PHY reset withdraws stays marked, so its step sends no update, and the sweep ends with code 2.
 ``pattern_enable`` is high in RUN, including END.
 READ returns to WRITE for the step's next block, and goes to WAIT after its last block.
 ``compare_enable`` rises when the last write of the step's first block is chosen and falls with ``counts_store`` or at the end of END.
@@ -287,7 +291,7 @@ It also checks that the sequencer never waits more than 100 cycles on itself (pr
 The timers are scaled down to trfc 5, tmrd 4 and trefi 16, and the controller stalls at most one cycle.
 The synchronized reset lasts one or two cycles, two when its assertion is split, and at most one of the two events is a PHY reset.
 With no aborts the deadline holds at every trefi tried down to 9, and with two aborts or stops, or one of them and a PHY reset, from trefi 14.
-With two PHY resets it holds only from trefi 18, where the model passes every check in 4,859,223 states.
+With two PHY resets it holds only from trefi 18, and ``make model`` also runs the model there with two PHY resets.
 Each one withdraws the buffer and then holds back the choice for up to three more edges, so at trefi 16 two of them can keep the refresh of a rank that owes four from being accepted before the next tick, a loss that section Refresh allows.
 With a two-cycle stall and no aborts it holds from trefi 12.
 The bound of section Refresh gives 12 and 15 for the cases without aborts.
@@ -299,12 +303,13 @@ The models leave out ``rst_core_n``, which resets the whole block, the path from
 Results
 ~~~~~~~
 
-================== ============ ============= ======== ==========
-model              states       rules fired   time     result
-================== ============ ============= ======== ==========
-sequencer_protocol 15,817,869   68,184,508    118 s    no error
-sequencer_issue    3,154,077    10,923,332    59 s     no error
-================== ============ ============= ======== ==========
+=========================================== ============ ============= ======== ==========
+model                                       states       rules fired   time     result
+=========================================== ============ ============= ======== ==========
+sequencer_protocol                          15,817,869   68,184,508    118 s    no error
+sequencer_issue                             3,154,077    10,923,332    59 s     no error
+sequencer_issue, trefi 18, two PHY resets   4,859,223    16,528,182    92 s     no error
+=========================================== ============ ============= ======== ==========
 
 Each stall and bypass of the issue pipeline was removed from the issue model in turn, and each run below failed on the check shown.
 With two threads the state count at the failure varies by a few percent from run to run.
@@ -404,7 +409,8 @@ Each is a directed test, starting from the state after ``rst_core_n`` with REFRE
 10. Delay update ahead of a held Vref write (top-level testbench, commands under refresh pressure).
     With ``ctl_cmd_ready`` high, start a sweep, and when the Vref MR write is presented hold ``ctl_cmd_ready`` low for 1 to 6 cycles (one run each).
     The earlier design sent the delay update in the cycle after the write was chosen, while the controller still held it.
-    Expected: ``phy_dly_valid`` rises only after the Vref write has been accepted.
+    Repeat with ``ctl_cmd_ready`` held low for 8 cycles of each MR write and ``rst_phy_n`` asserted for 8 cycles from the cycle in which the Vref write is chosen, then from the cycle in which it is first presented, and again for the DFE write.
+    Expected: ``phy_dly_valid`` rises only after the Vref write has been accepted, and a step whose MR write the reset withdrew sends no delay update and ends in DONE with code 2.
 
 11. Several CONTROL bits in one write (top-level testbench).
     In IDLE write abort with start, then start a sweep and write abort with stop, then in DONE write stop with next.

@@ -135,6 +135,7 @@ The lane capture registers take the reset by the second rck edge, so no word is 
 The core's own synchronizer of ``rst_phy_n`` starts the drain by the second ck_core edge, also within 600 ps + 2T, about 2.6 cycles.
 Words that were written before that become visible to the core within 2T + δ and are discarded by the drain, which runs until ``DRAIN`` quiet cycles after the reset ends, so they add nothing to the minimum length.
 The sequencer's output buffer is cleared by the same edge, and its own register of the reset, set by that edge too, ends a running sweep at the edge after it.
+A command withdrawn from the buffer was never accepted, so a step whose Vref or DFE write is withdrawn sends no delay update to the PHY (Sequencer, section States).
 
 Interface specifies 8 cycles for both resets.
 This covers the longer bound of ``rst_core_n`` with more than two cycles of margin, and one figure serves the controller and the testbench for both inputs.
@@ -595,7 +596,7 @@ Two groups of pins take the core clock earlier than the mean register, within th
 Sign-off holds every register on a port path to within 47.6 ps of the mean arrival of those registers, so the second group must stay within that window.
 
 The tree builder can still leave a branch behind weak buffers.
-The hold ECO on the routed layout therefore lists every sink that arrives more than 70 ps after the earliest one at SS, and gives the generated buffers that drive it and its leaf twice their drive or more in place, leaving the trunk and the early leaves as designed.
+The hold ECO on the routed layout therefore lists every sink that arrives more than 70 ps after the earliest one at SS, and replaces each generated buffer between such a sink and the designed tree that is weaker than BUFx12f, the size of the tree's own branch points, by a BUFx12f in place, leaving the trunk, the taps and the early leaves as designed.
 
 Each lane tree is designed too, and kept inside its lane's region.
 The test clock mux stands at the ``rck`` pin in the first row, with no buffer ahead of it.
@@ -724,3 +725,18 @@ Release 1.3 mends three faults of the training path in the RTL and corrects Inte
      - At ``trefi`` equal to the former bound a rank could lose a refresh or a sweep never end, and arrival values recorded across a ready stall show a lane with a larger offset as late.
 
 Release 1.3 is commit a3cb277, signed off with the release bars from a clean checkout in run 071, on a layout rebuilt from synthesis with release 1.2's floorplan.
+
+Release 1.4 mends one fault of the sequencer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - change
+     - reason
+   * - The sweep's delay update waits for the acceptance of the MR write before it, not for an empty output buffer (Sequencer, section States).
+     - The synchronized ``rst_phy_n`` empties the buffer an edge before the sequencer's register of the reset ends the sweep, so a reset that withdrew a held Vref or DFE write let the step's delay update reach the PHY.
+   * - The hold ECO's step for a late branch of the core tree reaches every generated buffer up to the designed tree and brings the weaker ones to BUFx12f (section Clock structure).
+     - The layout of the mended RTL put 76 sinks of tap 2 80 ps behind the earliest, below a BUFx4 three levels up that also drives three early leaves, and their leaf and branch buffers were already BUFx12f, which has no cell of twice its drive (record 072).
+   * - Global routing keeps every track of M3, as of M4 and M6.
+     - The layout of the mended RTL ended its global route one track over on M3 above the mouth of the channel between maps 8 and 9 (record 072).
