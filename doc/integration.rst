@@ -73,7 +73,7 @@ Each lane clock must have a duty cycle of 45% to 55% at the block's pin, after t
 ``constraints/rck_duty.sdc`` adds that range to the ``func`` constraints of the block's sign-off.
 The block's own crossings are bounded inside it and do not appear in the timing views.
 
-The figures below are the clock report of the release 1.2 layout at SS with the 5% late derate (``make clock_report``, run 067).
+The figures below are the clock report of the release 1.4 layout at SS with the 5% late derate (``make clock_report``, run 072).
 They are the earliest and latest arrival at a register or macro clock pin, counted from the clock's pin.
 The specification's limits are 350 ps of insertion and 80 ps of skew for every clock, and each lane tree is held to 145 ps of insertion so that no capture needs a delay cell.
 
@@ -81,34 +81,35 @@ The specification's limits are 350 ps of insertion and 80 ps of skew for every c
 clock    pin            sinks      earliest, ps insertion,   skew, ps
                                                 ps
 ======== ============== ========== ============ ============ ==========
-ck_core  north, centre  19,198     246.1        321.5        75.4
-rck0     south, lane 0  258        89.4         100.7        11.3
-rck1     south, lane 1  259        87.1         99.4         12.3
-rck2     south, lane 2  259        87.3         99.2         11.9
-rck3     south, lane 3  258        87.5         105.4        17.9
-rck4     south, lane 4  259        89.0         98.9         9.9
-rck5     south, lane 5  259        87.2         102.3        15.1
-rck6     south, lane 6  259        88.1         99.5         11.4
-rck7     south, lane 7  259        87.3         108.2        20.9
-rck8     south, lane 8  259        90.3         99.0         8.7
-rck9     south, lane 9  258        88.9         100.1        11.2
-rck10    south, lane 10 260        88.7         99.8         11.1
-rck11    south, lane 11 258        90.1         111.6        21.5
-rck12    south, lane 12 259        89.8         100.7        10.9
-rck13    south, lane 13 259        87.2         104.5        17.3
-rck14    south, lane 14 259        89.2         100.0        10.8
-rck15    south, lane 15 259        90.0         111.6        21.6
-rck16    south, lane 16 258        89.0         99.0         10.0
-rck17    south, lane 17 259        87.2         102.1        14.9
-rck18    south, lane 18 259        88.2         98.9         10.7
-rck19    south, lane 19 258        88.3         103.8        15.5
+ck_core  north, centre  19,222     261.1        325.7        64.6
+rck0     south, lane 0  258        91.3         102.1        10.8
+rck1     south, lane 1  259        87.7         98.0         10.3
+rck2     south, lane 2  259        87.8         98.0         10.2
+rck3     south, lane 3  258        87.5         103.2        15.7
+rck4     south, lane 4  258        89.4         99.3         9.9
+rck5     south, lane 5  259        88.6         101.3        12.7
+rck6     south, lane 6  259        86.9         98.3         11.4
+rck7     south, lane 7  259        88.8         105.9        17.1
+rck8     south, lane 8  258        89.9         99.3         9.4
+rck9     south, lane 9  259        88.2         101.6        13.4
+rck10    south, lane 10 260        89.1         99.9         10.8
+rck11    south, lane 11 258        90.0         110.2        20.2
+rck12    south, lane 12 259        91.8         101.0        9.2
+rck13    south, lane 13 259        88.2         106.3        18.1
+rck14    south, lane 14 259        86.6         100.0        13.4
+rck15    south, lane 15 258        87.1         104.4        17.3
+rck16    south, lane 16 258        89.1         98.8         9.7
+rck17    south, lane 17 259        87.6         104.9        17.3
+rck18    south, lane 18 259        91.0         104.0        13.0
+rck19    south, lane 19 258        86.9         107.4        20.5
 ======== ============== ========== ============ ============ ==========
 
 The ``ck_core`` sinks include the clock pins of all 15 macros.
 In shift mode ``ck_scan`` reaches every register through the 21 test clock muxes and the functional trees, and the clock report does not cover it.
 
 The controller and PHY ports are timed against the mean arrival of the ``ck_core`` tree at its registers, which the controller's tree is to match.
-The hand-off SDCs of the release 1.2 layout give that mean arrival as 260.0 ps at SS and 183.5 ps at FF, and the mean arrival of ``ck_scan`` in shift as 466.3 ps at SS and 323.5 ps at FF (release 1.1: 263.7, 183.0, 433.4 and 297.2 ps).
+The hand-off SDCs of the release 1.4 layout give that mean arrival as 275.6 ps at SS and 192.8 ps at FF, and the mean arrival of ``ck_scan`` in shift as 480.0 ps at SS and 330.3 ps at FF (release 1.3: 256.2, 180.1, 464.1 and 318.3 ps).
+The core tree's taps of release 1.4 carry delay buffers that balance them against its deepest tap, which moved the mean about 20 ps later than in release 1.3.
 The chip's clock distribution must therefore reach the block's ``ck_core`` pin earlier than the controller's registers by that mean arrival, at each corner.
 
 Each Liberty view gives the insertion at every clock pin for its own corner as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
@@ -200,27 +201,27 @@ The LEF obstructs every layer that the block occupies, so no chip-level wire can
 
 The IR-drop limits of the block and of the chip are shared, because their drops add.
 The block's share is 3% of the supply on each rail, measured from its M9 pins.
-Run 067's sign-off read 1.17% (8.2 mV) on VSS and 1.07% on VDD, with 4 mW per error map, 3 mW per edge table and the cell activity of the testbench's workload; the worst points lie just above the south band, at a clock leaf of the core trunk on VSS.
+Run 072's sign-off read 1.37% (9.6 mV) on VDD and 1.29% on VSS, with 4 mW per error map, 3 mW per edge table and the cell activity of the testbench's workload; the worst points of both rails lie just above the south band, at a clock buffer of the core tree's tap 5.
 The chip's grid must keep its own drop to the block's pins within the chip's total budget less the block's 3%.
-The same run read 164.8 mW on the workload at full read rate, with the macros' stated powers in it.
+The same run read 164.6 mW on the workload at full read rate, with the macros' stated powers in it.
 Both figures rest on the SRAMs' stated powers and typical-only views, so they are estimates.
 
 Hold at the fast corner
 -----------------------
 
-Hold at FF has 10.0 ps in hand in both modes in run 067, the flow's hold margin, which the hold ECO on the routed layout holds in ``func`` and ``shift``.
-In ``shift`` the worst is a scan hop from lane 8's capture register to an alignment entry, inside the block and not in the Liberty views; only a flat chip-level run sees it, and with its own extraction and derates it may read it a few picoseconds worse than the block's sign-off did.
-In ``func`` the worst is at the controller inputs ``ctl_wr_data[182]`` and ``[187]`` into the write path's input registers, port paths that the func views carry.
+Hold at FF has 10.3 ps in hand in ``func`` and 8.7 ps in ``shift`` in run 072; the hold ECO on the routed layout holds both above zero and adds buffers wherever its own timing finds a judged pin within the flow's 10 ps margin.
+In ``shift`` the worst is a scan hop from an alignment entry of lane 4 to a comparator register, inside the block and not in the Liberty views; only a flat chip-level run sees it, and with its own extraction and derates it may read it a few picoseconds worse than the block's sign-off did.
+In ``func`` the worst is at the controller input ``ctl_wr_data[547]`` into the write path's input register, a port path that the func views carry.
 Flat timing at the top has read hold inside a block 4 to 6 ps worse than the block's own run, so a chip-level flat run should expect the block's 10 ps to shrink by about that much.
-Hold at SS has 27.1 ps in ``shift`` and 30.2 ps in ``func``.
+Hold at SS has 28.6 ps in ``shift`` and 32.1 ps in ``func``.
 On the release 1.2 layout a fresh OpenSTA session with the block's netlist, the SPEF of each corner and each stand-alone SDC read the worst hold 0.7 ps higher than sign-off in ``func`` at FF, 0.4 ps higher at SS, and equal in ``shift``, because the stand-alone SDCs count the port delays from one reference pin for both corners (record 067); a chip-level run with those SDCs should allow for it.
 At the chip level the points to watch are the controller's hold at the block's link inputs, which assumes the controller's tree matches the block's mean ``ck_core`` arrival, the match of each lane's strobe and data wires between the PHY and the block's pins, and the slew of the clocks at the block's pins.
 
 Hand-off views
 --------------
 
-The views are those of the release 1.2 layout.
-The abstract is byte for byte that of releases 1.0 and 1.1, so a chip floorplan made with it stands, while the Liberty views and SDCs are new.
+The views are those of the release 1.4 layout.
+The abstract is byte for byte that of releases 1.0 to 1.3, so a chip floorplan made with it stands, while the Liberty views and SDCs are new.
 The timing views and the abstract are committed in ``views/``.
 ``make views`` builds the rest from the final layout into ``build/views/``, where they are never committed.
 
@@ -248,9 +249,9 @@ In the ``shift`` views ``scan_en`` has setup and hold arcs against ``ck_scan``, 
 The clock-to-output arcs carry no derate, so chip-level timing must derate the view's instance as it derates its own cells, while the setup and hold arcs already contain the block's 5% derate.
 With the views, the port delays of the stand-alone SDCs count from the view's clock pin plus the late reference arrival that the SDC states for each ``-max`` delay and the early one for each ``-min`` delay.
 ``make model_check`` times the ``func`` and ``shift`` views so against the flat sign-off timing of the same layout.
-With the views of the release 1.2 layout and its sign-off timing (run 067), every port group agreed within the check's tolerance of 5 ps in ``func`` and ``shift`` at SS and FF.
-The largest difference is 3.2 ps, the setup of ``scan_in[13]`` in ``shift``.
-The lane inputs now read their hold in ``func`` at FF about 70 ps from the limit in the views, 1.3 ps optimistic against the flat timing, because their capture registers sit beside their pins on shallow lane trees, so the 5 ps of extra margin that release 1.1 asked for lane inputs timed with the views is no longer needed.
+With the views of the release 1.4 layout and its sign-off timing (run 072), every port group agreed within the check's tolerance of 5 ps in ``func`` and ``shift`` at SS and FF.
+The largest difference is 3.6 ps, the hold of ``scan_in[4]`` in ``shift`` at FF.
+The lane inputs read their hold in ``func`` 64 to 72 ps from the limit at SS and 87 to 93 ps at FF in the views, at most 1.3 ps optimistic against the flat timing, because their capture registers sit beside their pins on shallow lane trees, so the 5 ps of extra margin that release 1.1 asked for lane inputs timed with the views is no longer needed.
 In ``shift`` the functional inputs are asynchronous, under the 600 ps bound, and are not compared.
 In release 1.1 the hold of ``lane15_vld`` in ``shift`` at FF read 5.1 ps more in the view than flat, from the 13.4 fF of its 64 um net lumped at the pin, until a buffer at the pin closed it (runs 055 and 057).
 OpenSTA passes no rising edge through the kit's clock gate once the gate's test enable is held at 1, because the gate's only rising arc has no condition and a condition beside it is then true.
@@ -260,13 +261,14 @@ With the Liberty views that case value finds no pin, and the shift views were wr
 The views check fails on any register without a clock in either mode (``make views_check_case`` shows it failing on an SDC with ``scan_en`` held at the port).
 The Gray-bus report lists every bus with its arrival spread across bits, which must be at most 150 ps, and its end-to-end delay, which must be at most 600 ps.
 The report also gives each bus's spread with the clock arrivals at its launch and capture registers counted in, which must meet the same 150 ps.
-In the release 1.2 layout, with both ends of every bus in its lane's region, the worst bus, lane 0's read pointer, reads 90.0 ps of spread (98.1 ps with the clock arrivals) and 183.2 ps end to end at SS, and 37.8 ps (42.5 ps) and 84.1 ps at FF (run 067), on the same extraction that sign-off times (release 1.1: 130.3 ps and 433.8 ps at SS).
+In the release 1.4 layout, with both ends of every bus in its lane's region, the worst bus, lane 0's read pointer, reads 46.4 ps of spread (46.1 ps with the clock arrivals) and 143.1 ps end to end at SS, and 18.7 ps and 66.8 ps at FF, where the worst spread with the clock arrivals is 18.2 ps on lane 18's write pointer (run 072), on the same extraction that sign-off times (release 1.1: 130.3 ps and 433.8 ps at SS).
 
 What was checked
 ----------------
 
 Release 1.1 is commit 294814d, signed off with the release bars from a clean checkout in run 058.
-Release 1.2 is commit a3b4d14, signed off with the release bars from a clean checkout in run 069; its layout passed the whole sign-off in the recorded run 067 with 29 checks, and every own check on it, the model check included.
+Release 1.2 is commit a3b4d14, signed off with the release bars from a clean checkout in run 069, and release 1.3 is commit a3cb277 (run 071).
+Release 1.4's layout passed the whole sign-off in the recorded run 072 with 29 checks, and every own check on it, the model check included.
 The checks below left parts of the block unchecked, and the figures that rest on the SRAM views are estimates.
 
 =============================== ===========================================================================================

@@ -3,19 +3,19 @@ balsamroot,bench_cycles,4138
 balsamroot,bench_read_bits_per_cycle,640
 balsamroot,bench_workload_window_end_ns,3655
 balsamroot,bench_workload_window_start_ns,1942
-balsamroot,cell_area_um2,17549.8
+balsamroot,cell_area_um2,17552
 balsamroot,core_area_um2,65077.8
 balsamroot,die_area_um2,68193.3
-balsamroot,excepted_endpoints,61256
+balsamroot,excepted_endpoints,61258
 balsamroot,exceptions,18
-balsamroot,hold_slack_ns,0.010008
+balsamroot,hold_slack_ns,0.008723
 balsamroot,max_delays_ns,0.6
 balsamroot,period_ns,0.952
-balsamroot,power_mw,164.765
-balsamroot,setup_slack_ns,0.064515
-balsamroot,synth_cells,86546
+balsamroot,power_mw,164.568
+balsamroot,setup_slack_ns,0.060916
+balsamroot,synth_cells,85887
 balsamroot,timed_endpoints,106380
-balsamroot,wire_length_um,1.27453e+06
+balsamroot,wire_length_um,1.30585e+06
 balsamroot_eco,bench_cycles,5183
 balsamroot_eco,bench_read_bits_per_cycle,640
 balsamroot_eco,bench_workload_window_end_ns,3846

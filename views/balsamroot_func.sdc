@@ -38,20 +38,20 @@ for {set lane 0} {$lane < 20} {incr lane} {
 # arrival of the ck_core tree at both corners of the routed layout, under these constraints
 # With the Liberty views, count them from the view's ck_core pin plus the late arrival
 # below for each -max delay and the early arrival for each -min delay.
-# ck_core at slow: mean 256.2 ps over the registers, reference pin early 236.140 late 276.196 ps
-# ck_core at fast: mean 180.1 ps over the registers, reference pin early 166.869 late 193.378 ps
+# ck_core at slow: mean 275.6 ps over the registers, reference pin early 253.840 late 297.304 ps
+# ck_core at fast: mean 192.8 ps over the registers, reference pin early 178.701 late 206.828 ps
 
 set ctl_inputs [get_ports {ctl_rd_ready ctl_wr_* ctl_cmd_ready ctl_pkt_in_valid ctl_pkt_in_last ctl_pkt_in_data* ctl_pkt_out_ready}]
-set_input_delay -clock ck_core -reference_pin [get_pins {u_deskew.g_lane[6].g_entry[4].entry_word[22]$_DFF_P_/CLK}] -max 430 $ctl_inputs
-set_input_delay -clock ck_core -reference_pin [get_pins {u_deskew.g_lane[6].g_entry[4].entry_word[22]$_DFF_P_/CLK}] -min 0 $ctl_inputs
+set_input_delay -clock ck_core -reference_pin [get_pins {u_packet_port.dq_invert[67]$_DFFE_PP_/CLK}] -max 430 $ctl_inputs
+set_input_delay -clock ck_core -reference_pin [get_pins {u_packet_port.dq_invert[67]$_DFFE_PP_/CLK}] -min 0 $ctl_inputs
 
 set ctl_outputs [get_ports {ctl_ready ctl_rd_valid ctl_rd_sub* ctl_rd_data* ctl_cmd_valid ctl_cmd_data* ctl_pkt_in_ready ctl_pkt_out_valid ctl_pkt_out_last ctl_pkt_out_data*}]
-set_output_delay -clock ck_core -reference_pin [get_pins {u_deskew.g_lane[6].g_entry[4].entry_word[22]$_DFF_P_/CLK}] -max 430 $ctl_outputs
-set_output_delay -clock ck_core -reference_pin [get_pins {u_deskew.g_lane[6].g_entry[4].entry_word[22]$_DFF_P_/CLK}] -min 0 $ctl_outputs
+set_output_delay -clock ck_core -reference_pin [get_pins {u_packet_port.dq_invert[67]$_DFFE_PP_/CLK}] -max 430 $ctl_outputs
+set_output_delay -clock ck_core -reference_pin [get_pins {u_packet_port.dq_invert[67]$_DFFE_PP_/CLK}] -min 0 $ctl_outputs
 
 set phy_outputs [get_ports phy_*]
-set_output_delay -clock ck_core -reference_pin [get_pins {u_deskew.g_lane[6].g_entry[4].entry_word[22]$_DFF_P_/CLK}] -max 380 $phy_outputs
-set_output_delay -clock ck_core -reference_pin [get_pins {u_deskew.g_lane[6].g_entry[4].entry_word[22]$_DFF_P_/CLK}] -min 0 $phy_outputs
+set_output_delay -clock ck_core -reference_pin [get_pins {u_packet_port.dq_invert[67]$_DFFE_PP_/CLK}] -max 380 $phy_outputs
+set_output_delay -clock ck_core -reference_pin [get_pins {u_packet_port.dq_invert[67]$_DFFE_PP_/CLK}] -min 0 $phy_outputs
 
 # lane and core crossings
 # Gray pointers, buffer entries read under the synchronized pointer, status bits and reset handshakes
@@ -76,10 +76,10 @@ set_false_path -hold -from $resets
 
 # test ports, used only in shift mode; ck_scan and scan_out are timed here against the core clock
 # with a nominal 100 ps so that no port is left untimed
-set_input_delay -clock ck_core -reference_pin [get_pins {u_deskew.g_lane[6].g_entry[4].entry_word[22]$_DFF_P_/CLK}] -max 100 [get_ports ck_scan]
-set_input_delay -clock ck_core -reference_pin [get_pins {u_deskew.g_lane[6].g_entry[4].entry_word[22]$_DFF_P_/CLK}] -min 0 [get_ports ck_scan]
-set_output_delay -clock ck_core -reference_pin [get_pins {u_deskew.g_lane[6].g_entry[4].entry_word[22]$_DFF_P_/CLK}] -max 100 [get_ports scan_out*]
-set_output_delay -clock ck_core -reference_pin [get_pins {u_deskew.g_lane[6].g_entry[4].entry_word[22]$_DFF_P_/CLK}] -min 0 [get_ports scan_out*]
+set_input_delay -clock ck_core -reference_pin [get_pins {u_packet_port.dq_invert[67]$_DFFE_PP_/CLK}] -max 100 [get_ports ck_scan]
+set_input_delay -clock ck_core -reference_pin [get_pins {u_packet_port.dq_invert[67]$_DFFE_PP_/CLK}] -min 0 [get_ports ck_scan]
+set_output_delay -clock ck_core -reference_pin [get_pins {u_packet_port.dq_invert[67]$_DFFE_PP_/CLK}] -max 100 [get_ports scan_out*]
+set_output_delay -clock ck_core -reference_pin [get_pins {u_packet_port.dq_invert[67]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_out*]
 # scan_en is held low in this mode, so scan_in feeds no capture and is taken as asynchronous; its
 # wires into every domain's scan inputs keep the crossings' 600 ps bound from the pin
 set scan_inputs [get_ports scan_in*]

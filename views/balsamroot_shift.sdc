@@ -30,21 +30,21 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 # arrival of the ck_scan tree at both corners of the routed layout, under these constraints
 # With the Liberty views, count them from the view's ck_scan pin plus the late arrival
 # below for each -max delay and the early arrival for each -min delay.
-# ck_scan at slow: mean 464.1 ps over the registers, reference pin early 432.377 late 496.561 ps
-# ck_scan at fast: mean 318.3 ps over the registers, reference pin early 296.639 late 338.431 ps
+# ck_scan at slow: mean 480.0 ps over the registers, reference pin early 446.090 late 513.596 ps
+# ck_scan at fast: mean 330.3 ps over the registers, reference pin early 308.710 late 352.390 ps
 
-set_input_delay -clock ck_scan -reference_pin [get_pins {u_comparator.g_dq[64].state[1]$_DFF_P_/CLK}] -max 3000 [get_ports scan_in*]
-set_input_delay -clock ck_scan -reference_pin [get_pins {u_comparator.g_dq[64].state[1]$_DFF_P_/CLK}] -min 0 [get_ports scan_in*]
+set_input_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[1][548]$_DFFE_PP_/CLK}] -max 3000 [get_ports scan_in*]
+set_input_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[1][548]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_in*]
 # scan_en reaches only the entry clock gates' test enables here
-set_input_delay -clock ck_scan -reference_pin [get_pins {u_comparator.g_dq[64].state[1]$_DFF_P_/CLK}] -max 3000 [get_ports scan_en]
-set_input_delay -clock ck_scan -reference_pin [get_pins {u_comparator.g_dq[64].state[1]$_DFF_P_/CLK}] -min 0 [get_ports scan_en]
-set_output_delay -clock ck_scan -reference_pin [get_pins {u_comparator.g_dq[64].state[1]$_DFF_P_/CLK}] -max 3000 [get_ports scan_out*]
-set_output_delay -clock ck_scan -reference_pin [get_pins {u_comparator.g_dq[64].state[1]$_DFF_P_/CLK}] -min 0 [get_ports scan_out*]
+set_input_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[1][548]$_DFFE_PP_/CLK}] -max 3000 [get_ports scan_en]
+set_input_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[1][548]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_en]
+set_output_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[1][548]$_DFFE_PP_/CLK}] -max 3000 [get_ports scan_out*]
+set_output_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[1][548]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_out*]
 
 # functional ports; the functional clock ports are deselected by every test clock mux
 set functional_clocks [get_ports {ck_core rck*}]
-set_input_delay -clock ck_scan -reference_pin [get_pins {u_comparator.g_dq[64].state[1]$_DFF_P_/CLK}] -max 3000 $functional_clocks
-set_input_delay -clock ck_scan -reference_pin [get_pins {u_comparator.g_dq[64].state[1]$_DFF_P_/CLK}] -min 0 $functional_clocks
+set_input_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[1][548]$_DFFE_PP_/CLK}] -max 3000 $functional_clocks
+set_input_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[1][548]$_DFFE_PP_/CLK}] -min 0 $functional_clocks
 # The tester holds the functional inputs through shift, and with scan_en at 1 no register captures
 # them, so they are asynchronous here, under the bound that every asynchronous input keeps.
 set functional_inputs [get_ports {lane*_dq* lane*_vld ctl_rd_ready ctl_wr_* ctl_cmd_ready ctl_pkt_in_valid ctl_pkt_in_last ctl_pkt_in_data* ctl_pkt_out_ready}]
@@ -52,8 +52,8 @@ set_max_delay 600 -ignore_clock_latency -from $functional_inputs
 # an asynchronous input has no hold relation to the scan clock
 set_false_path -hold -from $functional_inputs
 set functional_outputs [get_ports -filter "direction == output" {ctl_* phy_*}]
-set_output_delay -clock ck_scan -reference_pin [get_pins {u_comparator.g_dq[64].state[1]$_DFF_P_/CLK}] -max 3000 $functional_outputs
-set_output_delay -clock ck_scan -reference_pin [get_pins {u_comparator.g_dq[64].state[1]$_DFF_P_/CLK}] -min 0 $functional_outputs
+set_output_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[1][548]$_DFFE_PP_/CLK}] -max 3000 $functional_outputs
+set_output_delay -clock ck_scan -reference_pin [get_pins {u_deskew.skid_data[1][548]$_DFFE_PP_/CLK}] -min 0 $functional_outputs
 
 # asynchronous resets
 set resets [get_ports {rst_core_n rst_phy_n}]
