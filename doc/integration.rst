@@ -268,7 +268,7 @@ What was checked
 
 Release 1.1 is commit 294814d, signed off with the release bars from a clean checkout in run 058.
 Release 1.2 is commit a3b4d14, signed off with the release bars from a clean checkout in run 069, and release 1.3 is commit a3cb277 (run 071).
-Release 1.4's layout passed the whole sign-off in the recorded run 072 with 29 checks, and every own check on it, the model check included.
+Release 1.4 is commit 84bb321, signed off with the release bars from a clean checkout in run 073; its layout passed the whole sign-off in the recorded run 072 with 29 checks, and every own check on it, the model check included.
 The checks below left parts of the block unchecked, and the figures that rest on the SRAM views are estimates.
 
 =============================== ===========================================================================================

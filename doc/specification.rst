@@ -740,3 +740,5 @@ Release 1.4 mends one fault of the sequencer.
      - The layout of the mended RTL put 76 sinks of tap 2 80 ps behind the earliest, below a BUFx4 three levels up that also drives three early leaves, and their leaf and branch buffers were already BUFx12f, which has no cell of twice its drive (record 072).
    * - Global routing keeps every track of M3, as of M4 and M6.
      - The layout of the mended RTL ended its global route one track over on M3 above the mouth of the channel between maps 8 and 9 (record 072).
+
+Release 1.4 is commit 84bb321, signed off with the release bars from a clean checkout in run 073, on a layout rebuilt from synthesis with release 1.3's floorplan.

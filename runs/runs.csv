@@ -70,3 +70,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 070,2026-12-26,f95ded2,signoff,64.5,0,10.0,0,0,17550,"layout of the mended training path (blocks of 2048 beats, edge finder reads up to delay_last, registered PHY reset in the sequencer) with --record: SIGNOFF PASS, 29 checks, 164.8 mW; the clock report missed: ck_core skew 94.1 ps from one weak branch of tap 0, so the hold ECO now strengthens late branches (record 070)"
 071,2026-12-26,a3cb277,release,64.5,0,10.0,0,0,17550,"hold ECO strengthens the late branch of tap 0 (3 buffers resized): ck_core skew 78.5 ps; release run of 1.3 in a fresh clone of a3cb277 with an empty HOME: SIGNOFF PASS with --release, 29 checks, record 19 of 19 within 2% of run 070, views equal to the committed ones; own checks on the same layout (record 071)"
 072,2026-12-26,8bd2628,signoff,60.9,0,8.7,0,0,17552,"layout of release 1.4 (delay update held until its MR write is accepted): M3 keeps every track in global routing (one track over at the channel mouth of maps 8 and 9 before), the clock ECO strengthens every buffer up to the designed tree below BUFx12f (tap 2's late branch behind a BUFx4); with --record after the views were copied: SIGNOFF PASS, 29 checks, ck_core skew 64.6 ps, 21,128 cells added (record 072)"
+073,2026-12-26,84bb321,release,60.9,0,8.7,0,0,17552,"release run of 1.4: make signoff with --release in a fresh clone of 84bb321 with an empty HOME, 1 h 44 min: SIGNOFF PASS, 29 checks, record 19 of 19 equal to run 072, views equal to the committed ones; every own check passes; CI in another fresh clone passed in 1,230 s (record 073)"

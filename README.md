@@ -7,9 +7,9 @@ It is one flat block on ASAP7 at 1.05 GHz, with about 106,000 placed cells besid
 
 ![Placement of the routed layout: cells by unit, the 15 macros, the 20 lane regions of the south band and the pin groups](doc/layout_placement.png)
 
-The picture shows the placement of the release 1.4 layout (run 072), drawn from its routed DEF by `flow/layout_pictures.py` (`make pictures`).
+The picture shows the placement of the release 1.4 layout (runs 072 and 073), drawn from its routed DEF by `flow/layout_pictures.py` (`make pictures`).
 
-**Release 1.4 passed the whole sign-off in the recorded run 072; its release run from a clean checkout is pending at this commit.** Release 1.4 mends one fault of the sequencer (Specification, section Release notes): the sweep's delay update now waits for the acceptance of the Vref or DFE write before it, not for an empty output buffer, so a PHY reset that withdraws a held MR write no longer lets the step's delay reach the PHY. Sequencer and Specification state the mended behaviour, and the issue model checks the PHY reset's split between the output buffer and the sequencer's register of it. The layout was rebuilt from synthesis with release 1.3's floorplan; global routing keeps every track of M3, and the hold ECO's step for a late branch of the core tree reaches every generated buffer up to the designed tree (record 072).
+**Release 1.4 is commit 84bb321, signed off with the release bars from a clean checkout in run 073.** Release 1.4 mends one fault of the sequencer (Specification, section Release notes): the sweep's delay update now waits for the acceptance of the Vref or DFE write before it, not for an empty output buffer, so a PHY reset that withdraws a held MR write no longer lets the step's delay reach the PHY. Sequencer and Specification state the mended behaviour, and the issue model checks the PHY reset's split between the output buffer and the sequencer's register of it. The layout was rebuilt from synthesis with release 1.3's floorplan; global routing keeps every track of M3, and the hold ECO's step for a late branch of the core tree reaches every generated buffer up to the designed tree (records 072 and 073).
 One target is still missed and stands in `signoff/pending`: the layout adds 21,128 cells against the 16,000 asked.
 
 Release 1.3 is commit a3cb277 (run 071), release 1.2 is commit a3b4d14 (run 069), release 1.1 is commit 294814d (run 058) and release 1.0 is commit ac39aa8 (run 046); each release is rebuilt and signed off with `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of its commit.
@@ -17,37 +17,37 @@ Release 1.1 fixed four faults that a design review of the two-word pop found aft
 
 ## Targets and results
 
-Figures from the recorded run 072 of commit 8bd2628's layout (whole sign-off run at SS 0.63 V 100 C, TT and FF with extracted parasitics, then the project's own checks on the same layout), unless the row names another source.
+Figures from the release run 073 of commit 84bb321 (whole sign-off run with the release bars at SS 0.63 V 100 C, TT and FF with extracted parasitics, then the project's own checks on the same layout), unless the row names another source; they equal those of the recorded run 072 of the same layout.
 Records of each run are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ck_core period at SS, func | 952 ps | setup slack +60.9 ps | 072 sign-off |
-| hold, func | 0 ps at SS and FF | +32.1 ps at SS, +10.3 ps at FF | 072 sign-off |
-| hold, shift | 0 ps | +28.6 ps at SS, +8.7 ps at FF | 072 sign-off |
-| ck_core tree at SS | skew 80 ps, insertion 350 ps | skew 64.6 ps, insertion 325.7 ps | 072, `make clock_report` |
-| rck0 to rck19 trees at SS | skew 80 ps, insertion 350 ps; 145 ps so that a capture needs no delay cell | skew 9.2 to 20.5 ps, insertion 98.0 to 110.2 ps | 072, `make clock_report` |
-| lane regions | every lane receiver register in its lane's region, write-path output registers in the band | 6,360 of 6,360 and 642 of 642 | 072, `make lane_places` and the floorplan check |
+| ck_core period at SS, func | 952 ps | setup slack +60.9 ps | 073 sign-off |
+| hold, func | 0 ps at SS and FF | +32.1 ps at SS, +10.3 ps at FF | 073 sign-off |
+| hold, shift | 0 ps | +28.6 ps at SS, +8.7 ps at FF | 073 sign-off |
+| ck_core tree at SS | skew 80 ps, insertion 350 ps | skew 64.6 ps, insertion 325.7 ps | 073, `make clock_report` |
+| rck0 to rck19 trees at SS | skew 80 ps, insertion 350 ps; 145 ps so that a capture needs no delay cell | skew 9.2 to 20.5 ps, insertion 98.0 to 110.2 ps | 073, `make clock_report` |
+| lane regions | every lane receiver register in its lane's region, write-path output registers in the band | 6,360 of 6,360 and 642 of 642 | 073, `make lane_places` and the floorplan check |
 | hold buffers at lane captures, func | none | none | 072, `make cell_classes` |
-| Gray buses at SS and FF | spread 150 ps, end to end 600 ps | worst 46.4 ps spread (46.1 ps with the clock arrivals) and 143.1 ps end to end at SS and 18.7 ps (18.2 ps) and 66.8 ps at FF | 072, `make views` |
+| Gray buses at SS and FF | spread 150 ps, end to end 600 ps | worst 46.4 ps spread (46.1 ps with the clock arrivals) and 143.1 ps end to end at SS and 18.7 ps (18.2 ps) and 66.8 ps at FF | 073, `make views` |
 | cells added by the layout | at most 16,000 | 21,128; **missed** | 072, `make cell_classes` |
-| cell area | below release 1.1's 18,090.6 um2 (goal 17,900) | 17,552 um2 | 072 sign-off |
-| power on the workload | below release 1.1's 170.0 mW (goal 168) | 164.6 mW, about 99 mW of it the SRAM figures that the limits give | 072 sign-off |
-| read throughput | 640 bits per core cycle | 640 | 072, bench run workload |
+| cell area | below release 1.1's 18,090.6 um2 (goal 17,900) | 17,552 um2 | 073 sign-off |
+| power on the workload | below release 1.1's 170.0 mW (goal 168) | 164.6 mW, about 99 mW of it the SRAM figures that the limits give | 073 sign-off |
+| read throughput | 640 bits per core cycle | 640 | 073, bench run workload |
 | read return | seven stages beyond the offset | every beat in its window | every bench run |
-| training path | a clean channel counts zero at every `SWEEP.beats`; a reversed sweep takes its one step; no register takes the asynchronous PHY reset as data; no delay update ahead of an MR write that was not accepted | 0 counts on 80 DQs at 2085 beats; edges 200 on every DQ of a 200-to-100 sweep; the six split cases of the sequencer-level reset bench, the commands run's lane resets at the Vref and DFE writes and the reset-cone check pass, and fail on the RTL of the release they mend | 072, bench runs sweep and commands, `make sequencer-reset`, `make reset_cones` |
+| training path | a clean channel counts zero at every `SWEEP.beats`; a reversed sweep takes its one step; no register takes the asynchronous PHY reset as data; no delay update ahead of an MR write that was not accepted | 0 counts on 80 DQs at 2085 beats; edges 200 on every DQ of a 200-to-100 sweep; the six split cases of the sequencer-level reset bench, the commands run's lane resets at the Vref and DFE writes and the reset-cone check pass, and fail on the RTL of the release they mend | 073, bench runs sweep and commands, `make sequencer-reset`, `make reset_cones` |
 | review faults P1 to P4 | no overrun, flush or lap alarm inside the tolerance, every rewrite before a pop declared, drains declare only real overruns | 120 of 120 runs of the review cases at depths 4 to 10 on release 1.1's RTL | 056, `make readpath_review` |
 | elastic buffer depths | even, 4 to 10 | 4, 6, 8 and 10 pass the read-path regression with drifting phases; 6 built | 048, `make readpath` |
-| static IR drop per rail | 3% | 1.37% VDD, 1.29% VSS (VDD and VSS fed on M9) | 072 sign-off |
-| SLVT share | 35% of cells | 7.5% | 072, `make layout_figures` |
-| outline and pins | frozen: die at most 68,200 um2; every pin's place, layer and order as release 1.1 | 614.52 x 110.97 um; the LEF byte for byte release 1.1's | 072 sign-off, `views/` |
-| instances | about 50,000 (estimate) | 85,887 synthesized, sign-off's count; 105,597 placed | 072, `make layout_figures` |
-| signal layers | M1 to M7, power on M8 and M9 | met (routing check) | 072 sign-off |
-| DRC, LVS | kit deck, no error | 0 router violations; DRC and LVS pass | 072 sign-off |
-| coverage | 90% of lines and branches | 99.1% of lines, 97.4% of branches | 072 sign-off |
-| mutants | | 29 of 30 and 19 of 20 caught | 072 sign-off |
-| scan shift, 16 chains | every chain shifts, reset synchronizers left out | 24,263 flops and 33 lockup latches, 0 mismatches; `scan_en` asserted at 1 at every shift edge | 072, `make scan_shift` |
-| Liberty views against the layout | | func and shift within the 5 ps tolerance at SS and FF (0 of 108 comparisons over; largest 3.6 ps) | 072, `make model_check` |
+| static IR drop per rail | 3% | 1.37% VDD, 1.29% VSS (VDD and VSS fed on M9) | 073 sign-off |
+| SLVT share | 35% of cells | 7.5% | 073, `make layout_figures` |
+| outline and pins | frozen: die at most 68,200 um2; every pin's place, layer and order as release 1.1 | 614.52 x 110.97 um; the LEF byte for byte release 1.1's | 073 sign-off, `views/` |
+| instances | about 50,000 (estimate) | 85,887 synthesized, sign-off's count; 105,597 placed | 073, `make layout_figures` |
+| signal layers | M1 to M7, power on M8 and M9 | met (routing check) | 073 sign-off |
+| DRC, LVS | kit deck, no error | 0 router violations; DRC and LVS pass | 073 sign-off |
+| coverage | 90% of lines and branches | 99.1% of lines, 97.4% of branches | 073 sign-off |
+| mutants | | 29 of 30 and 19 of 20 caught | 073 sign-off |
+| scan shift, 16 chains | every chain shifts, reset synchronizers left out | 24,263 flops and 33 lockup latches, 0 mismatches; `scan_en` asserted at 1 at every shift edge | 073, `make scan_shift` |
+| Liberty views against the layout | | func and shift within the 5 ps tolerance at SS and FF (0 of 108 comparisons over; largest 3.6 ps) | 073, `make model_check` |
 | Murphi models of the sequencer | no error | protocol model 15,817,869 states, issue model 3,154,077 states, and with two PHY resets at trefi 18 4,859,223 states, no error | `make model`, outside CI |
 
 Power and IR drop rest on the SRAMs' stated powers and typical-only timing views, so they are estimates.
@@ -77,12 +77,12 @@ Release 1.4 against release 1.3, with the cells added by class from `make cell_c
 
 ## Closed and open
 
-Run 072, `make signoff SIGNOFF_FLAGS=--record` on the layout of commit 8bd2628, gave `SIGNOFF PASS balsamroot` with 29 checks, and every own check passed on that layout (clock report, Gray buses at SS and FF, scan shift through 16 chains, four-state check, layout figures, lane places, model check in func and shift at SS and FF, the sequencer-level reset bench and the reset-cone check).
-The release run with the release bars from a clean checkout has not yet been run at this commit.
-`signoff/pending` holds one row of the project's own targets, the cells that the layout adds; sign-off's release bars judge sign-off's own checks and passed with it in runs 064, 069 and 071.
+Run 073, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of commit 84bb321 with an empty HOME, rebuilt the layout from synthesis, built the views equal to the committed ones and gave `SIGNOFF PASS balsamroot` with the release bars (29 checks, the record 19 of 19 equal to run 072's); every own check passed on that layout (clock report, Gray buses at SS and FF, scan shift through 16 chains, four-state check, layout figures, lane places, model check in func and shift at SS and FF, the sequencer-level reset bench and the reset-cone check).
+Release 1.4 is signed off.
+`signoff/pending` holds one row of the project's own targets, the cells that the layout adds; sign-off's release bars judge sign-off's own checks and pass with it (runs 064, 069, 071 and 073).
 Sign-off's own notes on what it left out: DRC on a sample of windows, LVS by metal tracing without device extraction, equivalence and gate simulation in func only, and the SRAMs as black boxes with typical-only timing.
 
-Closed in release 1.4: the delay update's wait for the acceptance of its MR write, with a check in the bench's command checker that every run applies, lane resets at the Vref and DFE writes in the commands run (`make delay_reset_case` shows them failing on release 1.3's RTL), three cases of the sequencer-level reset bench that split the fall between the output buffer and the sequencer's register of the reset (`make sequencer_reset_case` shows them failing on release 1.3's sequencer), and the issue model with that split and the new check; global routing with every M3 track; the hold ECO's step for a late branch of the core tree up to the designed tree; the Integration chapter's clock, hold, power and view figures for the release 1.4 layout; the recorded sign-off (run 072).
+Closed in release 1.4: the delay update's wait for the acceptance of its MR write, with a check in the bench's command checker that every run applies, lane resets at the Vref and DFE writes in the commands run (`make delay_reset_case` shows them failing on release 1.3's RTL), three cases of the sequencer-level reset bench that split the fall between the output buffer and the sequencer's register of the reset (`make sequencer_reset_case` shows them failing on release 1.3's sequencer), and the issue model with that split and the new check; global routing with every M3 track; the hold ECO's step for a late branch of the core tree up to the designed tree; the Integration chapter's clock, hold, power and view figures for the release 1.4 layout; the recorded sign-off (run 072) and the release run (run 073).
 Closed in release 1.3 and kept: the training path's three faults, each with a test that fails on release 1.2's RTL (the sweep run's 2085-beat step and 200-to-100 sweep, the first three cases of `make sequencer-reset`); the reference model and the bench's command checker in the block order; the reset-cone check (`make reset_cones`, failing on release 1.2 by `make reset_cones_case`); the corrections and gaps of Interface and Sequencer.
 Closed in release 1.2 and kept: the floorplan and clocking plan in the specification with its independent review (Design review, section Review of the release 1.2 floorplan, rows G1 to G10); the lane regions, held by the floorplan check in CI (`make floorplan_region_case` shows it failing); the designed lane trees, reset trees and `scan_en` tree; no hold buffer at a lane capture; hold exceptions at the scan flops' unsampled D and SI pins with the assertions they rest on (`make scan_shift_enable_case` and `make func_scan_enable_case` show them failing); global placement without its own repair cells; the hold ECO judging func as well as shift; the Gray-bus report with clock skew (`make gray_bus_skew_case`).
 Closed since release 1.0 and kept: the RTL and its twelve-run testbench at full size with coverage and mutants in sign-off; the read path at every accepted depth and the review cases P1 to P4 and F1 to F9; the Murphi model checks of the sequencer; equivalence and gate simulation in sign-off; the four-state reset check; in CI, the function checks, the equivalence proof of the placed netlist, the early sign-off and the floorplan check.
@@ -103,7 +103,7 @@ Open and known weaknesses:
 - The refresh deadline holds only if the controller accepts commands within its stated bound. Two PHY resets that split between the output buffer and the sequencer's register can lose a refresh of a rank that owes four below the model's trefi of 18, which section Refresh allows. The testbench checks the `phy_dly` pulses of delay-write packets only in its directed delay-write case. The read-path regression's older cases were written by the read path's author.
 - The commands run's lane resets at the DFE write pass on release 1.3's RTL too, because in simulation the fall reaches every register at one edge; only the sequencer-level bench shows that write's hazard. The bench's cases with the fall reaching the sequencer's register first pass on every release by construction. The choosing cycle of an MR write is found at the ports from a first sweep, so the case assumes two identical sweeps; the bench checks the write on `ctl_cmd_data` to catch a miss.
 - The reference model refuses a sweep whose first step lies above its last, so the bench's reversed sweep is judged against its own expected edges. The Murphi models use two beats a step and do not reach a block boundary, and the issue model splits the PHY reset by at most one edge. The sequencer-level reset bench splits each case at one edge with one fall offset, and `end_to_idle` and `wait_count` are not split on their own. The reset-cone check reads the RTL, one reset at a time, with `scan_mode` low.
-- CI took 1,619 s in a fresh clone of release 1.3 with an empty HOME beside its release run, over its 20-minute aim. The early sign-off's audit of the shift constraints takes about 20 minutes on its own, from the 1,371 functional inputs that shift bounds as asynchronous (record 064); the function checks, the reset bench and the reset-cone check run beside the flow. The bench's twelve runs take about 48 s together in sign-off, over the 40 s that sign-off advises for its gate simulation and mutants.
+- CI took 1,230 s in a fresh clone of commit 84bb321 with an empty HOME beside the release run, over its 20-minute aim (record 073). The early sign-off's audit of the shift constraints takes about 20 minutes on its own, from the 1,371 functional inputs that shift bounds as asynchronous (record 064); the function checks, the reset bench and the reset-cone check run beside the flow. The bench's twelve runs take about 48 s together in sign-off, over the 40 s that sign-off advises for its gate simulation and mutants.
 - Equivalence and gate simulation cover func only; DRC runs on a sample of windows, LVS traces metal only; the TT corner of the views is not compared with the layout, and the committed Liberty views take about 29 MB.
 
 **RTL freeze** is declared at commit cfbf6dd: 74,938 cells synthesized at `ELASTIC_DEPTH` = 6, 33,785 um2 of cells and macros, from which the outline followed at 52% utilization (core 610.20 x 106.65 um, die 614.52 x 110.97 um).
